@@ -1,0 +1,299 @@
+Biskra-CPE specification
+========================
+
+Biskra-CPE is the column partitioning engine of one 32-core cluster of the
+in-memory analytics processor. A core posts a descriptor over APB. The engine
+reads the descriptor's bit-packed key column over AXI, derives a 5-bit core ID
+for every row, and sends each row to that core in 256-bit lines on a
+valid/ready stream. Up to three payload columns follow the key column chunk by
+chunk and are steered by the same IDs, so each core receives its key rows and
+its payload rows in the same order. The chip carries four engines, one per
+cluster.
+
+The block is ``biskra_cpe``, implemented flat in ASAP7 at 1.06 GHz with ten
+SRAM macros. Ports and registers are tabled in the interface document
+(doc/interface.rst). This document gives the function, the pipeline, the
+clocking, the memories and the floorplan, with the budgets derived from the
+targets.
+
+Operation
+---------
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor names a key column, up to three payload columns, a code width W
+of 1 to 32 bits that every column of the descriptor shares, a row count R, an
+ID function (radix field or CRC-32C hash) and an 8-bit tag. Descriptors are
+processed one at a time in push order.
+
+Column layout
+~~~~~~~~~~~~~
+
+A column is a bit-packed array of R codes of W bits. Code i occupies bits
+``i*W`` to ``i*W + W - 1`` of the column, counting bit b as bit ``b mod 8`` of
+byte ``b / 8`` from the column's base address. A 256-bit AXI beat carries 32
+consecutive bytes with byte 0 in ``m_axi_rdata[7:0]``, so code i sits at bits
+``i*W mod 256`` and up of beat ``i*W / 256``, and a code may straddle two beats.
+Column base addresses are 32-byte aligned.
+
+Chunks
+~~~~~~
+
+Rows are processed in chunks of 2,048. Chunk k holds rows ``2048k`` to
+``min(2048k + 2047, R - 1)``. Its part of a column starts ``256*W*k`` bytes
+after the column's base and is ``ceil(rows*W / 256)`` beats long, so a full
+column chunk is exactly 8W beats. The engine processes the column chunks in the
+order key chunk 0, payload 1 chunk 0, payload 2 chunk 0, payload 3 chunk 0, key
+chunk 1, and so on, for the payload columns that the descriptor has.
+
+Each column chunk is fetched with INCR bursts of up to 16 beats that never cross
+a 4 KB boundary. The bursts of one column chunk are issued in address order.
+A descriptor with R = 0 reads nothing, sends no line and completes at once with
+no error.
+
+Core IDs
+~~~~~~~~
+
+For each key row the ID is a 5-bit value derived from the key code k, taken as
+a 32-bit value with zeros above bit W - 1:
+
+* radix: ``(k >> RADIX_LO) & ((1 << RADIX_BITS) - 1)``, so with fewer than
+  five bits only the low cores receive rows;
+* hash: the low five bits of CRC-32C (Castagnoli, reflected polynomial
+  0x82F63B78, initial value 0xFFFFFFFF, final inversion) of the four bytes of k
+  in little-endian order. For example, k = 0 gives CRC 0x48674BC7 and ID 7, and
+  k = 1 gives 0x9522E17F and ID 31.
+
+Payload row i of chunk k goes to the same core as key row i of chunk k.
+
+Lines
+~~~~~
+
+For each column chunk, the rows of each core are packed in row order into
+lines of eight rows. Every line except the last of its (chunk, column, core)
+holds eight rows; the last holds the remainder, 1 to 8 rows. A core that
+receives no row of a chunk receives no line of it. A line carries its core, its
+column (0 key, 1 to 3 payload), its row count and the descriptor's tag. Each
+row is the code zero-extended to 32 bits.
+
+Order
+~~~~~
+
+Lines for one core leave in the order of their chunks and columns, as above,
+and within a column chunk in row order. Lines for different cores may
+interleave in any order. A core therefore receives, for each chunk, its key
+lines, then its lines of payload column 1, and so on. Its key row j and its
+payload row j of the same chunk are the same row of the table.
+
+Completion
+~~~~~~~~~~
+
+A descriptor completes when the last line of its last column chunk has been
+allocated in staging. Its completion (tag and error flag) then enters the
+completion queue. The error flag is set when any beat read for the descriptor
+had a response other than OKAY. Such a beat is still consumed, and the rows it
+carries are partitioned and sent as if it were good. Lines of a completed
+descriptor may still be in staging or in flight when software reads DONE.
+
+Credits
+~~~~~~~
+
+The engine keeps a 9-bit credit counter for each ring (32 cores times 4
+columns), cleared to zero by the core reset. Each counted credit adds one, up to
+256. A credit beyond 256 is dropped and sets CREDIT_ERROR. A line is picked for
+emission only while its ring's counter is above zero, and picking it takes one.
+
+Pipeline
+--------
+
+The data path has ``LANES`` = 8 lanes, each carrying one row per cycle. The
+parameter stands in the RTL for six to eight lanes, with eight fixed for this
+block, because eight lanes are needed for the power-virus load (every staging
+bank written every cycle) and because lanes count more than size targets here.
+
+===== ===== ============ ========================================================
+Stage Edge  Unit         Work
+===== ===== ============ ========================================================
+R0    1     axi_read     beat sampled at the pins into a two-entry buffer
+U1    2     unpacker     two-beat window aligned to the running bit offset
+U2    3     unpacker     eight W-bit codes cut and zero-extended, lane valid mask
+P1    4     partition    CRC-32C or radix field (key chunk); PV read sampled (payload chunk)
+P2    5     partition    IDs registered; PV write sampled once per eight key rows
+S1    6     scatter      rank among lanes with the same ID, position from the fill count, line allocation
+S2    7     scatter      window picks the oldest pending row for each bank
+S3    8     crossbar     rows steered to the banks, write sampled by the banks
+===== ===== ============ ========================================================
+
+Latency
+~~~~~~~
+
+With the engine idle and nothing stalled, the first row cut from a beat that
+is sampled at the pins at edge t is written to its staging bank at edge t + 8.
+The limit is nine. A row that straddles two beats counts from the later beat.
+
+The emitter adds a fixed delay. When the last row of a line is written at edge
+w, with the emitter otherwise idle and credit available for its ring, the line
+is picked at edge w + 1, read from the banks at edge w + 2, loaded into the
+output stage at edge w + 3, and ``line_valid`` is first sampled high at edge
+w + 4. A bench therefore measures the key latency as the number of edges from
+the beat's transfer to the first edge with ``line_valid`` high, minus 4, on a
+full line whose eighth row is the first row of a beat.
+
+Throughput
+~~~~~~~~~~
+
+Partitioning takes eight rows a cycle. Rows reach staging through eight
+single-write banks, and only the oldest pending row of each bank is written in
+a cycle, so bank conflicts cost rate. A 24-row scheduling window keeps the
+uniform-key rate through the scatter above the required five rows a cycle. The
+reference model (model/) estimates the rate of this organisation, and the
+uniform bench run measures it.
+
+Emission is one line a cycle at most, which caps the rate at eight rows a cycle
+less the short lines that close each column chunk (up to 32 per column chunk).
+
+Staging
+~~~~~~~
+
+Staging holds four lines for each of the 32 partitions (one partition per
+core), 128 lines of eight 32-bit words, in eight two-port banks of 64 words of
+64 bits. Word w of a line lives in bank w. Line slot s (0 to 3) of partition p
+uses bank address ``{p, s[0]}`` and half ``s[1]`` of the 64-bit word, chosen by
+the bank's bit write mask. A line is read in one cycle from all eight banks at
+one address, and the emitter takes the half that its slot names.
+
+Slots s and s + 2 share an address. A read and a write of one bank address
+must never be sampled at one edge (the macro's result is then undefined), so
+the emitter does not pick a line while its partner slot has a row assigned and
+not yet written. A registered flag per line gives that condition.
+
+Scatter
+~~~~~~~
+
+S1 gives every row of a group its place before any row is written. For each
+lane it counts the lower lanes with the same ID (the rank), and for each
+partition it adds the group's rows to a fill count of the open line, which is
+the one-cycle loop ``fill[p] <= fill[p] + count[p]``. A row's word position is
+``(fill[p] + rank) mod 8`` and its line is the open line, or the next slot in
+ring order when the open line fills within the group. A group can fill at most
+two lines of one partition, because it has at most eight rows. S1 stalls the
+group when the window lacks room for it or when a partition that the group
+needs has no free next slot. Both conditions come from registered flags.
+
+At the end of each column chunk every partition's open line is closed with
+its row count, so a line never mixes chunks or columns. A partition whose open
+line is empty closes nothing.
+
+S2 holds up to 24 pending rows (three groups). Each cycle it writes, for each
+bank, the oldest pending row that targets that bank. A row's bank is its word
+position. S3 steers the chosen rows to the banks with the address and the
+write mask of their slot.
+
+A line is ready for emission when it is closed (full, or closed at the chunk
+end) and every row assigned to it has been written.
+
+Emitter
+~~~~~~~
+
+A round-robin arbiter over the 32 partitions picks, each cycle, a partition
+whose head line (the oldest allocated line of that partition) is ready, whose
+ring (core, column) has credit and whose partner slot has no row pending, when
+the output stage has room. The pick takes a credit and frees the slot once the
+line has been read. The banks are read at the next edge and the line enters a
+four-entry output stage one cycle later. A line thus holds an output entry for
+three cycles from its pick to its transfer, and the arbiter counts picks in
+flight against the stage's room, which sustains one line a cycle.
+
+``line_ready`` drives the load enable of the output register at the pins, and
+``m_axi_arready`` that of the AR output register, because a sender that learns
+of a transfer a cycle late repeats the transfer or halves the rate. These are
+the only two inputs with logic between the pin and its register.
+
+Clocks and resets
+-----------------
+
+=========== ======= ========= ========= ===========================================
+Clock       Port    func      shift     Domain
+=========== ======= ========= ========= ===========================================
+core_clk    clk     943 ps    10 ns     the data path and the ten macros
+apb_clk     pclk    10 ns     10 ns     APB registers, window, APB sides of the queues
+=========== ======= ========= ========= ===========================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both modes. The modes are ``func`` and ``shift`` (scan shift,
+with ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis). Capture uses the
+functional clocks.
+
+Each domain has its own active-low reset. It is asserted asynchronously and
+released through a two-flop synchronizer whose flops have an asynchronous clear.
+These synchronizer flops are the only flops outside the scan chains, because
+ASAP7's scan flops have no asynchronous reset. Every other register uses a
+synchronous reset from a synchronizer output, and ``test_mode`` bypasses the
+synchronizers. Each reset is also synchronized into the other domain. Each
+crossing queue is held in reset on both sides while either reset is asserted.
+A reset must last at least four ``pclk`` periods (40 ns) with both clocks
+running, so that both sides of each queue have been reset before either side
+leaves reset. The interface document gives what each reset alone does to
+descriptors, completions, the claim and the credits.
+
+Crossings
+~~~~~~~~~
+
+========================= ================ ================ =========================
+Signal                    From             To               Scheme
+========================= ================ ================ =========================
+descriptor queue          apb_clk          core_clk         4-entry queue, Gray pointers through two flops
+completion queue          core_clk         apb_clk          4-entry queue, Gray pointers through two flops
+``rst_n``                 pin              both             reset synchronizers
+``presetn``               pin              both             reset synchronizers
+GATE_OPEN                 apb_clk          core_clk         two-flop synchronizer, quasi-static
+CREDIT_ERROR              core_clk         apb_clk          two-flop synchronizer, sticky level
+========================= ================ ================ =========================
+
+Queue words are written in the source domain and read in the destination
+domain only while the synchronized pointers mark them full, so they are stable
+when read.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group is clocked through one clock gate wrapper around the
+ASAP7 ICG cell: every pipeline stage, the fill counters, the line table, the
+credit counters and the APB register bank. The macros' clocks are gated per
+bank and per port. The wrapper's enable is the functional enable ORed with the
+domain's reset, so that a synchronous reset reaches registers behind a closed
+gate, and ORed with the synchronized GATE_OPEN bit. Its test enable is
+``scan_en``.
+
+Scan
+~~~~
+
+Every flop except the reset synchronizers' is a scan flop on a chain. Chains
+never mix clock domains, none holds more than 250 flops, and their lengths are
+within 5% of each other. The RTL top carries 40 scan inputs and outputs, with
+the outputs tied low until the chains are stitched in the layout.
+
+Memories
+--------
+
+=================== ===================== ===== ============ ==============================================
+Instance            Macro                 Count Size (um)    Use
+=================== ===================== ===== ============ ==============================================
+``u_pv0``, ``u_pv1`` ``fakeram_256x64``    2     16.72 x 42.0 partition vectors: 256 words of eight 8-bit IDs
+``u_bank0`` to 7    ``fakeregfile_64x64`` 8     8.36 x 28.0  staging, one read and one write port, bit mask
+=================== ===================== ===== ============ ==============================================
+
+Each macro sits behind a wrapper (``pv_ram``, ``stage_bank``). The project's
+own simulation model of ``fakeregfile_64x64`` replaces the kit's, whose ports
+are wrong. Both models return X for a read and a write of one address sampled
+at one edge. Both macros have typical timing only, so their paths carry a 10%
+derate and every figure that rests on them is an estimate.
+
+The partition vectors hold the IDs of a key chunk for its payload chunks. The
+key chunk k writes PV[k mod 2] and its payload chunks read PV[k mod 2]. IDs are
+gathered in a 64-bit register and written once per eight rows, because the
+macro has no write mask. The payload read is sampled at P1 and its data
+registered at P2, so S1 always starts from registered IDs. The macro is
+single-port, so one idle cycle separates the last key group of a chunk from its
+first payload group.
