@@ -210,9 +210,10 @@ any beat of the descriptor had a response other than OKAY, and bits 7:0 are its
 TAG. When the queue is empty the read returns 0 and changes nothing.
 Completions are returned in push order.
 
-The completion queue holds four entries. When it is full the descriptor unit
-waits, after the last line of the descriptor has been allocated, until there
-is room, so software must read DONE to keep the engine running.
+The completion queue holds four entries. The descriptor unit starts a
+descriptor only when the queue has room for its completion, counting the
+descriptors already started, so software must read DONE to keep the engine
+running. With four unread completions the engine stops taking descriptors.
 
 IRQ_STATUS and the interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
