@@ -150,6 +150,12 @@ uniform-key rate through the scatter above the required five rows a cycle. The
 reference model (model/) estimates the rate of this organisation, and the
 uniform bench run measures it.
 
+The measured rate is the number of rows sent in lines (all columns) divided by
+the number of cycles from the first beat transfer to the last line transfer.
+The uniform run uses hash mode with random keys, W = 32, one payload column and
+at least 16,384 rows, with the read port and the rings never stalling the
+engine, so that the figure is the scatter's own rate.
+
 Emission is one line a cycle at most, which caps the rate at eight rows a cycle
 less the short lines that close each column chunk (up to 32 per column chunk).
 
