@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Rows C1 to C5 come from a second reading of the
+plan. Where the covering test does not exist yet, the row says so.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Slots s and s + 1 shared a bank address, so slot 0 of partition 3 could
+       be read at the edge that wrote the ninth row of partition 3 into slot 1
+       at the same address. The bank returns X, and about 7% of lines
+       collided in a cycle model.
+     - high
+     - Slots s and s + 2 share an address (address ``{p, s[0]}``, half
+       ``s[1]``), and the emitter skips a line while its partner slot has a
+       row assigned and not yet written, from a registered flag per line.
+     - the bank model's X on a same-address read and write, the assertion on
+       the bank ports, and the uniform and virus runs
+   * - R2
+     - ``line_ready`` sampled into a register before the output stage used it:
+       a line shown at edge 10 with ready low at 10 and high at 11 and 12
+       transferred twice. Two cycles of a registered ``m_axi_arready`` issued
+       one burst twice.
+     - high
+     - ``line_ready`` and ``m_axi_arready`` drive the load enables of their
+       output registers directly, with 515 ps and 535 ps for that fanout.
+     - the stalls run (both ready inputs toggling every cycle and at random,
+       checked line by line and burst by burst), and placed timing of both
+       paths
+   * - R3
+     - A line holds an output entry for three cycles from pick to transfer,
+       so a two-entry output stage gives at most 2/3 line a cycle: 4.8 rows a
+       cycle at uniform keys, below 5.0, and the virus load cannot read a line
+       every cycle.
+     - high
+     - A four-entry output stage, with picks in flight counted against its
+       room, sustains one line a cycle.
+     - the uniform run's rate figure, and the virus run's assertion of one
+       line a cycle in steady state
+   * - R4
+     - Payload IDs taken from the PV read sampled at edge 5 straight into S1
+       put the macro's clock-to-output (about 190 ps more than a flop) into
+       the fill loop for three columns of four.
+     - medium
+     - The payload read is sampled at P1 and its data registered at P2, with
+       one idle cycle at each key-to-payload boundary for the single port.
+     - placed timing of the S1 paths at the slow corner, and the widths run
+       (key and payload order for every column)
+   * - R5
+     - With seven lanes, group 1 spans bytes 7 of PV word 0 and 0 to 5 of word
+       1, and the macro has no write mask. Seven banks cannot hold 32 x 4
+       lines.
+     - medium
+     - PV words, staging lines and the eight banks stay at eight rows for any
+       ``LANES``. Key IDs are gathered in a 64-bit register and written once
+       per eight rows.
+     - a short simulation at ``LANES`` = 6 and 7 against the reference model
+       (not written yet)
+   * - R6
+     - The only way to force the clock gates open was their test enable,
+       which also puts every flop in shift, so the virus load left the AR and
+       APB gates opening only on transfers.
+     - high
+     - CTRL.GATE_OPEN, synchronized into the core domain, is ORed into every
+       functional gate enable.
+     - the virus run (which sets it) and the gated clocks' activity in the
+       sign-off power report
+   * - R7
+     - A 4 ns ``presetn`` pulse reset the APB write pointer of a queue while
+       the core side kept its read pointer, so the core side read stale
+       entries. A short ``rst_n`` replayed descriptors the same way.
+     - high
+     - Each queue is held in reset on both sides while either reset is
+       asserted, each reset is synchronized into the other clock, and each
+       reset lasts at least four ``pclk`` periods. The interface states what
+       each reset does to queued, running and completed descriptors.
+     - the core_reset and apb_reset runs, each in mid-traffic at the minimum
+       width, with an access in the first cycle after the reset
+   * - R8
+     - A ring holding all its credits in the engine at a core reset never got
+       them back: its counter restarted at zero and the partition stalled S1.
+     - high
+     - The rings share ``rst_n`` and return their free lines as credits after
+       a reset. Counters have nine bits and a credit beyond 256 sets a sticky
+       error and is dropped.
+     - the core_reset run with credits in flight and full traffic afterwards
+   * - R9
+     - A synchronous reset never reached registers behind a closed gate, so a
+       gate-level run from a random start raised ``line_valid`` on a line
+       nobody wrote.
+     - high
+     - The gate wrapper ORs its domain's reset into the enable.
+     - gate-level simulation from random starts (sign-off), and the
+       four-state reset simulation (not written yet)
+   * - R10
+     - A constant radix field sends a whole chunk (256 lines) to one ring. An
+       8-bit counter cannot hold 256 credits, and a core that frees key lines
+       only after their payload arrives deadlocks the engine.
+     - medium
+     - Nine-bit counters, and the integration conditions require each ring to
+       drain on its own.
+     - the skew run (all rows of a chunk to one core, 256-line ring)
+   * - R11
+     - Four bumps a rail on a 200 x 100 um die put 10.7 mA of macro current
+       alone on each VDD bump, about 5% drop against 2.4% at virus power.
+     - high
+     - The grid is sized from the virus power estimated at the first
+       synthesis: an M5 to M7 mesh, M8 and M9 for power, 20 um landing squares
+       on M9 whose straps carry the source points, the bank row under a bump
+       row, bumps in a checkerboard.
+     - sign-off power and IR on the virus run, and the project's check that
+       no region of the IR map exceeds the limit (not written yet)
+   * - R12
+     - The locked cell figure of 100,000 lets synthesis reach 150,000 cells
+       against a plan of 50,000.
+     - none
+     - No change. The locked figure is a ceiling at twice the estimate. The
+       estimate is held by the cell count at the first synthesis.
+     - the cell count recorded in runs/
+   * - R13
+     - A netlist with 35% SLVT cells, a 260-flop chain or a ten-cycle latency
+       passed every locked limit.
+     - medium
+     - The latency is a locked goal on a bench figure. SLVT share and chain
+       lengths are measured by the project's own scripts, and a miss stands
+       in signoff/pending.
+     - the latency run, and the project's scan and Vt checks
+   * - C1
+     - Descriptors A and B queued back to back: core 0's key ring receives
+       A's lines then B's, and nothing in a line names its descriptor, so the
+       core pairs B's first payload line with A's first key line.
+     - high
+     - Each line carries its descriptor's tag on ``line_tag``. Tags must be
+       unique among descriptors whose lines may still be in a ring.
+     - every bench run checks ``line_tag`` on every line, with descriptors
+       back to back in the widths and apb runs
+   * - C2
+     - With word w of every line in bank w and every partition starting a
+       chunk at word 0, a group whose eight rows use eight banks must have a
+       single ID, so the virus load never switches the crossbar.
+     - high
+     - The virus run starts each chunk with groups that stagger the cores'
+       fill counts, then sends groups of eight different cores whose fill
+       positions differ, with lane-to-bank maps that change every group.
+     - the virus run
+   * - C3
+     - A ring that leaves reset a cycle before the engine returns a credit
+       that the engine ignores. With no ready on the credit port the ring
+       believes it was counted and stays one line short.
+     - high
+     - A registered ``credit_ready`` output, low in reset and until the
+       counters are clear. A ring holds each credit until valid and ready.
+     - the core_reset run, with credits offered from the first cycle after the
+       reset
+   * - C4
+     - A core reset between CLAIM and PUSH left the claim set: PUSH failed
+       with PSLVERR and changed nothing, so CLAIM returned 0 to every core
+       until an APB reset.
+     - high
+     - The claim is cleared when the APB side sees the core domain enter
+       reset, and a core whose PUSH failed then starts again from CLAIM.
+     - the core_reset run
+   * - C5
+     - The rule that set ``LANES`` by nearness to 50,000 instances picked six
+       lanes, which cannot write all eight banks each cycle, so the virus load
+       could not be run.
+     - high
+     - ``LANES`` is fixed at eight, and the instance count stays an estimate.
+       The parameter still accepts six and seven.
+     - the virus run at eight lanes; the six and seven lane cases go with R5
