@@ -303,3 +303,55 @@ macro has no write mask. The payload read is sampled at P1 and its data
 registered at P2, so S1 always starts from registered IDs. The macro is
 single-port, so one idle cycle separates the last key group of a chunk from its
 first payload group.
+
+Budgets
+-------
+
+Port timing
+~~~~~~~~~~~
+
+Every port is registered at the boundary, and every budget counts from the
+mean clock arrival at the registers. What remains of the 943 ps period after
+the outside delay and the 28 ps setup uncertainty is the inside budget.
+
+=========================== ========= ============= ==============================
+Ports                       Outside   Inside        Inside path
+=========================== ========= ============= ==============================
+``m_axi_r*`` inputs         380 ps    535 ps        pin to the skid buffer's first register
+``m_axi_arready``           380 ps    535 ps        pin to the load enable of about 65 AR registers
+AR outputs, ``m_axi_rready`` 420 ps   495 ps        clock to output and the wire to the pin
+``line_ready``              400 ps    515 ps        pin to the load enable of about 280 output registers
+``credit_*`` inputs         400 ps    515 ps        pin to the credit input register
+line outputs, ``credit_ready`` 470 ps 445 ps        clock to output and the wire to the pin
+APB                         4.5 ns    5.47 ns       on the 10 ns ``pclk``
+=========================== ========= ============= ==============================
+
+``credit_ready`` is an output of the credit return interface, which the
+targets give no output budget, so it takes the line stream's 470 ps. The two
+ready inputs are the only paths with logic between a pin and its registers.
+Their fanout is buffered as a tree placed next to the south edge, which the
+inside budgets leave room for.
+
+Latency
+~~~~~~~
+
+Eight edges from a beat at the pins to the first row's bank write, against a
+limit of nine: one edge each for R0, U1, U2, P1, P2, S1, S2 and the bank write
+at S3. One cycle is held in reserve for a stage that timing closure may split.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The IR limit is 3% of the supply per rail at 1.25 times the power-virus
+power. Static drop is linear in current, so the limit is 2.4% at virus power,
+16.8 mV of the 0.7 V supply. Each macro counts 3 mW, 30 mW for the ten. The
+grid, the bumps and the derivation of strap widths are in the floorplan
+document (doc/floorplan.rst).
+
+Scan
+~~~~
+
+The chain count is fixed at 40 in the RTL top. With about 9,000 scan flops,
+chains hold about 225 flops, inside the 250 limit with room for growth, and
+the split between the two clock domains is chosen so that every chain is
+within 5% of the others.
