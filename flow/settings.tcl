@@ -1,0 +1,158 @@
+# Layout settings for biskra_cpe, by stage
+
+# paths
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set netlist_file [env_or SYNTH_NETLIST $project_dir/build/synth/biskra_cpe.v]
+set sdc_file     [env_or SDC_FILE $project_dir/constraints/func.sdc]
+set layout_dir   [env_or LAYOUT_DIR $project_dir/build/layout]
+set threads      [env_or NUM_THREADS 8]
+set top_module   biskra_cpe
+file mkdir $layout_dir
+
+# kit
+set vt_tags {R L SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set slow_libs {}
+foreach vt $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+
+# floorplan
+set target_utilization 0.50
+set die_aspect 2.0
+# 1.35 um is 25 sites and 5 rows, so a 2:1 die keeps the core on the site grid
+set core_margin 1.35
+set tap_master_pattern TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 0.54
+set min_row_beside_macro 14.0
+set channel_density 60
+
+# pins
+set pin_layers_south {M5 M3}
+set pin_layers_north {M5 M3}
+set pin_corner_keepout 4.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set supply_voltage 0.70
+set rail_width 0.018
+set m5_width 0.120
+set m5_spacing 0.072
+set m5_pitch 5.40
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.40
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.480
+set m7_pitch 10.80
+set m7_offset 2.000
+set m8_width 1.600
+set m8_spacing 1.100
+set m8_pitch 5.40
+set m8_offset 1.000
+set m9_width 1.600
+set m9_spacing 1.100
+set m9_pitch 5.40
+set m9_offset 1.000
+set bump_pitch 50.0
+set bump_landing 20.0
+
+# placement
+set place_density 0.62
+set scan_chains 40
+set scan_chain_limit 250
+set scan_balance_limit 0.05
+
+# slow-corner derates
+set ocv_derate 0.05
+set macro_typical_derate 0.10
+
+# shared steps
+proc read_kit {} {
+  global tech_lef platform_dir vt_tags macro_masters slow_libs
+  read_lef $tech_lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
+proc read_constraints {} {
+  global sdc_file platform_dir ocv_derate macro_typical_derate macro_masters
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+  set_timing_derate -early [expr {1.0 - $ocv_derate}]
+  set_timing_derate -late [expr {1.0 + $ocv_derate}]
+  # The macros have typical views only: their arcs are slowed on top of OCV.
+  foreach macro $macro_masters {
+    set_timing_derate -cell_delay -late [expr {(1.0 + $ocv_derate) * (1.0 + $macro_typical_derate)}] \
+      [get_lib_cells */$macro]
+  }
+}
+
+proc save_stage {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+  write_def $layout_dir/$name.def
+}
+
+proc macro_instances {} {
+  global macro_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] >= 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# DFFHQNx1 becomes SDFHx1 in the same Vt; the asynchronous-clear flops of the
+# reset synchronizers have no scan twin and stay as they are.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    return SDFH${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc is_scan_flop {master_name} {
+  return [regexp {^SDFH} $master_name]
+}
