@@ -225,16 +225,22 @@ def check_against_reference(desc, image, sent):
 
 
 def run(rows, seeds, options, check=True):
+    """Rates per seed, with the phase rates averaged and the counters summed over seeds."""
     rates = []
-    last_stats = None
+    phases = []
+    totals = {"stall_room": 0, "stall_slot": 0, "partner_blocks": 0, "clashes": 0}
     for seed in seeds:
         desc, image = model.random_case(rows, 32, 1, True, seed)
         sent, rows_sent, cycles, stats = simulate(desc, image, options)
         if check:
             check_against_reference(desc, image, sent)
         rates.append(rows_sent / cycles)
-        last_stats = dict(stats, cycles=cycles, rows=rows_sent)
-    return rates, last_stats
+        phases.append(phase_rates(stats))
+        for name in totals:
+            totals[name] += stats[name]
+    totals["first"] = statistics.mean(phase[0] for phase in phases)
+    totals["rest"] = statistics.mean(phase[1] for phase in phases)
+    return rates, totals
 
 
 def phase_rates(stats):
@@ -279,7 +285,7 @@ def main():
     for name, settings in cases:
         options = Options(**settings)
         rates, stats = run(args.rows, seeds, options, check=not args.no_check)
-        early, late = phase_rates(stats)
+        early, late = stats["first"], stats["rest"]
         print(f"{name:34} {statistics.mean(rates):10.3f} {min(rates):6.3f} "
               f"{max(rates):6.3f} {early:9.3f} {late:6.3f} "
               f"{stats['stall_room']:8d} {stats['stall_slot']:8d} "
