@@ -279,7 +279,7 @@ def main():
     seeds = range(1, args.seeds + 1)
     cases = CASES if args.only is None else [CASES[args.only]]
     print(f"rows {args.rows} per column, key and one payload column, hash of random "
-          f"32-bit keys, seeds 1 to {args.seeds}")
+          f"32-bit keys, seeds 1 to {args.seeds}, counts summed over the seeds")
     print(f"{'case':34} {'rows/cycle':>10} {'min':>6} {'max':>6} {'first 256':>9} "
           f"{'rest':>6} {'S1 room':>8} {'S1 slot':>8} {'partner':>8} {'clash':>6}")
     for name, settings in cases:
