@@ -16,7 +16,6 @@ module async_fifo #(
   input  logic             write_gate_open,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
-  output logic             write_full,
   output logic [2:0]       write_free,
 
   // read side
@@ -64,6 +63,7 @@ module async_fifo #(
 
   // write side occupancy
   logic [2:0] write_used;
+  logic       write_full;
   logic       write_push;
   logic [2:0] write_bin_next;
 

@@ -104,9 +104,7 @@ module apb_regs_tb;
   descriptor_t desc;
   logic        completion_valid = 1'b0;
   completion_t completion = '0;
-  logic        completion_full;
   logic [2:0]  completion_free;
-  logic        descriptor_full;
 
   async_fifo #(.WIDTH($bits(descriptor_t))) u_descriptor_queue (
     .scan_en         (1'b0),
@@ -115,7 +113,6 @@ module apb_regs_tb;
     .write_gate_open (gate_open),
     .write_valid     (push_valid),
     .write_data      (push_descriptor),
-    .write_full      (descriptor_full),
     .write_free      (push_free),
     .read_clk        (clk),
     .read_reset      (core_queue_reset),
@@ -132,7 +129,6 @@ module apb_regs_tb;
     .write_gate_open (1'b0),
     .write_valid     (completion_valid),
     .write_data      (completion),
-    .write_full      (completion_full),
     .write_free      (completion_free),
     .read_clk        (pclk),
     .read_reset      (apb_queue_reset),

@@ -67,6 +67,9 @@ module async_fifo_tb;
   logic        up_read_ready;
   logic [31:0] up_read_data;
 
+  assign down_write_full = down_write_free == 3'd0;
+  assign up_write_full = up_write_free == 3'd0;
+
   async_fifo #(.WIDTH(32)) u_down (
     .scan_en         (1'b0),
     .write_clk       (fast_clk),
@@ -74,7 +77,6 @@ module async_fifo_tb;
     .write_gate_open (1'b0),
     .write_valid     (down_write_valid),
     .write_data      (down_write_data),
-    .write_full      (down_write_full),
     .write_free      (down_write_free),
     .read_clk        (slow_clk),
     .read_reset      (slow_side_reset),
@@ -91,7 +93,6 @@ module async_fifo_tb;
     .write_gate_open (1'b0),
     .write_valid     (up_write_valid),
     .write_data      (up_write_data),
-    .write_full      (up_write_full),
     .write_free      (up_write_free),
     .read_clk        (fast_clk),
     .read_reset      (fast_side_reset),
@@ -124,8 +125,8 @@ module async_fifo_tb;
       if (down_write_full) begin
         down_tally.full_seen++;
       end
-      if (down_write_free > 3'd4 || (down_write_free == 3'd0) != down_write_full) begin
-        $error("down queue: free count %0d with full %0b", down_write_free, down_write_full);
+      if (down_write_free > 3'd4) begin
+        $error("down queue: free count %0d", down_write_free);
         errors++;
       end
       down_write_valid <= ($urandom % 4) != 0;
@@ -157,8 +158,8 @@ module async_fifo_tb;
       if (up_write_full) begin
         up_tally.full_seen++;
       end
-      if (up_write_free > 3'd4 || (up_write_free == 3'd0) != up_write_full) begin
-        $error("up queue: free count %0d with full %0b", up_write_free, up_write_full);
+      if (up_write_free > 3'd4) begin
+        $error("up queue: free count %0d", up_write_free);
         errors++;
       end
       up_write_valid <= ($urandom % 5) != 0;
