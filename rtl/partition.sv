@@ -217,7 +217,8 @@ module partition #(
       incoming = '0;
       for (int i = 0; i < LANES; i++)
         incoming[8*i +: 8] = {3'd0, p1_id[i]};
-      gathered = (incoming << (8 * gather_count)) | {64'd0, gather};
+      // bytes above the count are stale from the last chunk
+      gathered = (incoming << (8 * gather_count)) | {64'd0, gather & ~(64'hFFFF_FFFF_FFFF_FFFF << (8 * gather_count))};
     end
 
     assign gather_sum = 5'(gather_count) + 5'(p1_count);

@@ -520,6 +520,7 @@ module tb_front;
 
   // completion queue seen by the descriptor unit
   int          completion_count = 0;
+  int          max_completions = 0;
   int          free_delay [$];
   int          completions_checked = 0;
   int          pop_chance = 40;
@@ -553,6 +554,8 @@ module tb_front;
             fail($sformatf("completion tag %0d error %b, expected %0d %b", completion.tag, completion.error, c.tag, c.error));
         end
         completion_count++;
+        if (completion_count > max_completions)
+          max_completions = completion_count;
       end
       if (completion_count > 0 && $urandom_range(1, 100) <= pop_chance)
         completion_count--;
@@ -575,8 +578,11 @@ module tb_front;
   endtask
 
   initial begin
+    int seed;
     int dummy;
-    dummy = $urandom(SEED);
+    seed = SEED;
+    void'($value$plusargs("seed=%d", seed));
+    dummy = $urandom(seed);
 
     lane_key = 32'd0;
     #0.1;
@@ -634,6 +640,14 @@ module tb_front;
     end
     wait_drained(200000);
 
+    // software slow to read DONE: completions fill the queue
+    pop_chance = 3;
+    ready_chance = 100;
+    for (int n = 0; n < 24; n++)
+      add_descriptor($urandom_range(1, 32), $urandom_range(0, 3), $urandom_range(0, 3), 1'b1, 0, 5);
+    wait_drained(200000);
+    pop_chance = 40;
+
     // gate forced open and heavy stall
     gate_open <= 1'b1;
     ready_chance = 30;
@@ -656,10 +670,10 @@ module tb_front;
 
     if (expected_completions.size() != 0)
       fail($sformatf("%0d completions missing", expected_completions.size()));
-    $display("%0d groups, %0d completions, %0d bursts (%0d ending at 4 KB), at most %0d outstanding",
-             groups_checked, completions_checked, bursts, crossings, max_outstanding);
+    $display("%0d groups, %0d completions (queue reached %0d), %0d bursts (%0d ending at 4 KB), at most %0d outstanding",
+             groups_checked, completions_checked, max_completions, bursts, crossings, max_outstanding);
     if (errors == 0)
-      $display("PASS tb_front LANES=%0d seed %0d", LANES, SEED);
+      $display("PASS tb_front LANES=%0d seed %0d", LANES, seed);
     else
       $fatal(1, "FAIL tb_front: %0d errors", errors);
     $finish;
