@@ -248,7 +248,7 @@ DONE with no completion                        reads 0, nothing changes
 Staging read and write of one bank address     never sampled at one edge; the emitter skips a line while its partner slot (same address) has a row assigned but not written
 PV macro at the key-to-payload boundary        one idle cycle separates the last key write from the first payload read of the same macro
 Credit and emission for one ring in one cycle  both apply: the counter adds one and takes one, so it keeps its value; a line is picked only with a count above zero before that edge
-Credit beyond 256 on one ring                  dropped; CREDIT_ERROR set
+Credit beyond 256 on one ring                  dropped; CREDIT_ERROR set, also when a pick takes one at the same edge
 ``line_ready`` low with a line shown           the line and every output hold; the next line is not loaded
 ``line_ready`` toggling every cycle            every shown line transfers exactly once
 ``m_axi_arready`` low with a request shown     address and length hold; nothing is repeated or skipped

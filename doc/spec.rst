@@ -189,7 +189,8 @@ needs has no free next slot. Both conditions come from registered flags.
 
 At the end of each column chunk every partition's open line is closed with
 its row count, so a line never mixes chunks or columns. A partition whose open
-line is empty closes nothing.
+line is empty closes nothing. The last group of a descriptor closes the open
+lines too.
 
 S2 holds up to 24 pending rows (three groups). Each cycle it writes, for each
 bank, the oldest pending row that targets that bank. A row's bank is its word
@@ -290,7 +291,9 @@ Instance            Macro                 Count Size (um)    Use
 ``u_bank0`` to 7    ``fakeregfile_64x64`` 8     8.36 x 28.0  staging, one read and one write port, bit mask
 =================== ===================== ===== ============ ==============================================
 
-Each macro sits behind a wrapper (``pv_ram``, ``stage_bank``). The project's
+Each macro sits behind a wrapper (``pv_ram``, ``stage_bank``), and the table's
+instance names are the wrappers', with the macro inside each as ``u_macro``
+(``u_bank3.u_macro``, say). The project's
 own simulation model of ``fakeregfile_64x64`` replaces the kit's, whose ports
 are wrong. Both models return X for a read and a write of one address sampled
 at one edge. Both macros have typical timing only, so their paths carry a 10%
