@@ -1,4 +1,4 @@
-// Front half of the data path: descriptor unit, AXI read, unpacker, partition
+// Unit testbench for the front half of the data path
 `timescale 1ns/1ps
 module tb_front;
   import biskra_pkg::*;
