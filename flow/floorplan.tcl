@@ -1,10 +1,9 @@
-# Floorplan: die from the netlist, macros, pins, taps, scan flops
+# Floorplan: die from the netlist, macros, pins, taps, scan flops, power grid
 
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
 
 read_kit
-read_verilog $netlist_file
+read_verilog [stage_file input]
 link_design $top_module
 read_constraints
 
@@ -65,15 +64,12 @@ foreach pass {1 2} {
     $pass $die_w $die_h $core_w $core_h $tap_area [expr {100.0 * $utilization}]]
 }
 
-# The channels in front of the macro pins take the pin escapes and the hold buffers,
-# so the placer may fill them only partly.
-foreach box $channel_boxes {
-  create_blockage -region $box -max_density $channel_density
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/pins.tcl
 source $flow_dir/scan_swap.tcl
 
 report_design_area
-save_stage 1_floorplan
+save_stage floorplan_scan
+
+source $flow_dir/pdn.tcl
+save_stage output

@@ -38,7 +38,6 @@ set bank_row_w [expr {8 * $bank_w + 4 * $channel}]
 set x [expr {$core_x1 - $bank_row_w}]
 set bank_y [expr {$core_y0 + $strip}]
 set bank_row_x0 $x
-set channel_boxes {}
 foreach inst [macro_instances] {
   $inst setPlacementStatus NONE
 }
@@ -47,7 +46,6 @@ foreach entry $banks {
   if {$index % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation MY -exact
     set x [expr {$x + $bank_w + $channel}]
-    lappend channel_boxes [list [expr {$x - $channel}] $bank_y $x [expr {$bank_y + $bank_h}]]
   } else {
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0 -exact
     set x [expr {$x + $bank_w}]
@@ -71,7 +69,6 @@ lassign [lindex $vectors 0] index inst
 place_macro -macro_name [$inst getName] -location [list $x $pv_y] -orientation MY -exact
 $inst setPlacementStatus FIRM
 set x [expr {$x + $pv_w + $channel}]
-lappend channel_boxes [list [expr {$x - $channel}] $pv_y $x [expr {$pv_y + $pv_h}]]
 lassign [lindex $vectors 1] index inst
 place_macro -macro_name [$inst getName] -location [list $x $pv_y] -orientation R0 -exact
 $inst setPlacementStatus FIRM

@@ -8,26 +8,32 @@ proc env_or {name default} {
   return $default
 }
 set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
-set netlist_file [env_or SYNTH_NETLIST $project_dir/build/synth/biskra_cpe.v]
 set sdc_file     [env_or SDC_FILE $project_dir/constraints/func.sdc]
 set layout_dir   [env_or LAYOUT_DIR $project_dir/build/layout]
-set threads      [env_or NUM_THREADS 8]
+set stage_input  [env_or INPUT ""]
+set stage_output [env_or OUTPUT ""]
 set top_module   biskra_cpe
 file mkdir $layout_dir
 
 # kit
 set vt_tags {R L SL}
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set macro_masters {fakeram_256x64 fakeregfile_64x64}
-set slow_libs {}
-foreach vt $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+# slow corner: the libraries of synthesis, macros last
+set slow_libs [env_or LIBERTY ""]
+if {$slow_libs eq ""} {
+  foreach vt {L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+    }
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  foreach macro $macro_masters {
+    lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+  }
 }
 
 # floorplan
@@ -35,11 +41,11 @@ set target_utilization 0.50
 set die_aspect 2.0
 # 1.35 um is 25 sites and 5 rows, so a 2:1 die keeps the core on the site grid
 set core_margin 1.35
-set tap_master_pattern TAPCELL_ASAP7_75t_R
+set tap_master_pattern TAPCELL_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 0.54
 set min_row_beside_macro 14.0
-set channel_density 60
 
 # pins
 set pin_layers_south {M5 M3}
@@ -55,14 +61,14 @@ set supply_voltage 0.70
 set rail_width 0.018
 set m5_width 0.120
 set m5_spacing 0.072
-set m5_pitch 5.40
+set m5_pitch 2.16
 set m5_offset 0.300
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 5.40
+set m6_pitch 2.70
 set m6_offset 0.513
 set m7_width 0.544
-set m7_spacing 0.480
+set m7_spacing 4.856
 set m7_pitch 10.80
 set m7_offset 2.000
 set m8_width 1.600
@@ -73,18 +79,17 @@ set m9_width 1.600
 set m9_spacing 1.100
 set m9_pitch 5.40
 set m9_offset 1.000
+set macro_m5_pitch 2.16
+set macro_m5_offset 0.50
 set bump_pitch 50.0
 set bump_landing 20.0
 
 # placement
 set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set scan_chains 40
 set scan_chain_limit 250
 set scan_balance_limit 0.05
-
-# slow-corner derates
-set ocv_derate 0.05
-set macro_typical_derate 0.10
 
 # shared steps
 proc read_kit {} {
@@ -99,30 +104,34 @@ proc read_kit {} {
   foreach lib $slow_libs {
     read_liberty $lib
   }
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
 }
 
+# The SDC carries the OCV and macro derates of the slow corner. M8 and M9 get the
+# extraction rules' resistance, without which the grid analysis stops (PSM-0021).
 proc read_constraints {} {
-  global sdc_file platform_dir ocv_derate macro_typical_derate macro_masters
+  global sdc_file platform_dir
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
-  set_timing_derate -early [expr {1.0 - $ocv_derate}]
-  set_timing_derate -late [expr {1.0 + $ocv_derate}]
-  # The macros have typical views only: their arcs are slowed on top of OCV.
-  foreach macro $macro_masters {
-    set_timing_derate -cell_delay -late [expr {(1.0 + $ocv_derate) * (1.0 + $macro_typical_derate)}] \
-      [get_lib_cells */$macro]
+}
+
+proc stage_file {name} {
+  global stage_input stage_output layout_dir
+  if {$name eq "input" || $name eq "output"} {
+    set path [set stage_$name]
+    if {$path eq ""} {
+      error "the stage needs its [string toupper $name] path in the environment"
+    }
+    return $path
   }
+  return $layout_dir/$name.odb
 }
 
 proc save_stage {name} {
-  global layout_dir
-  write_db $layout_dir/$name.odb
-  write_def $layout_dir/$name.def
+  set database [stage_file $name]
+  write_db $database
+  write_def [file rootname $database].def
 }
 
 proc macro_instances {} {

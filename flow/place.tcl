@@ -1,0 +1,54 @@
+# Placement: first global placement, scan stitching, timing-driven placement, repair, legalization
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit
+read_db [stage_file input]
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# first placement, for the chain order only
+global_placement -density $place_density -skip_io
+save_stage place_global
+source $flow_dir/scan_stitch.tcl
+
+# timing-driven placement of the stitched netlist
+global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
+save_stage place_timed
+
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+save_stage place_repaired
+
+detailed_placement
+improve_placement
+check_placement
+global_connect
+save_stage output
+
+# reports
+estimate_parasitics -placement
+set reports $layout_dir/reports
+file mkdir $reports
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+puts "scan_en: the port drives [llength [$scan_enable getITerms]] pins"
+
+# IR estimate on the bump sources, scaled from the default activity to the virus load
+report_power > $reports/place_power.rpt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $layout_dir/bumps_$net.vsrc -voltage_file $reports/ir_$net.csv
+}
+
+# congestion estimate, on a copy of the routes that is not saved
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -1,0 +1,238 @@
+# Scan stitching by location: chains per clock domain, balanced, ports joined
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set domain_of_port {clk core_clk pclk apb_clk}
+
+proc input_iterms {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Follow a clock pin back through clock gates, buffers and inverters to its port.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength [input_iterms $inst]] == 1} {
+      set net [[lindex [input_iterms $inst] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# scan flops and their domains
+set flops [dict create core_clk {} apb_clk {}]
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domain_of_port $port]} {
+    error "scan flop [$inst getName] is clocked from '$port', not from clk or pclk"
+  }
+  set clock [dict get $domain_of_port $port]
+  dict set domain [$inst getName] $clock
+  dict lappend flops $clock $inst
+}
+
+# A first synchronizer stage samples a flop of the other domain, or is named so.
+proc first_stage {inst} {
+  global domain
+  if {[regexp {meta} [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set source [[$driver getInst] getName]
+  return [expr {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$inst getName]]}]
+}
+
+# chains per domain: the split whose longest and shortest chains lie closest
+set core_count [llength [dict get $flops core_clk]]
+set apb_count [llength [dict get $flops apb_clk]]
+set total [expr {$core_count + $apb_count}]
+set best {}
+for {set apb_chains [expr {$apb_count > 0 ? 1 : 0}]} {$apb_chains < $scan_chains} {incr apb_chains} {
+  set core_chains [expr {$scan_chains - $apb_chains}]
+  set lengths {}
+  if {$apb_chains > 0} {
+    lappend lengths [expr {int(ceil(double($apb_count) / $apb_chains))}] [expr {$apb_count / $apb_chains}]
+  }
+  lappend lengths [expr {int(ceil(double($core_count) / $core_chains))}] [expr {$core_count / $core_chains}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
+  if {$best eq {} || $spread < [lindex $best 1]} {
+    set best [list $apb_chains $spread $longest]
+  }
+  if {$apb_count == 0} {
+    break
+  }
+}
+lassign $best apb_chains spread longest
+set chain_counts [dict create apb_clk $apb_chains core_clk [expr {$scan_chains - $apb_chains}]]
+puts [format "scan: %d core_clk and %d apb_clk flops in %d + %d chains, longest %d, spread %.1f %%" \
+  $core_count $apb_count [dict get $chain_counts core_clk] $apb_chains $longest [expr {100.0 * $spread}]]
+if {$longest > $scan_chain_limit} {
+  puts "scan: WARNING longest chain $longest exceeds $scan_chain_limit flops"
+}
+if {$spread > $scan_balance_limit} {
+  puts "scan: WARNING chain lengths differ by more than [expr {100.0 * $scan_balance_limit}] %"
+}
+
+# Order by location: each chain takes a vertical stripe of the domain's flops and runs
+# down its west half and back up its east half, so both ends lie near the north pins.
+proc by_x {a b} {
+  return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
+proc by_y {a b} {
+  return [expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}]
+}
+set chains {}
+foreach clock {apb_clk core_clk} {
+  set count [dict get $chain_counts $clock]
+  if {$count == 0} {
+    continue
+  }
+  set sorted [lsort -command by_x [dict get $flops $clock]]
+  set size [llength $sorted]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $size / $count}]
+    set last [expr {($index + 1) * $size / $count - 1}]
+    set stripe [lrange $sorted $first $last]
+    set middle [expr {[llength $stripe] / 2}]
+    set down [lsort -decreasing -command by_y [lrange $stripe 0 [expr {$middle - 1}]]]
+    set up [lsort -command by_y [lrange $stripe $middle end]]
+    set chain [concat $down $up]
+    for {set tail [expr {[llength $chain] - 1}]} {$tail > 0 && [first_stage [lindex $chain $tail]]} {incr tail -1} {}
+    if {$tail != [llength $chain] - 1} {
+      set moved [lindex $chain $tail]
+      set chain [concat [lreplace $chain $tail $tail] [list $moved]]
+    }
+    if {[first_stage [lindex $chain end]]} {
+      error "chain of $clock ends on a first synchronizer stage"
+    }
+    lappend chains [list $clock $chain]
+  }
+}
+
+# Free the scan outputs from their ties.
+proc free_output {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set buffer_master [$db findMaster $scan_out_buffer]
+set report [open $layout_dir/scan_chains.rpt w]
+puts $report "# scan chains of biskra_cpe, written by flow/scan_stitch.tcl"
+puts $report "# chain  domain    flops  first  last"
+set index 0
+foreach entry $chains {
+  lassign $entry clock chain
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan ports of chain $index are missing"
+  }
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $in_net
+  }
+  set previous $in_net
+  foreach flop $chain {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop]
+  }
+  free_output $scan_out
+  set out_net [$block findNet "scan_out\[$index\]"]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
+  }
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[[lindex $chain end] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%5d  %-8s  %5d  %s  %s" $index $clock [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  incr index
+}
+set index 0
+foreach entry $chains {
+  lassign $entry clock chain
+  puts $report "\nchain $index $clock"
+  incr index
+  foreach flop $chain {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+puts "scan: [llength $chains] chains stitched, report in $layout_dir/scan_chains.rpt"
