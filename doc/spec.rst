@@ -112,18 +112,23 @@ parameter stands in the RTL for six to eight lanes, with eight fixed for this
 block, because eight lanes are needed for the power-virus load (every staging
 bank written every cycle) and because lanes count more than size targets here.
 
-===== ===== ============ ========================================================
-Stage Edge  Unit         Work
-===== ===== ============ ========================================================
-R0    1     axi_read     beat sampled at the pins into a two-entry buffer
-U1    2     unpacker     two-beat window aligned to the running bit offset
-U2    3     unpacker     eight W-bit codes cut and zero-extended, lane valid mask
-P1    4     partition    CRC-32C or radix field (key chunk); PV read sampled (payload chunk)
-P2    5     partition    IDs registered; PV write sampled once per eight key rows
-S1    6     scatter      rank among lanes with the same ID, position from the fill count, line allocation
-S2    7     scatter      window picks the oldest pending row for each bank
-S3    8     crossbar     rows steered to the banks, write sampled by the banks
-===== ===== ============ ========================================================
+===== ======= ============ ======================================================
+Stage Edge    Unit         Work
+===== ======= ============ ======================================================
+R0    t       axi_read     beat sampled at the pins into a two-entry buffer
+R1    t + 1   unpacker     beat moved from the buffer into the unpacker's low-beat register
+U1    t + 2   unpacker     two-beat window aligned to the running bit offset
+U2    t + 3   unpacker     eight W-bit codes cut and zero-extended, lane valid mask
+P1    t + 4   partition    CRC-32C or radix field (key chunk); PV read sampled (payload chunk)
+P2    t + 5   partition    IDs registered; PV write sampled once per eight key rows
+S1    t + 6   scatter      rank among lanes with the same ID, position from the fill count, line allocation
+S2    t + 7   scatter      window picks the oldest pending row for each bank
+S3    t + 8   crossbar     rows steered to the banks, write sampled by the banks
+===== ======= ============ ======================================================
+
+A beat that the unpacker is already waiting for, because the codes of a group
+straddle into it, skips R1. Each new column chunk leaves two empty groups in
+the pipeline.
 
 Latency
 ~~~~~~~
@@ -293,7 +298,8 @@ Instance            Macro                 Count Size (um)    Use
 
 Each macro sits behind a wrapper (``pv_ram``, ``stage_bank``), and the table's
 instance names are the wrappers', with the macro inside each as ``u_macro``
-(``u_bank3.u_macro``, say). The project's
+(``u_bank3.u_macro``, say). The staging banks stand at the top, and the PV
+wrappers inside the partition unit (``u_partition.u_pv0.u_macro``). The project's
 own simulation model of ``fakeregfile_64x64`` replaces the kit's, whose ports
 are wrong. Both models return X for a read and a write of one address sampled
 at one edge. Both macros have typical timing only, so their paths carry a 10%
@@ -339,8 +345,9 @@ Latency
 ~~~~~~~
 
 Eight edges from a beat at the pins to the first row's bank write, against a
-limit of nine: one edge each for R0, U1, U2, P1, P2, S1, S2 and the bank write
-at S3. One cycle is held in reserve for a stage that timing closure may split.
+limit of nine: one edge each for R1, U1, U2, P1, P2, S1, S2 and the bank write
+at S3, after the beat is sampled at R0. One cycle is held in reserve for a
+stage that timing closure may split.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
