@@ -109,7 +109,7 @@ Port                 Dir   Width Description
 ``apb_pwdata``       in    32    write data
 ``apb_pstrb``        in    4     byte strobes; a strobe of 0 leaves that byte as it was
 ``apb_prdata``       out   32    read data, from a register
-``apb_pready``       out   1     from a register; low while ``presetn`` is asserted, else high
+``apb_pready``       out   1     from a register; low while the APB domain is in reset, else high
 ``apb_pslverr``      out   1     from a register; error of the access, see the register map
 ``apb_irq``          out   1     from a register; see IRQ_STATUS
 ==================== ===== ===== =================================================
@@ -282,7 +282,12 @@ CREDIT_ERROR                cleared                             kept
 The fabric's read port and the cores' rings share ``rst_n`` with the engine,
 so no read response or credit from before a reset can arrive after it. After
 ``rst_n`` is released, each ring returns one credit for each free line of its
-buffer. An access in the first ``pclk`` cycle after ``presetn`` is released is
+buffer.
+
+The APB domain is in reset from the first ``pclk`` edge at which ``presetn`` is
+seen low until two edges after it is released, because the reset passes
+through the synchronizer. ``apb_pready`` is low for that time, so an access
+started in the first ``pclk`` cycle after the release waits for it and is then
 taken normally. A PUSH in the first ``pclk`` cycles after ``rst_n`` is released
 may still fail, until STATUS.CORE_RESET reads 0.
 
