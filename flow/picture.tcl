@@ -11,13 +11,15 @@ foreach macro $macro_masters {
 }
 read_def [env_or PICTURE_DEF $layout_dir/place.def]
 
-set picture [env_or PICTURE $project_dir/doc/layout_placed.png]
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Instances/Macros" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1000 $picture
+set picture [file normalize [env_or PICTURE $project_dir/doc/layout_placed.png]]
+file delete $picture
+
+# cells, macros and pins: the grid and the rails are left out
+set hidden {}
+foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1000 {*}$hidden $picture
+if {![file exists $picture]} {
+  error "no picture written to $picture"
+}
