@@ -1,0 +1,139 @@
+# Biskra-CPE: RTL to GDS in ASAP7
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := biskra_cpe
+CONFIG := signoff/$(TOP).toml
+
+# build/ is a link to a cache in a working tree and may be missing in a fresh
+# checkout, where it becomes a plain folder.
+ifeq ($(wildcard build/.),)
+  $(shell if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir -p build; fi)
+endif
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+# Sources
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(sort $(wildcard constraints/*.sdc))
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x64 fakeregfile_64x64
+
+SS_LVT := SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz \
+  SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz
+SS_SLVT := INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz
+LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
+  $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+export PLATFORM_DIR LIBERTY
+
+.PHONY: all synth floorplan pdn place cts route finish views signoff ci eqcheck early model clean FORCE
+
+all: finish
+
+# Content stamps
+# A stamp holds the hash of its inputs' content and is rewritten only when
+# that hash changes, so a stage is redone on new content and never on a new
+# date alone.
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/synth.hash: $(RTL) $(SDC) design.json $(TOOL_INPUTS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_KEEP="$(SYNTH_KEEP)" $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Layout
+# Each stage runs flow/STAGE.tcl, which reads the database of the stage before
+# it from LAYOUT_DIR and writes its own there.
+LAYOUT_DIR := $(BUILD)/layout
+STAGES := floorplan pdn place cts route finish
+FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(sort $(wildcard flow/*)))
+
+stage_db.floorplan := 1_floorplan
+stage_db.pdn := 2_pdn
+stage_db.place := 3_place
+stage_db.cts := 4_cts
+stage_db.route := 5_route
+stage_db.finish := 6_final
+
+stage_input.floorplan := $(SYNTH_NETLIST)
+stage_input.pdn := $(LAYOUT_DIR)/1_floorplan.odb
+stage_input.place := $(LAYOUT_DIR)/2_pdn.odb
+stage_input.cts := $(LAYOUT_DIR)/3_place.odb
+stage_input.route := $(LAYOUT_DIR)/4_cts.odb
+stage_input.finish := $(LAYOUT_DIR)/5_route.odb
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc \
+  LAYOUT_DIR=$(LAYOUT_DIR) NUM_THREADS=$(THREADS)
+
+define layout_stage
+$(STAMPS)/$(1).hash: $(stage_input.$(1)) flow/$(1).tcl $$(FLOW_SHARED) $(SDC) $(TOOL_INPUTS)
+
+$(1): $(LAYOUT_DIR)/$(stage_db.$(1)).odb
+
+$(LAYOUT_DIR)/$(stage_db.$(1)).odb: $(STAMPS)/$(1).hash
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# finish also writes the DEF and the GDS that sign-off reads
+FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+$(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb
+
+# Macro views for sign-off
+# Copies of the kit's Liberty without internal and leakage power, because
+# sign-off counts each macro's power from the limits. Timing is unchanged.
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/,$(addsuffix .lib,$(MACROS)))
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/%.lib: $(LIB_DIR)/%.lib Makefile
+	@mkdir -p $(@D)
+	awk 'skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } \
+	  /^[ \t]*internal_power[ \t]*\(/ { skip = 1; depth = gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } \
+	  /^[ \t]*cell_leakage_power[ \t]*:/ { next } \
+	  { print }' $< > $@
+
+# Sign-off
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
+	signoff run $(CONFIG)
+
+early: $(SYNTH_NETLIST) $(VIEWS)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early
+
+# Equivalence of the synthesized netlist and the RTL
+eqcheck: $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL)
+
+# Reference model
+model:
+	python3 model/biskra_model.py
+
+ci: early
+	signoff run $(CONFIG) --only lock,design --out $(BUILD)/signoff/design
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/stamps
