@@ -49,14 +49,15 @@ for {set x $first} {$x < $die_x1} {set x [expr {$x + $period}]} {
   lappend m5_blocked [list [expr {$x - $clearance}] [expr {$x + 2 * $m5_width + $m5_spacing + $clearance}]]
 }
 
-proc free_track {layer x} {
+# Nearest track to x that is free of straps and lies east of the pin before it.
+proc free_track {layer x after} {
   global m5_blocked
   lassign [track_grid $layer] origin step
   set index [expr {round(($x - $origin) / $step)}]
   for {set offset 0} {$offset < 40} {incr offset} {
     foreach candidate [list [expr {$index + $offset}] [expr {$index - $offset}]] {
       set position [expr {$origin + $candidate * $step}]
-      set clear 1
+      set clear [expr {$position > $after}]
       if {$layer eq "M5"} {
         foreach range $m5_blocked {
           if {$position > [lindex $range 0] && $position < [lindex $range 1]} {
@@ -80,9 +81,11 @@ proc spread_pins {ports x_start x_end y layers} {
   set step [expr {($x_end - $x_start) / double($count)}]
   set used [dict create]
   set index 0
+  set previous -1.0
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set x [free_track $layer [expr {$x_start + ($index + 0.5) * $step}]]
+    set x [free_track $layer [expr {$x_start + ($index + 0.5) * $step}] [expr {$previous + 0.05}]]
+    set previous $x
     set key "$layer:[format %.3f $x]"
     if {[dict exists $used $key]} {
       error "pin $port would share $layer track at $x"
