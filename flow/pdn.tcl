@@ -34,8 +34,8 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Bumps: a checkerboard at the bump pitch, centred on the die in x, with one row on the
-# bank row's centre line. Each bump lands on a square of M9; its sources are the points
+# Bumps: a checkerboard at the bump pitch, centred on the die in x with as many columns
+# as fit, and with one row on the bank row's centre line. Each bump lands on a square of M9; its sources are the points
 # where the bump net's M8 straps cross its M9 straps under that square.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -52,9 +52,17 @@ foreach inst [macro_instances] {
   }
 }
 set half [expr {$bump_landing / 2.0}]
-set x_first [expr {($die_x0 + $die_x1) / 2.0 - $bump_pitch / 2.0}]
-while {$x_first - $bump_pitch - $half >= $die_x0} {
-  set x_first [expr {$x_first - $bump_pitch}]
+set x_first {}
+foreach phase {0.0 0.5} {
+  set x [expr {($die_x0 + $die_x1) / 2.0 - $phase * $bump_pitch}]
+  while {$x - $bump_pitch - $half >= $die_x0} {
+    set x [expr {$x - $bump_pitch}]
+  }
+  set columns [expr {int(floor(($die_x1 - $half - $x) / $bump_pitch)) + 1}]
+  if {$x_first eq {} || $columns > $most_columns} {
+    set x_first $x
+    set most_columns $columns
+  }
 }
 set y_first $bank_y_center
 while {$y_first - $bump_pitch - $half >= $die_y0} {
