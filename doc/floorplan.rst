@@ -1,0 +1,203 @@
+Biskra-CPE floorplan and power grid
+===================================
+
+The block is laid out flat in ASAP7, with the data flowing from west to east:
+the APB registers, the descriptor unit, the AR generator and the R input and
+unpacker sit in the west, the PV macros and the partition unit in the middle,
+and the staging banks, line table, arbiter and emitter in the east. The layout
+scripts are in flow/, with every size and margin in flow/settings.tcl, and run
+as stages (floorplan, then placement), each of which writes a database and a
+DEF to build/layout/.
+
+Die
+---
+
+The die is a 2:1 rectangle sized from the netlist. The floorplan stage sums
+the area of the standard cells, counting every flop at the size of its scan
+twin, and of the macros, and makes the core twice that area. It then places
+the macros and the taps, measures the taps' area and sizes the core once more
+with them. The core margin is 1.35 um (25 sites, 5 rows), which keeps both the
+2:1 die and the core on the site and row grid.
+
+On the synthesized netlist of 71,496 cells this gave:
+
+=========================== =======================
+Item                        Value
+=========================== =======================
+standard cells (scan size)  10,629 um2
+macros                      3,277 um2
+taps                        112 um2
+die                         240.84 x 120.42 um
+core                        238.14 x 117.72 um
+utilization at floorplan    50.01 %
+=========================== =======================
+
+Pins
+----
+
+Every AXI, line-stream and credit pin is on the south edge, in bit order from
+west to east. The AXI pins take the west half in the order of the interface
+tables (AR channel, then R channel), and the line-stream and credit pins take
+the east half. APB, scan, clocks and resets are on the north edge, with the
+APB pins and ``pclk`` in the west and ``clk`` near the middle.
+
+The south edge holds 617 pins at 0.35 to 0.40 um. The pins alternate between
+M5 and M3, so that neighbours on one layer stand about 0.75 um apart, and an
+M5 pin never sits on an M5 strap (each is moved to the nearest free track that
+keeps the bit order). M3 carries no supply, and M4 and M6 stay free for
+horizontal escapes. The order is listed in doc/pin_order.csv, which
+scripts/pin_order.py writes from the floorplan DEF.
+
+Macros
+------
+
+=================== =========== ============================================
+Macros              Orientation Place
+=================== =========== ============================================
+``u_bank0`` to 7    MY, R0      one row above the south strip, flush east
+``u_pv0``, ``u_pv1`` MY, R0      north core edge, centred on the die
+=================== =========== ============================================
+
+All macro pins are M4 shapes on the west edge, so a macro may only be placed
+R0 (pins west) or MY (pins east). The banks stand in four pairs, MY on the
+west and R0 on the east, so that both banks of a pair face one channel. The
+backs of neighbouring pairs abut, and the last bank is flush with the east
+core edge. The PV pair is built the same way, and the partition logic takes
+its channel and the rows below it.
+
+Every channel is 15.12 um wide: 14 um of rows, which is the shortest row piece
+that still gets its taps, plus a 0.54 um halo on each side. A channel carries
+the 208 signal pins of each of its two banks, that is 416 escapes, against
+about 1,100 vertical tracks on M3, M5 and M7 across its width, and room for
+about five hold buffers on each of the 288 input pins (about 85 um2 of
+BUFx2 in 400 um2 of rows). The south strip under the banks is 14.58 um of
+rows, for the same reason, and holds the registers of the south pins.
+
+The halo of 0.54 um (two rows, ten sites) is cut out of the rows around every
+macro. It keeps cell rails and M1/M2 pins off the macro edge, so that the
+router reaches the M4 pins from M4 or from M5 above without a conflict. With
+the synthesized netlist the PV macros stand 33 um above the bank row.
+
+Power grid
+----------
+
+The grid is sized for the power-virus load, first estimated at 65 to 85 mW at
+0.70 V, of which the ten macros draw 30 mW. At 85 mW each rail carries 121 mA,
+and the limit of 2.4 % is 16.8 mV per rail. The layer resistances below are
+the platform's per-micron values at minimum width (M8 and M9 from the
+extraction rules), about 0.4 ohm a square on every layer from M5 to M9.
+
+===== ========== ========= ========= ============ ==================
+Layer Direction  Width um  Pitch um  Share of     Use
+                                     layer
+===== ========== ========= ========= ============ ==================
+M1/M2 horizontal 0.018     0.54      rails        cell rails
+M5    vertical   0.12      2.16      11 %         rails to mesh
+M6    horizontal 0.288     2.70      21 %         mesh
+M7    vertical   0.544     10.80     10 %         mesh
+M8    horizontal 1.60      5.40      59 %         power only
+M9    vertical   1.60      5.40      59 %         power only, bumps
+===== ========== ========= ========= ============ ==================
+
+The pitch is that of one VDD and one VSS strap. The drop splits into a local
+part, from the rails up to M8, and a global part, the spreading from the bumps
+over M8 and M9:
+
+* Local. At the virus density (85 mW over 0.029 mm2, 4.2 mA/mm2 at the
+  rails) the rails fed every 2.16 um lose well under 0.1 mV. The V2 to V4
+  stacks between rails and M5 carry about 4 uA each, 0.2 mV. M5 collects a
+  2.16 um band between M6 straps 2.7 um apart, and M6 a 2.7 um band between
+  M7 straps 10.8 um apart, each about 0.3 mV. M7 at 0.544 um (a width that
+  passed the sign-off deck before) loses 0.2 mV between M8 straps. Together
+  the local part is about 1.5 mV.
+* Global. M8 and M9 at 1.6 um on a 5.4 um pitch give each net 1.2 ohm a
+  square in each direction, 0.9 with M6 and M7 in parallel. With a bump of
+  each rail every 5,000 um2 (radius 40 um) and the current entering over a
+  20 um landing square (radius 11 um), the spreading drop is
+  I R/(2 pi) (ln(40/11) - 1/2), about 3 mV for 24 mA a bump, and about
+  twice that at the die edge beyond the outer bumps.
+
+The estimate is therefore 8 to 10 mV, 1.2 to 1.4 % of the supply. M8 and M9
+are held to 1.6 um with 1.1 um of space, since the LEF asks for 1.0 um beside
+wires over 1 um wide and caps M8 at 2.0 um. The cut pitches of 0.078 um
+between M6 and M7 and 0.114 um between M8 and M9 keep the via arrays clear of
+the V6 spacing rule and of the GDS check.
+
+Each macro has its own grid: M5 straps on a 2.16 um pitch across its M4
+supply pins, joined to the M6 straps of the core grid. The macro grid has no
+halo, so that the core straps still reach the rails that end at the row cut
+beside a macro.
+
+Bumps
+-----
+
+The bumps form a checkerboard of VDD and VSS at a 50 um pitch. Their columns
+are centred on the die with as many as fit, and one bump row lies on the
+centre line of the bank row, so that the staging banks, the densest load,
+are fed from directly above. Each bump lands on a 20 um square of M9, and its
+IR sources are the points where the bump's own M8 straps cross its M9 straps
+under that square (9 to 16 points a bump). The floorplan stage writes them as
+``build/layout/power_sources.toml`` (a ``[power]`` table with
+``sources.VDD`` and ``sources.VSS`` that the sign-off configuration can
+include), and as one source file per net for the router's grid analysis.
+
+Taps and scan
+-------------
+
+Taps and end caps are TAPCELL_ASAP7_75t_L at the kit's 25 um distance, placed
+after the macros so that every row piece is closed by end caps.
+
+Right after the floorplan every DFFHQN flop becomes its SDFH twin in the same
+Vt, with its scan enable on ``scan_en``. The eight asynchronous-clear flops of
+the reset synchronizers keep their cells. After a first global placement the
+flops are stitched by location into 40 chains. Each flop's clock is traced
+through the clock gates to ``clk`` or ``pclk``, and chains never mix the two
+domains. The split between domains is the one whose chain lengths lie closest,
+the APB chains take the lowest indices, and each chain runs down the west half
+of a vertical stripe of flops and back up its east half, so that both ends lie
+near the north pins. A chain never ends on the first stage of a synchronizer.
+Each chain ends in a buffer on its ``scan_out`` port, whose tie cell is
+removed, and ``scan_en`` gets its buffer tree from the repair step.
+``build/layout/scan_chains.rpt`` lists the domain and flops of every chain.
+
+Placement
+---------
+
+Placement runs a first wire-length placement for the chain order, then a
+timing- and routability-driven placement of the stitched netlist at a target
+density of 0.62, repair of slew, load and fanout (with the ports under case
+analysis, so that ``scan_en`` is buffered too), and legalization with an
+improvement pass. Timing is reported at the slow corner: SS libraries, the
+project SDC with its 5 % OCV derates and the 10 % derate of the macros'
+typical views, and wires estimated from the placement.
+
+Results of the placement run on the synthesized netlist (ideal clocks):
+
+========================== =========================================
+Figure                     Value
+========================== =========================================
+utilization after repair   51 % (14,427 um2)
+setup WNS / TNS            +28.1 ps / 0
+hold WNS (before the tree) -11.2 ps
+global route usage         21.2 %, no overflow, 3.9 % of gcells over 100 %
+scan chains                37 core_clk and 3 apb_clk, 255 to 341 flops
+IR drop at 85 mW (scaled)  2.2 % VDD, 1.8 % VSS
+========================== =========================================
+
+The IR figures come from the router's grid analysis on the placed netlist with
+the bump sources. That analysis prices every net at the default activity
+(188 mW), and the drop is scaled to the 85 mW estimate, since a static drop is
+linear in the current. That run had four bump columns, and the grid with five
+columns has not yet been analysed. doc/layout_placed.png shows the placed
+cells and macros without the grid.
+
+Check
+-----
+
+scripts/check_floorplan.py reads the placed DEF, the floorplan DEF, the macro
+LEFs, flow/settings.tcl and the chain report, and prints one line for each
+check: utilization at the floorplan (50 +- 1 %), the 2:1 outline, pin sides
+and bit order, macro orientation, pairing, grid and keep-outs, the routing
+layers of the settings (M1 to M7), and the chains traced through the DEF
+(count, length of at most 250, lengths within 5 %, domains from the report,
+no chain ending on a synchronizer). It exits with 1 on any miss.
