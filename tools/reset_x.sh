@@ -47,6 +47,7 @@ if [ -n "$netlist" ]; then
   {
     echo "$out/netlist/netlist_rvt.v"
     ls "$cells"/asap7sc7p5t_*_RVT_*.v
+    ls "$cells"/empty.v 2> /dev/null
     echo sim/fakeram_256x64.v
     echo sim/fakeregfile_64x64.v
   } > "$list"
