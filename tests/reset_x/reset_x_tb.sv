@@ -162,6 +162,9 @@ module reset_x_tb;
 
   // Assert the chosen resets after the delay, hold them for the minimum
   // width, release them together and let the block idle.
+  bit core_was_reset = 1'b0;
+  bit apb_was_reset = 1'b0;
+
   task automatic pulse_reset(bit core, bit apb, int unsigned delay);
     time start;
 
@@ -189,17 +192,26 @@ module reset_x_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
 
-    // idle values once both domains are out of reset
+    core_was_reset |= core;
+    apb_was_reset |= apb;
+
+    // Idle values once both domains are out of reset, for a domain that has
+    // been reset in this run, because a running start leaves the other one
+    // with whatever it held.
     #(IDLE_TIME);
     @(negedge clk);
-    check_value("m_axi_arvalid", m_axi_arvalid, 1'b0);
-    check_value("m_axi_rready", m_axi_rready, 1'b1);
-    check_value("line_valid", line_valid, 1'b0);
-    check_value("credit_ready", credit_ready, 1'b1);
+    if (core_was_reset) begin
+      check_value("m_axi_arvalid", m_axi_arvalid, 1'b0);
+      check_value("m_axi_rready", m_axi_rready, 1'b1);
+      check_value("line_valid", line_valid, 1'b0);
+      check_value("credit_ready", credit_ready, 1'b1);
+    end
     @(negedge pclk);
-    check_value("apb_pready", apb_pready, 1'b1);
-    check_value("apb_pslverr", apb_pslverr, 1'b0);
-    check_value("apb_irq", apb_irq, 1'b0);
+    if (apb_was_reset) begin
+      check_value("apb_pready", apb_pready, 1'b1);
+      check_value("apb_pslverr", apb_pslverr, 1'b0);
+      check_value("apb_irq", apb_irq, 1'b0);
+    end
   endtask
 
   // The resets leave X for low at 1 ps, before the first clock edge, because
