@@ -181,15 +181,21 @@ setup WNS / TNS            +28.1 ps / 0
 hold WNS (before the tree) -11.2 ps
 global route usage         21.2 %, no overflow, 3.9 % of gcells over 100 %
 scan chains                37 core_clk and 3 apb_clk, 255 to 341 flops
-IR drop at 85 mW (scaled)  2.2 % VDD, 1.8 % VSS
+IR drop at 85 mW (scaled)  1.7 % VDD, 2.2 % VSS
 ========================== =========================================
 
 The IR figures come from the router's grid analysis on the placed netlist with
 the bump sources. That analysis prices every net at the default activity
 (188 mW), and the drop is scaled to the 85 mW estimate, since a static drop is
-linear in the current. That run had four bump columns, and the grid with five
-columns has not yet been analysed. doc/layout_placed.png shows the placed
-cells and macros without the grid.
+linear in the current. Both rails stay under the 2.4 % limit at 85 mW but not
+at 188 mW (3.8 % and 4.9 %), so the grid holds only if the virus load stays
+near the estimate. doc/layout_placed.png shows the placed cells and macros of
+this run without the grid (flow/picture.tcl, reduced to 16 colours).
+
+The chains miss two rules on this netlist. Its 11,827 scan flops need at least
+296 flops a chain on 40 chains, over the limit of 250, and the 1,021 APB flops
+fit no whole number of chains within 5 % of the core chains (the closest split
+gives 341 against 292).
 
 Check
 -----
