@@ -24,8 +24,8 @@ Port            Dir   Width   Description
 ``presetn``     in    1       APB domain reset, active low, asynchronous assert
 ``scan_en``     in    1       scan shift enable; also the clock gates' test enable
 ``test_mode``   in    1       bypasses the reset synchronizers
-``scan_in``     in    40      scan chain inputs
-``scan_out``    out   40      scan chain outputs, low in the RTL until insertion
+``scan_in``     in    56      scan chain inputs
+``scan_out``    out   56      scan chain outputs, low in the RTL until insertion
 =============== ===== ======= ==================================================
 
 ``scan_en`` and ``test_mode`` must be low in functional operation.

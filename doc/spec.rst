@@ -283,7 +283,7 @@ Scan
 
 Every flop except the reset synchronizers' is a scan flop on a chain. Chains
 never mix clock domains, none holds more than 250 flops, and their lengths are
-within 5% of each other. The RTL top carries 40 scan inputs and outputs, with
+within 5% of each other. The RTL top carries 56 scan inputs and outputs, with
 the outputs tied low until the chains are stitched in the layout.
 
 Memories
@@ -361,7 +361,10 @@ document (doc/floorplan.rst).
 Scan
 ~~~~
 
-The chain count is fixed at 40 in the RTL top. With about 9,000 scan flops,
-chains hold about 225 flops, inside the 250 limit with room for growth, and
-the split between the two clock domains is chosen so that every chain is
-within 5% of the others.
+The chain count was fixed at the first synthesis, which gave 11,835
+registers: 8 reset synchronizer flops outside the chains, 1,021 scan flops in
+the APB domain and about 10,806 in the core domain. Chains never mix domains,
+so the APB domain takes 5 chains of about 204 flops and the core domain 51
+chains of about 212, 56 in all. The longest is 15% under the 250 limit, and
+the two lengths are 4% apart, inside the 5% balance rule. A change of a few
+percent in the register count keeps both rules.

@@ -8,7 +8,7 @@ module biskra_cpe
   import biskra_pkg::*;
 #(
   parameter int LANES = 8,
-  parameter int SCAN_CHAINS = 40
+  parameter int SCAN_CHAINS = 56
 ) (
   // clocks and resets
   input  logic                   clk,
