@@ -87,7 +87,7 @@ set bump_landing 20.0
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set scan_chains 40
+set scan_chains 56
 set scan_chain_limit 250
 set scan_balance_limit 0.05
 
