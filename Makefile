@@ -35,7 +35,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan pdn place cts route finish views signoff ci eqcheck early model clean FORCE
+.PHONY: all synth floorplan place cts route finish views signoff ci eqcheck early model clean FORCE
 
 all: finish
 
@@ -63,44 +63,35 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	SYNTH_KEEP="$(SYNTH_KEEP)" $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Layout
-# Each stage runs flow/STAGE.tcl, which reads the database of the stage before
-# it from LAYOUT_DIR and writes its own there.
+# Each stage runs flow/STAGE.tcl on the database named by INPUT and writes
+# the one named by OUTPUT, with a DEF beside it.
 LAYOUT_DIR := $(BUILD)/layout
-STAGES := floorplan pdn place cts route finish
-FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(sort $(wildcard flow/*)))
-
-stage_db.floorplan := 1_floorplan
-stage_db.pdn := 2_pdn
-stage_db.place := 3_place
-stage_db.cts := 4_cts
-stage_db.route := 5_route
-stage_db.finish := 6_final
+STAGES := floorplan place cts route finish
+FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(sort $(wildcard flow/*.tcl)))
 
 stage_input.floorplan := $(SYNTH_NETLIST)
-stage_input.pdn := $(LAYOUT_DIR)/1_floorplan.odb
-stage_input.place := $(LAYOUT_DIR)/2_pdn.odb
-stage_input.cts := $(LAYOUT_DIR)/3_place.odb
-stage_input.route := $(LAYOUT_DIR)/4_cts.odb
-stage_input.finish := $(LAYOUT_DIR)/5_route.odb
+stage_input.place := $(LAYOUT_DIR)/floorplan.odb
+stage_input.cts := $(LAYOUT_DIR)/place.odb
+stage_input.route := $(LAYOUT_DIR)/cts.odb
+stage_input.finish := $(LAYOUT_DIR)/route.odb
 
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc \
-  LAYOUT_DIR=$(LAYOUT_DIR) NUM_THREADS=$(THREADS)
+LAYOUT_ENV = SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(LAYOUT_DIR)
 
 define layout_stage
 $(STAMPS)/$(1).hash: $(stage_input.$(1)) flow/$(1).tcl $$(FLOW_SHARED) $(SDC) $(TOOL_INPUTS)
 
-$(1): $(LAYOUT_DIR)/$(stage_db.$(1)).odb
+$(1): $(LAYOUT_DIR)/$(1).odb
 
-$(LAYOUT_DIR)/$(stage_db.$(1)).odb: $(STAMPS)/$(1).hash
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(LAYOUT) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
+	$(LAYOUT_ENV) INPUT=$(stage_input.$(1)) OUTPUT=$$@ $(LAYOUT) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # finish also writes the DEF and the GDS that sign-off reads
-FINAL_DEF := $(LAYOUT_DIR)/6_final.def
-FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
-$(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb
+FINAL_DEF := $(LAYOUT_DIR)/finish.def
+FINAL_GDS := $(LAYOUT_DIR)/finish.gds
+$(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
 
 # Macro views for sign-off
 # Copies of the kit's Liberty without internal and leakage power, because

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/biskra_cpe.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/finish.def"
+gds = "build/layout/finish.gds"
 
 # Modes
 [[mode]]
@@ -14,6 +14,58 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Ports
+# Every input is driven by a BUFx2 and every output sees 4 fF, as the SDC sets.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# credit_ready takes the line stream's output budget.
+[[timing.port]]
+name = "credit_ready"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+# In func the scan ports take the smallest budgets of the core ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.470]
+
+# Shift keeps the functional budgets on the 10 ns clocks, and gives the
+# tester 2 ns of the period at the scan ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "line_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 # Macros
 # The kit has typical timing only. The Liberty views are run-time copies of
@@ -46,3 +98,38 @@ reason = "fixed AXI attributes: 32-byte INCR bursts with ID 0, normal non-cachea
 what = "unread_input"
 names = ["m_axi_rid"]
 reason = "every burst is issued with ID 0 and returns in order, so the read ID is not needed"
+
+# Crossings
+# Test mode bypasses the reset synchronizers, so in shift the resets reach
+# the synchronous reset logic directly and the tester holds them.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "test_mode bypasses the reset synchronizers; in shift the tester holds both resets steady"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets, each released through a two-flop synchronizer with an asynchronous clear in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_queue.write_gray*", "u_descriptor_queue.read_gray*", "u_completion_queue.write_gray*", "u_completion_queue.read_gray*"]
+reason = "queue pointers in Gray code, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_descriptor_queue.g_word*", "u_completion_queue.g_word*"]
+reason = "queue words, copied into the head register only once the synchronized write pointer marks them full"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.gate_open*"]
+reason = "CTRL.GATE_OPEN, a quasi-static level, through two flops into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_emitter.u_credits.credit_error*"]
+reason = "CREDIT_ERROR, a sticky level, through two flops into the APB domain"
