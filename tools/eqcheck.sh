@@ -44,7 +44,8 @@ hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: 3000
+threads: 4
 JOB
 
 cd "$work"
-"${EQCHECK:-eqcheck}" --config job.yaml --threads 4
+"${EQCHECK:-eqcheck}" --config job.yaml
