@@ -1,10 +1,11 @@
 # Scan ports, with budgets {input output} set by the mode file
 
 # Chains never mix domains. The stitching puts the APB flops on the first
-# chains and picks their number for the most even lengths, which is 3 with
-# 1,021 APB and 10,806 core flops. Keep apb_chains equal to its choice.
-set apb_chains 3
-set chains 40
+# chains and picks their number for the most even lengths, which is 5 of the
+# 56 with 1,021 APB and 10,806 core flops. Keep apb_chains equal to its
+# choice.
+set apb_chains 5
+set chains [llength [get_ports {scan_in[*]}]]
 
 set apb_scan_in {}
 set apb_scan_out {}
