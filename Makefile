@@ -119,9 +119,10 @@ early: $(SYNTH_NETLIST) $(VIEWS)
 eqcheck: $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(BUILD)/eqcheck $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL)
 
-# Reference model
+# Reference model: the functional run and the uniform-key rate estimate
 model:
 	python3 model/biskra_model.py
+	python3 model/scatter_rate.py
 
 ci: early
 	signoff run $(CONFIG) --only lock,design --out $(BUILD)/signoff/design
