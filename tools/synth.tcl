@@ -48,6 +48,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # otherwise be taken out.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Synthesis alone adds 5% of late derate to the paths between registers, so
+# that the netlist leaves the layout some 45 ps for what placement and the
+# tree take beyond the estimate.
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
