@@ -91,6 +91,37 @@ set scan_chains 56
 set scan_chain_limit 250
 set scan_balance_limit 0.05
 
+# clock tree
+# Cells are LVT like the flops, so that the tree follows the data across the
+# corners. The skew limit is the sign-off window for port registers (30 ps of
+# the mean), which a balanced tree keeps about its mean.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_wire_layer M5
+set setup_margin 0
+set hold_margin 5
+# fast corner: the same libraries at FF, with the macros' typical views again
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+
+# global and detailed routing
+# The crowded gcells lie above the bank row and carry horizontal wires, while
+# the vertical layers have a third more tracks, so the horizontal layers keep
+# more of their capacity.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.20 M6 0.10 M7 0.15}
+# Detailed routing starts only above this setup slack after the repair on
+# global routes (2 % of the period).
+set route_start_slack -19
+
+# finishing
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]
+
 # shared steps
 proc read_kit {} {
   global tech_lef platform_dir vt_tags macro_masters slow_libs
@@ -164,4 +195,53 @@ proc scan_twin {master_name} {
 
 proc is_scan_flop {master_name} {
   return [regexp {^SDFH} $master_name]
+}
+
+# Both corners in one session, for the stages after the tree. Each library
+# goes to its corner, macros' typical views to both.
+proc read_kit_corners {} {
+  global tech_lef platform_dir vt_tags macro_masters slow_libs fast_libs
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Register clock arrivals of each tree at each corner, macros left out, each
+# register at the middle of its early and late arrival.
+proc report_clock_trees {} {
+  global macro_masters
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] < 0} {
+        lappend pins $pin
+      }
+    }
+    foreach corner {slow fast} {
+      set times {}
+      foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+          lappend times [expr {($early + $late) / 2.0}]
+        }
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts [format "clock tree %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
+        $name $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+    }
+  }
 }
