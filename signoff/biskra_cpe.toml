@@ -96,8 +96,8 @@ reason = "fixed AXI attributes: 32-byte INCR bursts with ID 0, normal non-cachea
 
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rid"]
-reason = "every burst is issued with ID 0 and returns in order, so the read ID is not needed"
+names = ["m_axi_rid", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "every burst is issued with ID 0 and returns in order, so the read ID is not needed; registers are word aligned, so the two low APB address bits are ignored"
 
 # Crossings
 # Test mode bypasses the reset synchronizers, so in shift the resets reach
