@@ -23,6 +23,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(sort $(wildcard constraints/*.sdc))
 
 # Kit
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACROS := fakeram_256x64 fakeregfile_64x64
@@ -54,7 +55,7 @@ FORCE:
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(STAMPS)/synth.hash: $(RTL) $(SDC) design.json $(TOOL_INPUTS)
+$(STAMPS)/synth.hash: $(RTL) $(SDC) $(TOOL_INPUTS)
 
 synth: $(SYNTH_NETLIST)
 
