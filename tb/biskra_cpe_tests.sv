@@ -1,0 +1,928 @@
+// Test sequences of biskra_cpe_tb
+`timescale 1ns/1ps
+
+package biskra_tb_tests_pkg;
+  import biskra_tb_pkg::*;
+
+  class bench_tests;
+    virtual biskra_tb_if bus;
+    scoreboard board;
+
+    function new(virtual biskra_tb_if bus, scoreboard board);
+      this.bus = bus;
+      this.board = board;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // APB
+
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                    input logic [3:0] strobe, output logic [31:0] rdata, output logic error,
+                    input bit at_once = 0);
+      bus.request_write = write;
+      bus.request_address = address;
+      bus.request_wdata = wdata;
+      bus.request_strobe = strobe;
+      bus.request_at_once = at_once;
+      bus.apb_request = 1;
+      wait (!bus.apb_request);
+      rdata = bus.response_data;
+      error = bus.response_error;
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] data,
+                   input logic [3:0] strobe = 4'hF);
+      logic [31:0] unused;
+      logic error;
+      apb_access(1, address, data, strobe, unused, error);
+      if (error !== 1'b0)
+        board.fail($sformatf("APB write to %h gave PSLVERR", address));
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] data);
+      logic error;
+      apb_access(0, address, 32'h0, 4'h0, data, error);
+      if (error !== 1'b0)
+        board.fail($sformatf("APB read of %h gave PSLVERR", address));
+    endtask
+
+    task apb_expect(input logic [11:0] address, input logic [31:0] value,
+                    input logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      apb_read(address, data);
+      if ((data & mask) !== (value & mask))
+        board.fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value,
+                             mask));
+    endtask
+
+    // one DONE read, checked against the oldest expected completion
+    task read_done(output bit got);
+      logic [31:0] value;
+      apb_read(REG_DONE, value);
+      got = value[31] === 1'b1;
+      if (!got) begin
+        if (value !== 32'h0)
+          board.fail($sformatf("DONE reads %h with no completion", value));
+        return;
+      end
+      board.completions_read++;
+      if (board.completions.size() == 0) begin
+        board.fail($sformatf("unexpected completion %h", value));
+      end else begin
+        descriptor d = board.descs[board.completions.pop_front()];
+        if (value[7:0] !== d.tag || value[8] !== d.error_seen || value[30:9] !== 0)
+          board.fail($sformatf("DONE reads %h, expected tag %h error %0d", value, d.tag,
+                               d.error_seen));
+        if (d.beats_seen != d.beats_total)
+          board.fail($sformatf("tag %h completed after %0d of %0d beats", d.tag, d.beats_seen,
+                               d.beats_total));
+      end
+    endtask
+
+    task write_window(descriptor d);
+      apb_write(REG_KEY_LO, d.address[0][31:0]);
+      apb_write(REG_KEY_HI, {24'h0, d.address[0][39:32]});
+      for (int c = 1; c < 4; c++) begin
+        apb_write(REG_PAY0_LO + 12'(8 * (c - 1)), d.address[c][31:0]);
+        apb_write(REG_PAY0_LO + 12'(8 * (c - 1) + 4), {24'h0, d.address[c][39:32]});
+      end
+      apb_write(REG_ROWS, 32'(d.rows));
+      apb_write(REG_FORMAT, d.format_word());
+      apb_write(REG_TAG, {24'h0, d.tag});
+    endtask
+
+    // claim the window, reading DONE while the engine is full
+    task claim();
+      logic [31:0] value;
+      bit got;
+      for (int tries = 0; tries < 2000; tries++) begin
+        apb_read(REG_CLAIM, value);
+        if (value[0] === 1'b1)
+          return;
+        read_done(got);
+        #50ns;
+      end
+      board.fail("CLAIM never granted");
+    endtask
+
+    task push(descriptor d, bit claimed = 0);
+      logic [31:0] unused;
+      logic error;
+      if (!claimed)
+        claim();
+      write_window(d);
+      apb_access(1, REG_PUSH, 32'h1, 4'hF, unused, error);
+      if (error !== 1'b0)
+        board.fail($sformatf("PUSH of tag %h failed", d.tag));
+      else
+        board.expect_descriptor(d);
+    endtask
+
+    task expect_irq(logic value);
+      repeat (3) @(posedge bus.pclk);
+      @(negedge bus.pclk);
+      if (bus.apb_irq !== value)
+        board.fail($sformatf("apb_irq is %b, expected %b", bus.apb_irq, value));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // run control
+
+    task power_on();
+      bus.rst_n = 1'b0;
+      bus.presetn = 1'b0;
+      #60ns;
+      bus.rst_n = 1'b1;
+      board.ring_release();
+      #7.3ns;
+      bus.presetn = 1'b1;
+      repeat (3) @(posedge bus.pclk);
+    endtask
+
+    // rst_n alone for the minimum width, away from pclk edges
+    task core_reset_pulse();
+      @(posedge bus.pclk);
+      #2.5ns;
+      bus.rst_n = 1'b0;
+      #40ns;
+      bus.rst_n = 1'b1;
+      board.ring_release();
+    endtask
+
+    task wait_credits(int limit_us = 20);
+      realtime stop = $realtime + limit_us * 1000.0;
+      while (board.credit_queue.size() > 0 && $realtime < stop)
+        @(posedge bus.clk);
+      if (board.credit_queue.size() > 0)
+        board.fail($sformatf("%0d credits still waiting for credit_ready",
+                             board.credit_queue.size()));
+    endtask
+
+    // wait for every expected line and completion
+    task drain(int limit_us = 200);
+      realtime stop = $realtime + limit_us * 1000.0;
+      bit got;
+      while ((!board.traffic_done() || board.completions.size() > 0) && $realtime < stop) begin
+        got = 0;
+        if (board.completions.size() > 0)
+          read_done(got);
+        if (!got)
+          #100ns;
+      end
+      if (!board.traffic_done() || board.completions.size() > 0)
+        board.fail($sformatf("drain timed out: %0d lines, %0d requests, %0d bursts, %0d completions left",
+                             board.lines_pending(), board.plan.size(), board.bursts.size(),
+                             board.completions.size()));
+    endtask
+
+    task wait_lines(descriptor d, int count, int limit_us = 100);
+      realtime stop = $realtime + limit_us * 1000.0;
+      while (d.lines_seen < count && $realtime < stop)
+        @(posedge bus.clk);
+      if (d.lines_seen < count)
+        board.fail($sformatf("tag %h sent %0d lines, waited for %0d", d.tag, d.lines_seen, count));
+    endtask
+
+    task wait_cycles(int n);
+      repeat (n) @(posedge bus.clk);
+    endtask
+
+    // nothing may arrive after the traffic has ended
+    task finish_run();
+      wait_cycles(200);
+      if (board.lines_pending() != 0 || board.plan.size() != 0)
+        board.fail($sformatf("run ended with %0d lines and %0d requests still expected",
+                             board.lines_pending(), board.plan.size()));
+      board.note($sformatf("%0d lines, %0d requests, %0d completions read, at most %0d bursts outstanding",
+                           board.lines_seen, board.requests, board.completions_read,
+                           board.outstanding_max));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // uniform: rate of the scatter with hash keys, W = 32, one payload column
+
+    task test_uniform();
+      descriptor d;
+      real rate;
+      board.set_rings(2);
+      for (int p = 0; p < CORES; p++) begin
+        board.ring_depth[p * COLUMNS] = 32;
+        board.ring_depth[p * COLUMNS + 1] = 32;
+      end
+      power_on();
+      wait_credits();
+
+      d = board.new_descriptor(32, 16384, 1, 1);
+      board.place(d);
+      push(d);
+      drain();
+
+      rate = real'(d.rows_sent) / real'(d.last_line_cycle - d.first_beat_cycle);
+      board.note($sformatf("%0d rows in %0d cycles", d.rows_sent, d.last_line_cycle - d.first_beat_cycle));
+      $display("FIGURE uniform_rows_per_cycle %0.3f", rate);
+      if (rate < 5.0)
+        board.fail($sformatf("uniform rate %0.3f rows a cycle, below 5.0", rate));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // virus: every lane and every bank busy each cycle, a line out every cycle
+
+    task test_virus();
+      descriptor d;
+      int gaps = 0;
+      int windows = 0;
+      board.set_rings(2);
+      for (int p = 0; p < CORES; p++) begin
+        board.ring_depth[p * COLUMNS] = 32;
+        board.ring_depth[p * COLUMNS + 1] = 32;
+      end
+      power_on();
+      apb_write(REG_CTRL, CTRL_GATE_OPEN);
+      apb_expect(REG_CTRL, CTRL_GATE_OPEN);
+      wait_credits();
+      board.find_keys(32, 32);
+
+      d = board.new_descriptor(32, 4 * CHUNK_ROWS, 1, 1);
+      for (int k = 0; k < d.chunks(); k++)
+        board.virus_chunk(d, k);
+      board.place(d);
+      push(d);
+      drain();
+
+      // steady state: inside each column chunk, away from its first and last 32 lines
+      for (int k = 0; k < d.chunks(); k++) begin
+        for (int c = 0; c <= d.payloads; c++) begin
+          longint times [$];
+          foreach (board.transfers[i])
+            if (board.transfers[i].desc == d.index && board.transfers[i].chunk == k && board.transfers[i].column == c)
+              times.push_back(board.transfers[i].cycle);
+          if (times.size() < 128) begin
+            board.fail($sformatf("chunk %0d column %0d sent only %0d lines", k, c, times.size()));
+            continue;
+          end
+          windows++;
+          for (longint t = times[32]; t <= times[times.size() - 33]; t++)
+            if (!board.transfer_at.exists(t)) begin
+              gaps++;
+              if (gaps <= 5)
+                board.fail($sformatf("no line transferred in cycle %0d (chunk %0d column %0d)", t, k, c));
+            end
+        end
+      end
+      board.note($sformatf("virus: %0d lines in %0d cycles, %0d steady windows, %0d empty cycles in them",
+                     d.lines_seen, d.last_line_cycle - d.first_beat_cycle, windows, gaps));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // widths: code widths, row counts, payload counts and radix fields
+
+    typedef struct {
+      int width;
+      int rows;
+      int payloads;
+      bit hash;
+      int radix_lo;
+      int radix_bits;
+    } shape_t;
+
+    task test_widths();
+      shape_t shapes [$] = '{
+        '{1, 0, 0, 0, 0, 1},
+        '{1, 1, 0, 0, 0, 1},
+        '{1, 2148, 1, 0, 0, 5},
+        '{2, 777, 3, 1, 0, 5},
+        '{3, 700, 2, 1, 0, 5},
+        '{5, 2049, 3, 0, 0, 5},
+        '{7, 333, 1, 0, 2, 5},
+        '{8, 4096, 1, 1, 0, 5},
+        '{9, 0, 3, 1, 0, 5},
+        '{11, 1234, 0, 0, 6, 5},
+        '{13, 1500, 3, 0, 8, 5},
+        '{16, 64, 0, 0, 11, 5},
+        '{17, 2100, 1, 0, 27, 5},
+        '{19, 511, 2, 0, 15, 4},
+        '{23, 1, 3, 1, 0, 5},
+        '{24, 999, 2, 1, 0, 5},
+        '{29, 3000, 1, 0, 0, 3},
+        '{31, 2048, 1, 0, 26, 5},
+        '{32, 2047, 3, 0, 27, 5},
+        '{32, 1, 3, 1, 31, 0},
+        '{32, 300, 0, 0, 31, 1},
+        '{4, 5000, 0, 0, 2, 2},
+        '{6, 257, 1, 0, 0, 1},
+        '{12, 2055, 2, 0, 7, 5}
+      };
+      board.set_rings(8);
+      power_on();
+      wait_credits();
+      foreach (shapes[i]) begin
+        descriptor d = board.new_descriptor(shapes[i].width, shapes[i].rows, shapes[i].payloads,
+                                      shapes[i].hash, shapes[i].radix_lo, shapes[i].radix_bits);
+        board.place(d);
+        push(d);
+      end
+      drain();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // stalls: ready toggling and random, read gaps, credit starvation
+
+    task stall_phase(string name, descriptor list [$]);
+      board.note($sformatf("stalls: %s", name));
+      foreach (list[i]) begin
+        board.place(list[i]);
+        push(list[i]);
+      end
+      drain();
+    endtask
+
+    task test_stalls();
+      descriptor list [$];
+      board.set_rings(4);
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < COLUMNS; c++)
+          board.ring_depth[p * COLUMNS + c] = 1;
+      power_on();
+      wait_credits();
+
+      board.line_ready_mode = TOGGLE;
+      board.ar_mode = TOGGLE;
+      list = '{board.new_descriptor(32, 3000, 2, 1), board.new_descriptor(13, 2500, 1, 0, 3, 5)};
+      stall_phase("line_ready and m_axi_arready toggling every cycle", list);
+
+      board.line_ready_mode = RANDOM;
+      board.line_ready_percent = 40;
+      board.ar_mode = RANDOM;
+      board.ar_percent = 30;
+      board.r_gap_percent = 50;
+      list = '{board.new_descriptor(7, 4000, 3, 1), board.new_descriptor(20, 1800, 1, 0, 10, 4)};
+      stall_phase("random ready and read gaps", list);
+
+      board.line_ready_mode = ALWAYS;
+      board.ar_mode = ALWAYS;
+      board.r_gap_percent = 0;
+      board.drain_percent = 3;
+      list = '{board.new_descriptor(9, 2048, 1, 0, 0, 2)};
+      stall_phase("four cores with one-line rings, slowly drained", list);
+
+      board.line_ready_mode = TOGGLE;
+      board.ar_mode = RANDOM;
+      board.ar_percent = 60;
+      board.r_gap_percent = 30;
+      board.drain_percent = 30;
+      list = '{board.new_descriptor(32, 2100, 1, 0, 0, 5), board.new_descriptor(3, 3000, 2, 1)};
+      stall_phase("everything at once", list);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // skew: whole chunks to one core, 256-line rings that empty only when full
+
+    task test_skew();
+      descriptor radix_all;
+      descriptor hash_all;
+      int first = random_below(CORES);
+      int second = (first + 1 + random_below(CORES - 1)) % CORES;
+      logic [31:0] value;
+      board.set_rings(4);
+      for (int c = 0; c < 2; c++) begin
+        board.ring_depth[first * COLUMNS + c] = 256;
+        board.ring_mode[first * COLUMNS + c] = BATCH;
+      end
+      for (int c = 0; c < 3; c++) begin
+        board.ring_depth[second * COLUMNS + c] = 256;
+        board.ring_mode[second * COLUMNS + c] = BATCH;
+      end
+      power_on();
+      wait_credits();
+      board.find_keys(16, 32);
+
+      radix_all = board.new_descriptor(16, 2 * CHUNK_ROWS, 1, 0, 4, 5);
+      for (int i = 0; i < radix_all.rows; i++)
+        radix_all.set_code(0, i, board.radix_key(radix_all, first));
+      board.place(radix_all);
+      hash_all = board.new_descriptor(32, CHUNK_ROWS, 2, 1);
+      for (int i = 0; i < hash_all.rows; i++)
+        hash_all.set_code(0, i, board.hash_key(second));
+      board.place(hash_all);
+      push(radix_all);
+      push(hash_all);
+      drain();
+
+      for (int c = 0; c < 2; c++)
+        if (board.ring_lines[first * COLUMNS + c] != 512)
+          board.fail($sformatf("core %0d column %0d received %0d lines, expected 512", first, c,
+                         board.ring_lines[first * COLUMNS + c]));
+      for (int c = 0; c < 3; c++)
+        if (board.ring_lines[second * COLUMNS + c] != 256)
+          board.fail($sformatf("core %0d column %0d received %0d lines, expected 256", second, c,
+                         board.ring_lines[second * COLUMNS + c]));
+      apb_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // latency: beat at the pins to the first line_valid, less the emitter's four edges
+
+    task latency_case(string name, descriptor d, int core, ref int worst);
+      int latency;
+      board.place(d);
+      board.first_valid_cycle = -1;
+      push(d);
+      for (int i = 0; i < 20000 && board.first_valid_cycle < 0; i++)
+        @(posedge bus.clk);
+      if (board.first_valid_cycle < 0 || d.beat_cycles.size() < 2) begin
+        board.fail($sformatf("latency %s: no line or fewer than two beats", name));
+        return;
+      end
+      if (board.first_valid_core != core || board.first_valid_words != 8)
+        board.fail($sformatf("latency %s: first line for core %0d with %0d words, expected core %0d full",
+                       name, board.first_valid_core, board.first_valid_words, core));
+      if (d.beat_cycles[1] != d.beat_cycles[0] + 1)
+        board.fail($sformatf("latency %s: the two beats were not back to back", name));
+      latency = int'(board.first_valid_cycle - d.beat_cycles[1]) - 4;
+      board.note($sformatf("latency %s: beat at edge %0d, line_valid at edge %0d, key latency %0d", name,
+                     d.beat_cycles[1], board.first_valid_cycle, latency));
+      if (latency > worst)
+        worst = latency;
+      drain();
+      wait_cycles(100);
+    endtask
+
+    task test_latency();
+      descriptor d;
+      int worst = -1000;
+      int others;
+      board.set_rings(8);
+      power_on();
+      wait_credits();
+      board.r_latency = 1;
+
+      // W = 32, radix: row 8 opens beat 1 and closes the line of core 1
+      d = board.new_descriptor(32, 32, 0, 0, 0, 5);
+      for (int i = 0; i < 32; i++)
+        d.set_code(0, i, board.radix_key(d, i < 7 || i == 8 ? 1 : 2 + i % 29));
+      latency_case("W=32 radix", d, 1, worst);
+
+      // W = 8, hash: row 32 opens beat 1; no other core reaches eight rows early
+      board.find_keys(1, 8);
+      d = board.new_descriptor(8, 128, 0, 1);
+      begin
+        int target = 0;
+        while (board.id_keys[target].size() == 0)
+          target++;
+        others = 0;
+        for (int i = 0; i < 128; i++) begin
+          if (i < 7 || i == 32) begin
+            d.set_code(0, i, board.id_keys[target][0]);
+          end else begin
+            int p;
+            do begin
+              p = others++ % CORES;
+            end while (p == target || board.id_keys[p].size() == 0);
+            d.set_code(0, i, board.id_keys[p][0]);
+          end
+        end
+        latency_case("W=8 hash", d, target, worst);
+      end
+
+      // W = 12, radix: row 21 straddles beats 0 and 1 and counts from beat 1
+      d = board.new_descriptor(12, 64, 0, 0, 0, 5);
+      for (int i = 0; i < 64; i++)
+        d.set_code(0, i, board.radix_key(d, i < 7 || i == 21 ? 3 : 4 + i % 28));
+      latency_case("W=12 straddling", d, 3, worst);
+
+      $display("FIGURE key_latency_cycles %0d", worst);
+      if (worst > 9)
+        board.fail($sformatf("key latency %0d above the limit of 9", worst));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // core_reset: rst_n alone in mid-traffic, at the minimum width
+
+    task test_core_reset();
+      descriptor big;
+      descriptor second;
+      descriptor third;
+      descriptor probe;
+      descriptor list [$];
+      logic [31:0] value;
+      logic error;
+      int rows [$];
+      int held;
+      board.set_rings(4);
+      board.drain_percent = 60;
+      power_on();
+      wait_credits();
+      apb_write(REG_CTRL, CTRL_DONE_IRQ_EN | CTRL_ERROR_IRQ_EN);
+
+      big = board.new_descriptor(20, 8192, 2, 1);
+      second = board.new_descriptor(10, 3000, 1, 0, 3, 5);
+      third = board.new_descriptor(5, 500, 0, 1);
+      board.place(big);
+      board.place(second);
+      board.place(third);
+      push(big);
+      push(second);
+      push(third);
+      wait_lines(big, 300);
+      claim();
+
+      // reset with credits offered and bursts outstanding
+      for (int i = 0; i < 20000 && !(board.credit_queue.size() >= 2 && board.bursts.size() > 0); i++)
+        @(posedge bus.clk);
+      if (!(board.credit_queue.size() >= 2 && board.bursts.size() > 0))
+        board.fail("no credit and burst in flight to reset");
+      @(posedge bus.pclk);
+      #3.1ns;
+      bus.rst_n = 1'b0;
+      board.note($sformatf("rst_n asserted with %0d credits offered, %0d bursts outstanding",
+                     board.credit_queue.size(), board.bursts.size()));
+      for (int r = 0; r < RINGS; r++)
+        board.ring_mode[r] = HOLD;
+      fork
+        begin
+          #40ns;
+          bus.rst_n = 1'b1;
+          board.ring_release();
+        end
+        begin
+          repeat (2) @(posedge bus.pclk);
+          #1ns;
+          apb_access(1, REG_PUSH, 32'h1, 4'hF, value, error);
+          if (error !== 1'b1)
+            board.fail("PUSH during the core reset gave no PSLVERR");
+          // first pclk edge after the release samples this setup phase
+          apb_access(0, REG_KEY_LO, 32'h0, 4'h0, value, error);
+          if (error !== 1'b0 || value !== third.address[0][31:0])
+            board.fail($sformatf("KEY_LO reads %h after the core reset, expected %h kept", value,
+                           third.address[0][31:0]));
+        end
+      join
+
+      for (int i = 0; i < 20; i++) begin
+        apb_read(REG_STATUS, value);
+        if (value[0] === 1'b0)
+          break;
+      end
+      if (value !== 32'h0)
+        board.fail($sformatf("STATUS reads %h after the core reset, expected 0 (claim cleared, queue empty)",
+                       value));
+      apb_expect(REG_CTRL, CTRL_DONE_IRQ_EN | CTRL_ERROR_IRQ_EN);
+      begin
+        bit got;
+        read_done(got);
+      end
+      apb_expect(REG_CLAIM, 32'h1, 32'h1);
+
+      // every ring holds its lines: exactly four per core must arrive on four credits
+      probe = board.new_descriptor(8, 1536, 0, 0, 0, 5);
+      for (int p = 0; p < CORES; p++)
+        repeat (48)
+          rows.push_back(p);
+      board.shuffle(rows);
+      foreach (rows[i])
+        probe.set_code(0, i, board.radix_key(probe, rows[i]));
+      board.place(probe);
+      push(probe, 1);
+      for (int i = 0; i < 40000; i++) begin
+        held = 0;
+        for (int p = 0; p < CORES; p++)
+          held += board.ring_lines[p * COLUMNS];
+        if (held >= 4 * CORES)
+          break;
+        @(posedge bus.clk);
+      end
+      wait_cycles(500);
+      for (int p = 0; p < CORES; p++)
+        if (board.ring_lines[p * COLUMNS] != 4)
+          board.fail($sformatf("core %0d received %0d lines on the 4 credits returned after reset", p,
+                         board.ring_lines[p * COLUMNS]));
+      for (int r = 0; r < RINGS; r++)
+        board.ring_mode[r] = DRAIN;
+      board.drain_percent = 100;
+      drain();
+
+      // full traffic afterwards
+      board.drain_percent = 70;
+      board.line_ready_mode = RANDOM;
+      board.line_ready_percent = 80;
+      list = '{board.new_descriptor(13, 5000, 3, 0, 2, 5), board.new_descriptor(32, 2100, 1, 1),
+               board.new_descriptor(1, 9000, 1, 0, 0, 1)};
+      foreach (list[i]) begin
+        board.place(list[i]);
+        push(list[i]);
+      end
+      drain();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // apb_reset: presetn alone in mid-traffic, at the minimum width
+
+    task test_apb_reset();
+      descriptor first;
+      descriptor big;
+      descriptor list [$];
+      logic [31:0] value;
+      logic error;
+      int running;
+      board.set_rings(8);
+      power_on();
+      wait_credits();
+
+      // a completion left unread
+      first = board.new_descriptor(6, 300, 1, 1);
+      board.place(first);
+      push(first);
+      wait_lines(first, first.lines_total);
+      #1us;
+      apb_write(REG_CTRL, CTRL_DONE_IRQ_EN);
+      expect_irq(1'b1);
+
+      big = board.new_descriptor(16, 10000, 1, 1);
+      list = '{big, board.new_descriptor(12, 2000, 0, 0, 1, 5), board.new_descriptor(3, 100, 2, 1)};
+      foreach (list[i]) begin
+        board.place(list[i]);
+        push(list[i]);
+      end
+      for (int i = 0; i < 40000 && !(big.beats_seen >= 100 && board.plan.size() > 0 &&
+                                     board.plan[0].desc == big.index); i++)
+        @(posedge bus.clk);
+
+      @(posedge bus.pclk);
+      #4.2ns;
+      bus.presetn = 1'b0;
+      if (board.plan.size() == 0 || board.plan[0].desc != big.index || big.beats_seen == 0) begin
+        board.fail("presetn not asserted while the large descriptor was being read");
+        running = big.index;
+      end else begin
+        running = board.plan[0].desc;
+      end
+      board.drop_queued(running);
+      board.completions.delete();
+      board.note($sformatf("presetn asserted after %0d of %0d beats of tag %h", big.beats_seen,
+                     big.beats_total, big.tag));
+      #40ns;
+      bus.presetn = 1'b1;
+      apb_access(0, REG_ID, 32'h0, 4'h0, value, error, 1);
+      if (value !== ID_VALUE || error !== 1'b0)
+        board.fail($sformatf("ID reads %h in the first cycle after presetn", value));
+
+      for (logic [11:0] a = REG_KEY_LO; a <= REG_TAG; a += 4)
+        apb_expect(a, 32'h0);
+      apb_expect(REG_CTRL, 32'h0);
+      apb_expect(REG_STATUS, 32'h0);
+      expect_irq(1'b0);
+
+      // the running descriptor still sends every line, and its completion never shows
+      for (int i = 0; i < 400 && !board.traffic_done(); i++)
+        #100ns;
+      if (!board.traffic_done())
+        board.fail("the running descriptor did not finish after presetn");
+      #2us;
+      begin
+        bit got;
+        read_done(got);
+      end
+      apb_expect(REG_IRQ_STATUS, 32'h0);
+
+      list = '{board.new_descriptor(21, 3100, 2, 0, 5, 5), board.new_descriptor(8, 1000, 1, 1)};
+      foreach (list[i]) begin
+        board.place(list[i]);
+        push(list[i]);
+      end
+      drain();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // apb: registers, claim, push rules, completions and interrupt
+
+    function logic [31:0] window_mask(logic [11:0] address);
+      case (address)
+        REG_KEY_LO, REG_KEY_LO + 8, REG_KEY_LO + 16, REG_KEY_LO + 24: return 32'hFFFF_FFE0;
+        REG_KEY_HI, REG_KEY_HI + 8, REG_KEY_HI + 16, REG_KEY_HI + 24: return 32'h0000_00FF;
+        REG_ROWS:   return 32'h00FF_FFFF;
+        REG_FORMAT: return 32'h071F_133F;
+        REG_TAG:    return 32'h0000_00FF;
+        default:    return 32'h0;
+      endcase
+    endfunction
+
+    task test_apb();
+      logic [31:0] window [logic [11:0]];
+      logic [31:0] value;
+      logic error;
+      logic [11:0] unused [$] = '{12'h048, 12'h04C, 12'h080, 12'h400, 12'hFFC};
+      logic [31:0] illegal [$];
+      descriptor d;
+      descriptor list [$];
+      int requests_before;
+      board.set_rings(8);
+      power_on();
+      wait_credits();
+
+      apb_expect(REG_ID, ID_VALUE);
+      apb_expect(REG_CTRL, 32'h0);
+      apb_expect(REG_STATUS, 32'h0);
+      apb_expect(REG_IRQ_STATUS, 32'h0);
+      apb_expect(REG_DONE, 32'h0);
+      expect_irq(1'b0);
+
+      apb_write(REG_CTRL, 32'hFFFF_FFFF);
+      apb_expect(REG_CTRL, 32'h0000_0103);
+      apb_write(REG_CTRL, 32'h0);
+      apb_expect(REG_CTRL, 32'h0);
+
+      // window read-back, whole words then byte strobes
+      for (logic [11:0] a = REG_KEY_LO; a <= REG_TAG; a += 4) begin
+        value = random32();
+        apb_write(a, value);
+        window[a] = value & window_mask(a);
+      end
+      for (logic [11:0] a = REG_KEY_LO; a <= REG_TAG; a += 4)
+        apb_expect(a, window[a]);
+      for (logic [11:0] a = REG_KEY_LO; a <= REG_TAG; a += 4) begin
+        logic [3:0] strobe = 4'(random32());
+        logic [31:0] mask = window_mask(a);
+        value = random32();
+        apb_write(a, value, strobe);
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            window[a][8 * b +: 8] = value[8 * b +: 8] & mask[8 * b +: 8];
+      end
+      for (logic [11:0] a = REG_KEY_LO; a <= REG_TAG; a += 4)
+        apb_expect(a, window[a]);
+
+      // unused addresses
+      foreach (unused[i]) begin
+        apb_access(1, unused[i], random32(), 4'hF, value, error);
+        if (error !== 1'b0)
+          board.fail($sformatf("write to unused address %h gave PSLVERR", unused[i]));
+        apb_access(0, unused[i], 32'h0, 4'h0, value, error);
+        if (error !== 1'b0 || value !== 32'h0)
+          board.fail($sformatf("unused address %h reads %h, error %b", unused[i], value, error));
+      end
+      for (logic [11:0] a = REG_KEY_LO; a <= REG_TAG; a += 4)
+        apb_expect(a, window[a]);
+      apb_expect(REG_CTRL, 32'h0);
+
+      // PUSH without claim
+      requests_before = board.requests;
+      apb_access(1, REG_PUSH, 32'h1, 4'hF, value, error);
+      if (error !== 1'b1)
+        board.fail("PUSH without claim gave no PSLVERR");
+      #2us;
+      apb_expect(REG_STATUS, 32'h0);
+      if (board.requests != requests_before || board.lines_seen != 0)
+        board.fail("PUSH without claim started a descriptor");
+
+      // two cores read CLAIM in turn
+      apb_expect(REG_CLAIM, 32'h1);
+      apb_expect(REG_CLAIM, 32'h0);
+      apb_expect(REG_STATUS, 32'h2);
+
+      // illegal windows keep the claim
+      d = board.new_descriptor(12, 900, 1, 0, 4, 5);
+      board.place(d);
+      write_window(d);
+      illegal = '{32'h0500_0000, 32'h0500_0021, 32'h0000_103F, 32'h0000_1000, 32'h0000_0010,
+                  32'h0600_0010, 32'h0700_0010, 32'h051C_0010, 32'h021F_0010};
+      foreach (illegal[i]) begin
+        apb_write(REG_FORMAT, illegal[i]);
+        apb_access(1, REG_PUSH, 32'h1, 4'hF, value, error);
+        if (error !== 1'b1)
+          board.fail($sformatf("PUSH with FORMAT %h gave no PSLVERR", illegal[i]));
+        apb_expect(REG_STATUS, 32'h2);
+      end
+      apb_write(REG_FORMAT, d.format_word());
+      push(d, 1);
+      apb_expect(REG_STATUS, 32'h0, 32'h2);
+
+      // the second core claims once the push has cleared the flag
+      list = '{board.new_descriptor(32, 700, 0, 0, 27, 5), board.new_descriptor(5, 100, 2, 1, 31, 0),
+               board.new_descriptor(9, 2100, 1, 1)};
+      foreach (list[i])
+        board.place(list[i]);
+      apb_expect(REG_CLAIM, 32'h1);
+      push(list[0], 1);
+      push(list[1]);
+      push(list[2]);
+
+      // four completions wait in order, with the interrupt following DONE_IRQ_EN
+      for (int i = 0; i < 400 && !board.traffic_done(); i++)
+        #100ns;
+      #1us;
+      apb_expect(REG_IRQ_STATUS, 32'h1);
+      expect_irq(1'b0);
+      apb_write(REG_CTRL, CTRL_DONE_IRQ_EN);
+      expect_irq(1'b1);
+      apb_write(REG_CTRL, CTRL_ERROR_IRQ_EN);
+      expect_irq(1'b0);
+      apb_write(REG_CTRL, CTRL_DONE_IRQ_EN);
+
+      // with four completions unread the engine takes no descriptor
+      list = '{board.new_descriptor(4, 600, 1, 0, 1, 3), board.new_descriptor(16, 50, 0, 1),
+               board.new_descriptor(27, 1000, 3, 1), board.new_descriptor(2, 4000, 0, 0, 0, 2)};
+      requests_before = board.requests;
+      foreach (list[i]) begin
+        board.place(list[i]);
+        apb_expect(REG_CLAIM, 32'h1);
+        push(list[i], 1);
+      end
+      #2us;
+      apb_expect(REG_STATUS, 32'h40);
+      apb_expect(REG_CLAIM, 32'h0);
+      if (board.requests != requests_before)
+        board.fail("the engine started a descriptor with four completions unread");
+      drain();
+      #1us;
+      apb_expect(REG_IRQ_STATUS, 32'h0);
+      apb_expect(REG_DONE, 32'h0);
+      expect_irq(1'b0);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // errors: read errors, gaps, 4 KB boundaries, outstanding bursts, CREDIT_ERROR
+
+    task test_errors();
+      descriptor list [$];
+      descriptor d;
+      logic [31:0] value;
+      int ring = (CORES - 1) * COLUMNS + 3;
+      board.set_rings(8);
+      power_on();
+      wait_credits();
+
+      board.r_latency = 40;
+      list = '{board.new_descriptor(24, 3000, 2, 1), board.new_descriptor(16, 2500, 1, 0, 0, 5),
+               board.new_descriptor(31, 4100, 3, 1), board.new_descriptor(32, 600, 0, 0, 0, 5)};
+      board.place(list[0]);
+      board.place(list[1]);
+      board.place(list[2], 1);
+      board.place(list[3], 1);
+      board.response_at[list[0].address[0] / 32 + 5] = 2'b10;
+      board.response_at[list[0].address[2] / 32 + 17] = 2'b11;
+      board.response_at[list[2].address[3] / 32 + list[2].column_beats() - 1] = 2'b01;
+      foreach (list[i])
+        push(list[i]);
+      drain();
+      board.note($sformatf("long read latency: at most %0d bursts outstanding", board.outstanding_max));
+
+      board.r_latency = 3;
+      board.r_gap_percent = 40;
+      list = '{board.new_descriptor(5, 3333, 1, 1), board.new_descriptor(27, 2049, 2, 0, 3, 5)};
+      board.place(list[0], 1);
+      board.place(list[1], 1);
+      board.response_at[list[0].address[0] / 32] = 2'b10;
+      foreach (list[i])
+        push(list[i]);
+      drain();
+      board.r_gap_percent = 0;
+
+      // a ring returning one credit too many
+      apb_write(REG_CTRL, CTRL_ERROR_IRQ_EN);
+      apb_expect(REG_IRQ_STATUS, 32'h0);
+      expect_irq(1'b0);
+      repeat (CREDIT_LIMIT - board.ring_credit[ring] + 1)
+        board.credit_queue.push_back(ring);
+      wait_credits();
+      if (board.credits_dropped != 1)
+        board.fail($sformatf("bench counted %0d dropped credits, expected 1", board.credits_dropped));
+      #1us;
+      apb_expect(REG_IRQ_STATUS, 32'h2);
+      expect_irq(1'b1);
+
+      // the core reset alone clears it
+      core_reset_pulse();
+      for (int i = 0; i < 20; i++) begin
+        apb_read(REG_STATUS, value);
+        if (value[0] === 1'b0)
+          break;
+      end
+      #200ns;
+      apb_expect(REG_IRQ_STATUS, 32'h0);
+      apb_expect(REG_CTRL, CTRL_ERROR_IRQ_EN);
+      expect_irq(1'b0);
+      wait_credits();
+      d = board.new_descriptor(11, 2500, 1, 1);
+      board.place(d);
+      push(d);
+      drain();
+    endtask
+
+    task run(string name);
+      case (name)
+        "uniform":    test_uniform();
+        "virus":      test_virus();
+        "widths":     test_widths();
+        "stalls":     test_stalls();
+        "skew":       test_skew();
+        "latency":    test_latency();
+        "core_reset": test_core_reset();
+        "apb_reset":  test_apb_reset();
+        "apb":        test_apb();
+        "errors":     test_errors();
+        default:      board.fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+  endclass
+
+endpackage
