@@ -11,7 +11,9 @@ top=$4
 shift 4
 
 # eqcheck refuses links and inputs in its own folder, so the inputs go one
-# folder below the real path.
+# folder below the real path. Both resets are held for eight clocks, which
+# covers the two-flop synchronizers, and the test inputs are held low as in
+# functional operation.
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/netlist.v"
@@ -39,6 +41,9 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'pclk']
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8
+constants: {scan_en: 0, test_mode: 0}
 control_rule: off
 hints: ['in/stages']
 report_json: 'report.json'
