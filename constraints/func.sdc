@@ -5,9 +5,9 @@ set apb_period 10000
 set here [file dirname [info script]]
 source [file join $here clocks.sdc]
 
-# functional operation: no shift, synchronizers in use
+# scan_en is low in functional operation
 set_case_analysis 0 [get_ports scan_en]
-# functional operation: no shift, synchronizers in use
+# test_mode is low, so the reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join $here ports.sdc]

@@ -5,9 +5,9 @@ set apb_period 10000
 set here [file dirname [info script]]
 source [file join $here clocks.sdc]
 
-# scan shift: chains selected, clock gates open
+# scan_en selects the chains and holds every clock gate open
 set_case_analysis 1 [get_ports scan_en]
-# scan shift: reset synchronizers bypassed
+# test_mode bypasses the reset synchronizers during shift
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join $here ports.sdc]
