@@ -111,11 +111,13 @@ package biskra_tb_tests_pkg;
       if (!claimed)
         claim();
       write_window(d);
+      // the engine may take the descriptor from the setup phase on, so expect it first
+      board.expect_descriptor(d);
       apb_access(1, REG_PUSH, 32'h1, 4'hF, unused, error);
-      if (error !== 1'b0)
+      if (error !== 1'b0) begin
         board.fail($sformatf("PUSH of tag %h failed", d.tag));
-      else
-        board.expect_descriptor(d);
+        board.withdraw(d);
+      end
     endtask
 
     task expect_irq(logic value);
@@ -422,9 +424,13 @@ package biskra_tb_tests_pkg;
     // -------------------------------------------------------------------------
     // latency: beat at the pins to the first line_valid, less the emitter's four edges
 
-    task latency_case(string name, descriptor d, int core, ref int worst);
+    // Beat 1 carries the row that completes the line. With a hold it arrives once the
+    // engine has finished beat 0, so the engine is idle as the definition requires.
+    task latency_case(string name, descriptor d, int core, int hold, ref int worst);
       int latency;
       board.place(d);
+      if (hold > 0)
+        board.hold_at[d.address[0] / 32 + 1] = hold;
       board.first_valid_cycle = -1;
       push(d);
       for (int i = 0; i < 20000 && board.first_valid_cycle < 0; i++)
@@ -435,12 +441,14 @@ package biskra_tb_tests_pkg;
       end
       if (board.first_valid_core != core || board.first_valid_words != 8)
         board.fail($sformatf("latency %s: first line for core %0d with %0d words, expected core %0d full",
-                       name, board.first_valid_core, board.first_valid_words, core));
-      if (d.beat_cycles[1] != d.beat_cycles[0] + 1)
-        board.fail($sformatf("latency %s: the two beats were not back to back", name));
+                             name, board.first_valid_core, board.first_valid_words, core));
+      if (hold == 0 && d.beat_cycles[1] != d.beat_cycles[0] + 1 ||
+          hold > 0 && d.beat_cycles[1] < d.beat_cycles[0] + hold)
+        board.fail($sformatf("latency %s: beats at edges %0d and %0d", name, d.beat_cycles[0],
+                             d.beat_cycles[1]));
       latency = int'(board.first_valid_cycle - d.beat_cycles[1]) - 4;
-      board.note($sformatf("latency %s: beat at edge %0d, line_valid at edge %0d, key latency %0d", name,
-                     d.beat_cycles[1], board.first_valid_cycle, latency));
+      board.note($sformatf("latency %s: beat at edge %0d, line_valid at edge %0d, key latency %0d",
+                           name, d.beat_cycles[1], board.first_valid_cycle, latency));
       if (latency > worst)
         worst = latency;
       drain();
@@ -460,7 +468,7 @@ package biskra_tb_tests_pkg;
       d = board.new_descriptor(32, 32, 0, 0, 0, 5);
       for (int i = 0; i < 32; i++)
         d.set_code(0, i, board.radix_key(d, i < 7 || i == 8 ? 1 : 2 + i % 29));
-      latency_case("W=32 radix", d, 1, worst);
+      latency_case("W=32 radix", d, 1, 0, worst);
 
       // W = 8, hash: row 32 opens beat 1; no other core reaches eight rows early
       board.find_keys(1, 8);
@@ -481,14 +489,14 @@ package biskra_tb_tests_pkg;
             d.set_code(0, i, board.id_keys[p][0]);
           end
         end
-        latency_case("W=8 hash", d, target, worst);
+        latency_case("W=8 hash", d, target, 20, worst);
       end
 
       // W = 12, radix: row 21 straddles beats 0 and 1 and counts from beat 1
       d = board.new_descriptor(12, 64, 0, 0, 0, 5);
       for (int i = 0; i < 64; i++)
         d.set_code(0, i, board.radix_key(d, i < 7 || i == 21 ? 3 : 4 + i % 28));
-      latency_case("W=12 straddling", d, 3, worst);
+      latency_case("W=12 straddling", d, 3, 20, worst);
 
       $display("FIGURE key_latency_cycles %0d", worst);
       if (worst > 9)

@@ -14,8 +14,6 @@ interface biskra_tb_if;
   // test
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [39:0]  scan_in = '0;
-  logic [39:0]  scan_out;
 
   // AXI read
   logic         m_axi_arvalid;

@@ -396,6 +396,21 @@ package biskra_tb_pkg;
           descs[i].dropped = 1;
     endfunction
 
+    // take back a descriptor whose push failed
+    function void withdraw(descriptor d);
+      segment_t kept [$];
+      foreach (plan[i])
+        if (plan[i].desc != d.index)
+          kept.push_back(plan[i]);
+      plan = kept;
+      for (int p = 0; p < CORES; p++)
+        while (expected[p].size() > 0 && expected[p][$].desc == d.index)
+          void'(expected[p].pop_back());
+      if (completions.size() > 0 && completions[$] == d.index)
+        void'(completions.pop_back());
+      d.pushed = 0;
+    endfunction
+
     // a core reset drops every descriptor, every burst and every line in the rings
     function void reset_core();
       plan.delete();
@@ -407,6 +422,7 @@ package biskra_tb_pkg;
           descs[i].dropped = 1;
       bursts.delete();
       beat_index = 0;
+      hold_start = -1;
       young.delete();
       credit_queue.delete();
       for (int r = 0; r < RINGS; r++) begin
@@ -476,8 +492,24 @@ package biskra_tb_pkg;
       end
     endfunction
 
+    // a beat listed in hold_at is shown only that many cycles after it could have been
+    int              hold_at [longint unsigned];
+    longint          hold_start = -1;
+
     function bit beat_ready(longint cycle);
-      return bursts.size() > 0 && bursts[0].due <= cycle && !chance(r_gap_percent);
+      longint unsigned beat;
+      if (bursts.size() == 0 || bursts[0].due > cycle)
+        return 0;
+      beat = next_beat();
+      if (hold_at.exists(beat)) begin
+        if (hold_start < 0)
+          hold_start = cycle;
+        if (cycle - hold_start < hold_at[beat])
+          return 0;
+        hold_at.delete(beat);
+        hold_start = -1;
+      end
+      return !chance(r_gap_percent);
     endfunction
 
     function longint unsigned next_beat();
@@ -552,8 +584,7 @@ package biskra_tb_pkg;
         line_t e = expected[core].pop_front();
         descriptor d = descs[e.desc];
         if (column != e.column || words != e.words || tag !== e.tag || data !== e.data)
-          fail($sformatf({"line for core %0d: column %0d words %0d tag %h data %h, ",
-                          "expected column %0d words %0d tag %h data %h (chunk %0d)"},
+          fail($sformatf("line for core %0d: column %0d words %0d tag %h data %h, expected column %0d words %0d tag %h data %h (chunk %0d)",
                          core, column, words, tag, data, e.column, e.words, e.tag, e.data,
                          e.chunk));
         d.lines_seen++;
