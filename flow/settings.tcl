@@ -110,14 +110,20 @@ foreach lib $slow_libs {
 # The crowded gcells lie above the bank row and carry horizontal wires, while
 # the vertical layers have a third more tracks, so the horizontal layers keep
 # more of their capacity.
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.20 M6 0.10 M7 0.15}
+set routing_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
 # Detailed routing starts only above this setup slack after the repair on
 # global routes (2 % of the period).
 set route_start_slack -19
 
 # finishing
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers come in every Vt of the rows, since a gap takes the implant of its
+# neighbours (DPL-0050 otherwise).
+set filler_cells {}
+foreach vt $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]

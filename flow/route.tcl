@@ -1,0 +1,107 @@
+# Routing: global route, repair on its wires, antennas, detailed route
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit_corners
+read_db [stage_file input]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+
+set reports $layout_dir/reports
+file mkdir $reports
+
+# Runs the global router and returns the gcell edges left without a free
+# track. An edge over its reduced capacity that still has free tracks
+# (GRT-9010) is routable: the last such edges lie where a macro edge cuts a
+# gcell, and lower shares did not clear them.
+proc global_route_short {args} {
+  with_output_to_variable text [list global_route {*}$args]
+  puts -nonewline $text
+  set short 0
+  set at -1
+  foreach {match count} [regexp -all -inline -indices {(\d+) edges short of tracks} $text] {
+    set short [string range $text {*}$count]
+    set at [lindex $match 0]
+  }
+  set free [string last "all have free tracks" $text]
+  if {$free > $at} {
+    set short 0
+  }
+  return $short
+}
+
+# global route
+foreach {layer share} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route_short -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# repair on the global routes, both corners
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set short [global_route_short -end_incremental -congestion_iterations 100 \
+  -congestion_report_file $reports/route_congestion_repaired.rpt]
+check_placement
+global_connect
+
+# ASAP7's LEF has no antenna rules, so this is expected to find nothing.
+set antennas [check_antennas -report_file $reports/route_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $reports/route_antenna_repaired.rpt
+}
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/route_global_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/route_global_hold.rpt
+save_stage route_global
+
+# Detailed routing waits for a global route without overflow and for setup
+# that the router can still close.
+with_output_to_variable text {report_worst_slack -max -digits 3}
+regexp {worst slack max (\S+)} $text -> global_slack
+puts "route: $short gcell edges short of tracks, setup slack $global_slack ps on global routes"
+if {$short > 0} {
+  error "route: global route overflows on $short gcell edges: no detailed route"
+}
+if {$global_slack < $route_start_slack} {
+  error "route: setup slack $global_slack ps on global routes, under $route_start_slack ps: no detailed route"
+}
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $reports/route_antenna_final.rpt
+save_stage output
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_design_area
+foreach corner {slow fast} {
+  puts "route: corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_trees
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
