@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 # the one named by OUTPUT, with a DEF beside it.
 LAYOUT_DIR := $(BUILD)/layout
 STAGES := floorplan place cts route finish
-FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views)),$(sort $(wildcard flow/*.tcl)))
 
 stage_input.floorplan := $(SYNTH_NETLIST)
 stage_input.place := $(LAYOUT_DIR)/floorplan.odb
@@ -89,7 +89,9 @@ $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# finish also writes the DEF and the GDS that sign-off reads
+# finish also writes the DEF and the GDS that sign-off reads, merged in
+# KLayout, and the netlist, SPEF and LEF abstract of the block
+$(STAMPS)/finish.hash: scripts/merge_gds.py
 FINAL_DEF := $(LAYOUT_DIR)/finish.def
 FINAL_GDS := $(LAYOUT_DIR)/finish.gds
 $(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
@@ -100,7 +102,13 @@ $(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/,$(addsuffix .lib,$(MACROS)))
 
-views: $(VIEWS)
+# Timing models of the finished block, one session a corner
+BLOCK_VIEWS := $(foreach corner,slow fast,$(LAYOUT_DIR)/$(TOP)_$(corner).lib)
+
+views: $(VIEWS) $(BLOCK_VIEWS)
+
+$(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/finish.odb flow/views.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	$(LAYOUT_ENV) INPUT=$< VIEW_CORNER=$* $(LAYOUT) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/%.lib: $(LIB_DIR)/%.lib Makefile
 	@mkdir -p $(@D)
