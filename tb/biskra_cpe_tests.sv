@@ -160,9 +160,10 @@ package biskra_tb_tests_pkg;
                              board.credit_queue.size()));
     endtask
 
-    // wait for every expected line and completion
-    task drain(int limit_us = 200);
-      realtime stop = $realtime + limit_us * 1000.0;
+    // wait for every expected line and completion, giving up after 20 us without progress
+    task drain();
+      realtime stop = $realtime + 20000.0;
+      int progress = -1;
       bit got;
       while ((!board.traffic_done() || board.completions.size() > 0) && $realtime < stop) begin
         got = 0;
@@ -170,6 +171,10 @@ package biskra_tb_tests_pkg;
           read_done(got);
         if (!got)
           #100ns;
+        if (board.lines_seen + board.requests + board.completions_read != progress) begin
+          progress = board.lines_seen + board.requests + board.completions_read;
+          stop = $realtime + 20000.0;
+        end
       end
       if (!board.traffic_done() || board.completions.size() > 0)
         board.fail($sformatf("drain timed out: %0d lines, %0d requests, %0d bursts, %0d completions left",
@@ -248,29 +253,21 @@ package biskra_tb_tests_pkg;
       for (int k = 0; k < d.chunks(); k++)
         board.virus_chunk(d, k);
       board.place(d);
+      for (int k = 0; k < d.chunks(); k++) begin
+        int spread;
+        int single;
+        board.bank_spread(d, k, spread, single);
+        if (spread < CHUNK_ROWS / 8 - 8 || single > 0)
+          board.fail($sformatf("virus chunk %0d: %0d groups on eight banks, %0d on one core",
+                               k, spread, single));
+        if (k == 0)
+          board.note($sformatf("virus chunk 0: %0d of %0d groups on eight banks", spread,
+                               CHUNK_ROWS / 8));
+      end
       push(d);
       drain();
 
-      // steady state: inside each column chunk, away from its first and last 32 lines
-      for (int k = 0; k < d.chunks(); k++) begin
-        for (int c = 0; c <= d.payloads; c++) begin
-          longint times [$];
-          foreach (board.transfers[i])
-            if (board.transfers[i].desc == d.index && board.transfers[i].chunk == k && board.transfers[i].column == c)
-              times.push_back(board.transfers[i].cycle);
-          if (times.size() < 128) begin
-            board.fail($sformatf("chunk %0d column %0d sent only %0d lines", k, c, times.size()));
-            continue;
-          end
-          windows++;
-          for (longint t = times[32]; t <= times[times.size() - 33]; t++)
-            if (!board.transfer_at.exists(t)) begin
-              gaps++;
-              if (gaps <= 5)
-                board.fail($sformatf("no line transferred in cycle %0d (chunk %0d column %0d)", t, k, c));
-            end
-        end
-      end
+      board.steady_gaps(d, windows, gaps);
       board.note($sformatf("virus: %0d lines in %0d cycles, %0d steady windows, %0d empty cycles in them",
                      d.lines_seen, d.last_line_cycle - d.first_beat_cycle, windows, gaps));
     endtask
@@ -898,7 +895,29 @@ package biskra_tb_tests_pkg;
       apb_expect(REG_IRQ_STATUS, 32'h2);
       expect_irq(1'b1);
 
-      // the core reset alone clears it
+      // the APB reset alone keeps it
+      @(posedge bus.pclk);
+      #3.3ns;
+      bus.presetn = 1'b0;
+      #40ns;
+      bus.presetn = 1'b1;
+      apb_expect(REG_IRQ_STATUS, 32'h2);
+      apb_expect(REG_CTRL, 32'h0);
+      apb_write(REG_CTRL, CTRL_ERROR_IRQ_EN);
+
+      // a longer core reset shows in STATUS and refuses CLAIM
+      @(posedge bus.pclk);
+      #2.5ns;
+      bus.rst_n = 1'b0;
+      #60ns;
+      apb_expect(REG_STATUS, 32'h1);
+      apb_expect(REG_CLAIM, 32'h0);
+      #10ns;
+      bus.rst_n = 1'b1;
+      board.ring_release();
+      wait_credits();
+
+      // and a minimum core reset clears CREDIT_ERROR
       core_reset_pulse();
       for (int i = 0; i < 20; i++) begin
         apb_read(REG_STATUS, value);
@@ -916,6 +935,45 @@ package biskra_tb_tests_pkg;
       drain();
     endtask
 
+    // -------------------------------------------------------------------------
+    // random: descriptors of random shape under changing stall patterns
+
+    task test_random();
+      board.set_rings(2 + random_below(6));
+      for (int r = 0; r < RINGS; r++)
+        if (chance(20))
+          board.ring_depth[r] = 1 + random_below(24);
+      power_on();
+      wait_credits();
+      for (int phase = 0; phase < 4; phase++) begin
+        board.line_ready_mode = random_below(3);
+        board.line_ready_percent = 20 + random_below(80);
+        board.ar_mode = random_below(3);
+        board.ar_percent = 20 + random_below(80);
+        board.r_gap_percent = chance(50) ? 0 : random_below(60);
+        board.r_latency = 1 + random_below(30);
+        board.drain_percent = chance(50) ? 100 : 5 + random_below(90);
+        board.note($sformatf("random phase %0d: line_ready %0d/%0d, arready %0d/%0d, gaps %0d, latency %0d, drain %0d",
+                             phase, board.line_ready_mode, board.line_ready_percent, board.ar_mode,
+                             board.ar_percent, board.r_gap_percent, board.r_latency,
+                             board.drain_percent));
+        repeat (3) begin
+          int width = 1 + random_below(32);
+          int radix_bits = 1 + random_below(5);
+          int radix_lo = random_below(33 - radix_bits);
+          int rows = chance(10) ? random_below(3) : random_below(5000);
+          descriptor d = board.new_descriptor(width, rows, random_below(4), chance(50), radix_lo,
+                                              radix_bits);
+          board.place(d, chance(30));
+          if (chance(10))
+            board.response_at[d.address[0] / 32 + random_below(d.column_beats() + 1)] =
+                2'(1 + random_below(3));
+          push(d);
+        end
+        drain();
+      end
+    endtask
+
     task run(string name);
       case (name)
         "uniform":    test_uniform();
@@ -928,6 +986,7 @@ package biskra_tb_tests_pkg;
         "apb_reset":  test_apb_reset();
         "apb":        test_apb();
         "errors":     test_errors();
+        "random":     test_random();
         default:      board.fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -710,6 +710,62 @@ package biskra_tb_pkg;
         end
       end
     endfunction
+
+    // Steady state is each column chunk away from its first and last 32 lines. A cycle in it
+    // without a line transfer is a gap.
+    function void steady_gaps(descriptor d, output int windows, output int gaps);
+      windows = 0;
+      gaps = 0;
+      for (int k = 0; k < d.chunks(); k++) begin
+        for (int c = 0; c <= d.payloads; c++) begin
+          longint times [$];
+          foreach (transfers[i])
+            if (transfers[i].desc == d.index && transfers[i].chunk == k && transfers[i].column == c)
+              times.push_back(transfers[i].cycle);
+          if (times.size() < 128) begin
+            fail($sformatf("chunk %0d column %0d sent only %0d lines", k, c, times.size()));
+            continue;
+          end
+          windows++;
+          for (longint t = times[32]; t <= times[times.size() - 33]; t++)
+            if (!transfer_at.exists(t)) begin
+              gaps++;
+              if (gaps <= 5)
+                fail($sformatf("no line transferred in cycle %0d (chunk %0d column %0d)", t, k, c));
+            end
+        end
+      end
+    endfunction
+
+    // groups of a chunk whose eight rows reach eight banks, and groups sent to one core alone
+    function void bank_spread(descriptor d, int chunk, output int spread, output int single);
+      int fill [CORES];
+      spread = 0;
+      single = 0;
+      foreach (fill[p])
+        fill[p] = 0;
+      for (int g = 0; g < d.chunk_rows(chunk) / 8; g++) begin
+        bit used [8];
+        int banks = 0;
+        bit one_core = 1;
+        foreach (used[b])
+          used[b] = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          int p = d.ids[chunk * CHUNK_ROWS + 8 * g + lane];
+          int bank = fill[p] % 8;
+          if (!used[bank])
+            banks++;
+          used[bank] = 1;
+          fill[p]++;
+          if (p != d.ids[chunk * CHUNK_ROWS + 8 * g])
+            one_core = 0;
+        end
+        if (banks == 8)
+          spread++;
+        if (one_core)
+          single++;
+      end
+    endfunction
   endclass
 
 endpackage
