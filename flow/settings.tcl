@@ -99,7 +99,9 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_wire_layer M5
 set setup_margin 0
-set hold_margin 5
+# Hold fell by 3.7 ps from the global routes to the extracted ones, so the
+# tree stage pads hold by 10 ps.
+set hold_margin 10
 # fast corner: the same libraries at FF, with the macros' typical views again
 set fast_libs {}
 foreach lib $slow_libs {
