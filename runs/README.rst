@@ -1,0 +1,18 @@
+Layout runs
+===========
+
+===== ======== ============= ========== ======= ========== ========== ========= ==========
+Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
+===== ======== ============= ========== ======= ========== ========== ========= ==========
+001   3359893  cts           +13.6 ps   0       +6.1 ps    n/a        n/a       15,024 um2
+002   none     global route  -54.0 ps   n/a     -4.7 ps    436        n/a       n/a
+003   none     global route  +17.1 ps   0       +7.3 ps    10         n/a       15,128 um2
+004   none     global route  +19.6 ps   0       +7.3 ps    1          n/a       15,130 um2
+005   none     global route  +19.6 ps   0       +7.3 ps    1          n/a       15,130 um2
+006   none     global route  +11.0 ps   0       +7.3 ps    4          n/a       15,122 um2
+007   b604fa5  global route  +19.6 ps   0       +7.3 ps    0 short    n/a       15,130 um2
+008   b604fa5  route         +27.8 ps   0       +7.3 ps    0 short    9         15,147 um2
+009   b604fa5  route         +20.3 ps   0       +3.6 ps    0 short    0         15,130 um2
+010   e00f911  global route  -5.9 ps    n/a     -4.8 ps    n/a        n/a       15,030 um2
+011   e00f911  finish        +23.6 ps   0       +8.1 ps    0 short    0         15,172 um2
+===== ======== ============= ========== ======= ========== ========== ========= ==========
