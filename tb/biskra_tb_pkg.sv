@@ -711,12 +711,13 @@ package biskra_tb_pkg;
       end
     endfunction
 
-    // Steady state is each column chunk away from its first and last 32 lines. A cycle in it
-    // without a line transfer is a gap.
+    // Steady state is each column chunk after the first chunk, away from its first and last
+    // 32 lines. The first chunk is left out because the pipeline is still filling. A cycle in
+    // a window without a line transfer is a gap.
     function void steady_gaps(descriptor d, output int windows, output int gaps);
       windows = 0;
       gaps = 0;
-      for (int k = 0; k < d.chunks(); k++) begin
+      for (int k = 1; k < d.chunks(); k++) begin
         for (int c = 0; c <= d.payloads; c++) begin
           longint times [$];
           foreach (transfers[i])
