@@ -17,8 +17,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
   -Mdir "$out/obj" -o vbench > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 if [ $# -eq 0 ]; then
-  set -- "test=uniform seed=1" "test=virus seed=2" "test=widths seed=3" "test=stalls seed=4" \
-         "test=skew seed=5" "test=latency seed=6" "test=core_reset seed=7" \
+  set -- "test=uniform" "test=virus" "test=widths seed=3" "test=stalls seed=4" \
+         "test=skew seed=5" "test=latency" "test=core_reset seed=7" \
          "test=apb_reset seed=8" "test=apb seed=9" "test=errors seed=10" \
          "test=random seed=11" "test=random seed=12"
 fi
