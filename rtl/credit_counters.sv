@@ -46,7 +46,7 @@ module credit_counters (
       counted <= 1'b0;
       counted_core <= '0;
       counted_column <= '0;
-    end else begin
+    end else if (credit_ready) begin
       counted <= credit_valid;
       counted_core <= credit_core;
       counted_column <= credit_column;

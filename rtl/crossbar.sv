@@ -54,11 +54,12 @@ module crossbar (
       .clk_out     (row_clock)
     );
 
-    always_ff @(posedge row_clock) begin
-      address[b] <= pick_address[6*b +: 6];
-      half[b] <= pick_half[b];
-      data[b] <= pick_data[32*b +: 32];
-    end
+    always_ff @(posedge row_clock)
+      if (pick_valid[b]) begin
+        address[b] <= pick_address[6*b +: 6];
+        half[b] <= pick_half[b];
+        data[b] <= pick_data[32*b +: 32];
+      end
 
     // the slot's half of the 64-bit word is chosen by the bit mask
     assign bank_write_enable[b] = valid[b];

@@ -157,16 +157,18 @@ module line_output (
   always_ff @(posedge output_clock)
     if (reset)
       line_valid <= 1'b0;
-    else
+    else if (output_load)
       line_valid <= ~queue_empty | read_valid;
 
   always_ff @(posedge output_clock)
-    if (!queue_empty) begin
-      line_data <= queue_data[queue_head];
-      output_meta <= queue_meta[queue_head];
-    end else if (read_valid) begin
-      line_data <= read_line;
-      output_meta <= read_meta;
+    if (output_load) begin
+      if (!queue_empty) begin
+        line_data <= queue_data[queue_head];
+        output_meta <= queue_meta[queue_head];
+      end else if (read_valid) begin
+        line_data <= read_line;
+        output_meta <= read_meta;
+      end
     end
 
   assign {line_words, line_core, line_column, line_tag} = output_meta;

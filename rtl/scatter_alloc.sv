@@ -126,7 +126,7 @@ module scatter_alloc #(
     if (reset) begin
       fill <= '0;
       open_slot <= '0;
-    end else begin
+    end else if (group_accept) begin
       fill <= fill_next;
       open_slot <= open_next;
     end
@@ -167,10 +167,13 @@ module scatter_alloc #(
   end
 
   logic status_clock;
+  logic status_load;
+
+  assign status_load = group_accept | ~room_all | retire;
 
   clock_gate u_status_gate (
     .clk_in      (clk),
-    .enable      (group_accept | ~room_all | retire),
+    .enable      (status_load),
     .force_on    (force_on),
     .scan_enable (scan_en),
     .clk_out     (status_clock)
@@ -180,7 +183,7 @@ module scatter_alloc #(
     if (reset) begin
       room_all <= 1'b0;
       retire <= 1'b0;
-    end else begin
+    end else if (status_load) begin
       room_all <= room_next;
       retire <= group_accept & group_desc_end;
     end
@@ -212,12 +215,13 @@ module scatter_alloc #(
       incoming_valid <= group_lane_valid;
 
   always_ff @(posedge data_clock)
-    for (int i = 0; i < LANES; i++) begin
-      incoming_bank[3*i +: 3] <= lane_bank[i];
-      incoming_address[6*i +: 6] <= {lane_core[i], lane_slot[i][0]};
-      incoming_half[i] <= lane_slot[i][1];
-      incoming_data[32*i +: 32] <= group_row[32*i +: 32];
-    end
+    if (group_accept)
+      for (int i = 0; i < LANES; i++) begin
+        incoming_bank[3*i +: 3] <= lane_bank[i];
+        incoming_address[6*i +: 6] <= {lane_core[i], lane_slot[i][0]};
+        incoming_half[i] <= lane_slot[i][1];
+        incoming_data[32*i +: 32] <= group_row[32*i +: 32];
+      end
 
   // line table update, applied at the same edge
   assign alloc_valid = group_accept;

@@ -200,10 +200,13 @@ module scatter_window #(
   assign pending_next = pending - {2'd0, picks} + (group_accept ? {2'd0, group_rows} : 6'd0);
 
   logic count_clock;
+  logic count_load;
+
+  assign count_load = group_accept | (pending != 6'd0) | ~window_room;
 
   clock_gate u_count_gate (
     .clk_in      (clk),
-    .enable      (group_accept | (pending != 6'd0) | ~window_room),
+    .enable      (count_load),
     .force_on    (force_on),
     .scan_enable (scan_en),
     .clk_out     (count_clock)
@@ -213,7 +216,7 @@ module scatter_window #(
     if (reset) begin
       pending <= '0;
       window_room <= 1'b0;
-    end else begin
+    end else if (count_load) begin
       pending <= pending_next;
       window_room <= pending_next <= 6'(ENTRIES - LANES);
     end

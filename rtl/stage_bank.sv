@@ -49,9 +49,18 @@ module stage_bank (
     .rdata_out (read_data)
   );
 
+  // Checked only once a reset has acted. From a random start the ports can
+  // collide at the first edge, while the synchronized reset still reads low.
+  // Only the assertion reads this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // the macro's result is undefined for a read and a write of one address
   no_read_write_collision : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !reset_seen)
     !(write_enable && read_enable && write_address == read_address)
   );
 
