@@ -36,7 +36,7 @@ module reset_x_tb;
   // inputs held low
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [39:0]  scan_in = '0;
+  logic [55:0]  scan_in = '0;
   logic         m_axi_arready = 1'b0;
   logic         m_axi_rvalid = 1'b0;
   logic [255:0] m_axi_rdata = '0;
@@ -55,7 +55,7 @@ module reset_x_tb;
   logic [3:0]   apb_pstrb = '0;
 
   // outputs
-  logic [39:0]  scan_out;
+  logic [55:0]  scan_out;
   logic         m_axi_arvalid;
   logic [39:0]  m_axi_araddr;
   logic [7:0]   m_axi_arlen;
