@@ -45,6 +45,12 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers before the macros can drive a dozen mask or data pins each and
+# break the slew limit, so the limits are repaired again, then hold.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 check_placement
 global_connect

@@ -37,11 +37,7 @@ foreach gds $cell_gds {
 puts [exec {*}$merge 2>@1]
 
 # netlist without the physical cells
-set physical {}
-foreach master [concat $filler_cells [list $tap_master_pattern]] {
-  lappend physical $master
-}
-write_verilog -remove_cells $physical $final.v
+write_verilog -remove_cells [concat $filler_cells $tap_master_pattern] $final.v
 
 # The router's patches are in the DEF above, which extraction would drop.
 # Timing below reads the SPEF back, since extraction alone leaves the timer

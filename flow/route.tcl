@@ -48,6 +48,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers before the macros can drive a dozen mask or data pins each and
+# break the slew limit, so the limits are repaired again, then hold.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 set short [global_route_short -end_incremental -congestion_iterations 100 \
   -congestion_report_file $reports/route_congestion_repaired.rpt]
@@ -84,7 +90,15 @@ if {$global_slack < $route_start_slack} {
   error "route: setup slack $global_slack ps on global routes, under $route_start_slack ps: no detailed route"
 }
 
+file delete $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set in [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $in]]
+  close $in
+}
+puts "route: $markers router markers left"
 check_antennas -report_file $reports/route_antenna_final.rpt
 save_stage output
 

@@ -40,7 +40,6 @@ foreach file [glob [file dirname $sdc_file]/*.sdc] {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $sdc_file]
-source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $final.spef
 
