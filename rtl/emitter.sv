@@ -49,6 +49,7 @@ module emitter (
 
   logic [31:0]     grant;
   logic [31:0]     head_ready;
+  logic [31:0]     head_backlog;
   logic [32*2-1:0] head_slot;
   logic [32*2-1:0] head_column;
   logic [32*4-1:0] head_words;
@@ -71,6 +72,7 @@ module emitter (
     .grant        (grant),
     .line_used    (line_used),
     .head_ready   (head_ready),
+    .head_backlog (head_backlog),
     .head_slot    (head_slot),
     .head_column  (head_column),
     .head_words   (head_words),
@@ -122,6 +124,9 @@ module emitter (
   // round-robin arbiter
   // priority_mask marks the partitions above the last grant. The lowest set
   // request is found with a parallel prefix OR to keep the path short.
+  // Partitions whose next line is closed as well go first. Their head sits
+  // two slots behind the open line, so the partner rule holds it back while
+  // the open line takes rows, and a late pick fills the ring and stalls S1.
   function automatic logic [31:0] prefix_or(input logic [31:0] bits);
     logic [31:0] level;
     level = bits;
@@ -135,13 +140,17 @@ module emitter (
   endfunction
 
   logic [31:0] priority_mask;
+  logic [31:0] urgent;
+  logic [31:0] candidate;
   logic [31:0] masked;
   logic [31:0] choice;
   logic        stage_room;
   logic        pick_next;
 
-  assign masked = request & priority_mask;
-  assign choice = (|masked) ? lowest(masked) : lowest(request);
+  assign urgent = request & head_backlog;
+  assign candidate = (|urgent) ? urgent : request;
+  assign masked = candidate & priority_mask;
+  assign choice = (|masked) ? lowest(masked) : lowest(candidate);
   assign pick_next = (|request) & stage_room;
   assign grant = pick_next ? choice : 32'd0;
 
@@ -184,7 +193,7 @@ module emitter (
     end else begin
       pick_valid <= pick_next;
       if (pick_next)
-        priority_mask <= ~prefix_or(choice);
+        priority_mask <= prefix_or(choice) << 1;
     end
 
   always_ff @(posedge pick_clock)

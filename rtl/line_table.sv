@@ -24,6 +24,7 @@ module line_table (
 
   output logic [127:0]    line_used,
   output logic [31:0]     head_ready,
+  output logic [31:0]     head_backlog,
   output logic [32*2-1:0] head_slot,
   output logic [32*2-1:0] head_column,
   output logic [32*4-1:0] head_words,
@@ -156,8 +157,12 @@ module line_table (
       else if (grant[p])
         head <= head + 2'd1;
 
+    logic [1:0] next_head;
+    assign next_head = head + 2'd1;
+
     // partner slot shares the bank address, so its writes must be done
     assign head_ready[p] = used[head] && closed[head] && pending[head] == 8'd0 && pending[head ^ 2'd2] == 8'd0;
+    assign head_backlog[p] = used[next_head] && closed[next_head];
     assign head_slot[2*p +: 2] = head;
     assign head_column[2*p +: 2] = column[head];
     assign head_words[4*p +: 4] = words[head];
