@@ -108,8 +108,12 @@ module tb_back;
   logic [7:0]             stim_tag   [MAX_GROUPS];
   logic                   stim_chunk_end [MAX_GROUPS];
   logic                   stim_desc_end [MAX_GROUPS];
+  int                     stim_chunk [MAX_GROUPS];
   int                     stim_count = 0;
+  int                     chunk_count = 0;
   int                     phase_start [8];
+  int                     virus_first_chunk;
+  int                     virus_end_chunk;
   int                     descriptors = 0;
 
   int unsigned random_state = 32'h1234_5678 ^ SEED;
@@ -121,7 +125,56 @@ module tb_back;
     return random_state;
   endfunction
 
-  // one descriptor: rows, payload columns, ID mode (0 uniform, 1 one core, 2 two cores)
+  // Virus IDs for one chunk. Sixteen cores start with fill counts 0 to 7, two
+  // per count, and each later group takes one core of each count, so every
+  // group writes all eight banks and fills exactly one line.
+  task automatic virus_ids(output logic [4:0] ids [2048]);
+    int order [32];
+    int fill [16];
+    int lanes [8];
+    int r;
+    for (int c = 0; c < 32; c++)
+      order[c] = c;
+    for (int i = 31; i > 0; i--) begin
+      int j;
+      int t;
+      j = next_random() % (i + 1);
+      t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    r = 0;
+    for (int i = 0; i < 16; i++) begin
+      fill[i] = i % 8;
+      for (int n = 0; n < i % 8; n++)
+        ids[r++] = 5'(order[i]);
+    end
+    while (r < 2048) begin
+      for (int position = 0; position < 8; position++) begin
+        int candidates [16];
+        int found;
+        found = 0;
+        for (int i = 0; i < 16; i++)
+          if (fill[i] % 8 == position)
+            candidates[found++] = i;
+        lanes[position] = candidates[next_random() % found];
+      end
+      for (int l = 7; l > 0; l--) begin
+        int j;
+        int t;
+        j = next_random() % (l + 1);
+        t = lanes[l];
+        lanes[l] = lanes[j];
+        lanes[j] = t;
+      end
+      for (int l = 0; l < 8; l++) begin
+        ids[r++] = 5'(order[lanes[l]]);
+        fill[lanes[l]]++;
+      end
+    end
+  endtask
+
+  // one descriptor: rows, payload columns, ID mode (0 uniform, 1 one core, 2 two cores, 3 virus)
   task automatic add_descriptor(input int rows, input int payloads, input int mode, input logic [7:0] tag);
     logic [4:0] ids [2048];
     int chunks;
@@ -134,6 +187,7 @@ module tb_back;
       stim_tag[stim_count] = tag;
       stim_chunk_end[stim_count] = (tag[0] == 1'b1);
       stim_desc_end[stim_count] = 1'b1;
+      stim_chunk[stim_count] = chunk_count++;
       stim_count++;
       return;
     end
@@ -141,13 +195,16 @@ module tb_back;
     for (int k = 0; k < chunks; k++) begin
       int chunk_rows;
       chunk_rows = (rows - 2048 * k) < 2048 ? rows - 2048 * k : 2048;
-      for (int r = 0; r < chunk_rows; r++)
-        case (mode)
-          1: ids[r] = 5'd3;
-          2: ids[r] = (next_random() & 1) ? 5'd9 : 5'd22;
-          default: ids[r] = 5'(next_random() % 32);
-        endcase
-      for (int c = 0; c <= payloads; c++)
+      if (mode == 3)
+        virus_ids(ids);
+      else
+        for (int r = 0; r < chunk_rows; r++)
+          case (mode)
+            1: ids[r] = 5'd3;
+            2: ids[r] = (next_random() & 1) ? 5'd9 : 5'd22;
+            default: ids[r] = 5'(next_random() % 32);
+          endcase
+      for (int c = 0; c <= payloads; c++) begin
         for (int g = 0; g < (chunk_rows + LANES - 1) / LANES; g++) begin
           for (int l = 0; l < LANES; l++) begin
             int r;
@@ -160,8 +217,11 @@ module tb_back;
           stim_tag[stim_count] = tag;
           stim_chunk_end[stim_count] = (g + 1) * LANES >= chunk_rows;
           stim_desc_end[stim_count] = (g + 1) * LANES >= chunk_rows && c == payloads && k == chunks - 1;
+          stim_chunk[stim_count] = chunk_count;
           stim_count++;
         end
+        chunk_count++;
+      end
     end
   endtask
 
@@ -180,6 +240,10 @@ module tb_back;
     phase_start[3] = stim_count;
     add_descriptor(1500, 0, 0, 8'h41);
     phase_start[4] = stim_count;
+    virus_first_chunk = chunk_count;
+    add_descriptor(2048 * 4, 1, 3, 8'h61);
+    phase_start[5] = stim_count;
+    virus_end_chunk = chunk_count;
   end
 
   // scoreboard
@@ -192,6 +256,10 @@ module tb_back;
 
   line_t expected [32][$];
   line_t open_line [32];
+  int    open_chunk [32];
+  int    expected_chunk [32][$];
+  int    chunk_transfers [int][$];
+  bit    transfer_at [int];
   int    errors = 0;
   int    lines_seen = 0;
   int    lines_expected = 0;
@@ -220,6 +288,7 @@ module tb_back;
             open_line[c].column = stim_column[g];
             open_line[c].tag = stim_tag[g];
             open_line[c].data = '0;
+            open_chunk[c] = stim_chunk[g];
           end
           open_line[c].data[32 * open_line[c].words +: 32] = stim_row[g][l];
           open_line[c].words = open_line[c].words + 4'd1;
@@ -229,6 +298,7 @@ module tb_back;
             if (lines_expected == 100 && $test$plusargs("corrupt"))
               open_line[c].data[37] = ~open_line[c].data[37];
             expected[c].push_back(open_line[c]);
+            expected_chunk[c].push_back(open_chunk[c]);
             lines_expected++;
             open_line[c] = '0;
           end
@@ -237,6 +307,7 @@ module tb_back;
         for (int c = 0; c < 32; c++)
           if (open_line[c].words != 0) begin
             expected[c].push_back(open_line[c]);
+            expected_chunk[c].push_back(open_chunk[c]);
             lines_expected++;
             open_line[c] = '0;
           end
@@ -306,6 +377,8 @@ module tb_back;
           errors++;
         end else begin
           want = expected[line_core].pop_front();
+          chunk_transfers[expected_chunk[line_core].pop_front()].push_back(cycle);
+          transfer_at[cycle] = 1'b1;
           if ({line_words, line_column, line_tag, line_data} !== {want.words, want.column, want.tag, want.data}) begin
             $display("ERROR cycle %0d: core %0d line %0d/%0d/%h, expected %0d/%0d/%h",
                      cycle, line_core, line_words, line_column, line_tag, want.words, want.column, want.tag);
@@ -367,6 +440,7 @@ module tb_back;
     stim_tag[g] = 8'h51;
     stim_chunk_end[g] = 1'b1;
     stim_desc_end[g] = 1'b1;
+    stim_chunk[g] = chunk_count++;
     stim_count++;
     descriptors++;
     @(negedge clk);
@@ -380,6 +454,35 @@ module tb_back;
     while (line_valid !== 1'b1)
       @(posedge clk);
     first_valid_cycle = cycle;
+  endtask
+
+  // One line every cycle in steady state, on each column chunk after the
+  // first chunk and away from its first and last 32 lines. Fewer than eight
+  // lanes cannot write all eight banks, so the check needs LANES = 8.
+  task automatic check_virus();
+    int windows;
+    int gaps;
+    windows = 0;
+    gaps = 0;
+    for (int k = virus_first_chunk + 2; k < virus_end_chunk; k++) begin
+      int times [$];
+      times = chunk_transfers[k];
+      if (times.size() < 128) begin
+        $display("ERROR: virus column chunk %0d sent only %0d lines", k, times.size());
+        errors++;
+        continue;
+      end
+      windows++;
+      for (int t = times[32]; t <= times[times.size() - 33]; t++)
+        if (!transfer_at.exists(t)) begin
+          gaps++;
+          if (gaps <= 5)
+            $display("ERROR cycle %0d: no line transferred in virus column chunk %0d", t, k);
+        end
+    end
+    $display("VIRUS %0d steady windows, %0d empty cycles in them", windows, gaps);
+    if (gaps != 0)
+      errors++;
   endtask
 
   // main sequence
@@ -481,6 +584,12 @@ module tb_back;
     ready_mode = 0;
     driver_limit = phase_start[4];
     wait_drained(20000);
+
+    $display("PHASE virus at cycle %0d", cycle);
+    driver_limit = phase_start[5];
+    wait_drained(20000);
+    if (LANES == 8)
+      check_virus();
 
     // credit overflow on ring 31/3
     if (credit_error !== 1'b0) begin
