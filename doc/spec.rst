@@ -208,10 +208,14 @@ end) and every row assigned to it has been written.
 Emitter
 ~~~~~~~
 
-A round-robin arbiter over the 32 partitions picks, each cycle, a partition
-whose head line (the oldest allocated line of that partition) is ready, whose
-ring (core, column) has credit and whose partner slot has no row pending, when
-the output stage has room. The pick takes a credit and frees the slot once the
+An arbiter over the 32 partitions picks, each cycle, a partition whose head
+line (the oldest allocated line of that partition) is ready, whose ring (core,
+column) has credit and whose partner slot has no row pending, when the output
+stage has room. Among those, a partition whose next line is closed as well is
+picked first, and otherwise the partitions take turns in round-robin order.
+The preference keeps a backlog of closed lines from building up behind one
+partition, which the power-virus load (exactly one line filled per cycle)
+could otherwise never drain. The pick takes a credit and frees the slot once the
 line has been read. The banks are read at the next edge and the line enters a
 four-entry output stage one cycle later. A line thus holds an output entry for
 three cycles from its pick to its transfer, and the arbiter counts picks in
