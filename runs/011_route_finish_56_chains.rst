@@ -60,5 +60,5 @@ Every register lies within its tree's skew of the mean, at most 21.8 ps, so
 the port registers keep to the 30 ps window at both corners. The timing
 models read hold of -10.5 ps (slow) and -8.2 ps (fast) in their own
 sessions, because their constraints have no driving cell on the inputs and
-the input paths then arrive with ideal edges. KLayout's DRC deck was not
-run on this GDS.
+the input paths then arrive with ideal edges. KLayout's DRC deck ran on
+two windows of this GDS only, as run 012 records.

@@ -15,4 +15,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 009   b604fa5  route         +20.3 ps   0       +3.6 ps    0 short    0         15,130 um2
 010   e00f911  global route  -5.9 ps    n/a     -4.8 ps    n/a        n/a       15,030 um2
 011   e00f911  finish        +23.6 ps   0       +8.1 ps    0 short    0         15,172 um2
+012   86059c8  finish        +26.2 ps   0       +5.8 ps    0 short    0         15,223 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
