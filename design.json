@@ -53,6 +53,9 @@
   "bench": {
     "top": "biskra_cpe_tb",
     "files": [
+      "tb/biskra_tb_if.sv",
+      "tb/biskra_tb_pkg.sv",
+      "tb/biskra_cpe_tests.sv",
       "tb/biskra_cpe_tb.sv"
     ],
     "inc": [],
@@ -60,8 +63,19 @@
     "seconds": 30,
     "plusargs": [
       "+test=uniform",
-      "+test=virus"
-    ]
+      "+test=virus",
+      "+test=widths +seed=3",
+      "+test=stalls +seed=4",
+      "+test=skew +seed=5",
+      "+test=latency",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=apb +seed=9",
+      "+test=errors +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/biskra_model.py",
