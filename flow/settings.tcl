@@ -119,7 +119,7 @@ set route_start_slack -19
 
 # finishing
 # Fillers come in every Vt of the rows, since a gap takes the implant of its
-# neighbours (DPL-0050 otherwise).
+# neighbours.
 set filler_cells {}
 foreach vt $vt_tags {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
