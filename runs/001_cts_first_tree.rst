@@ -23,8 +23,8 @@ hold repair then covered.
 
 The placed database carries a second driver on every ``scan_out`` net: the
 tied port buffer of synthesis (``_3852_`` to ``_3891_``) is still connected
-beside the scan-out buffer of the stitching. The timer only warns
-(STA-3430), but repair on global routes stops at it (RSZ-9360). For this and
+beside the scan-out buffer of the stitching. The timer only warns,
+but the repair on global routes stops at the second driver. For this and
 the following runs the 40 tied buffers were removed from a private copy of
 the placed database. The placement stage must remove them.
 
@@ -34,8 +34,6 @@ Figures
 Timing on placement estimates, worst over both corners::
 
     cts: 18 macro clock pins taken off for the build
-    [INFO CTS-0901]  Latency 230.4 - 254.9 ps, skew 24.5 ps, largest slew at a register 33.2 ps, wire 22086 um
-    [INFO RSZ-0032] Inserted 5065 hold buffers.
     clock tree core_clk slow: 10810 registers, insertion 223.7 to 246.0 ps, mean 233.7, skew 22.4 ps
     clock tree core_clk fast: 10810 registers, insertion 133.1 to 149.5 ps, mean 140.4, skew 16.4 ps
     clock tree apb_clk slow: 1025 registers, insertion 140.5 to 158.3 ps, mean 142.4, skew 17.8 ps

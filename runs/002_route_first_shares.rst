@@ -23,7 +23,6 @@ Figures
 ::
 
     Total          3388723       1075954           31.75%             5 /  2 / 436
-    [INFO GRT-9011] Tightest area (167.6, 37.6) (169.9, 39.9) um: 109% of what detailed routing can fill; 1.1% of the die is above 100%.
     worst slack max -54.0
 
 =============================== ============

@@ -21,7 +21,6 @@ Figures
 ::
 
     Total          3762832       1070215           28.44%             2 /  1 /  6
-    [INFO GRT-9011] Tightest area (117.4, 37.6) (119.7, 39.9) um: 119% of what detailed routing can fill; 3.3% of the die is above 100%.
     route: 10 gcell edges over capacity, setup slack 17.065 ps on global routes
 
 =============================== ============== ============

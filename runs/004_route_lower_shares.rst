@@ -10,7 +10,7 @@ usage at 28 % over the die. The shares were lowered to 0.20 on M2 and M3,
 
 Global routing left 3 edges over capacity, and after the repair one edge
 remained, one track over, beside the west edge of ``u_bank0`` at
-(111.7, 33.6) um. The router reported free tracks on it (GRT-9010), but the
+(111.7, 33.6) um. The router reported free tracks on it, but the
 stage stopped before detailed routing, as it should. The router had ended its
 extra rounds early, so the next run gives it 100 rounds.
 
@@ -20,7 +20,6 @@ Figures
 ::
 
     Total          3977884       1069446           26.88%             2 /  1 /  3
-    [INFO GRT-9011] Tightest area (109.4, 80.9) (111.7, 83.2) um: 120% of what detailed routing can fill; 3.6% of the die is above 100%.
     route: 1 gcell edges over capacity, setup slack 19.616 ps on global routes
 
 =============================== ============== ============

@@ -16,7 +16,6 @@ Figures
 
 ::
 
-    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
     route: 4 gcell edges over capacity, setup slack 11.030 ps on global routes
 
 =============================== ============== ============

@@ -6,12 +6,12 @@ Cause and fix
 
 With the shares of run 004, the routing stage now counts only the gcell edges
 that the router reports as short of tracks. An edge over its reduced capacity
-that still has free tracks (GRT-9010) counts as routable. The one such edge
+that still has free tracks counts as routable. The one such edge
 left, beside ``u_bank0``, is one track over, so the stage went on to detailed
 routing.
 
 Detailed routing stopped at once, because 1,504 macro pins have no access
-point (DRT-0073). Every macro pin is an M4 shape 24 nm high whose centre
+point. Every macro pin is an M4 shape 24 nm high whose centre
 lies 12 nm above a multiple of 48 nm in the macro, which is the M4 track
 grid (pitch 48 nm, offset 12 nm) only when the macro's origin lies on a
 multiple of 48 nm. The floorplan put the bank row at y = 15.930 um and the
@@ -25,7 +25,6 @@ Figures
 
 ::
 
-    [ERROR DRT-0073] No access point for u_bank3.u_macro/rdata_out[0] (fakeregfile_64x64). 1504 pins have none
     route: 0 gcell edges short of tracks, setup slack 19.616 ps on global routes
 
 The global-route figures are those of run 004. No detailed route was made.

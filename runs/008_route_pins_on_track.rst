@@ -26,8 +26,6 @@ Figures
 
 ::
 
-    [INFO DRT-0199]   Number of violations = 9.
-    [WARNING DRT-9910] 9 violations are left after 8 rounds; this layout does not close.
     violation type: Metal Spacing
         srcs: inst:u_bank1.u_macro inst:u_bank2.u_macro
         bbox = (143.9000, 15.9360) - (143.9100, 43.9360) on Layer M1
@@ -45,6 +43,6 @@ cell area                       15,147 um2
 
 The timing that this run printed after extraction was still that of the
 global routes, because extraction alone leaves the timer on its estimates
-(LPN-0014). The routing stage now extracts with ``-for_timing``.
+The routing stage now extracts with ``-for_timing``.
 
 This run used the routing stage of commit b604fa5 before its extraction for timing was added.

@@ -22,8 +22,6 @@ Figures
 
 ::
 
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO LPN-0001] detailed_route: wall 58.14 s, cpu 204.11 s, peak 2293 MB
     clock tree core_clk slow: 10810 registers, insertion 216.9 to 249.8 ps, mean 232.3, skew 33.0 ps
     clock tree core_clk fast: 10810 registers, insertion 130.2 to 152.4 ps, mean 138.6, skew 22.2 ps
     clock tree apb_clk slow: 1025 registers, insertion 131.9 to 150.6 ps, mean 136.2, skew 18.8 ps

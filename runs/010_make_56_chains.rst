@@ -15,7 +15,7 @@ repair met setup and the 10 ps hold margin at both corners with 5,778 hold
 buffers. The routing stage stopped at the first repair on the global
 routes, because the placement still leaves the tied port buffer of
 synthesis driving each ``scan_out`` net beside the scan-out buffer
-(RSZ-9360, 56 nets). The placement must remove these buffers together
+(56 nets). The placement must remove these buffers together
 with their ties. The macro positions of runs 007 and 008 are also
 unchanged in this floorplan, so detailed routing would stop on them next.
 
@@ -24,12 +24,10 @@ Figures
 
 ::
 
-    [INFO CTS-0901]  Latency 245.0 - 264.1 ps, skew 19.1 ps, largest slew at a register 32.6 ps, wire 20765 um
     clock tree core_clk slow: 10810 registers, insertion 237.0 to 256.4 ps, mean 245.3, skew 19.4 ps
     clock tree core_clk fast: 10810 registers, insertion 140.5 to 156.4 ps, mean 147.9, skew 15.9 ps
     clock tree apb_clk slow: 1025 registers, insertion 127.1 to 144.1 ps, mean 140.2, skew 17.0 ps
     clock tree apb_clk fast: 1025 registers, insertion 75.0 to 84.7 ps, mean 80.0, skew 9.7 ps
-    [ERROR RSZ-9360] Net scan_out[0] is driven by _3848_/Y, which is never off, and by scan_out_buffer_0/Y too. Remove one of them.
 
 ============================= ============= ============= =============
 Figure                        Placement     Tree, before  Tree, after

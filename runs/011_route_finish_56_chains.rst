@@ -28,7 +28,6 @@ Figures
 
 ::
 
-    [INFO DRT-0199]   Number of violations = 0.
     clock tree core_clk slow: 10810 registers, insertion 231.3 to 253.1 ps, mean 242.8, skew 21.8 ps
     clock tree core_clk fast: 10810 registers, insertion 139.6 to 155.5 ps, mean 145.7, skew 15.9 ps
     clock tree apb_clk slow: 1025 registers, insertion 118.3 to 136.8 ps, mean 133.9, skew 18.5 ps

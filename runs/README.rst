@@ -16,4 +16,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 010   e00f911  global route  -5.9 ps    n/a     -4.8 ps    n/a        n/a       15,030 um2
 011   e00f911  finish        +23.6 ps   0       +8.1 ps    0 short    0         15,172 um2
 012   86059c8  finish        +26.2 ps   0       +5.8 ps    0 short    0         15,223 um2
+013   b050422  finish        +26.2 ps   0       +5.8 ps    0          0         15,223 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
