@@ -160,11 +160,33 @@ module line_output (
     else if (output_load)
       line_valid <= ~queue_empty | read_valid;
 
+  // head entry
+  // The head index never reaches 3, and an explicit select keeps the unused
+  // code from reading past the three entries.
+  logic [255:0]    head_data;
+  logic [META-1:0] head_meta;
+
+  always_comb
+    case (queue_head)
+      2'd1: begin
+        head_data = queue_data[1];
+        head_meta = queue_meta[1];
+      end
+      2'd2: begin
+        head_data = queue_data[2];
+        head_meta = queue_meta[2];
+      end
+      default: begin
+        head_data = queue_data[0];
+        head_meta = queue_meta[0];
+      end
+    endcase
+
   always_ff @(posedge output_clock)
     if (output_load) begin
       if (!queue_empty) begin
-        line_data <= queue_data[queue_head];
-        output_meta <= queue_meta[queue_head];
+        line_data <= head_data;
+        output_meta <= head_meta;
       end else if (read_valid) begin
         line_data <= read_line;
         output_meta <= read_meta;
