@@ -1,6 +1,6 @@
 # Tools of the flow, their commands and options
 
-THREADS := 4
+THREADS := 8
 
 # Synthesis: gatesyn, run as a script
 GATESYN := gatesyn
