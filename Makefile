@@ -36,7 +36,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route finish views signoff ci eqcheck early model clean FORCE
+.PHONY: all synth floorplan place cts route finish views macro-views signoff ci eqcheck early model clean FORCE
 
 all: finish
 
@@ -107,6 +107,8 @@ BLOCK_VIEWS := $(foreach corner,slow fast,$(LAYOUT_DIR)/$(TOP)_$(corner).lib)
 
 views: $(VIEWS) $(BLOCK_VIEWS)
 
+macro-views: $(VIEWS)
+
 $(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/finish.odb flow/views.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
 	$(LAYOUT_ENV) INPUT=$< VIEW_CORNER=$* $(LAYOUT) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
 
@@ -121,8 +123,8 @@ $(VIEWS_DIR)/%.lib: $(LIB_DIR)/%.lib Makefile
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	signoff run $(CONFIG)
 
-early: $(SYNTH_NETLIST) $(VIEWS)
-	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early
+early: $(LAYOUT_DIR)/place.odb $(VIEWS)
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
 
 # Equivalence of the synthesized netlist and the RTL
 eqcheck: $(SYNTH_NETLIST)
@@ -133,8 +135,9 @@ model:
 	python3 model/biskra_model.py
 	python3 model/scatter_rate.py
 
-ci: early
-	signoff run $(CONFIG) --only lock,design --out $(BUILD)/signoff/design
+# Checks of every landing, named in the README
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/stamps

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Checks run on every landing, from an empty build folder
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/biskra_cpe.toml
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "==== $name FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+# macro timing views that the sign-off configuration names
+step views make macro-views
+
+# reference model
+step model python3 -m pytest -q tests/test_model.py
+
+# testbench, coverage and mutants on the RTL
+step function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# four-state reset simulation of the RTL
+step reset_x tools/reset_x.sh --seed 1
+
+# synthesis and placement, with the stage's own checks
+step placement make place
+
+# equivalence of the placed netlist and the RTL
+step equivalence make eqcheck
+
+# constraints and taps of the placed block in every mode and corner
+step early make early
+
+# floorplan and scan targets of the placed block
+step floorplan python3 scripts/check_floorplan.py build/layout/place.def
+
+if [ $failed -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
