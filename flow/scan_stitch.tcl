@@ -152,30 +152,42 @@ foreach clock {apb_clk core_clk} {
 }
 
 # Free the scan outputs from their ties.
+# Synthesis drives each scan_out port from a buffer on a tie cell. The port is
+# taken off its net, and that buffer goes, then the tie once nothing else reads
+# it, or the port's net would have two drivers beside the scan-out buffer.
+proc drop_if_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$driver ne "NULL"} {
+    set inputs [input_iterms $driver]
+    if {[llength $inputs] > 1} {
+      return
+    }
+    set upstream [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    drop_if_unread $upstream
+  } else {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc free_output {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return
   }
   $bterm disconnect
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set loads 0
-  set ties {}
-  foreach iterm [$net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $net
-  }
+  drop_if_unread $net
 }
 
 proc output_net {inst} {
