@@ -11,6 +11,57 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+# Offset in dbu of a macro's signal pins above the track below them, on the
+# pin layer's own track grid and along its routing direction. All pins of a
+# macro must share one offset.
+proc pin_track_offset {inst} {
+  set block [ord::get_db_block]
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set axis y
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set axis x
+    }
+    if {$step != [$layer getPitch]} {
+      error "[$layer getName] tracks step [microns $step] um, the technology pitch is [microns [$layer getPitch]] um"
+    }
+    dict set offsets "$axis [expr {($centre - $origin) % $step}] $step" 1
+  }
+  if {[dict size $offsets] != 1} {
+    error "pins of [$inst getName] lie on [dict size $offsets] different track offsets: [dict keys $offsets]"
+  }
+  return [lindex [dict keys $offsets] 0]
+}
+
+# Move a macro by the least amount that puts its pins on track, up or down
+# (east or west for a vertical pin layer).
+proc snap_pins_to_tracks {inst direction} {
+  lassign [pin_track_offset $inst] axis offset step
+  if {$offset == 0} {
+    return 0
+  }
+  set shift [expr {$direction > 0 ? $step - $offset : -$offset}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  if {$axis eq "y"} {
+    $inst setLocation $x [expr {$y + $shift}]
+  } else {
+    $inst setLocation [expr {$x + $shift}] $y
+  }
+  return $shift
+}
+
 proc macro_by_index {pattern} {
   set found {}
   foreach inst [macro_instances] {
@@ -34,7 +85,12 @@ if {[llength $banks] != 8} {
 set bank_master [[lindex $banks 0 1] getMaster]
 set bank_w [snap_up [microns [$bank_master getWidth]] $site_width]
 set bank_h [microns [$bank_master getHeight]]
-set bank_row_w [expr {8 * $bank_w + 4 * $channel}]
+
+# Backs of neighbouring pairs abut only where the bank width is a whole number
+# of sites. Otherwise the rounding leaves a sliver (10 nm for 8.36 um) between
+# the obstructions, under the 18 nm spacing of M1 to M3, so a site is added.
+set back_gap [expr {abs($bank_w - [microns [$bank_master getWidth]]) < 1e-6 ? 0.0 : $site_width}]
+set bank_row_w [expr {8 * $bank_w + 4 * $channel + 3 * $back_gap}]
 set x [expr {$core_x1 - $bank_row_w}]
 set bank_y [expr {$core_y0 + $strip}]
 set bank_row_x0 $x
@@ -48,10 +104,17 @@ foreach entry $banks {
     set x [expr {$x + $bank_w + $channel}]
   } else {
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0 -exact
-    set x [expr {$x + $bank_w}]
+    set x [expr {$x + $bank_w + $back_gap}]
   }
-  $inst setPlacementStatus FIRM
 }
+
+# Pins onto the M4 tracks. The banks move up, so that the south strip keeps
+# its rows.
+foreach entry $banks {
+  set bank_shift [snap_pins_to_tracks [lindex $entry 1] 1]
+  [lindex $entry 1] setPlacementStatus FIRM
+}
+set bank_y [expr {$bank_y + [microns $bank_shift]}]
 set bank_row_y_center [expr {$bank_y + $bank_h / 2.0}]
 
 # partition vectors, flush with the north core edge, centred on the core
@@ -67,11 +130,16 @@ set x [expr {$core_x0 + [snap_up [expr {($core_x1 - $core_x0 - $pv_pair_w) / 2.0
 set pv_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $pv_h) / $row_height + 1e-6) * $row_height}]
 lassign [lindex $vectors 0] index inst
 place_macro -macro_name [$inst getName] -location [list $x $pv_y] -orientation MY -exact
-$inst setPlacementStatus FIRM
 set x [expr {$x + $pv_w + $channel}]
 lassign [lindex $vectors 1] index inst
 place_macro -macro_name [$inst getName] -location [list $x $pv_y] -orientation R0 -exact
-$inst setPlacementStatus FIRM
 
-puts "macros: bank row x [format %.2f $bank_row_x0] to [format %.2f $core_x1], y [format %.2f $bank_y],\
-  channel [format %.2f $channel] um, PV gap to banks [format %.2f [expr {$pv_y - $bank_y - $bank_h}]] um"
+# The PV macros move down onto the tracks, to stay inside the core.
+foreach entry $vectors {
+  set pv_shift [snap_pins_to_tracks [lindex $entry 1] -1]
+  [lindex $entry 1] setPlacementStatus FIRM
+}
+set pv_y [expr {$pv_y + [microns $pv_shift]}]
+
+puts "macros: bank row x [format %.2f $bank_row_x0] to [format %.2f $core_x1], y [format %.3f $bank_y],\
+  PV y [format %.3f $pv_y], channel [format %.2f $channel] um, backs [format %.3f [expr {$bank_w + $back_gap - [microns [$bank_master getWidth]]}]] um apart, PV gap to banks [format %.2f [expr {$pv_y - $bank_y - $bank_h}]] um"
