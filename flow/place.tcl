@@ -17,8 +17,40 @@ source $flow_dir/scan_stitch.tcl
 global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
 save_stage place_timed
 
+# port buffers
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -case_ports
+
+# buffer_ports leaves out the inputs under case analysis (scan_en, test_mode).
+# Each gets one buffer after the port, ahead of the tree that the repair built,
+# and dont_touch keeps the later repairs from taking it out.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [$bterm getName]
+    set buffer [insert_buffer -buffer_cell $case_port_buffer -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+    set_dont_touch $buffer
+    puts "place: $name buffered by hand"
+  }
+}
 global_connect
 save_stage place_repaired
 

@@ -87,6 +87,8 @@ set bump_landing 20.0
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set port_buffer BUFx2_ASAP7_75t_L
+set case_port_buffer BUFx4f_ASAP7_75t_L
 set scan_chains 56
 set scan_chain_limit 250
 set scan_balance_limit 0.05
