@@ -59,6 +59,11 @@ def parse_def(path):
         body = found.group(1)
         return [entry.strip() for entry in re.split(r";\s*\n", body) if entry.strip().startswith("-")]
 
+    design["tracks"] = {}
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, step, layer = match.groups()
+        design["tracks"].setdefault((axis, layer), (int(start) / scale, int(step) / scale))
+
     for entry in section("COMPONENTS"):
         fields = entry.split()
         name, master = fields[1], fields[2]
@@ -94,6 +99,23 @@ def macro_sizes(platform_dir):
             raise CheckError(f"{path}: no SIZE")
         sizes[master] = (float(found.group(1)), float(found.group(2)))
     return sizes
+
+
+def macro_pin_rows(platform_dir):
+    """Layer and centre height of every signal pin of each macro, in the macro's own frame."""
+    pins = {}
+    for master in MACROS:
+        with open(os.path.join(platform_dir, "lef", f"{master}.lef")) as handle:
+            text = handle.read()
+        found = []
+        for body in re.findall(r"^\s*PIN \S+(.*?)^\s*END \S+", text, re.M | re.S):
+            if re.search(r"USE (POWER|GROUND)", body):
+                continue
+            shape = re.search(r"LAYER (\S+) ;\s*RECT [-\d.]+ ([-\d.]+) [-\d.]+ ([-\d.]+) ;", body)
+            if shape:
+                found.append((shape.group(1), (float(shape.group(2)) + float(shape.group(3))) / 2))
+        pins[master] = found
+    return pins
 
 
 def read_settings(path):
@@ -207,6 +229,7 @@ def check_pins(design):
 
 def check_macros(design, settings, platform_dir):
     sizes = macro_sizes(platform_dir)
+    pin_rows = macro_pin_rows(platform_dir)
     halo = float(settings["macro_halo"])
     min_row = float(settings["min_row_beside_macro"])
     site = float(settings["site_width"])
@@ -226,9 +249,20 @@ def check_macros(design, settings, platform_dir):
         if orient not in ORIENTATIONS:
             problems.append(f"{name} in {orient}, only N (R0) or FN (MY)")
         width, height = sizes[master]
-        for value, step, axis in ((x - cx0, site, "x"), (y - cy0, row_height, "y")):
-            if abs(value / step - round(value / step)) > 1e-3:
-                problems.append(f"{name} off the placement grid in {axis}")
+        if abs((x - cx0) / site - round((x - cx0) / site)) > 1e-3:
+            problems.append(f"{name} off the site grid in x")
+        # the pin layers are horizontal, so the pins' height decides the track
+        off_track = 0
+        for layer, centre in pin_rows[master]:
+            if ("Y", layer) not in design["tracks"]:
+                problems.append(f"no {layer} tracks in the DEF")
+                break
+            origin, step = design["tracks"][("Y", layer)]
+            value = (y + centre - origin) / step
+            if abs(value - round(value)) > 1e-3:
+                off_track += 1
+        if off_track:
+            problems.append(f"{name} has {off_track} pins off their tracks")
         pin_x = x if orient == "N" else x + width
         boxes.append((name, x, y, x + width, y + height, pin_x, orient))
     for master, count in counts.items():
@@ -262,7 +296,7 @@ def check_macros(design, settings, platform_dir):
             problems.append(f"pin edge of {name} faces no partner")
         elif gap < min_row + 2 * halo - 1e-3:
             problems.append(f"pin channel of {name} is {gap:.2f} um")
-    detail = f"{len(boxes)} macros, halo {halo} um, row pieces >= {min_row} um, pin edges paired"
+    detail = f"{len(boxes)} macros, pins on track, halo {halo} um, row pieces >= {min_row} um, pin edges paired"
     return not problems, detail if not problems else "; ".join(problems[:6])
 
 
