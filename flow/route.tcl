@@ -15,9 +15,11 @@ set reports $layout_dir/reports
 file mkdir $reports
 
 # gcell edges over capacity in a congestion report of the router. The
-# router counts a gcell that a macro edge cuts as blocked, so such a gcell
-# can read one track over while its open part still has tracks. Those edges
-# are left out.
+# router counts a gcell that a macro edge cuts as blocked, so an edge into
+# such a gcell can read one track over while its open part still has tracks.
+# Those edges are left out. The report gives the gcell west of a horizontal
+# edge and south of a vertical one, so the pair of gcells that the edge joins
+# is tested for the cut.
 proc overflow_edges {report} {
   if {![file exists $report]} {
     return 0
@@ -32,7 +34,15 @@ proc overflow_edges {report} {
   close $in
   set count 0
   set pattern {congestion:(\d+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
-  foreach {match over x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+  foreach violation [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    if {![regexp $pattern $violation -> over x0 y0 x1 y1]} {
+      continue
+    }
+    if {[string match "*Horizontal*" [lindex [split $violation \n] 0]]} {
+      set x1 [expr {2 * $x1 - $x0}]
+    } else {
+      set y1 [expr {2 * $y1 - $y0}]
+    }
     set cut 0
     foreach {left right bottom top} $edges {
       set inside_y [expr {$y1 > $bottom && $y0 < $top}]
