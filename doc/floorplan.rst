@@ -19,17 +19,17 @@ the macros and the taps, measures the taps' area and sizes the core once more
 with them. The core margin is 1.35 um (25 sites, 5 rows), which keeps both the
 2:1 die and the core on the site and row grid.
 
-On the synthesized netlist of 71,496 cells this gave:
+On the synthesized netlist of 72,945 cells this gave (run 014):
 
 =========================== =======================
 Item                        Value
 =========================== =======================
-standard cells (scan size)  10,629 um2
+standard cells (scan size)  10,787 um2
 macros                      3,277 um2
-taps                        112 um2
-die                         240.84 x 120.42 um
-core                        238.14 x 117.72 um
-utilization at floorplan    50.01 %
+taps                        112.5 um2
+die                         241.92 x 120.96 um
+core                        239.22 x 118.26 um
+utilization at floorplan    50.11 %
 =========================== =======================
 
 Pins
@@ -61,8 +61,11 @@ Macros              Orientation Place
 All macro pins are M4 shapes on the west edge, so a macro may only be placed
 R0 (pins west) or MY (pins east). The banks stand in four pairs, MY on the
 west and R0 on the east, so that both banks of a pair face one channel. The
-backs of neighbouring pairs abut, and the last bank is flush with the east
-core edge. The PV pair is built the same way, and the partition logic takes
+bank width of 8.36 um is not a whole number of sites, so each bank takes
+8.37 um of the row and the backs of neighbouring pairs stand one more site
+apart (64 nm between the obstructions). A gap of 10 nm would break the
+18 nm spacing rule of M1 to M3. The last bank is flush with the east core
+edge. The PV pair is built the same way, and the partition logic takes
 its channel and the rows below it.
 
 Every channel is 15.12 um wide: 14 um of rows, which is the shortest row piece
@@ -73,10 +76,18 @@ about five hold buffers on each of the 288 input pins (about 85 um2 of
 BUFx2 in 400 um2 of rows). The south strip under the banks is 14.58 um of
 rows, for the same reason, and holds the registers of the south pins.
 
+Every macro is then moved by the least amount that puts its signal pins on
+the tracks of their layer. The M4 pins are 24 nm high with their centres
+12 nm above a multiple of 48 nm in the macro, and the M4 tracks lie at 12 nm
+plus a multiple of 48 nm, so a macro's y must be a multiple of 48 nm. The
+banks move up (15.930 to 15.936 um) and the PV macros, at 77.472 um,
+already lie on the grid. The track grid is read from the block and checked
+against the pitch of the technology LEF.
+
 The halo of 0.54 um (two rows, ten sites) is cut out of the rows around every
 macro. It keeps cell rails and M1/M2 pins off the macro edge, so that the
 router reaches the M4 pins from M4 or from M5 above without a conflict. With
-the synthesized netlist the PV macros stand 33 um above the bank row.
+the synthesized netlist the PV macros stand 33.5 um above the bank row.
 
 Power grid
 ----------
@@ -150,14 +161,15 @@ after the macros so that every row piece is closed by end caps.
 Right after the floorplan every DFFHQN flop becomes its SDFH twin in the same
 Vt, with its scan enable on ``scan_en``. The eight asynchronous-clear flops of
 the reset synchronizers keep their cells. After a first global placement the
-flops are stitched by location into 40 chains. Each flop's clock is traced
+flops are stitched by location into 56 chains. Each flop's clock is traced
 through the clock gates to ``clk`` or ``pclk``, and chains never mix the two
 domains. The split between domains is the one whose chain lengths lie closest,
 the APB chains take the lowest indices, and each chain runs down the west half
 of a vertical stripe of flops and back up its east half, so that both ends lie
 near the north pins. A chain never ends on the first stage of a synchronizer.
-Each chain ends in a buffer on its ``scan_out`` port, whose tie cell is
-removed, and ``scan_en`` gets its buffer tree from the repair step.
+Each chain ends in a buffer on its ``scan_out`` port. The port buffer that
+synthesis put there, and its tie cell, are removed, so the new buffer is
+the only driver. ``scan_en`` gets its buffer tree from the repair step.
 ``build/layout/scan_chains.rpt`` lists the domain and flops of every chain.
 
 Placement
@@ -165,37 +177,62 @@ Placement
 
 Placement runs a first wire-length placement for the chain order, then a
 timing- and routability-driven placement of the stitched netlist at a target
-density of 0.62, repair of slew, load and fanout (with the ports under case
-analysis, so that ``scan_en`` is buffered too), and legalization with an
-improvement pass. Timing is reported at the slow corner: SS libraries, the
+density of 0.62, a buffer on every input and output port, repair of slew,
+load and fanout (with the ports under case analysis, so that ``scan_en`` is
+buffered too), and legalization with an improvement pass. The port buffers
+leave out the inputs under case analysis, so ``scan_en`` and ``test_mode``
+each get one BUFx4f after the port, ahead of the tree, kept by dont_touch. Timing is reported at the slow corner: SS libraries, the
 project SDC with its 5 % OCV derates and the 10 % derate of the macros'
 typical views, and wires estimated from the placement.
 
-Results of the placement run on the synthesized netlist (ideal clocks):
+Results of the placement in run 014 (ideal clocks):
 
 ========================== =========================================
 Figure                     Value
 ========================== =========================================
-utilization after repair   51 % (14,427 um2)
-setup WNS / TNS            +28.1 ps / 0
-hold WNS (before the tree) -11.2 ps
-global route usage         21.2 %, no overflow, 3.9 % of gcells over 100 %
-scan chains                37 core_clk and 3 apb_clk, 255 to 341 flops
-IR drop at 85 mW (scaled)  1.7 % VDD, 2.2 % VSS
+utilization after repair   52 % (14,581 um2)
+setup WNS / TNS            +63.5 ps / 0
+hold WNS (before the tree) +17.0 ps
+port buffers               373 inputs, 418 outputs, 2 by hand
+global route usage         21.1 %, no overflow, 1.8 % of the die over 100 %
+scan chains                51 core_clk and 5 apb_clk, 204 to 212 flops
+IR drop at 85 mW (scaled)  2.4 % VDD, 2.0 % VSS
 ========================== =========================================
 
 The IR figures come from the router's grid analysis on the placed netlist with
 the bump sources. That analysis prices every net at the default activity
-(188 mW), and the drop is scaled to the 85 mW estimate, since a static drop is
-linear in the current. Both rails stay under the 2.4 % limit at 85 mW but not
-at 188 mW (3.8 % and 4.9 %), so the grid holds only if the virus load stays
-near the estimate. doc/layout_placed.png shows the placed cells and macros of
-this run without the grid (flow/picture.tcl, reduced to 16 colours).
+(186 mW in run 014), and the drop is scaled to the 85 mW estimate, since a
+static drop is linear in the current. In run 014 VDD comes within 0.1 % of
+the 2.4 % limit at 85 mW (2.37 %) and VSS stays under it, while at 186 mW
+they read 5.2 % and 4.4 %, so the grid holds only if the virus load stays
+near the estimate. doc/layout_placed.png shows the placed cells and macros
+of an earlier placement, before run 014, without the grid (flow/picture.tcl,
+reduced to 16 colours).
 
-The chains miss two rules on this netlist. Its 11,827 scan flops need at least
-296 flops a chain on 40 chains, over the limit of 250, and the 1,021 APB flops
-fit no whole number of chains within 5 % of the core chains (the closest split
-gives 341 against 292).
+Routing and finishing
+---------------------
+
+Run 015 routed and finished the placement of run 014 from the committed
+scripts. Timing is taken from the extracted routes of the final database,
+with both corners loaded in one session.
+
+============================== =====================================
+Figure                         Value
+============================== =====================================
+setup WNS / TNS, SS            +33.2 ps / 0
+setup WNS, FF                  +265.2 ps
+hold WNS, SS / FF              +25.4 ps / +8.8 ps
+core_clk tree, SS              218.5 to 249.5 ps, mean 236.6 ps
+apb_clk tree, SS               142.2 to 150.1 ps, mean 146.0 ps
+gcell edges over capacity      0 (2 beside u_bank0 left out)
+router markers                 0
+cell area                      15,436 um2 (55 %)
+fillers and decaps             98,137
+============================== =====================================
+
+doc/layout.png shows the finished layout of run 015, with cells, macros,
+pins and the M3 and M4 wires (flow/picture.tcl on build/layout/finish.def,
+reduced to 16 colours).
 
 Check
 -----
@@ -206,4 +243,6 @@ check: utilization at the floorplan (50 +- 1 %), the 2:1 outline, pin sides
 and bit order, macro orientation, pairing, grid and keep-outs, the routing
 layers of the settings (M1 to M7), and the chains traced through the DEF
 (count, length of at most 250, lengths within 5 %, domains from the report,
-no chain ending on a synchronizer). It exits with 1 on any miss.
+no chain ending on a synchronizer). Macros must lie on the site grid in x
+and have every signal pin on its layer's tracks in y. It exits with 1 on any
+miss.

@@ -17,4 +17,6 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 011   e00f911  finish        +23.6 ps   0       +8.1 ps    0 short    0         15,172 um2
 012   86059c8  finish        +26.2 ps   0       +5.8 ps    0 short    0         15,223 um2
 013   b050422  finish        +26.2 ps   0       +5.8 ps    0          0         15,223 um2
+014   9762627  global route  +25.0 ps   0       +10.0 ps   2          n/a       15,436 um2
+015   7f9bfb6  finish        +33.2 ps   0       +8.8 ps    0          0         15,436 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
