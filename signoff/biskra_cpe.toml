@@ -1,4 +1,8 @@
-include = "signoff/biskra_cpe.limits.toml"
+# The IR sources are the bump points that flow/pdn.tcl writes to
+# build/layout/power_sources.toml. signoff/power_sources.toml is a byte copy of
+# it (cp build/layout/power_sources.toml signoff/ after a floorplan change),
+# and the rebuilt check below fails while the copy is stale.
+include = ["signoff/biskra_cpe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -133,3 +137,8 @@ reason = "CTRL.GATE_OPEN, a quasi-static level, through two flops into the core 
 scheme = "synchroniser"
 from = ["u_emitter.u_credits.credit_error*"]
 reason = "CREDIT_ERROR, a sticky level, through two flops into the APB domain"
+
+# Committed views
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/layout/power_sources.toml"
