@@ -235,9 +235,12 @@ package biskra_tb_tests_pkg;
     // virus: every lane and every bank busy each cycle, a line out every cycle
 
     task test_virus();
-      descriptor d;
-      int gaps = 0;
-      int windows = 0;
+      int sequences = 8;
+      int gaps_total = 0;
+      int windows_total = 0;
+      longint cycles = 0;
+      int lines = 0;
+      void'($value$plusargs("virus_sequences=%d", sequences));
       board.set_rings(2);
       for (int p = 0; p < CORES; p++) begin
         board.ring_depth[p * COLUMNS] = 32;
@@ -249,27 +252,39 @@ package biskra_tb_tests_pkg;
       wait_credits();
       board.find_keys(32, 32);
 
-      d = board.new_descriptor(32, 4 * CHUNK_ROWS, 1, 1);
-      for (int k = 0; k < d.chunks(); k++)
-        board.virus_chunk(d, k);
-      board.place(d);
-      for (int k = 0; k < d.chunks(); k++) begin
-        int spread;
-        int single;
-        board.bank_spread(d, k, spread, single);
-        if (spread < CHUNK_ROWS / 8 - 8 || single > 0)
-          board.fail($sformatf("virus chunk %0d: %0d groups on eight banks, %0d on one core",
-                               k, spread, single));
-        if (k == 0)
-          board.note($sformatf("virus chunk 0: %0d of %0d groups on eight banks", spread,
-                               CHUNK_ROWS / 8));
-      end
-      push(d);
-      drain();
+      // A gap under plain round robin depends on the key sequence, so several
+      // sequences are run back to back, each as its own descriptor.
+      for (int s = 0; s < sequences; s++) begin
+        descriptor d = board.new_descriptor(32, 4 * CHUNK_ROWS, 1, 1);
+        int gaps;
+        int windows;
+        for (int k = 0; k < d.chunks(); k++)
+          board.virus_chunk(d, k);
+        board.place(d);
+        for (int k = 0; k < d.chunks(); k++) begin
+          int spread;
+          int single;
+          board.bank_spread(d, k, spread, single);
+          if (spread < CHUNK_ROWS / 8 - 8 || single > 0)
+            board.fail($sformatf("virus sequence %0d chunk %0d: %0d groups on eight banks, %0d on one core",
+                                 s, k, spread, single));
+          if (s == 0 && k == 0)
+            board.note($sformatf("virus chunk 0: %0d of %0d groups on eight banks", spread,
+                                 CHUNK_ROWS / 8));
+        end
+        push(d);
+        drain();
 
-      board.steady_gaps(d, windows, gaps);
-      board.note($sformatf("virus: %0d lines in %0d cycles, %0d steady windows, %0d empty cycles in them",
-                     d.lines_seen, d.last_line_cycle - d.first_beat_cycle, windows, gaps));
+        board.steady_gaps(d, windows, gaps);
+        if (gaps > 0)
+          board.note($sformatf("virus sequence %0d: %0d empty cycles in steady windows", s, gaps));
+        gaps_total += gaps;
+        windows_total += windows;
+        lines += d.lines_seen;
+        cycles += d.last_line_cycle - d.first_beat_cycle;
+      end
+      board.note($sformatf("virus: %0d sequences, %0d lines in %0d cycles, %0d steady windows, %0d empty cycles in them",
+                           sequences, lines, cycles, windows_total, gaps_total));
     endtask
 
     // -------------------------------------------------------------------------
@@ -416,6 +431,29 @@ package biskra_tb_tests_pkg;
           board.fail($sformatf("core %0d column %0d received %0d lines, expected 256", second, c,
                          board.ring_lines[second * COLUMNS + c]));
       apb_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+
+      // one bank per group
+      // Eight cores take one row each in every group, so their fill counts stay
+      // equal and all eight rows of a group target one bank. The window then
+      // fills to its last entry and each row must still be written in turn.
+      begin
+        descriptor one_bank = board.new_descriptor(32, 2 * CHUNK_ROWS, 1, 1);
+        int cores [$];
+        for (int p = 0; p < CORES; p++)
+          cores.push_back(p);
+        board.shuffle(cores);
+        cores = cores[0:7];
+        for (int g = 0; g < one_bank.rows / 8; g++) begin
+          board.shuffle(cores);
+          foreach (cores[lane])
+            one_bank.set_code(0, 8 * g + lane, board.hash_key(cores[lane]));
+        end
+        board.place(one_bank);
+        push(one_bank);
+        drain();
+        board.note($sformatf("one bank per group: %0d lines in %0d cycles", one_bank.lines_seen,
+                             one_bank.last_line_cycle - one_bank.first_beat_cycle));
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -616,6 +654,96 @@ package biskra_tb_tests_pkg;
         board.place(list[i]);
         push(list[i]);
       end
+      drain();
+
+      board.line_ready_mode = ALWAYS;
+      for (int round = 0; round <= COLUMNS; round++)
+        credit_round(round);
+
+      // Every ring two lines deep and slowly drained, with the rows of each chunk
+      // in runs of 64 per core. Each ring in turn is held back by credit, so its
+      // credits are often counted at the edge of one of its picks, and a ring
+      // that gains or loses a credit overflows or stops.
+      board.set_rings(2);
+      board.drain_percent = 30;
+      core_reset_pulse();
+      wait_credits();
+      list = '{board.new_descriptor(9, 2 * CHUNK_ROWS, 3, 0, 2, 5)};
+      for (int k = 0; k < 2; k++) begin
+        int cores [$];
+        for (int p = 0; p < CORES; p++)
+          cores.push_back(p);
+        board.shuffle(cores);
+        foreach (cores[i])
+          for (int j = 0; j < 64; j++)
+            list[0].set_code(0, k * CHUNK_ROWS + 64 * i + j, board.radix_key(list[0], cores[i]));
+      end
+      board.place(list[0]);
+      push(list[0]);
+      drain();
+      board.note($sformatf("two-line rings: %0d lines in %0d cycles", list[0].lines_seen,
+                           list[0].last_line_cycle - list[0].first_beat_cycle));
+    endtask
+
+    // Credit conservation. Rings hold every line, so after a core reset a ring
+    // takes exactly as many lines as the credits it returned. The descriptor's
+    // last column runs short on every core by one to three lines. Those stay in
+    // staging with the open line's next slot still free, so S1 never stalls and
+    // the count on every ring is exact. Round 4 gives every ring exactly its need.
+    task credit_round(int round);
+      int needed = 6;
+      int last = round < COLUMNS ? round : COLUMNS - 1;
+      descriptor d;
+      int expected [RINGS];
+      int total = 0;
+      int held = 0;
+      int rows [$];
+      int seen;
+      int quiet;
+
+      for (int r = 0; r < RINGS; r++) begin
+        int c = r % COLUMNS;
+        board.ring_mode[r] = HOLD;
+        board.ring_depth[r] = needed;
+        if (c == last && round < COLUMNS)
+          board.ring_depth[r] = needed - 3 + random_below(3);
+        expected[r] = c <= last ? board.ring_depth[r] : 0;
+        total += expected[r];
+      end
+      core_reset_pulse();
+      wait_credits();
+
+      d = board.new_descriptor(10 + round, CORES * needed * 8, last, 0, round, 5);
+      for (int p = 0; p < CORES; p++)
+        repeat (needed * 8)
+          rows.push_back(p);
+      board.shuffle(rows);
+      foreach (rows[i])
+        d.set_code(0, i, board.radix_key(d, rows[i]));
+      board.place(d);
+      push(d);
+
+      // wait for the lines the credits allow, then for any line beyond them
+      seen = board.lines_seen;
+      quiet = 0;
+      for (int i = 0; i < 40000 && quiet < 2000; i++) begin
+        @(posedge bus.clk);
+        quiet = board.lines_seen == seen ? quiet + 1 : 0;
+        seen = board.lines_seen;
+      end
+      for (int r = 0; r < RINGS; r++) begin
+        held += board.ring_lines[r];
+        if (board.ring_lines[r] != expected[r])
+          board.fail($sformatf("credit round %0d: core %0d column %0d received %0d lines on %0d credits, expected %0d",
+                               round, r / COLUMNS, r % COLUMNS, board.ring_lines[r],
+                               board.ring_depth[r], expected[r]));
+      end
+      board.note($sformatf("credit round %0d: %0d lines on held credits, %0d expected", round, held,
+                           total));
+
+      for (int r = 0; r < RINGS; r++)
+        board.ring_mode[r] = DRAIN;
+      board.drain_percent = 100;
       drain();
     endtask
 
