@@ -435,7 +435,7 @@ package biskra_tb_tests_pkg;
       // one bank per group
       // Eight cores take one row each in every group, so their fill counts stay
       // equal and all eight rows of a group target one bank. The window then
-      // fills to its last entry and each row must still be written in turn.
+      // runs near full, and every row must still be written in turn.
       begin
         descriptor one_bank = board.new_descriptor(32, 2 * CHUNK_ROWS, 1, 1);
         int cores [$];
