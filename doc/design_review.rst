@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows C1 to C5 come from a second reading of the
-plan. Where the covering test does not exist yet, the row says so.
+plan.
 
 Findings
 --------
@@ -68,8 +68,8 @@ Findings
      - PV words, staging lines and the eight banks stay at eight rows for any
        ``LANES``. Key IDs are gathered in a 64-bit register and written once
        per eight rows.
-     - a short simulation at ``LANES`` = 6 and 7 against the reference model
-       (not written yet)
+     - the lane-count simulation (tests/lanes) at ``LANES`` = 6, 7 and 8
+       against the reference model's lines
    * - R6
      - The only way to force the clock gates open was their test enable,
        which also puts every flop in shift, so the virus load left the AR and
@@ -105,7 +105,7 @@ Findings
      - high
      - The gate wrapper ORs its domain's reset into the enable.
      - gate-level simulation from random starts (sign-off), and the
-       four-state reset simulation (not written yet)
+       four-state reset simulation (tests/reset_x) on the RTL and netlists
    * - R10
      - A constant radix field sends a whole chunk (256 lines) to one ring. An
        8-bit counter cannot hold 256 credits, and a core that frees key lines
@@ -123,7 +123,7 @@ Findings
        on M9 whose straps carry the source points, the bank row under a bump
        row, bumps in a checkerboard.
      - sign-off power and IR on the virus run, and the project's check that
-       no region of the IR map exceeds the limit (not written yet)
+       no region of the IR map exceeds the limit (scripts/ir_map.py)
    * - R12
      - The locked cell figure of 100,000 lets synthesis reach 150,000 cells
        against a plan of 50,000.
@@ -181,4 +181,4 @@ Findings
      - high
      - ``LANES`` is fixed at eight, and the instance count stays an estimate.
        The parameter still accepts six and seven.
-     - the virus run at eight lanes; the six and seven lane cases go with R5
+     - the virus run at eight lanes, and the lane-count simulation of R5
