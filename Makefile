@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 # the one named by OUTPUT, with a DEF beside it.
 LAYOUT_DIR := $(BUILD)/layout
 STAGES := floorplan place cts route finish
-FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views)),$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views clock_report)),$(sort $(wildcard flow/*.tcl)))
 
 stage_input.floorplan := $(SYNTH_NETLIST)
 stage_input.place := $(LAYOUT_DIR)/floorplan.odb
@@ -120,8 +120,32 @@ $(VIEWS_DIR)/%.lib: $(LIB_DIR)/%.lib Makefile
 	  { print }' $< > $@
 
 # Sign-off
+# The project's own checks run after the sign-off command, each one even if an
+# earlier one failed, and the target fails if any of them did.
+FINAL_NETLIST := $(LAYOUT_DIR)/finish.v
+CLOCK_REPORT := $(LAYOUT_DIR)/reports/clock_arrivals.rpt
+OWN_CHECKS_DIR := $(BUILD)/signoff/own
+
+$(CLOCK_REPORT): $(LAYOUT_DIR)/finish.odb flow/clock_report.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) INPUT=$< CLOCK_REPORT=$@ $(LAYOUT) -log $(LAYOUT_DIR)/clock_report.log flow/clock_report.tcl
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
-	signoff run $(CONFIG)
+	@results=(); status=0; \
+	check() { \
+	  echo "signoff: $$1: $$2"; \
+	  if eval "$$2"; then results+=("PASS $$1"); else results+=("FAIL $$1"); status=1; fi; \
+	}; \
+	check "sign-off run" "signoff run $(CONFIG)"; \
+	check "scan flush" "tools/scan_flush.sh --out $(OWN_CHECKS_DIR)/scan_flush $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.rpt"; \
+	check "reset X" "tools/reset_x.sh --out $(OWN_CHECKS_DIR)/reset_x --netlist $(FINAL_NETLIST)"; \
+	check "floorplan" "python3 scripts/check_floorplan.py $(FINAL_DEF)"; \
+	check "Vt share" "python3 scripts/check_vt.py $(FINAL_NETLIST)"; \
+	check "clock trees" "$(MAKE) --no-print-directory $(CLOCK_REPORT) && python3 scripts/check_clocks.py $(CLOCK_REPORT)"; \
+	check "IR map" "python3 scripts/ir_map.py --run $(BUILD)/signoff/$(TOP) --png doc/ir_map.png"; \
+	echo "signoff: own checks after the sign-off run:"; \
+	printf 'signoff:   %s\n' "$${results[@]}"; \
+	exit $$status
 
 early: $(LAYOUT_DIR)/place.odb $(VIEWS)
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
