@@ -53,3 +53,19 @@ which keeps the port registers inside the 30 ps window. Detailed routing
 converged in 9 rounds (48 s). The routing stage took 4 minutes and
 the rest of the run 3, on eight threads. The finishing
 stage placed 98,137 fillers and decaps. KLayout's DRC deck was not run.
+
+Sign-off
+--------
+
+``signoff run --only placement,routing,clocks,slack,electrical,structure,crossings``
+on this run's DEF and GDS passed every check item in all seven groups,
+including port_buffers (33 ports in run 012, none now). Each group still
+fails on its one item for the pending list, whose rows for these groups
+must be removed::
+
+    FAIL  electrical   13 of 14 items passed, 677 s
+            fail pending/*: nothing fails under the pending row biskra_cpe:electrical: remove the row
+    figures: die_area_um2=29263 core_area_um2=28290 cell_area_um2=12047 wire_length_um=6.3199e+05 period_ns=0.943 setup_slack_ns=0.041192 hold_slack_ns=0.008687
+
+Sign-off reads setup +41.2 ps and hold +8.7 ps, against +33.2 ps and +8.8 ps
+in the flow. The clocks group took 47 minutes of the run.
