@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the top-level testbench in Verilator and run its tests from the repository root.
+# Run the top-level testbench's tests in the simulator from the repository root, four-state.
 # Usage: tools/bench.sh [TEST...]   (default: every run of the sign-off list)
 set -e
 cd "$(dirname "$0")/.."
@@ -11,10 +11,6 @@ mkdir -p "$out/logs"
 rtl="rtl/biskra_pkg.sv $(ls rtl/*.sv | grep -v biskra_pkg.sv)"
 models="sim/ICGx2_ASAP7_75t_L.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
 bench="tb/biskra_tb_if.sv tb/biskra_tb_pkg.sv tb/biskra_cpe_tests.sv tb/biskra_cpe_tb.sv"
-
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
-  --top-module biskra_cpe_tb -Itb $models $rtl $bench \
-  -Mdir "$out/obj" -o vbench > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 if [ $# -eq 0 ]; then
   set -- "test=uniform" "test=virus" "test=widths seed=3" "test=stalls seed=4" \
@@ -31,7 +27,8 @@ for run in "$@"; do
   done
   name=$(echo "$run" | tr ' ' ',')
   start=$(date +%s.%N)
-  "$out/obj/vbench" $args +period_ns=0.943 > "$out/logs/$name.log" 2>&1 || true
+  poppy sim --top biskra_cpe_tb --threads 4 -Itb $models $rtl $bench $args +period_ns=0.943 \
+    > "$out/logs/$name.log" 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/logs/$name.log" | tail -1)
   figure=$(grep "^FIGURE" "$out/logs/$name.log" | tr '\n' ' ')
