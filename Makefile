@@ -36,7 +36,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route finish views macro-views signoff ci eqcheck eqcheck-synth early model clean FORCE
+.PHONY: all synth floorplan place cts route finish views macro-views signoff ci equivalence equivalence-synth early model clean FORCE
 
 all: finish
 
@@ -152,12 +152,12 @@ early: $(LAYOUT_DIR)/place.odb $(VIEWS)
 
 # Equivalence of the synthesized netlist and the RTL
 # The placed database is the last netlist that CI builds, with scan flops in
-# place, so that is the one proved. eqcheck-synth proves synthesis alone.
-eqcheck: $(LAYOUT_DIR)/place.odb
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(LAYOUT_DIR)/place.odb $(SYNTH_DIR)/stages $(TOP) $(RTL)
+# place, so that is the one proved. equivalence-synth proves synthesis alone.
+equivalence: $(LAYOUT_DIR)/place.odb
+	$(EQUIVALENCE) $(BUILD)/equivalence $(LAYOUT_DIR)/place.odb $(SYNTH_DIR)/stages $(TOP) $(RTL)
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(EQUIVALENCE) $(BUILD)/eqcheck_synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL)
+equivalence-synth: $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(BUILD)/equivalence_synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL)
 
 # Reference model: the functional run and the uniform-key rate estimate
 model:
@@ -169,4 +169,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/stamps

@@ -1,4 +1,4 @@
-# Layout picture from a DEF, for openroad (laypnr draws none)
+# Layout picture from a DEF, drawn in openroad
 
 source [file join [file dirname [info script]] settings.tcl]
 

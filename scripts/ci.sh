@@ -39,7 +39,7 @@ step reset_x tools/reset_x.sh --seed 1
 step placement make place
 
 # equivalence of the placed netlist and the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # constraints and taps of the placed block in every mode and corner
 step early make early
