@@ -51,12 +51,12 @@ scripts/pin_order.py writes from the floorplan DEF.
 Macros
 ------
 
-=================== =========== ============================================
-Macros              Orientation Place
-=================== =========== ============================================
-``u_bank0`` to 7    MY, R0      one row above the south strip, flush east
+==================== =========== ============================================
+Macros               Orientation Place
+==================== =========== ============================================
+``u_bank0`` to 7     MY, R0      one row above the south strip, flush east
 ``u_pv0``, ``u_pv1`` MY, R0      north core edge, centred on the die
-=================== =========== ============================================
+==================== =========== ============================================
 
 All macro pins are M4 shapes on the west edge, so a macro may only be placed
 R0 (pins west) or MY (pins east). The banks stand in four pairs, MY on the

@@ -293,12 +293,12 @@ the outputs tied low until the chains are stitched in the layout.
 Memories
 --------
 
-=================== ===================== ===== ============ ==============================================
-Instance            Macro                 Count Size (um)    Use
-=================== ===================== ===== ============ ==============================================
+==================== ===================== ===== ============ ==============================================
+Instance             Macro                 Count Size (um)    Use
+==================== ===================== ===== ============ ==============================================
 ``u_pv0``, ``u_pv1`` ``fakeram_256x64``    2     16.72 x 42.0 partition vectors: 256 words of eight 8-bit IDs
-``u_bank0`` to 7    ``fakeregfile_64x64`` 8     8.36 x 28.0  staging, one read and one write port, bit mask
-=================== ===================== ===== ============ ==============================================
+``u_bank0`` to 7     ``fakeregfile_64x64`` 8     8.36 x 28.0  staging, one read and one write port, bit mask
+==================== ===================== ===== ============ ==============================================
 
 Each macro sits behind a wrapper (``pv_ram``, ``stage_bank``), and the table's
 instance names are the wrappers', with the macro inside each as ``u_macro``
@@ -372,3 +372,38 @@ so the APB domain takes 5 chains of about 204 flops and the core domain 51
 chains of about 212, 56 in all. The longest is 15% under the 250 limit, and
 the two lengths are 4% apart, inside the 5% balance rule. A change of a few
 percent in the register count keeps both rules.
+
+Size
+----
+
+The plan's estimate was about 50,000 synthesized cells. The first synthesis
+of the full design gave 72,945 cells, and the present RTL gives 76,146 with
+11,835 registers, so the planned size is corrected to about 76,000
+synthesized cells and about 85,000 placed standard cells (repair, hold and
+clock buffers, without fillers and taps). ``LANES`` stays at eight whatever the
+count, for the reason given under Pipeline. The sign-off ceiling of 100,000
+cells holds.
+
+============================ ======== =========
+Unit                         Cells    Registers
+============================ ======== =========
+emitter                      30,608   5,483
+scatter (S1 and the window)  20,759   1,821
+unpacker                     9,027    1,065
+partition                    3,748    647
+descriptor queue             3,350    970
+AXI read                     2,671    735
+descriptor unit              2,550    483
+crossbar                     2,071    320
+APB registers                949      229
+completion queue             283      70
+banks, synchronizers, top    130      12
+total                        76,146   11,835
+============================ ======== =========
+
+The emitter is larger than planned because each of the 128 lines keeps its
+own state (row mask, word count, column and tag) and the arbiter looks at all
+32 partitions each cycle. The window is a 24-entry age matrix.
+
+The power-virus load on the placed and routed block is 69.2 mW, of which the
+ten macros draw 30 mW, inside the 65 to 85 mW that the grid was sized for.
