@@ -327,17 +327,17 @@ Every port is registered at the boundary, and every budget counts from the
 mean clock arrival at the registers. What remains of the 943 ps period after
 the outside delay and the 28 ps setup uncertainty is the inside budget.
 
-=========================== ========= ============= ==============================
-Ports                       Outside   Inside        Inside path
-=========================== ========= ============= ==============================
-``m_axi_r*`` inputs         380 ps    535 ps        pin to the skid buffer's first register
-``m_axi_arready``           380 ps    535 ps        pin to the load enable of about 65 AR registers
-AR outputs, ``m_axi_rready`` 420 ps   495 ps        clock to output and the wire to the pin
-``line_ready``              400 ps    515 ps        pin to the load enable of about 280 output registers
-``credit_*`` inputs         400 ps    515 ps        pin to the credit input register
-line outputs, ``credit_ready`` 470 ps 445 ps        clock to output and the wire to the pin
-APB                         4.5 ns    5.47 ns       on the 10 ns ``pclk``
-=========================== ========= ============= ==============================
+=============================== ========= ============= ==============================
+Ports                           Outside   Inside        Inside path
+=============================== ========= ============= ==============================
+``m_axi_r*`` inputs             380 ps    535 ps        pin to the skid buffer's first register
+``m_axi_arready``               380 ps    535 ps        pin to the load enable of about 65 AR registers
+AR outputs, ``m_axi_rready``    420 ps    495 ps        clock to output and the wire to the pin
+``line_ready``                  400 ps    515 ps        pin to the load enable of about 280 output registers
+``credit_*`` inputs             400 ps    515 ps        pin to the credit input register
+line outputs, ``credit_ready``  470 ps    445 ps        clock to output and the wire to the pin
+APB                             4.5 ns    5.47 ns       on the 10 ns ``pclk``
+=============================== ========= ============= ==============================
 
 ``credit_ready`` is an output of the credit return interface, which the
 targets give no output budget, so it takes the line stream's 470 ps. The two
