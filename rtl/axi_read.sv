@@ -53,7 +53,7 @@ module axi_read (
   assign m_axi_arprot = 3'd0;
 
   // request queue
-  logic [38:0] request_entry [4];
+  logic [3:0][38:0] request_entry;
   logic [2:0]  request_write_pointer;
   logic [3:0]  issue_count;
   logic [3:0]  done_count;
@@ -136,7 +136,7 @@ module axi_read (
   logic [1:0]   buffer_read_pointer;
   logic [1:0]   buffer_count;
   logic [1:0]   buffer_count_next;
-  logic [256:0] buffer_entry [2];
+  logic [1:0][256:0] buffer_entry;
 
   assign beat_push = m_axi_rvalid & m_axi_rready;
   assign buffer_count = buffer_write_pointer - buffer_read_pointer;

@@ -78,7 +78,7 @@ module descriptor_unit
   logic [8:0]          beats_left;
   logic [1:0]          column;
   logic                vector;
-  logic [34:0]         address [4];
+  logic [3:0][34:0]    address;
 
   logic                start;
   logic                record_push;
@@ -237,7 +237,7 @@ module descriptor_unit
   end
 
   // chunk record queue
-  logic [RECORD_BITS-1:0] record_entry [4];
+  logic [3:0][RECORD_BITS-1:0] record_entry;
   logic [2:0]             record_write_pointer;
   logic [2:0]             record_read_pointer;
   logic [RECORD_BITS-1:0] record_head;
@@ -289,7 +289,7 @@ module descriptor_unit
     end
 
   // started descriptors, in push order
-  logic [7:0] started_tag [4];
+  logic [3:0][7:0] started_tag;
   logic [3:0] started_error;
   logic [3:0] started_discard;
   logic [2:0] start_pointer;
