@@ -130,13 +130,16 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/finish.odb flow/clock_report.tcl flow/settings.tc
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) INPUT=$< CLOCK_REPORT=$@ $(LAYOUT) -log $(LAYOUT_DIR)/clock_report.log flow/clock_report.tcl
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	@results=(); status=0; \
 	check() { \
 	  echo "signoff: $$1: $$2"; \
 	  if eval "$$2"; then results+=("PASS $$1"); else results+=("FAIL $$1"); status=1; fi; \
 	}; \
-	check "sign-off run" "signoff run $(CONFIG)"; \
+	check "sign-off run" "signoff run $(CONFIG) $(SIGNOFF_FLAGS)"; \
 	check "scan flush" "tools/scan_flush.sh --out $(OWN_CHECKS_DIR)/scan_flush $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.rpt"; \
 	check "reset X" "tools/reset_x.sh --out $(OWN_CHECKS_DIR)/reset_x --netlist $(FINAL_NETLIST)"; \
 	check "floorplan" "python3 scripts/check_floorplan.py $(FINAL_DEF)"; \
