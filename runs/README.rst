@@ -19,4 +19,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 013   b050422  finish        +26.2 ps   0       +5.8 ps    0          0         15,223 um2
 014   9762627  global route  +25.0 ps   0       +10.0 ps   2          n/a       15,436 um2
 015   7f9bfb6  finish        +33.2 ps   0       +8.8 ps    0          0         15,436 um2
+016   a8d012c  sign-off      +41.2 ps   0       +8.7 ps    0          0         15,436 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
