@@ -377,28 +377,29 @@ Size
 ----
 
 The plan's estimate was about 50,000 synthesized cells. The first synthesis
-of the full design gave 72,945 cells, and the present RTL gives 76,146 with
-11,835 registers, so the planned size is corrected to about 76,000
+of the full design gave 71,496 cells, and the RTL at its freeze gives 72,945
+with 11,835 registers, so the planned size is corrected to about 73,000
 synthesized cells and about 85,000 placed standard cells (repair, hold and
 clock buffers, without fillers and taps). ``LANES`` stays at eight whatever the
 count, for the reason given under Pipeline. The sign-off ceiling of 100,000
-cells holds.
+cells holds. The table counts the synthesized netlist's cells by the unit in
+their names.
 
 ============================ ======== =========
 Unit                         Cells    Registers
 ============================ ======== =========
-emitter                      30,608   5,483
-scatter (S1 and the window)  20,759   1,821
-unpacker                     9,027    1,065
-partition                    3,748    647
-descriptor queue             3,350    970
-AXI read                     2,671    735
-descriptor unit              2,550    483
-crossbar                     2,071    320
-APB registers                949      229
-completion queue             283      70
-banks, synchronizers, top    130      12
-total                        76,146   11,835
+emitter                      28,263   5,483
+scatter (S1 and the window)  20,430   1,821
+unpacker                     8,796    1,065
+partition                    3,733    647
+descriptor queue             3,310    970
+AXI read                     2,678    735
+descriptor unit              2,542    483
+crossbar                     1,831    320
+APB registers                954      229
+completion queue             279      70
+banks, synchronizers, top    129      12
+total                        72,945   11,835
 ============================ ======== =========
 
 The emitter is larger than planned because each of the 128 lines keeps its
@@ -407,3 +408,13 @@ own state (row mask, word count, column and tag) and the arbiter looks at all
 
 The power-virus load on the placed and routed block is 69.2 mW, of which the
 ten macros draw 30 mW, inside the 65 to 85 mW that the grid was sized for.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 6d08662, with ``LANES`` = 8 and 72,945
+synthesized cells. The die is 241.92 x 120.96 um (29,263 um2, 2:1), and the
+core of 239.22 x 118.26 um starts at 50.1% utilization with the standard
+cells at their scan size, the taps and the macros. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
