@@ -1,6 +1,10 @@
 Layout runs
 ===========
 
+One row per run of the layout flow or of the whole sign-off. Slacks are the
+worst over both corners. runs/signoff.csv holds the figures of the last
+recorded sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
+
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
@@ -20,4 +24,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 014   9762627  global route  +25.0 ps   0       +10.0 ps   2          n/a       15,436 um2
 015   7f9bfb6  finish        +33.2 ps   0       +8.8 ps    0          0         15,436 um2
 016   a8d012c  sign-off      +41.2 ps   0       +8.7 ps    0          0         15,436 um2
+017   efe1c75  sign-off      +48.0 ps   0       +5.7 ps    1 edge     0         15,375 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
