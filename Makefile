@@ -36,7 +36,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route finish views macro-views signoff ci equivalence equivalence-synth early model clean FORCE
+.PHONY: all synth floorplan place cts route finish views macro-views signoff ci equivalence equivalence-synth early model pictures clean FORCE
 
 all: finish
 
@@ -161,6 +161,17 @@ equivalence: $(LAYOUT_DIR)/place.odb
 
 equivalence-synth: $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(BUILD)/equivalence_synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL)
+
+# Layout pictures of the placed and the finished block, drawn in openroad and
+# reduced to 16 colours so that they stay small in the repository
+PICTURE_DIR := $(BUILD)/pictures
+
+pictures: $(LAYOUT_DIR)/place.odb $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE=$(PICTURE_DIR)/placed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(PICTURE_DIR)/finished.png openroad -no_splash -exit flow/picture.tcl
+	convert $(PICTURE_DIR)/placed.png -colors 16 PNG8:doc/layout_placed.png
+	convert $(PICTURE_DIR)/finished.png -colors 16 PNG8:doc/layout.png
 
 # Reference model: the functional run and the uniform-key rate estimate
 model:

@@ -205,9 +205,10 @@ the bump sources. That analysis prices every net at the default activity
 static drop is linear in the current. In run 014 VDD comes within 0.1 % of
 the 2.4 % limit at 85 mW (2.37 %) and VSS stays under it, while at 186 mW
 they read 5.2 % and 4.4 %, so the grid holds only if the virus load stays
-near the estimate. doc/layout_placed.png shows the placed cells and macros
-of an earlier placement, before run 014, without the grid (flow/picture.tcl,
-reduced to 16 colours).
+near the estimate. The sign-off power of the virus load on the routed block
+is 69.4 mW (run 017), and its IR drop is 1.18 % on VDD and 1.57 % on VSS.
+doc/layout_placed.png shows the placed cells and macros of run 017 without
+the grid (``make pictures``).
 
 Routing and finishing
 ---------------------
@@ -230,9 +231,9 @@ cell area                      15,436 um2 (55 %)
 fillers and decaps             98,137
 ============================== =====================================
 
-doc/layout.png shows the finished layout of run 015, with cells, macros,
-pins and the M3 and M4 wires (flow/picture.tcl on build/layout/finish.def,
-reduced to 16 colours).
+doc/layout.png shows the finished layout of run 017, the same flow on the
+frozen RTL, with cells, macros, pins and the M3 and M4 wires (``make
+pictures``).
 
 Check
 -----

@@ -64,9 +64,7 @@ Open, each listed in signoff/pending with its figure:
   routed database, which is not written yet;
 * the macro clock insertion of the clock tree check (`clock_trees`).
 
-Not done yet: the ECO stage itself, and a run that renews the layout pictures
-from run 017 (doc/layout.png is from run 015, the same flow on the RTL before
-the freeze's last change). Flat timing across a hierarchy does not apply,
+Not done yet: the ECO stage itself. The pictures are of run 017. Flat timing across a hierarchy does not apply,
 because the block is one level. The hand-off views of run 017 were built but
 are not committed, as the rules for netlists, GDS and SPEF require.
 
