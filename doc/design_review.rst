@@ -77,8 +77,10 @@ Findings
      - high
      - CTRL.GATE_OPEN, synchronized into the core domain, is ORed into every
        functional gate enable.
-     - the virus run (which sets it) and the gated clocks' activity in the
-       sign-off power report
+     - the virus run, which sets it (with it set, the engine was seen to run
+       cycle for cycle as with the gates working), and the sign-off power run
+       on that workload (run 017: 9.6 mW of clock power of 69.4 mW); the
+       gated clocks' toggle counts were not read one by one
    * - R7
      - A 4 ns ``presetn`` pulse reset the APB write pointer of a queue while
        the core side kept its read pointer, so the core side read stale
