@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 50,000 placed instances, held as a ceiling at twice that
+# the requirements' estimate of about 50,000 placed instances, held as a ceiling
+# at twice that; the specification's corrected size of about 73,000 synthesized
+# cells lies within it
 cells = 100000
 
 [limits]
@@ -16,6 +18,10 @@ top_supply_layer = "M9"
 
 [power]
 workload = "test=virus"
+# power is averaged over the virus run's steady state only: the run prints the
+# simulation times (ns) at which that window opens and closes
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
 macro_mw.fakeregfile_64x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 
@@ -72,3 +78,10 @@ min = 5.0
 [[goal]]
 figure = "bench_max_key_latency_cycles"
 max = 9
+
+# outline at the RTL freeze: 2:1 at 50% starting utilization gives a die of
+# 241.92 x 120.96 um (29,263 um2) for the frozen netlist; held within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 28970
+max = 29560
