@@ -184,3 +184,37 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/stamps
+
+# Scan test data
+# The chain map is traced in the final database and checked against the
+# stitching report, and chain-map copies it into doc/ for the repository. The
+# flush patterns and the expected scan_out of every chain come from the map,
+# and the final netlist is shifted through them in the simulator.
+SCAN_TEST_DIR := $(BUILD)/scan_test
+CHAIN_MAP := $(SCAN_TEST_DIR)/scan_chains.csv
+CHAIN_PATTERNS := $(SCAN_TEST_DIR)/patterns.txt
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: chain-map scan-patterns scan-diagnosis
+
+$(CHAIN_MAP): $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/scan_chains.rpt flow/chain_map.tcl flow/settings.tcl scripts/chain_map.py $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(LAYOUT_DIR) INPUT=$< CHAIN_TRACE=$(SCAN_TEST_DIR)/chain_trace.txt $(LAYOUT) -log $(SCAN_TEST_DIR)/chain_map.log flow/chain_map.tcl
+	python3 scripts/chain_map.py --trace $(SCAN_TEST_DIR)/chain_trace.txt --report $(LAYOUT_DIR)/scan_chains.rpt --source finish.odb --out $@
+
+chain-map: $(CHAIN_MAP)
+	cp $(CHAIN_MAP) doc/scan_chains.csv
+
+$(CHAIN_PATTERNS): $(CHAIN_MAP) scripts/chain_patterns.py
+	python3 scripts/chain_patterns.py write --map $< --source scan_chains.csv --out $@
+
+scan-patterns: $(CHAIN_PATTERNS) $(FINAL_NETLIST)
+	python3 scripts/chain_patterns.py bench --patterns $(CHAIN_PATTERNS) --netlist $(FINAL_NETLIST) --models $(CELL_MODELS) --out $(SCAN_TEST_DIR)/flush
+	tools/chain_sim.sh $(SCAN_TEST_DIR)/flush
+	python3 scripts/chain_patterns.py compare --patterns $(CHAIN_PATTERNS) --observed $(SCAN_TEST_DIR)/flush/observed.txt
+
+# Faults planted in copies of the final netlist must each be named at their
+# flop, and the unchanged netlist of scan-patterns must come out clean.
+scan-diagnosis: scan-patterns
+	python3 tests/scan/diagnosis_demo.py --map $(CHAIN_MAP) --patterns $(CHAIN_PATTERNS) --netlist $(FINAL_NETLIST) \
+	  --clean-observed $(SCAN_TEST_DIR)/flush/observed.txt --models $(CELL_MODELS) --out $(SCAN_TEST_DIR)/diagnosis
