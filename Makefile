@@ -172,6 +172,7 @@ pictures: $(LAYOUT_DIR)/place.odb $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(PICTURE_DIR)/finished.png openroad -no_splash -exit flow/picture.tcl
 	convert $(PICTURE_DIR)/placed.png -colors 16 PNG8:doc/layout_placed.png
 	convert $(PICTURE_DIR)/finished.png -colors 16 PNG8:doc/layout.png
+	python3 scripts/unit_picture.py $(LAYOUT_DIR)/place.def -o doc/layout_units.png
 
 # Reference model: the functional run and the uniform-key rate estimate
 model:

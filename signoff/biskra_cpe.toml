@@ -142,3 +142,47 @@ reason = "CREDIT_ERROR, a sticky level, through two flops into the APB domain"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/layout/power_sources.toml"
+
+# Own checks
+# The clock and IR faults are patched into fixtures under tests/faults,
+# because the built clock report still misses the macro insertion budget and
+# the IR results are written by this run itself.
+[[fault]]
+name = "scan_link_open"
+build = "python3 tests/faults/damage.py open-scan-link build/layout/finish.v build/layout/scan_chains.rpt --chain 7 --stage 100"
+command = "tools/scan_flush.sh --out build/faults/scan_flush build/layout/finish.v build/layout/scan_chains.rpt"
+says = "scan_flush_tb: 55 passed, 1 failed"
+needs = ["build/layout/finish.v"]
+
+[[fault]]
+name = "reset_lost"
+build = "python3 tests/faults/damage.py hold-output-flop build/layout/finish.v --port line_valid"
+command = "tools/reset_x.sh --out build/faults/reset_x --netlist build/layout/finish.v"
+says = "line_valid is unknown"
+needs = ["build/layout/finish.v"]
+
+[[fault]]
+name = "pin_bits_crossed"
+build = "python3 tests/faults/damage.py swap-pins build/layout/finish.def 'm_axi_rdata[10]' 'm_axi_rdata[11]'"
+command = "python3 scripts/check_floorplan.py build/layout/finish.def"
+says = "FAIL pins: m_axi_rdata[11] lies west of m_axi_rdata[10]"
+needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "python3 tests/faults/damage.py slvt-buffers build/layout/finish.v"
+command = "python3 scripts/check_vt.py build/layout/finish.v"
+says = "check_vt: FAIL SLVT share"
+needs = ["build/layout/finish.v"]
+
+[[fault]]
+name = "clock_skew"
+patch = "tests/faults/clock_skew.patch"
+command = "python3 scripts/check_clocks.py tests/faults/clock_arrivals.rpt"
+says = "check_clocks: miss core_clk slow skew 33.4 ps over 30 ps"
+
+[[fault]]
+name = "ir_region_over"
+patch = "tests/faults/ir_region.patch"
+command = "python3 scripts/ir_map.py --run tests/faults/ir_run --def tests/faults/ir_run/die.def --png build/ir_map_fault.png"
+says = "ir_map: FAIL VDD regions over 16.8 mV: 1"

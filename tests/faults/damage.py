@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Deliberate damage to a copy of a built netlist or DEF, for the fault entries of signoff/biskra_cpe.toml."""
+
+import argparse
+import os
+import re
+import sys
+
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+SINGLE_INPUT = re.compile(r"^(BUF|HB|INV)\w*x")
+FLOP = re.compile(r"^(SDF|DFF)\w*x")
+
+
+class DamageError(Exception):
+    pass
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def replace_file(path, text):
+    # Write beside the file and rename over it, so that a file shared with
+    # another build folder by a link is never written through.
+    temporary = f"{path}.damage"
+    with open(temporary, "w") as handle:
+        handle.write(text)
+    os.replace(temporary, path)
+
+
+def net_text(name):
+    return f"{name} " if name.startswith("\\") else name
+
+
+# Netlist
+
+def instances(text):
+    found = []
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell == "module":
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        found.append({"cell": cell, "name": name.lstrip("\\"), "pins": pins,
+                      "start": match.start(3), "end": match.end(3)})
+    return found
+
+
+def set_pin(text, instance, pin, net):
+    body = text[instance["start"]:instance["end"]]
+    new_body, count = re.subn(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({net})", body)
+    if count != 1:
+        raise DamageError(f"{instance['name']} has {count} {pin} pins")
+    return text[:instance["start"]] + new_body + text[instance["end"]:]
+
+
+def chain_members(report, chain):
+    members = None
+    current = None
+    for line in read(report).splitlines():
+        header = re.match(r"^chain\s+(\d+)\s+\w+\s*$", line)
+        if header:
+            current = int(header.group(1))
+            if current == chain:
+                members = []
+        elif current == chain and line.startswith("  ") and line.strip():
+            members.append(line.strip().replace("\\", ""))
+    if members is None:
+        raise DamageError(f"{report} has no chain {chain}")
+    return members
+
+
+def open_scan_link(args):
+    members = chain_members(args.report, args.chain)
+    if not 0 < args.stage < len(members):
+        raise DamageError(f"chain {args.chain} has {len(members)} flops, no stage {args.stage}")
+    flop = members[args.stage]
+    text = read(args.netlist)
+    instance = next((item for item in instances(text) if item["name"] == flop), None)
+    if instance is None:
+        raise DamageError(f"{flop} is not in {args.netlist}")
+    replace_file(args.netlist, set_pin(text, instance, "SI", ""))
+    print(f"damage: SI of {flop}, stage {args.stage} of chain {args.chain}, left open")
+
+
+def hold_output_flop(args):
+    text = read(args.netlist)
+    cells = instances(text)
+    drivers = {}
+    for item in cells:
+        if SINGLE_INPUT.match(item["cell"]) and "Y" in item["pins"]:
+            drivers[item["pins"]["Y"]] = item
+        elif FLOP.match(item["cell"]) and "QN" in item["pins"]:
+            drivers[item["pins"]["QN"]] = item
+
+    # back from the port through buffers and inverters to the flop
+    path = [args.port]
+    driver = drivers.get(args.port)
+    while driver is not None and SINGLE_INPUT.match(driver["cell"]):
+        path.append(driver["pins"]["A"])
+        driver = drivers.get(path[-1])
+    if driver is None:
+        raise DamageError(f"no flop drives {args.port} through buffers and inverters")
+
+    # the first net past the flop that carries Q, so that D = Q holds the flop
+    inverted = False
+    held = None
+    for net in reversed(path[:-1]):
+        inverted ^= drivers[net]["cell"].startswith("INV")
+        if inverted:
+            held = net
+            break
+    if held is None:
+        raise DamageError(f"no net between {driver['name']} and {args.port} carries its Q")
+    replace_file(args.netlist, set_pin(text, driver, "D", net_text(held)))
+    print(f"damage: D of {driver['name']}, which drives {args.port}, now takes its own Q from {held}")
+
+
+def slvt_buffers(args):
+    text = read(args.netlist)
+    text, count = re.subn(r"^([ \t]*(?:BUF|HB|INV)\w*_ASAP7_75t)_L\b", r"\1_SL", text, flags=re.M)
+    if count == 0:
+        raise DamageError(f"no LVT buffers or inverters in {args.netlist}")
+    replace_file(args.netlist, text)
+    print(f"damage: {count} LVT buffers and inverters moved to SLVT")
+
+
+# DEF
+
+def swap_pins(args):
+    text = read(args.def_path)
+    section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.M | re.S)
+    if not section:
+        raise DamageError(f"{args.def_path} has no PINS section")
+    body = section.group()
+    shapes = []
+    for name in (args.first, args.second):
+        entry = re.search(rf"^\s*- {re.escape(name)} \+ NET .*?;", body, re.M | re.S)
+        if not entry:
+            raise DamageError(f"no pin {name} in {args.def_path}")
+        port = entry.group().find("+ LAYER")
+        if port < 0:
+            raise DamageError(f"pin {name} has no LAYER")
+        shapes.append((entry.start() + port, entry.end()))
+    (first_start, first_end), (second_start, second_end) = sorted(shapes)
+    body = (body[:first_start] + body[second_start:second_end] + body[first_end:second_start]
+            + body[first_start:first_end] + body[second_end:])
+    replace_file(args.def_path, text[:section.start()] + body + text[section.end():])
+    print(f"damage: places of pins {args.first} and {args.second} swapped")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("open-scan-link", help="leave the SI pin of one chain stage open")
+    command.add_argument("netlist")
+    command.add_argument("report")
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--stage", type=int, required=True)
+    command.set_defaults(run=open_scan_link)
+
+    command = commands.add_parser("hold-output-flop", help="feed the flop behind an output port its own Q")
+    command.add_argument("netlist")
+    command.add_argument("--port", required=True)
+    command.set_defaults(run=hold_output_flop)
+
+    command = commands.add_parser("slvt-buffers", help="move every LVT buffer and inverter to SLVT")
+    command.add_argument("netlist")
+    command.set_defaults(run=slvt_buffers)
+
+    command = commands.add_parser("swap-pins", help="swap the shapes and places of two pins")
+    command.add_argument("def_path")
+    command.add_argument("first")
+    command.add_argument("second")
+    command.set_defaults(run=swap_pins)
+
+    args = parser.parse_args()
+    try:
+        args.run(args)
+    except (OSError, DamageError) as error:
+        print(f"damage: FAIL {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
