@@ -36,7 +36,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route finish views macro-views signoff ci equivalence equivalence-synth early model pictures clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views macro-views signoff ci equivalence equivalence-synth early model pictures clean FORCE
 
 all: finish
 
@@ -102,15 +102,75 @@ $(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/,$(addsuffix .lib,$(MACROS)))
 
-# Timing models of the finished block, one session a corner
-BLOCK_VIEWS := $(foreach corner,slow fast,$(LAYOUT_DIR)/$(TOP)_$(corner).lib)
+# Views of the finished block for the chip
+# Everything comes from the final database and what finish writes beside it:
+# one timing model per corner (one session each), the LEF abstract, the
+# interface constraints of each mode, the GDS, the netlist with scan and the
+# SPEF of each corner, with a manifest of sizes and checksums. The kit has one
+# set of extraction rules, so the slow (max RC) and fast (min RC) SPEF are the
+# same extraction.
+BLOCK_VIEWS_DIR := $(VIEWS_DIR)/$(TOP)
+BLOCK_LIBS := $(foreach corner,slow fast,$(BLOCK_VIEWS_DIR)/$(TOP)_$(corner).lib)
+BLOCK_LEF := $(BLOCK_VIEWS_DIR)/$(TOP).lef
+BLOCK_SDC := $(foreach mode,func shift,$(BLOCK_VIEWS_DIR)/$(TOP)_$(mode).sdc)
+BLOCK_COPIES := $(BLOCK_VIEWS_DIR)/$(TOP).gds $(BLOCK_VIEWS_DIR)/$(TOP).v \
+  $(foreach corner,slow fast,$(BLOCK_VIEWS_DIR)/$(TOP)_$(corner).spef)
+BLOCK_MANIFEST := $(BLOCK_VIEWS_DIR)/manifest.txt
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-views: $(VIEWS) $(BLOCK_VIEWS)
+views: $(VIEWS) $(BLOCK_MANIFEST)
 
 macro-views: $(VIEWS)
 
-$(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/finish.odb flow/views.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
-	$(LAYOUT_ENV) INPUT=$< VIEW_CORNER=$* $(LAYOUT) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
+$(LAYOUT_DIR)/finish.v $(LAYOUT_DIR)/finish.spef: $(LAYOUT_DIR)/finish.odb
+$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/floorplan.odb
+
+$(BLOCK_VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/finish.spef flow/views.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(@D) $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl
+
+$(BLOCK_LEF): $(FINAL_DEF) $(LAYOUT_DIR)/power_sources.toml doc/pin_order.csv scripts/write_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/write_lef.py --def $(FINAL_DEF) --pin-order doc/pin_order.csv \
+	  --bumps $(LAYOUT_DIR)/power_sources.toml --tech-lef $(TECH_LEF) --out $@
+
+$(BLOCK_VIEWS_DIR)/$(TOP)_%.sdc: $(BLOCK_VIEWS_DIR)/$(TOP)_slow.lib $(CONFIG) signoff/$(TOP).limits.toml $(SDC) \
+  scripts/interface_sdc.py scripts/interface.py scripts/liberty.py
+	python3 scripts/interface_sdc.py --config $(CONFIG) --model $< --constraints constraints --mode $* --out $@
+
+$(BLOCK_VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(BLOCK_VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/finish.v
+$(BLOCK_VIEWS_DIR)/$(TOP)_slow.spef $(BLOCK_VIEWS_DIR)/$(TOP)_fast.spef: $(LAYOUT_DIR)/finish.spef
+$(BLOCK_COPIES):
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp -f $< $@
+
+$(BLOCK_MANIFEST): $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) $(BLOCK_COPIES)
+	@{ echo "# Views of $(TOP) from the final database, written by make views: SHA-256, bytes, file"; \
+	  for file in $(notdir $^); do \
+	    printf '%s %12d %s\n' "$$(sha256sum < $(@D)/$$file | cut -d' ' -f1)" "$$(stat -L -c %s $(@D)/$$file)" "$$file"; \
+	  done; } > $@
+	@cat $@
+
+# Check of the models against the interface, and the same check on a model
+# with one clock-to-output arc made 300 ps slower, which must fail.
+.PHONY: check-views check-views-fault
+VIEW_CHECK = python3 scripts/check_liberty.py --config $(CONFIG) --lef $(BLOCK_LEF) --netlist $(LAYOUT_DIR)/finish.v
+FAULT_DIR := $(BLOCK_VIEWS_DIR)/fault
+
+check-views: $(BLOCK_LIBS) $(BLOCK_LEF) $(LAYOUT_DIR)/finish.v
+	$(VIEW_CHECK) $(BLOCK_LIBS)
+
+check-views-fault: $(BLOCK_LIBS) $(BLOCK_LEF) $(LAYOUT_DIR)/finish.v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/cases/slow_arc.py --pin line_valid --add-ps 300 $(BLOCK_VIEWS_DIR)/$(TOP)_slow.lib $(FAULT_DIR)/$(TOP)_slow.lib
+	@if $(VIEW_CHECK) $(FAULT_DIR)/$(TOP)_slow.lib $(BLOCK_VIEWS_DIR)/$(TOP)_fast.lib > $(FAULT_DIR)/check.log; then \
+	  cat $(FAULT_DIR)/check.log; echo "check-views-fault: the check passed a model with a slow arc"; exit 1; \
+	fi; \
+	cat $(FAULT_DIR)/check.log; \
+	grep -q 'FAIL .*output line_valid misses' $(FAULT_DIR)/check.log || \
+	  { echo "check-views-fault: the check failed, but not on line_valid"; exit 1; }; \
+	echo "check-views-fault: the check failed on the slow arc, as it must"
 
 $(VIEWS_DIR)/%.lib: $(LIB_DIR)/%.lib Makefile
 	@mkdir -p $(@D)
