@@ -362,6 +362,83 @@ power. Static drop is linear in current, so the limit is 2.4% at virus power,
 grid, the bumps and the derivation of strap widths are in the floorplan
 document (doc/floorplan.rst).
 
+Power-virus run
+~~~~~~~~~~~~~~~
+
+Sign-off power is averaged over the steady state of the bench run
+``test=virus``. The run bounds that window itself and prints its bounds as
+``virus_window_start_ns`` and ``virus_window_end_ns``, in simulation time.
+
+The run sets CTRL.GATE_OPEN and gives the key and payload rings of every core
+32 lines of credit. It keeps ``line_ready`` high and shows the first beat of
+each burst three edges after the request, with no gap between beats. It then
+runs eight descriptors one after the other. Each has four chunks in hash mode,
+with W = 32 and one payload column, so a beat carries exactly one group of
+eight rows. Each chunk starts with seven groups that leave sixteen cores with
+fill counts 0 to 7, two cores for each count. Every later group takes one core
+of each count, so its eight rows land in eight different banks and one line
+fills every cycle.
+
+The bench sees only the ports. We place the activity of a descriptor at bank
+cycles, the edges at which the banks sample a write or a read, using the
+pipeline timing above:
+
+* The rows of a beat transferred at edge t reach S3 at edge t + 8, and they
+  count as busy lanes in that cycle.
+* A row's bank is its word position in its line. The bench knows this from the
+  core IDs of the chunk's rows, because a core's rows fill its lines in row
+  order. Each bank writes its oldest pending row, so a row whose bank is taken
+  at t + 8 is written at the next free edge of that bank.
+* A line that transfers at edge x while ``line_ready`` is high was read from
+  all eight banks at edge x - 2.
+
+A bank cycle is settled when it and the 32 cycles before it all have eight
+lanes busy, eight banks written and a line read, and the engine held none of
+their beats at the read port (``m_axi_rvalid`` high with ``m_axi_rready`` low).
+The window of a descriptor runs from its first settled cycle to its last. The
+run reports its longest window, from the edge of the first cycle to the edge
+after the last. For example, in the bench run that gave the figures below, the
+third descriptor's window ran for 2,051 cycles, from 7,078.629 ns to
+9,012.722 ns.
+
+The window therefore leaves out the reset, the register programming, the
+descriptor queue crossing and the fetch latency. It also leaves out the filling
+of the pipeline and staging at the first chunk, the drain of the staged lines
+after the last beat, the idle time between descriptors, and the other seven
+descriptors.
+
+The chunk boundaries inside a descriptor stay in the window. Each new column
+chunk leaves two empty groups in the pipeline. The seven groups that set up the
+fill counts also put up to fourteen rows on bank 0. The engine therefore holds
+the read port for six to eight edges at the start of every column chunk (47 to
+49 edges in each window), and lanes and writes stay below 100%. Both ends of the
+window are settled, so no row delayed by these conflicts is in flight at either
+end, and the write and lane counts are totals of whole rows.
+
+The run fails when any descriptor's window falls below a minimum of this table.
+
+======================== ================================================= ======== =======
+Figure                   Meaning                                           Measured Minimum
+======================== ================================================= ======== =======
+``virus_window_cycles``  cycles from the first to the last settled cycle   2,051    1,800
+``virus_bank_write_pct`` bank writes, as a share of eight each cycle       97.62%   97.0%
+``virus_bank_read_pct``  cycles in which a line is read from the banks     100.00%  99.5%
+``virus_lane_busy_pct``  rows on the lanes, as a share of eight each cycle 97.61%   97.0%
+======================== ================================================= ======== =======
+
+The measured column is the longest window of the bench run ``test=virus`` in
+the sign-off's bench check (Verilator). Over the eight descriptors of that run,
+the windows were 2,030 to 2,051 cycles long, with writes at 97.62% to 97.71%,
+lanes at 97.61% to 97.71% and reads at 100%. The run also fails when, inside
+any window, one of these holds:
+
+* ``line_ready`` was low at the transfer of a line read in the window.
+* A ring of column 0 or 1 held fewer than four credits, as the bench counts them
+  at the ports. Up to three picks can be in flight, so four credits leave one at
+  every pick.
+* CTRL.GATE_OPEN was not set before the window opened, or did not still read as
+  set after the last descriptor.
+
 Scan
 ~~~~
 

@@ -247,6 +247,12 @@ module biskra_cpe_tb;
                                       bus.line_ready);
   end
 
+  // port stalls for the virus window
+  always @(posedge bus.clk)
+    if (bus.rst_n && core_judged)
+      board.watch(bus.cycle, $realtime, bus.m_axi_rvalid && bus.m_axi_rready !== 1'b1,
+                  bus.line_ready !== 1'b1);
+
   // ---------------------------------------------------------------------------
   // APB master: inputs change 1 ns after a pclk edge and outputs are sampled at the falling
   // edge before the edge that completes the access, so no order of processes at an edge matters

@@ -86,7 +86,7 @@ package biskra_tb_tests_pkg;
         apb_write(REG_PAY0_LO + 12'(8 * (c - 1)), d.address[c][31:0]);
         apb_write(REG_PAY0_LO + 12'(8 * (c - 1) + 4), {24'h0, d.address[c][39:32]});
       end
-      apb_write(REG_ROWS, 32'(d.rows));
+      apb_write(REG_ROWS, 32'(d.rows_register));
       apb_write(REG_FORMAT, d.format_word());
       apb_write(REG_TAG, {24'h0, d.tag});
     endtask
@@ -234,12 +234,86 @@ package biskra_tb_tests_pkg;
     // -------------------------------------------------------------------------
     // virus: every lane and every bank busy each cycle, a line out every cycle
 
+    localparam int VIRUS_MIN_CYCLES = 1800;
+    localparam real VIRUS_MIN_WRITE_PCT = 97.0;
+    localparam real VIRUS_MIN_READ_PCT = 99.5;
+    localparam real VIRUS_MIN_LANE_PCT = 97.0;
+
+    typedef struct {
+      longint start;
+      longint stop;
+      real    write_pct;
+      real    read_pct;
+      real    lane_pct;
+    } window_t;
+
+    // Steady window of one virus descriptor, at the bank cycles. Nothing outside the engine
+    // may hold it back, and it must meet the minimum figures.
+    function window_t virus_window(descriptor d, int number, real gate_open_ns);
+      window_t w;
+      longint cycles;
+      longint lanes = 0;
+      longint writes = 0;
+      longint reads = 0;
+      int input_holds = 0;
+      int line_holds = 0;
+      int fewest = CREDIT_LIMIT;
+      board.bank_activity(d);
+      board.settled_span(w.start, w.stop);
+      w.write_pct = 0.0;
+      w.read_pct = 0.0;
+      w.lane_pct = 0.0;
+      cycles = w.stop - w.start + 1;
+      if (w.start < 0 || cycles < VIRUS_MIN_CYCLES) begin
+        board.fail($sformatf("virus sequence %0d: steady window of %0d cycles, below %0d",
+                             number, w.start < 0 ? 0 : cycles, VIRUS_MIN_CYCLES));
+        return w;
+      end
+
+      for (longint c = w.start; c <= w.stop; c++) begin
+        int i = int'(c - board.activity_first);
+        lanes += board.lanes_at[i];
+        writes += $countones(board.written_at[i]);
+        reads += board.read_at[i];
+      end
+      w.write_pct = 100.0 * real'(writes) / real'(8 * cycles);
+      w.read_pct = 100.0 * real'(reads) / real'(cycles);
+      w.lane_pct = 100.0 * real'(lanes) / real'(8 * cycles);
+
+      // beats feeding the window, picks and transfers of the lines it reads
+      for (longint c = w.start - 8; c <= w.stop + 2; c++) begin
+        int i = int'(c - board.watch_first);
+        if (c <= w.stop - 8 && board.input_held[i])
+          input_holds++;
+        if (c >= w.start + 2 && board.line_held[i])
+          line_holds++;
+        if (c >= w.start - 1 && board.fewest_credits[i] < fewest)
+          fewest = board.fewest_credits[i];
+      end
+      board.note($sformatf("virus sequence %0d: bank cycles %0d to %0d (%0d), writes %0.2f%%, reads %0.2f%%, lanes %0.2f%%, read port held by the engine at %0d edges, at least %0d credits",
+                           number, w.start, w.stop, cycles, w.write_pct, w.read_pct, w.lane_pct,
+                           input_holds, fewest));
+      if (line_holds > 0 || fewest < 4 || board.edge_time(w.start) <= gate_open_ns)
+        board.fail($sformatf("virus sequence %0d: window held back: line_ready low at %0d edges, %0d credits at least, GATE_OPEN set at %0.3f ns",
+                             number, line_holds, fewest, gate_open_ns));
+      if (w.write_pct < VIRUS_MIN_WRITE_PCT || w.read_pct < VIRUS_MIN_READ_PCT ||
+          w.lane_pct < VIRUS_MIN_LANE_PCT)
+        board.fail($sformatf("virus sequence %0d: writes %0.2f%%, reads %0.2f%%, lanes %0.2f%%, below %0.1f, %0.1f and %0.1f",
+                             number, w.write_pct, w.read_pct, w.lane_pct, VIRUS_MIN_WRITE_PCT,
+                             VIRUS_MIN_READ_PCT, VIRUS_MIN_LANE_PCT));
+      return w;
+    endfunction
+
     task test_virus();
       int sequences = 8;
       int gaps_total = 0;
       int windows_total = 0;
       longint cycles = 0;
       int lines = 0;
+      real gate_open_ns;
+      window_t longest;
+      longest.start = -1;
+      longest.stop = -2;
       void'($value$plusargs("virus_sequences=%d", sequences));
       board.set_rings(2);
       for (int p = 0; p < CORES; p++) begin
@@ -249,13 +323,17 @@ package biskra_tb_tests_pkg;
       power_on();
       apb_write(REG_CTRL, CTRL_GATE_OPEN);
       apb_expect(REG_CTRL, CTRL_GATE_OPEN);
+      gate_open_ns = $realtime;
       wait_credits();
       board.find_keys(32, 32);
+      board.credit_columns = 2;
+      board.watching = 1;
 
       // A gap under plain round robin depends on the key sequence, so several
       // sequences are run back to back, each as its own descriptor.
       for (int s = 0; s < sequences; s++) begin
         descriptor d = board.new_descriptor(32, 4 * CHUNK_ROWS, 1, 1);
+        window_t w;
         int gaps;
         int windows;
         for (int k = 0; k < d.chunks(); k++)
@@ -282,9 +360,26 @@ package biskra_tb_tests_pkg;
         windows_total += windows;
         lines += d.lines_seen;
         cycles += d.last_line_cycle - d.first_beat_cycle;
+
+        w = virus_window(d, s, gate_open_ns);
+        if (w.stop - w.start > longest.stop - longest.start)
+          longest = w;
       end
       board.note($sformatf("virus: %0d sequences, %0d lines in %0d cycles, %0d steady windows, %0d empty cycles in them",
                            sequences, lines, cycles, windows_total, gaps_total));
+      apb_expect(REG_CTRL, CTRL_GATE_OPEN);
+
+      // the power window, from the first edge of the longest window to the edge after it
+      if (longest.start < 0) begin
+        board.fail("virus: no steady window");
+      end else begin
+        $display("FIGURE virus_window_start_ns %0.3f", board.edge_time(longest.start));
+        $display("FIGURE virus_window_end_ns %0.3f", board.edge_time(longest.stop + 1));
+        $display("FIGURE virus_window_cycles %0d", longest.stop - longest.start + 1);
+        $display("FIGURE virus_bank_write_pct %0.2f", longest.write_pct);
+        $display("FIGURE virus_bank_read_pct %0.2f", longest.read_pct);
+        $display("FIGURE virus_lane_busy_pct %0.2f", longest.lane_pct);
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -336,6 +431,36 @@ package biskra_tb_tests_pkg;
         push(d);
       end
       drain();
+
+      // ROWS above 2^21
+      // Chunks 0 and 1 are modelled and sent. The engine must then request the whole of
+      // chunk 2, whose first beat the slave holds back, and must not complete. Only a core
+      // reset ends such a descriptor within the run.
+      begin
+        descriptor long_rows = board.new_descriptor(8, 2 * CHUNK_ROWS, 0, 1);
+        descriptor after = board.new_descriptor(16, 3000, 1, 1);
+        long_rows.rows_register = (1 << 21) + 2 * CHUNK_ROWS + 333;
+        long_rows.held_chunks = 3;
+        board.place(long_rows);
+        push(long_rows);
+        wait_lines(long_rows, long_rows.lines_total);
+        for (int i = 0; i < 2000 && !(board.plan.size() > 0 && board.plan[0].chunk > 2); i++)
+          @(posedge bus.clk);
+        if (board.plan.size() == 0 || board.plan[0].desc != long_rows.index ||
+            board.plan[0].chunk < 3)
+          board.fail($sformatf("ROWS %0d: chunk 2 not requested in full", long_rows.rows_register));
+        else
+          board.note($sformatf("ROWS %0d: chunk 2 requested in full, next request expected at %h",
+                               long_rows.rows_register, board.plan[0].address));
+        apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+        core_reset_pulse();
+        board.hold_at.delete();
+        wait_credits();
+
+        board.place(after);
+        push(after);
+        drain();
+      end
     endtask
 
     // -------------------------------------------------------------------------

@@ -44,6 +44,7 @@ package biskra_tb_pkg;
     longint unsigned address;
     int              beats;
     int              desc;
+    int              chunk;
   } segment_t;
 
   // accepted burst
@@ -102,6 +103,8 @@ package biskra_tb_pkg;
     logic [7:0]      tag;
     int              width;
     int              rows;
+    int              rows_register;
+    int              held_chunks;
     int              payloads;
     bit              hash;
     int              radix_lo;
@@ -125,6 +128,8 @@ package biskra_tb_pkg;
     function new(int width, int rows, int payloads, bit hash, int radix_lo, int radix_bits);
       this.width = width;
       this.rows = rows;
+      this.rows_register = rows;
+      this.held_chunks = 0;
       this.payloads = payloads;
       this.hash = hash;
       this.radix_lo = radix_lo;
@@ -343,6 +348,7 @@ package biskra_tb_pkg;
           s.address = d.address[c] + longint'(256) * d.width * k;
           s.beats = int'((longint'(n) * d.width + 255) / 256);
           s.desc = d.index;
+          s.chunk = k;
           plan.push_back(s);
           d.beats_total += s.beats;
           for (int p = 0; p < CORES; p++) begin
@@ -360,6 +366,21 @@ package biskra_tb_pkg;
               d.lines_total++;
             end
           end
+        end
+      end
+
+      // A ROWS value above the modelled rows is checked only as far as the requests of the
+      // next chunks. The slave holds back their first beat, so none of their lines can leave.
+      for (int k = d.chunks(); k < d.chunks() + d.held_chunks; k++) begin
+        for (int c = 0; c <= d.payloads; c++) begin
+          segment_t s;
+          s.address = d.address[c] + longint'(256) * d.width * k;
+          s.beats = 8 * d.width;
+          s.desc = d.index;
+          s.chunk = k;
+          plan.push_back(s);
+          if (k == d.chunks() && c == 0)
+            hold_at[s.address / 32] = 1000000;
         end
       end
       completions.push_back(d.index);
@@ -736,6 +757,122 @@ package biskra_tb_pkg;
             end
         end
       end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // virus window
+
+    // port activity by core cycle, from the first watched edge on
+    bit              watching = 0;
+    int              credit_columns = COLUMNS;
+    longint          watch_first = -1;
+    real             edge_ns [$];
+    bit              input_held [$];
+    bit              line_held [$];
+    int              fewest_credits [$];
+
+    function void watch(longint cycle, real now, bit input_stalled, bit line_stalled);
+      int fewest = CREDIT_LIMIT;
+      if (!watching)
+        return;
+      if (watch_first < 0)
+        watch_first = cycle;
+      if (cycle != watch_first + edge_ns.size())
+        fail($sformatf("port watch skipped from cycle %0d to %0d", watch_first + edge_ns.size(),
+                       cycle));
+      for (int r = 0; r < RINGS; r++)
+        if (r % COLUMNS < credit_columns && ring_credit[r] < fewest)
+          fewest = ring_credit[r];
+      edge_ns.push_back(now);
+      input_held.push_back(input_stalled);
+      line_held.push_back(line_stalled);
+      fewest_credits.push_back(fewest);
+    endfunction
+
+    // Bank activity of one descriptor by bank cycle, the cycle whose edge samples a bank write
+    // or read. At W = 32 a beat is one group of eight rows, so its rows reach S3 eight edges
+    // after the beat, and each bank then writes its oldest pending row. A line that transfers
+    // at edge x with line_ready high was read at edge x - 2.
+    longint          activity_first;
+    int              lanes_at [];
+    byte unsigned    written_at [];
+    bit              read_at [];
+
+    function void bank_activity(descriptor d);
+      longint bank_free [8];
+      int beat = 0;
+      int span;
+      activity_first = d.first_beat_cycle + 8;
+      span = int'(d.last_line_cycle - activity_first) + 1;
+      lanes_at = new[span];
+      written_at = new[span];
+      read_at = new[span];
+      foreach (bank_free[b])
+        bank_free[b] = 0;
+      if (d.width != 32 || d.beat_cycles.size() != d.beats_total || span < 1) begin
+        fail($sformatf("bank activity of tag %h: width %0d, %0d of %0d beats seen", d.tag,
+                       d.width, d.beat_cycles.size(), d.beats_total));
+        return;
+      end
+
+      for (int k = 0; k < d.chunks(); k++) begin
+        int n = d.chunk_rows(k);
+        int count [CORES];
+        int word [];
+        word = new[n];
+        foreach (count[p])
+          count[p] = 0;
+        for (int i = 0; i < n; i++) begin
+          int p = d.ids[k * CHUNK_ROWS + i];
+          word[i] = count[p] % 8;
+          count[p]++;
+        end
+        for (int c = 0; c <= d.payloads; c++) begin
+          for (int b = 0; b < (n + 7) / 8; b++) begin
+            longint group = d.beat_cycles[beat++] + 8;
+            for (int i = 8 * b; i < 8 * b + 8 && i < n; i++) begin
+              longint write = group > bank_free[word[i]] ? group : bank_free[word[i]];
+              bank_free[word[i]] = write + 1;
+              if (group - activity_first < span)
+                lanes_at[group - activity_first]++;
+              if (write - activity_first < span)
+                written_at[write - activity_first] |= 8'(1 << word[i]);
+            end
+          end
+        end
+      end
+
+      foreach (transfers[i])
+        if (transfers[i].desc == d.index && transfers[i].cycle - 2 >= activity_first)
+          read_at[transfers[i].cycle - 2 - activity_first] = 1;
+    endfunction
+
+    // A bank cycle is settled when it and the 32 cycles before it have eight lanes busy,
+    // eight banks written and a line read, and none of their beats was held at the read port.
+    // The window runs from the first settled cycle to the last, so that rows delayed by the
+    // bank conflicts at a column chunk's start are neither in flight at its start nor at its end.
+    function void settled_span(output longint start, output longint stop);
+      int clean = 0;
+      start = -1;
+      stop = -1;
+      foreach (lanes_at[i]) begin
+        longint beat = activity_first + i - 8 - watch_first;
+        bit held = beat >= 0 && beat < input_held.size() && input_held[beat];
+        clean = lanes_at[i] == 8 && written_at[i] == 8'hFF && read_at[i] && !held ? clean + 1 : 0;
+        if (clean > 32) begin
+          if (start < 0)
+            start = activity_first + i;
+          stop = activity_first + i;
+        end
+      end
+    endfunction
+
+    function real edge_time(longint cycle);
+      if (cycle < watch_first || cycle >= watch_first + edge_ns.size()) begin
+        fail($sformatf("no edge time for cycle %0d", cycle));
+        return 0.0;
+      end
+      return edge_ns[cycle - watch_first];
     endfunction
 
     // groups of a chunk whose eight rows reach eight banks, and groups sent to one core alone
