@@ -282,6 +282,31 @@ domain's reset, so that a synchronous reset reaches registers behind a closed
 gate, and ORed with the synchronized GATE_OPEN bit. Its test enable is
 ``scan_en``.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock is one balanced tree of BUFx12f cells from its port, with every
+register within 30 ps of the others at each corner, and no register or macro
+clock pin later than 300 ps at the slow corner. The skew limit keeps every
+port register well inside sign-off's window around the mean arrival (5 % of
+the period, 47 ps), from which the port budgets count. The insertion limit
+comes from the 5 % derates that the constraints put on every clock path: a
+pin's late arrival trails its early one by a tenth of its insertion where no
+common path is credited, so 300 ps keeps that spread at 30 ps. The chip also
+needs a short and stated insertion, because it balances the ``clk`` pins of
+its four instances against each other and against its own registers with
+the latency that the timing models give.
+
+The macros' clock pins sit behind their clock gates, one per bank port and
+one per PV macro. The tree builder balances those gates as leaves, so a macro
+pin would come a gate delay and a wire (about 75 ps at the slow corner)
+after the registers. The flow therefore uses a stronger gate for the macros
+(ICGx8DC, ICGx2 elsewhere) and takes out any buffer that drives macro gates
+alone, joining its gates to the net before it while the macro pins stay more
+than half a buffer delay after the registers' mean. That keeps the macros
+within about 30 ps of the registers and under the 300 ps limit, and it
+changes no register's branch.
+
 Scan
 ~~~~
 

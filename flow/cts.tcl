@@ -30,11 +30,178 @@ foreach {iterm net} $macro_clocks {
   $iterm connect $net
 }
 
+# Spare flops join the nearest leaf net of their domain's tree. Most leaves
+# sit behind a clock gate, and the few free-running ones lie too far from
+# most spares (up to 600 ps of insertion on long wires), so a change that
+# uses a spare flop behind a gate takes that gate's enable or moves its clock
+# pin to a free-running leaf in metal.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set drives_register 0
+  foreach iterm [$output getITerms] {
+    if {[is_scan_flop [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_register 1
+    }
+  }
+  if {!$drives_register} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set port ""
+  while {$port eq ""} {
+    if {[llength [$net getBTerms]] > 0} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq ""} {
+      break
+    }
+    set input [$upper findITerm A]
+    if {$input eq "NULL"} {
+      set input [$upper findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$port ne ""} {
+    set box [$inst getBBox]
+    lappend leaves [list $port [$box xMin] [$box yMin] $output]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_flop_(\w+)$} [$inst getName] -> port]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_port x y net
+    if {$leaf_port ne $port} {
+      continue
+    }
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated leaf of $port for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+}
+
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Each macro's clock gate was built as a leaf of the register tree, so the
+# macro pin came a gate delay and a wire after the registers, about 75 ps at
+# the slow corner (run 017). Each gate becomes a stronger cell, and a buffer
+# that the tree builder put in front of macro gates alone is taken out, its
+# gates joined to the net before it, while the macro pins stay later than
+# half its delay after the registers' mean arrival and that net feeds macro
+# gates alone. No register's branch changes. Gates joined to nets shared with
+# register branches raised the register skew from 20 to 33 and 44 ps.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set macro_gates {}
+foreach {iterm net} $macro_clocks {
+  set gate [[net_driver $net] getInst]
+  dict set macro_gates [$gate getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+set db [ord::get_db]
+dict for {name pin} $macro_gates {
+  [[ord::get_db_block] findInst $name] swapMaster [$db findMaster $macro_gate_cell]
+}
+estimate_parasitics -placement
+set register_mean [mean_register_arrival [get_clocks core_clk] slow]
+
+set removed 1
+while {$removed} {
+  set removed 0
+  set buffers {}
+  dict for {name pin} $macro_gates {
+    set driver [net_driver [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $clock_buffer} {
+      dict lappend buffers [[$driver getInst] getName] $name
+    }
+  }
+  set pure {}
+  dict for {buffer_name gates} $buffers {
+    set output [[[[ord::get_db_block] findInst $buffer_name] findITerm Y] getNet]
+    if {[llength [$output getITerms]] == [llength $gates] + 1 && [llength [$output getBTerms]] == 0} {
+      dict set pure $buffer_name $gates
+    }
+  }
+  dict for {buffer_name gates} $pure {
+    set buffer [[ord::get_db_block] findInst $buffer_name]
+    set output [[$buffer findITerm Y] getNet]
+    set offsets {}
+    foreach gate $gates {
+      lappend offsets [expr {[clock_arrival core_clk slow [get_pins [dict get $macro_gates $gate]]] - $register_mean}]
+    }
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set stage [expr {[clock_arrival core_clk slow [get_pins $buffer_name/Y]]
+      - [clock_arrival core_clk slow [get_pins $buffer_name/A]]}]
+    if {$offset < $stage / 2.0} {
+      continue
+    }
+
+    # The net before it must feed macro gates and their buffers alone, since
+    # the gates' pins and wires would slow any register branch beside them.
+    set input [[$buffer findITerm A] getNet]
+    set shared 0
+    foreach iterm [$input getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || $load eq $buffer || [dict exists $macro_gates [$load getName]]} {
+        continue
+      }
+      if {![dict exists $pure [$load getName]]} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      continue
+    }
+    foreach gate $gates {
+      set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    puts [format "cts: %s drove macro gates alone, %.1f ps after the register mean, and is removed" $buffer_name $offset]
+    set removed 1
+  }
+  estimate_parasitics -placement
+}
+dict for {name pin} $macro_gates {
+  puts [format "cts: %s reaches %s at %.1f ps, register mean %.1f ps" $name $pin \
+    [clock_arrival core_clk slow [get_pins $pin]] $register_mean]
+}
 
 set reports $layout_dir/reports
 file mkdir $reports
@@ -48,7 +215,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers before the macros can drive a dozen mask or data pins each and
 # break the slew limit, so the limits are repaired again, then hold.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
@@ -79,13 +246,11 @@ foreach corner {slow fast} {
 
 # macro clock pins against the mean register arrival
 foreach corner {slow fast} {
-  set mean [mean_clock_arrival core_clk $corner]
+  set mean [mean_register_arrival [get_clocks core_clk] $corner]
   foreach {iterm net} $macro_clocks {
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    with_output_to_variable text [list report_arrival -scene $corner -digits 1 [get_pins $pin]]
-    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      puts [format "cts: %s %s at %.1f:%.1f ps, register mean %.1f ps" $corner $pin $early $late $mean]
-    }
+    puts [format "cts: %s %s at %.1f ps, register mean %.1f ps" $corner $pin \
+      [clock_arrival core_clk $corner [get_pins $pin]] $mean]
   }
 }
 

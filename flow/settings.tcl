@@ -95,11 +95,13 @@ set scan_balance_limit 0.05
 
 # clock tree
 # Cells are LVT like the flops, so that the tree follows the data across the
-# corners. The skew limit is the sign-off window for port registers (30 ps of
-# the mean), which a balanced tree keeps about its mean.
+# corners. The skew limit is the specification's 30 ps, which keeps the port
+# registers well inside sign-off's window of 5 % of the period about the mean.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_wire_layer M5
+# the macros' clock gates, which drive a 25 fF clock pin each
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
 set setup_margin 0
 # Hold fell by 3.7 ps from the global routes to the extracted ones, so the
 # tree stage pads hold by 10 ps.
@@ -109,6 +111,11 @@ set fast_libs {}
 foreach lib $slow_libs {
   lappend fast_libs [string map {_SS_ _FF_} $lib]
 }
+
+# Slews grew by up to 8 % from the global routes to the extracted wires on
+# the hold buffers in front of the banks (run 017), so the repairs after hold
+# keep 10 % of each slew and load limit in hand.
+set slew_margin 10
 
 # global and detailed routing
 # The crowded gcells lie above the bank row and carry horizontal wires, while
@@ -227,26 +234,44 @@ proc read_kit_corners {} {
   }
 }
 
-# Register clock arrivals of each tree at each corner, macros left out, each
-# register at the middle of its early and late arrival.
-proc report_clock_trees {} {
+# Clock arrival at a pin at one corner, the middle of its early and late
+# arrival in ps, or an empty string where the clock does not reach it
+proc clock_arrival {clock_name corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Clock arrivals at the registers of one clock, macros left out
+proc register_clock_arrivals {clock corner} {
   global macro_masters
+  set name [get_name $clock]
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] >= 0} {
+      continue
+    }
+    set time [clock_arrival $name $corner $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+proc mean_register_arrival {clock corner} {
+  set times [register_clock_arrivals $clock $corner]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Register clock arrivals of each tree at each corner
+proc report_clock_trees {} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set pins {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] < 0} {
-        lappend pins $pin
-      }
-    }
     foreach corner {slow fast} {
-      set times {}
-      foreach pin $pins {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        if {[regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-          lappend times [expr {($early + $late) / 2.0}]
-        }
-      }
+      set times [register_clock_arrivals $clock $corner]
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

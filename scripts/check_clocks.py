@@ -13,10 +13,10 @@ CORNERS = ("slow", "fast")
 
 # limits in ps
 SKEW_LIMIT = 30.0
-# The SDC derates every clock path by 5 % early and late, so a register's late
+# The SDC derates every clock path by 5 % early and late, so a pin's late
 # arrival trails its early one by a tenth of its insertion wherever no common
 # path is credited. Holding the insertion to 300 ps at the slow corner keeps
-# that spread within the 30 ps window of the port registers.
+# that spread at 30 ps, as the specification's Clock trees section derives.
 INSERTION_LIMIT = 300.0
 INSERTION_CORNER = "slow"
 
