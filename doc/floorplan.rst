@@ -172,6 +172,50 @@ synthesis put there, and its tie cell, are removed, so the new buffer is
 the only driver. ``scan_en`` gets its buffer tree from the repair step.
 ``build/layout/scan_chains.rpt`` lists the domain and flops of every chain.
 
+Spare cells
+-----------
+
+A released block gets metal-only changes, so the placement carries spare
+cells from the start (flow/spares.tcl, run right after the timing-driven
+global placement). They come in groups of 15 cells, each about 1.5 um2:
+
+========== =============================== =====
+Kind       Cell                            Count
+========== =============================== =====
+tie        TIELOx1                         1
+inverter   INVx2                           2
+buffer     BUFx2                           2
+NAND       NAND2x1                         2
+NOR        NOR2x1                          2
+AOI, OAI   AOI22x1, OAI22x1                1 each
+AOI, OAI   AOI21x1, OAI21x1                1 each
+scan flop  SDFHx1                          1
+========== =============================== =====
+
+The tie cell holds every input of its group low, the flop's D, SI and SE
+included, and every output is left open. There are 100 groups (154.5 um2,
+1.0 % of the standard-cell area): 60 on an even grid of 12 by 5 over the
+core, 24 more in a row through the south strip, where the wide buses land
+and a change is most likely, and one on each side of every staging bank. A
+group's flop belongs to ``pclk`` in the four groups nearest the middle of
+the APB registers and to ``clk`` in the other 96, so both domains have spare
+registers near their logic.
+Its clock pin is joined to the nearest leaf net of that tree once the tree
+is built, because the tree builder spent two more levels and 20 ps more
+insertion on a hundred lone sinks when they were connected before it ran.
+Most leaves sit behind a clock gate, and the few free-running ones lie too
+far from most spares, so a change that uses a spare flop either takes the
+enable of the gate in front of it or moves its clock pin to a free-running
+leaf in metal. Every spare but the flops is dont_touch, so no
+repair sizes or removes it. The flops stay free, because the tree builder
+stops at a dont_touch sink. Detailed placement makes the groups legal with the rest,
+and the spares count in every utilization figure after placement. The
+spare flops stay off the scan chains, and the chain checks leave out the
+``spare_*`` instances. The finish stage writes every spare with its cell,
+place, orientation and clock port to ``build/layout/spare_cells.csv``, and
+``doc/spare_cells.csv`` is a copy of it that sign-off holds to the one just
+built.
+
 Placement
 ---------
 
@@ -210,8 +254,20 @@ is 69.4 mW (run 017), and its IR drop is 1.18 % on VDD and 1.57 % on VSS.
 doc/layout_placed.png shows the placed cells and macros of run 017 without
 the grid (``make pictures``).
 
-Routing and finishing
----------------------
+Routing, ECO and finishing
+--------------------------
+
+Routing repairs slew, load, setup and hold on the global routes before the
+detailed route. Hold buffers in front of the banks drive up to a dozen mask
+or data pins each, and their routed wires came out longer than the global
+routes had estimated (one slew miss of 344.6 ps against 320 ps in run 017),
+so the repair of slew and load after the hold repair keeps 10 % of each limit
+in hand. The ECO stage (flow/eco.tcl) then reads the routed database,
+extracts it, times both modes at both corners, and acts on every pin over a
+slew, load or fanout limit and every endpoint that misses setup or hold. It
+resizes or adds cells, locks every other cell through legalization, routes
+again only the nets of the cells it changed, and times the result once more.
+A routed database without a miss passes through it unchanged (run 018).
 
 Run 015 routed and finished the placement of run 014 from the committed
 scripts. Timing is taken from the extracted routes of the final database,

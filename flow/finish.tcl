@@ -1,4 +1,4 @@
-# Finishing: fillers, final database and DEF, GDS, netlist, parasitics, LEF abstract
+# Finishing: fillers, final database and DEF, GDS, netlist, parasitics, spare cell list
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -46,7 +46,48 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $final.spef
 read_spef $final.spef
 
-write_abstract_lef -bloat_occupied_layers $final.lef
+# spare cells with their places, for metal-only changes
+set spares [open $layout_dir/spare_cells.csv w]
+puts $spares "# spare cells of biskra_cpe, written by flow/finish.tcl from the finished database"
+puts $spares "instance,cell,x_um,y_um,orientation,clock"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  # clock port of a spare flop, traced up its tree
+  set clock ""
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < 20 && $clock eq ""} {incr level} {
+      if {[llength [$net getBTerms]] > 0} {
+        set clock [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  puts $spares [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient] $clock]
+}
+close $spares
 
 # reports
 report_design_area

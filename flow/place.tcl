@@ -15,6 +15,7 @@ source $flow_dir/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
+source $flow_dir/spares.tcl
 save_stage place_timed
 
 # port buffers

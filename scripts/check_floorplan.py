@@ -391,7 +391,9 @@ def check_chains(design, settings, report_path):
     traced = trace_chains(design, count)
     reported = read_chain_report(report_path)
     problems = []
-    scan_flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")}
+    # Spare flops wait unconnected for a metal-only change, so they stay off the chains.
+    scan_flops = {name for name, (master, _) in design["components"].items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     plain_flops = [name for name, (master, _) in design["components"].items()
                    if master.startswith("DFF") and not master.startswith("DFFASRHQN")]
     if plain_flops:

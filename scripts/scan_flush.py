@@ -457,7 +457,9 @@ def main():
     nets = Nets(module)
 
     # every scan flop must be on exactly one chain
-    scan_flops = {name for cell, name, _ in module.instances if SCAN_FLOP.match(cell)}
+    # spare flops wait off the chains for a metal-only change
+    scan_flops = {name for cell, name, _ in module.instances
+                  if SCAN_FLOP.match(cell) and not plain(name).startswith("spare_")}
     problems = []
     chains = []
     on_chains = set()
