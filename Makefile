@@ -36,7 +36,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route eco finish views macro-views signoff ci equivalence equivalence-synth early model pictures clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views macro-views copies signoff ci equivalence equivalence-synth early model pictures clean FORCE
 
 all: finish
 
@@ -67,14 +67,16 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 # Each stage runs flow/STAGE.tcl on the database named by INPUT and writes
 # the one named by OUTPUT, with a DEF beside it.
 LAYOUT_DIR := $(BUILD)/layout
-STAGES := floorplan place cts route finish
-FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views clock_report)),$(sort $(wildcard flow/*.tcl)))
+STAGES := floorplan place cts route eco finish
+# the settings and the scripts that the stages source
+FLOW_SHARED := $(addprefix flow/,$(addsuffix .tcl,settings macros pins pdn scan_swap scan_stitch spares))
 
 stage_input.floorplan := $(SYNTH_NETLIST)
 stage_input.place := $(LAYOUT_DIR)/floorplan.odb
 stage_input.cts := $(LAYOUT_DIR)/place.odb
 stage_input.route := $(LAYOUT_DIR)/cts.odb
-stage_input.finish := $(LAYOUT_DIR)/route.odb
+stage_input.eco := $(LAYOUT_DIR)/route.odb
+stage_input.finish := $(LAYOUT_DIR)/eco.odb
 
 LAYOUT_ENV = SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(LAYOUT_DIR)
 
@@ -90,11 +92,12 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # finish also writes the DEF and the GDS that sign-off reads, merged in
-# KLayout, and the netlist, SPEF and LEF abstract of the block
+# KLayout, the netlist and SPEF of the block, and the list of spare cells
 $(STAMPS)/finish.hash: scripts/merge_gds.py
 FINAL_DEF := $(LAYOUT_DIR)/finish.def
 FINAL_GDS := $(LAYOUT_DIR)/finish.gds
-$(FINAL_DEF) $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb
+SPARE_LIST := $(LAYOUT_DIR)/spare_cells.csv
+$(FINAL_DEF) $(FINAL_GDS) $(SPARE_LIST): $(LAYOUT_DIR)/finish.odb
 
 # Macro views for sign-off
 # Copies of the kit's Liberty without internal and leakage power, because
@@ -193,7 +196,7 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/finish.odb flow/clock_report.tcl flow/settings.tc
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(BLOCK_MANIFEST) $(SPARE_LIST)
 	@results=(); status=0; \
 	check() { \
 	  echo "signoff: $$1: $$2"; \
@@ -206,6 +209,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	check "Vt share" "python3 scripts/check_vt.py $(FINAL_NETLIST)"; \
 	check "clock trees" "$(MAKE) --no-print-directory $(CLOCK_REPORT) && python3 scripts/check_clocks.py $(CLOCK_REPORT)"; \
 	check "IR map" "python3 scripts/ir_map.py --run $(BUILD)/signoff/$(TOP) --png doc/ir_map.png"; \
+	check "timing models" "$(MAKE) --no-print-directory check-views"; \
+	check "scan patterns and diagnosis" "$(MAKE) --no-print-directory scan-diagnosis"; \
 	echo "signoff: own checks after the sign-off run:"; \
 	printf 'signoff:   %s\n' "$${results[@]}"; \
 	exit $$status
@@ -279,3 +284,16 @@ scan-patterns: $(CHAIN_PATTERNS) $(FINAL_NETLIST)
 scan-diagnosis: scan-patterns
 	python3 tests/scan/diagnosis_demo.py --map $(CHAIN_MAP) --patterns $(CHAIN_PATTERNS) --netlist $(FINAL_NETLIST) \
 	  --clean-observed $(SCAN_TEST_DIR)/flush/observed.txt --models $(CELL_MODELS) --out $(SCAN_TEST_DIR)/diagnosis
+
+# Committed copies of generated files, which sign-off holds to the ones just
+# built: the timing models and LEF abstract, the scan chain map, the spare
+# cells and the IR sources
+copies: $(BLOCK_LIBS) $(BLOCK_LEF) $(CHAIN_MAP) $(SPARE_LIST) $(LAYOUT_DIR)/power_sources.toml
+	cp $(BLOCK_LIBS) $(BLOCK_LEF) views/
+	cp $(CHAIN_MAP) doc/scan_chains.csv
+	cp $(SPARE_LIST) doc/spare_cells.csv
+	cp $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml
+
+# sign-off compares the committed chain map with the one just traced, and its
+# faults read the flush patterns
+signoff: $(CHAIN_MAP) $(CHAIN_PATTERNS)

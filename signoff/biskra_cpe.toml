@@ -90,7 +90,7 @@ lib = { typical = "build/views/fakeregfile_64x64.lib" }
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the 40 chains are stitched after global placement; scan_out is tied low in the RTL until then"
+reason = "flops are swapped for scan flops after the floorplan and the 56 chains are stitched after global placement; scan_out is tied low in the RTL until then"
 
 # Structure
 [[allow]]
@@ -138,10 +138,30 @@ scheme = "synchroniser"
 from = ["u_emitter.u_credits.credit_error*"]
 reason = "CREDIT_ERROR, a sticky level, through two flops into the APB domain"
 
-# Committed views
+# Committed views, copied by make copies
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/layout/power_sources.toml"
+
+[[rebuilt]]
+committed = "views/biskra_cpe.lef"
+built = "build/views/biskra_cpe/biskra_cpe.lef"
+
+[[rebuilt]]
+committed = "views/biskra_cpe_slow.lib"
+built = "build/views/biskra_cpe/biskra_cpe_slow.lib"
+
+[[rebuilt]]
+committed = "views/biskra_cpe_fast.lib"
+built = "build/views/biskra_cpe/biskra_cpe_fast.lib"
+
+[[rebuilt]]
+committed = "doc/scan_chains.csv"
+built = "build/scan_test/scan_chains.csv"
+
+[[rebuilt]]
+committed = "doc/spare_cells.csv"
+built = "build/layout/spare_cells.csv"
 
 # Own checks
 # The clock and IR faults are patched into fixtures under tests/faults,
@@ -186,3 +206,17 @@ name = "ir_region_over"
 patch = "tests/faults/ir_region.patch"
 command = "python3 scripts/ir_map.py --run tests/faults/ir_run --def tests/faults/ir_run/die.def --png build/ir_map_fault.png"
 says = "ir_map: FAIL VDD regions over 16.8 mV: 1"
+
+[[fault]]
+name = "slow_view_arc"
+build = "python3 tests/cases/slow_arc.py --pin line_valid --add-ps 300 build/views/biskra_cpe/biskra_cpe_slow.lib build/views/biskra_cpe/biskra_cpe_slow.lib"
+command = "python3 scripts/check_liberty.py --config signoff/biskra_cpe.toml --lef build/views/biskra_cpe/biskra_cpe.lef --netlist build/layout/finish.v build/views/biskra_cpe/biskra_cpe_slow.lib build/views/biskra_cpe/biskra_cpe_fast.lib"
+says = "output line_valid misses"
+needs = ["build/views/biskra_cpe/biskra_cpe_slow.lib", "build/views/biskra_cpe/biskra_cpe_fast.lib", "build/views/biskra_cpe/biskra_cpe.lef", "build/layout/finish.v"]
+
+[[fault]]
+name = "diagnosis_classes"
+patch = "tests/faults/diagnosis_classes.patch"
+command = "python3 tests/scan/diagnosis_demo.py --map build/scan_test/scan_chains.csv --patterns build/scan_test/patterns.txt --netlist build/layout/finish.v --models $FLOW_HOME/platforms/asap7/verilog/stdcell --out build/faults/diagnosis"
+says = "diagnosis_demo: FAIL"
+needs = ["build/scan_test/scan_chains.csv", "build/scan_test/patterns.txt", "build/layout/finish.v"]

@@ -1,0 +1,166 @@
+# ECO on the routed database: slew, load, fanout, setup and hold misses on the
+# extracted wires, in both modes at both corners
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_kit_corners
+read_db [stage_file input]
+set ::clock_tree_built 1
+
+# Both modes, each at both corners. The functional mode keeps the corners'
+# own scenes, the shift mode gets two of its own.
+set constraints_dir [file dirname $sdc_file]
+read_sdc -mode func $constraints_dir/func.sdc
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $constraints_dir/shift.sdc
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set scenes {slow fast shift_slow shift_fast}
+
+set reports $layout_dir/reports
+file mkdir $reports
+set report [open $reports/eco.rpt w]
+proc note {text} {
+  global report
+  puts "eco: $text"
+  puts $report $text
+}
+
+# Misses: every pin over a slew, load or fanout limit, and every endpoint
+# under zero setup or hold slack, of each scene
+proc misses {} {
+  global scenes
+  set found {}
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+(\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend found [list electrical $pin $slack]
+    }
+  }
+  foreach scene $scenes {
+    foreach {kind delay} {setup max hold min} {
+      with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -slack_max 0.0 \
+        -group_path_count 10000 -endpoint_path_count 1 -format end]
+      foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+.*\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+          lappend found [list $kind/$scene $pin $slack]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set before [misses]
+note "[llength $before] misses on the routed database"
+foreach miss $before {
+  note "  before: [join $miss {  }]"
+}
+
+if {[llength $before] == 0} {
+  # A clean database passes through unchanged.
+  close $report
+  file copy -force [stage_file input] [stage_file output]
+  file copy -force [file rootname [stage_file input]].def [file rootname [stage_file output]].def
+  exit
+}
+
+# Repairs on the extracted wires: the limits first, then hold and setup, each
+# acting only on what misses. Unchanged cells are locked, so that detailed
+# placement moves only the new and resized ones.
+set old_masters [instance_masters]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -hold -hold_margin 0
+repair_timing -setup -setup_margin 0
+
+set new_masters [instance_masters]
+set changed {}
+dict for {name master} $new_masters {
+  if {![dict exists $old_masters $name]} {
+    lappend changed $name
+    note "  added: $name $master"
+  } elseif {[dict get $old_masters $name] ne $master} {
+    lappend changed $name
+    note "  resized: $name [dict get $old_masters $name] to $master"
+  }
+}
+dict for {name master} $old_masters {
+  if {![dict exists $new_masters $name]} {
+    note "  removed: $name $master"
+  }
+}
+
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Only the nets of changed cells lose their wires and are routed again.
+set touched {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note "[llength $changed] cells changed, [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
+global_connect
+save_stage output
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set after [misses]
+note "[llength $after] misses after the ECO"
+foreach miss $after {
+  note "  after: [join $miss {  }]"
+}
+foreach scene $scenes {
+  foreach delay {max min} {
+    with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1]
+    set worst ""
+    foreach line [split $text \n] {
+      if {[regexp {\s([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> slack]} {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    note "worst $delay slack $scene: $worst ps"
+  }
+}
+close $report
