@@ -57,3 +57,33 @@ four-state reset on the netlist    passed
 
 The constraint audits (sdc, constrained, exceptions) took 42 minutes of the
 50, at the slow corner of each mode.
+
+Worst paths and pins
+--------------------
+
+From the sign-off's timing reports (scripts/run_paths.py on the run's
+output folder). The shift mode's setup figure is the crossing bound of one
+core period, since its clocks have 10 ns.
+
+==== ==== ====== ======== ========================================================================
+Mode Corr Check  Slack    Path
+==== ==== ====== ======== ========================================================================
+func SS   setup  +48.0 ps ``u_scatter.u_window.valid[17]`` to the enable of the window's load clock gate (S2)
+func SS   hold   +11.8 ps ``scan_in[0]`` to the first flop of chain 0 (APB descriptor queue word)
+func FF   setup  +268.6   ``line_ready`` to ``u_emitter.u_output.line_data[255]`` (the output stage's load enable)
+func FF   hold   +5.7 ps  ``scan_in[0]`` to the first flop of chain 0
+shift SS  setup  +693.9   queue word ``g_word[3].word[61]`` to ``read_data[61]`` (crossing bound, 943 ps)
+shift SS  hold   +11.8 ps ``scan_in[0]`` to the first flop of chain 0
+shift FF  hold   +5.7 ps  ``scan_in[0]`` to the first flop of chain 0
+==== ==== ====== ======== ========================================================================
+
+Worst electrical pins: ``hold15275/Y`` slew 344.6 ps against 320 ps at SS in
+both modes (the miss), and at FF ``u_partition.group_row[54]/SE`` at 207.7 ps.
+The worst load is ``u_apb._1036_/Y`` at 12.0 fF against 23.0 fF. Congestion
+after the repair on global routes: one gcell edge one track over beside
+``u_bank0``, with free tracks in the same gcell, and no overflow elsewhere.
+
+DRC ran the kit's deck on 65 of the 325 windows of 10 um of this die, as the
+sign-off samples a block of this size, so the DRC pass covers those windows
+only.
+
