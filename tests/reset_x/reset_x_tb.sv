@@ -13,6 +13,9 @@ module reset_x_tb;
   // a clock gate whose latch was still closed when the reset arrived.
   localparam int SETTLE_EDGES = 2;
 
+  // neighbour inputs: x, random or low
+  string inputs = "x";
+
   // clocks, asynchronous
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -33,26 +36,28 @@ module reset_x_tb;
   logic rst_n = 1'bx;
   logic presetn = 1'bx;
 
-  // inputs held low
+  // tester pins, held low in functional mode
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [55:0]  scan_in = '0;
-  logic         m_axi_arready = 1'b0;
-  logic         m_axi_rvalid = 1'b0;
-  logic [255:0] m_axi_rdata = '0;
-  logic [1:0]   m_axi_rresp = '0;
-  logic         m_axi_rlast = 1'b0;
-  logic [3:0]   m_axi_rid = '0;
-  logic         line_ready = 1'b0;
-  logic         credit_valid = 1'b0;
-  logic [4:0]   credit_core = '0;
-  logic [1:0]   credit_column = '0;
-  logic         apb_psel = 1'b0;
-  logic         apb_penable = 1'b0;
-  logic         apb_pwrite = 1'b0;
-  logic [11:0]  apb_paddr = '0;
-  logic [31:0]  apb_pwdata = '0;
-  logic [3:0]   apb_pstrb = '0;
+  logic [55:0]  scan_in;
+
+  // inputs from the neighbours
+  logic         m_axi_arready;
+  logic         m_axi_rvalid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic [3:0]   m_axi_rid;
+  logic         line_ready;
+  logic         credit_valid;
+  logic [4:0]   credit_core;
+  logic [1:0]   credit_column;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
 
   // outputs
   logic [55:0]  scan_out;
@@ -78,6 +83,83 @@ module reset_x_tb;
   logic         apb_irq;
 
   biskra_cpe dut (.*);
+
+  // neighbour models
+  // The AXI fabric and the rings share rst_n, the APB requester presetn. A
+  // neighbour's outputs are unknown from the assertion of its reset until the
+  // first falling edge of its clock after the release, which is before the
+  // engine's synchronizer lets its own domain out of reset. AXI requires
+  // RVALID low in reset and an APB requester in reset is idle, so m_axi_rvalid
+  // and apb_psel stay low. Every other input of the neighbour is unknown.
+  // Out of reset, valid inputs are low, ready inputs are high (random in the
+  // random mode), and the payload of a low valid stays unknown. No APB access
+  // is made, so the APB inputs are the same in and out of reset.
+  bit core_neighbour_reset = 1'b1;
+
+  function automatic logic unknown_bit();
+    if (inputs == "random")
+      return 1'($urandom);
+    return inputs == "low" ? 1'b0 : 1'bx;
+  endfunction
+
+  function automatic logic [255:0] unknown_word();
+    logic [255:0] word;
+    for (int i = 0; i < 256; i++)
+      word[i] = unknown_bit();
+    return word;
+  endfunction
+
+  function automatic logic known_ready();
+    if (inputs == "random")
+      return 1'($urandom);
+    return inputs != "low";
+  endfunction
+
+  task automatic drive_core_inputs();
+    scan_in = unknown_word();
+    m_axi_rvalid = 1'b0;
+    credit_valid = core_neighbour_reset ? unknown_bit() : 1'b0;
+    m_axi_arready = core_neighbour_reset ? unknown_bit() : known_ready();
+    line_ready = core_neighbour_reset ? unknown_bit() : known_ready();
+    m_axi_rdata = unknown_word();
+    m_axi_rresp = unknown_word();
+    m_axi_rlast = unknown_bit();
+    m_axi_rid = unknown_word();
+    credit_core = unknown_word();
+    credit_column = unknown_word();
+  endtask
+
+  task automatic drive_apb_inputs();
+    apb_psel = 1'b0;
+    apb_penable = unknown_bit();
+    apb_pwrite = unknown_bit();
+    apb_paddr = unknown_word();
+    apb_pwdata = unknown_word();
+    apb_pstrb = unknown_word();
+  endtask
+
+  always @(rst_n)
+    if (rst_n !== 1'b1) begin
+      core_neighbour_reset = 1'b1;
+      drive_core_inputs();
+    end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1)
+      core_neighbour_reset = 1'b0;
+    drive_core_inputs();
+  end
+
+  always @(negedge pclk)
+    drive_apb_inputs();
+
+  initial begin
+    void'($value$plusargs("inputs=%s", inputs));
+    if (inputs != "x" && inputs != "random" && inputs != "low")
+      $fatal(1, "reset_x_tb: +inputs=%s is not x, random or low", inputs);
+    drive_core_inputs();
+    drive_apb_inputs();
+  end
 
   // findings
   string phase_name = "power-up";
@@ -124,6 +206,15 @@ module reset_x_tb;
         check_known("m_axi_rready", m_axi_rready);
         check_known("line_valid", line_valid);
         check_known("credit_ready", credit_ready);
+      end
+      check_known("m_axi_arsize", ^m_axi_arsize);
+      check_known("m_axi_arburst", ^m_axi_arburst);
+      check_known("m_axi_arid", ^m_axi_arid);
+      check_known("m_axi_arcache", ^m_axi_arcache);
+      check_known("m_axi_arprot", ^m_axi_arprot);
+      if (m_axi_arvalid === 1'b1) begin
+        check_known("m_axi_araddr", ^m_axi_araddr);
+        check_known("m_axi_arlen", ^m_axi_arlen);
       end
       if (line_valid === 1'b1) begin
         check_known("line_words", ^line_words);
@@ -223,7 +314,8 @@ module reset_x_tb;
     bit running_start;
 
     running_start = $test$plusargs("running_start");
-    $display("reset_x_tb: pclk phase %0d ps, %s start", apb_phase, running_start ? "running" : "unknown");
+    $display("reset_x_tb: pclk phase %0d ps, %s start, %s inputs", apb_phase,
+             running_start ? "running" : "unknown", inputs);
 
     if (running_start) begin
       rst_n = 1'b1;

@@ -1,0 +1,391 @@
+Biskra-CPE verification notes
+=============================
+
+Sign-off runs the testbench, coverage, mutants and the equivalence of the
+netlists with the RTL. The checks in these notes go beyond it. They settle the
+mutants that sign-off left alive, run the reset with the neighbours' outputs
+unknown, and show by a second means whether a gate change that the
+equivalence checker accepted is redundant. Each section gives the command, what
+was run, what it showed and what it leaves out. Every figure comes from the
+frozen RTL and the netlists of the whole sign-off run 017.
+
+Surviving mutants
+-----------------
+
+Run 017 left three of its 30 mutants alive. Mutant numbers are those of the
+sign-off mutant list of that run. A mutant is applied to a copy of the RTL in
+the build folder, never to ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 37 14 22
+
+   * - Number
+     - Change
+     - Analysis
+     - Outcome
+     - Evidence
+   * - 4
+     - ``rtl/descriptor_unit.sv`` line 266: the condition ``entry_load`` of
+       ``record_entry[3]`` is stuck at 1, so entry 3 of the chunk record
+       queue loads at every edge of its gated clock.
+     - The gate of entry 3 opens only for ``entry_load``, for the reset and
+       for CTRL.GATE_OPEN, so the change shows only with GATE_OPEN set. Entry
+       3 is then rewritten every cycle from the splitter's live fields. A
+       record that waits in entry 3 while the splitter moves on (to the next
+       column or back to IDLE) changes under the unpacker.
+     - not equivalent, killed
+     - ``tests/survivors/kill.py 4``: case ``record_overwrite`` (below).
+       With GATE_OPEN left clear the same case gives equal traces, as the
+       analysis predicts.
+   * - 98
+     - ``rtl/descriptor_unit.sv`` line 195: bit 21 of ``rows_after`` stuck at
+       0 when a chunk is split off
+     - The bit is reached only by a descriptor of more than 2,097,152 rows.
+     - open
+     - not examined here, left to the testbench
+   * - 103
+     - ``rtl/scatter_window.sv`` line 84: the term for entry j = 15 in the
+       ``blocked`` flag of entry i = 23 is inverted. The sign-off mutant
+       netlist applies the change to that one pair of the unrolled loop.
+     - ``entry_pick[23]`` is ``valid[23]`` and not blocked, so the change can
+       only show once entry 23 holds a row, and it never does. Rows of a new
+       group go to the lowest free entries (lane l to the l-th free one), and
+       the lane valids are a run from lane 0, so entry 23 is filled only when
+       the stored rows and the group in S1 add up to 24. A group is taken
+       only with 16 or fewer pending, and a cycle with a pending row picks at
+       least one (the oldest row of a bank is never blocked), so the sum stays
+       at 23 or below.
+     - not killed, equivalent by the analysis, but the formal proof is
+       undecided, so the mutant stays open
+     - ``tests/survivors/kill.py 103`` (equal traces), and the proof attempts
+       below
+
+The case that kills mutant 4 (``record_overwrite`` in
+``tests/survivors/survivors_tb.sv``) is one descriptor, with every port
+quiet otherwise:
+
+* CTRL written with GATE_OPEN (bit 8) set, after STATUS.CORE_RESET reads 0;
+* CLAIM read, then the window written with KEY 0x1000_0000, PAY0 0x2000_0000,
+  PAY1 0x3000_0000, PAY2 0x4000_0000, ROWS 40, FORMAT 0x0500_0308 (WIDTH 8,
+  PAYLOADS 3, radix mode, RADIX_LO 0, RADIX_BITS 5) and TAG 0x5A, and PUSH
+  written;
+* a read port that holds ``m_axi_arready`` high and returns one beat a cycle
+  in order, ``line_ready`` held high, and four credits for every ring at
+  the start plus one for every line taken.
+
+The four bursts of two beats each are issued within ten cycles, long before
+the unpacker takes the fourth record. The RTL sends 40 rows in each of columns
+0 to 3 (52 lines) and DONE reads 0x8000_005A. The mutant sends the lines of
+column 2 in another order (the first difference is the line at core cycle 475
+of the run, core 8 with one word where the RTL shows core 0 with seven), sends
+no line of column 3 at all, and still reports the descriptor done with DONE
+reading 0x8000_005A at the same cycle as the RTL. The case waits 50,000 cycles
+for the rows of column 3 and ends incomplete.
+
+For mutant 103, ``tests/survivors/kill.py 103`` runs case ``bank_pileup``:
+one descriptor of 2,048 32-bit keys counting up from 0, with a radix field of
+five bits from bit 0, so the eight rows of a group go to eight cores at the
+same fill and four groups running land on one bank. A probe of the window in
+the same case saw 23 rows pending and 22 stored at the most, which is the
+bound of the analysis, and the traces of the RTL and the mutant were equal.
+The script reports that the case does not kill the mutant, as expected of an
+equivalent one.
+
+``tests/proofs/window_proof.py`` is the formal form of the analysis. It binds
+``tests/proofs/window_checks.sv`` into the window and runs it from reset with
+free inputs, in two stages. The first proves that the stored rows keep an age
+order without a cycle. The second assumes that order and proves the claim
+(entry 23 stays empty) with the supporting invariants that make it inductive:
+
+* the occupancy count equals the stored rows plus the rows of the group in S1;
+* the group in S1 is a run of lanes from lane 0;
+* the room flag set means 16 or fewer pending, and never more than 23 are
+  pending.
+
+The one assumption is that the lane valids are a run from lane 0, which the
+unpacker makes from its row count (``lane_valid[i] = u1_count > i``) and the
+partition stage only registers. By default the window runs alone, and the
+allocator is replaced by its guarantees as ``rtl/scatter_alloc.sv`` writes
+them (a group is taken only with the room flag set, its row count is the
+number of its valid lanes, S1 holds it for one cycle, banks and data are
+free). ``--whole-scatter`` runs the allocator's RTL instead.
+``--open-gates`` clocks every register at every edge, which is exact for the
+window and the allocator because each of their gated registers keeps its
+value by its own code when its gate is closed (read for every gated register
+of both files).
+
+The claim is not proved, so mutant 103 stays open. The runs, all on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Model and checks
+     - Engine
+     - Result
+   * - scatter, gated clocks, all checks together
+     - PDR
+     - no answer after 28 minutes (stopped)
+   * - scatter, gated clocks, all checks together
+     - k-induction, 8 and 4 steps
+     - base case passed, induction step without answer after 30 and 14
+       minutes
+   * - scatter, open gates, all checks together
+     - k-induction, 1 and 3 steps, and PDR
+     - no answer after 6, 8 and 15 minutes (stopped)
+   * - window alone, all checks together
+     - k-induction (1 step open, 2 steps gated), and PDR
+     - no answer after 26 minutes (stopped)
+   * - window alone, open gates, age order only (first stage)
+     - PDR
+     - proved in 8 minutes (483 s)
+   * - window alone, open gates, claim with the order assumed (second stage)
+     - k-induction, 1 step, and PDR
+     - no answer after 10 and 14 minutes (stopped)
+
+The second stage seems to stall where it must conclude from the order that a
+pending row is picked. The same step on its own, with the order assumed and
+only "a stored row means a pick" asserted, had no answer after 11
+minutes either. Proving that step as a lemma in the first stage, or keeping
+a load stamp per entry in the checks so that the order is a comparison of
+numbers, are the next things to try. On a bad input the script does fail.
+With the room limit raised from 16 to 17 pending (``--change``), a bounded
+search of six cycles from reset passed the first stage and failed the second
+at its fifth cycle, on the check that the room flag means 16 or fewer
+pending.
+
+The equivalence checker was not used for mutant 103. Its settled mode starts
+from any register state, and from a state with entry 23 filled the mutant does
+differ, so it could only report a difference that no reset can reach.
+
+Four-state reset with unknown neighbours
+----------------------------------------
+
+``tools/reset_x.sh`` runs ``tests/reset_x/reset_x_tb.sv`` in the simulator,
+in four states, on the RTL or on a netlist (with the kit's RVT cell models).
+Each run has three phases, both resets from power-up, then ``rst_n`` alone
+and then ``presetn`` alone (``--running-start`` starts from a random state with both
+resets released and reorders the phases). Each reset is held for 40 ns, the
+specification's four ``pclk`` periods, with both clocks running, then the
+block idles for 200 ns.
+
+The AXI fabric and the rings share ``rst_n`` with the engine, and the APB
+requester is reset by ``presetn``. A neighbour's outputs are unknown from the
+assertion of its reset until the first falling edge of its clock after the
+release. That is before the engine's own synchronizer lets its domain out of
+reset, so the engine takes at least one edge of valid inputs while still in
+reset. ``--inputs`` sets what an unknown input carries:
+
+================ =========================================================
+Mode             Unknown inputs
+================ =========================================================
+``x`` (default)  X
+``random``       a new random value at every falling edge of their clock (``--seed``)
+``low``          0, as the bench drove every input before these notes
+================ =========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Inputs
+     - While the neighbour is in reset
+     - Otherwise
+   * - ``m_axi_arready``, ``line_ready``
+     - unknown
+     - high (random in the random mode)
+   * - ``credit_valid``
+     - unknown
+     - low
+   * - ``m_axi_rvalid``
+     - low, as AXI requires in reset
+     - low
+   * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rid``,
+       ``credit_core``, ``credit_column``
+     - unknown
+     - unknown (their valid is low)
+   * - ``apb_psel``
+     - low, an APB requester in reset is idle
+     - low (no access is made)
+   * - ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_pstrb``
+     - unknown
+     - unknown (``apb_psel`` is low)
+   * - ``scan_in``
+     - unknown
+     - unknown (``scan_en`` is low)
+   * - ``scan_en``, ``test_mode``
+     - low, tester pins in functional mode
+     - low
+
+The outputs are checked at every falling edge of their clock, from the second
+rising edge after the assertion of the domain's reset to the end of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outputs
+     - In reset
+     - Out of reset
+   * - ``m_axi_arvalid``, ``m_axi_rready``, ``line_valid``, ``credit_ready``
+     - low
+     - known, and 0, 1, 0, 1 after 200 ns idle
+   * - ``apb_pready``
+     - low
+     - known, and high after 200 ns idle
+   * - ``apb_pslverr``, ``apb_irq``
+     - known
+     - known, and low after 200 ns idle
+   * - ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_arid``,
+       ``m_axi_arcache``, ``m_axi_arprot``
+     - known
+     - known
+   * - ``m_axi_araddr``, ``m_axi_arlen``
+     - known while ``m_axi_arvalid`` is high
+     - known while ``m_axi_arvalid`` is high
+   * - ``line_words``, ``line_core``, ``line_column``, ``line_tag``
+     - known while ``line_valid`` is high
+     - known while ``line_valid`` is high
+
+``line_data``, ``apb_prdata`` and ``scan_out`` are not checked. A pass shows
+that no control output of the block goes unknown or takes a wrong value in or
+after a reset, whatever the neighbours drive while they are in reset, within
+the 200 ns after each release. It does not cover an access or a descriptor
+after the reset, which the testbench's reset tests do.
+
+Runs on the frozen RTL and on the final netlist of run 017
+(``finish.v``), wall time on four threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Design
+     - Inputs
+     - Start
+     - Seeds
+     - Result, time per run
+   * - RTL
+     - x, random
+     - unknown
+     - 1, 2, 3
+     - pass, 0.2 to 0.4 s
+   * - finish.v
+     - x, random
+     - unknown
+     - 1, 2, 3
+     - pass, 1.6 to 3.6 s
+   * - RTL
+     - x, random
+     - running
+     - 4
+     - pass, 0.3 s
+   * - finish.v
+     - x, random
+     - running
+     - 4
+     - pass, 16 to 19 s
+
+Two bad inputs were run in all three modes (seed 1), and each failed every
+time:
+
+* a copy of the RTL with the reset of ``m_axi_arvalid`` removed
+  (``rtl/axi_read.sv``): ``m_axi_arvalid is unknown (x) at 1886 ps`` in all
+  three phases;
+* a copy of ``finish.v`` with the D pin of ``u_emitter.u_credits.credit_ready``
+  tied high: ``credit_ready is 1, expected 0 at 1886 ps`` in the two phases
+  that assert ``rst_n``.
+
+Neither bad input tells the new modes from the old all-low drive, and no bad
+input was found that only the X or random inputs reveal. A probe beyond the
+protocols, with ``m_axi_rvalid`` and ``apb_psel`` also unknown during their
+resets, passed on the RTL and on ``finish.v`` for seeds 1 to 3 in both modes.
+It is not part of the check, because it drives what AXI and APB forbid.
+
+PUSH legality adder
+-------------------
+
+A PUSH is legal in radix mode only with RADIX_LO + RADIX_BITS at most 32. In
+the synthesized netlist of run 017 the sum starts with the AND gate
+``u_apb._0821_`` (carry out of bit 0, from ``radix_lo[0]`` and
+``radix_bits[0]``). A bad-input test of the equivalence job changed that gate
+to an OR and the job still found the designs equivalent.
+
+``tests/proofs/gate_change.py`` settles such a case by a SAT proof in Yosys.
+It takes the cone of the cell forward to the first register, memory or port
+on every path, and that cone's whole fan-in back to register and memory
+outputs and input ports, which are left free. The cone as built and the cone
+with the cell of the new type are compared over every value of those inputs.
+It exits 0 when the change is redundant, 1 with the distinguishing values when
+it is not, and 2 when it cannot decide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Change of ``u_apb._0821_``
+     - Result
+     - Detail
+   * - AND2 to OR2
+     - redundant
+     - The cone has 1,793 cells, 975 free inputs and 769 endpoints (764 flop
+       D pins, among them the APB error flag, the claim and the descriptor
+       queue words and pointers, and 5 clock-gate enables). The SAT proof
+       took 4 s and the whole run 18 to 23 s.
+   * - AND2 to NAND2 (bad input)
+     - not redundant
+     - 46 endpoints differ, among them the D pins of
+       ``u_apb.apb_pslverr`` and ``u_apb.claimed``, with ``radix_lo[0]`` and
+       ``radix_bits[0]`` both 0
+
+So the equivalence checker did not miss a real difference, because the OR
+gate is redundant. The proof alone settles that, and the low end of the
+netlist shows why. The OR gives a wrong carry only when exactly one of the two
+low bits is set, that is when the true sum s is odd, and the adder's upper
+bits then stand for s + 1. The netlist's test that the two low bits of the sum
+are zero is ``!sum[1] & ((lo[0] == bits[0]) | carry)``, which with the OR gate
+no longer depends on bit 0, so the compare sees the even number s + 1. For odd
+s the answers agree, since s <= 31 exactly when s + 1 <= 32. For even s the
+AND and the OR give the same carry.
+
+The cell names belong to the netlist of run 017, and a new synthesis run
+renames them.
+
+Other checks besides sign-off
+-----------------------------
+
+The Makefile's ``signoff`` target and CI run these checks of the project's
+own next to the sign-off command. Results are those that the README's targets
+table (Biskra-CPE README, Targets and results) records for run 017, and none
+of them was rerun for these notes.
+
+================================= ============================================= ==============================
+Check                             Covers                                        Run 017
+================================= ============================================= ==============================
+``tools/scan_flush.sh``           shift through every chain of the netlist      passes
+``scripts/check_floorplan.py``    outline, pins, scan chains, routing layers    met
+``scripts/check_vt.py``           SLVT share of the cells                       3.94% against 28%
+``scripts/check_clocks.py``       clock skew and insertion                      skew 25.4 ps, insertion 310.8
+                                                                                ps against 300 ps (open)
+``scripts/ir_map.py``             static IR drop per 5 um region                no region over
+equivalence of the placed netlist RTL to the placed netlist, in CI              proved
+================================= ============================================= ==============================
+
+Rerunning the checks
+--------------------
+
+::
+
+  tools/reset_x.sh --inputs x --seed 1 --out build/reset_x
+  tools/reset_x.sh --inputs random --seed 2 --netlist build/layout/finish.v --out build/reset_x
+  python3 tests/proofs/gate_change.py --netlist build/synth/biskra_cpe.v \
+    --cell u_apb._0821_ --type OR2x2_ASAP7_75t_L --out build/proofs/push_adder
+  python3 tests/survivors/kill.py 4 --out build/survivors
+  python3 tests/survivors/kill.py 103 --out build/survivors
+  python3 tests/proofs/window_proof.py --open-gates --out build/proofs/window
+
+On the RTL of run 017 the case for mutant 103 ends with exit 1, because it
+does not kill that mutant, and the window proof with exit 2, because its
+second stage is undecided.
