@@ -1,10 +1,11 @@
 #!/bin/sh
 # Four-state reset run of tests/reset_x/reset_x_tb.sv in poppy
-# tools/reset_x.sh [--seed N] [--running-start] [--out DIR] [--netlist NETLIST | FILE_LIST]
+# tools/reset_x.sh [--seed N] [--inputs x|random|low] [--running-start] [--out DIR] [--netlist NETLIST | FILE_LIST]
 set -u
 cd "$(dirname "$0")/.."
 
 seed=1
+inputs=x
 running=0
 out=build/reset_x
 netlist=""
@@ -12,6 +13,7 @@ list=tests/reset_x/rtl.f
 while [ $# -gt 0 ]; do
   case $1 in
     --seed) seed=$2; shift 2 ;;
+    --inputs) inputs=$2; shift 2 ;;
     --running-start) running=1; shift ;;
     --out) out=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
@@ -24,6 +26,11 @@ fail() {
   echo "reset_x: FAIL $*"
   exit 1
 }
+
+case $inputs in
+  x|random|low) ;;
+  *) echo "reset_x: FAIL --inputs $inputs is not x, random or low"; exit 2 ;;
+esac
 
 mkdir -p "$out" || fail "cannot make $out"
 extra=""
@@ -63,18 +70,18 @@ if [ $running -eq 1 ]; then
 fi
 
 name=$(basename "$list" .f)
-log=$out/${name}_${mode}_seed$seed.log
+log=$out/${name}_${mode}_${inputs}_seed$seed.log
 # shellcheck disable=SC2086
 "${POPPY:-poppy}" sim -f "$list" tests/reset_x/reset_x_tb.sv --top reset_x_tb \
-  --timescale 1ps/1ps --seed "$seed" --threads 4 $extra > "$log" 2>&1
+  --timescale 1ps/1ps --seed "$seed" --threads 4 $extra +inputs=$inputs > "$log" 2>&1
 status=$?
 
 summary=$(grep -E '^reset_x_tb: [0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
 errors=$(grep -c '^ERROR' "$log")
 if [ $status -eq 0 ] && [ "$summary" = "reset_x_tb: 3 passed, 0 failed" ] && [ "$errors" -eq 0 ]; then
-  echo "reset_x: PASS $name, $mode start, seed $seed (3 passed, 0 failed), log $log"
+  echo "reset_x: PASS $name, $mode start, $inputs inputs, seed $seed (3 passed, 0 failed), log $log"
   exit 0
 fi
-echo "reset_x: FAIL $name, $mode start, seed $seed, exit $status, ${summary:-no summary}, $errors errors, log $log"
+echo "reset_x: FAIL $name, $mode start, $inputs inputs, seed $seed, exit $status, ${summary:-no summary}, $errors errors, log $log"
 grep -m 5 '^ERROR' "$log" >&2
 exit 1
