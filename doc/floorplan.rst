@@ -193,28 +193,27 @@ scan flop  SDFHx1                          1
 ========== =============================== =====
 
 The tie cell holds every input of its group low, the flop's D, SI and SE
-included, and every output is left open. There are 100 groups (154.5 um2,
-1.0 % of the standard-cell area): 60 on an even grid of 12 by 5 over the
-core, 24 more in a row through the south strip, where the wide buses land
-and a change is most likely, and one on each side of every staging bank. A
-group's flop belongs to ``pclk`` in the four groups nearest the middle of
-the APB registers and to ``clk`` in the other 96, so both domains have spare
-registers near their logic.
-Its clock pin is joined to the nearest leaf net of that tree once the tree
-is built, because the tree builder spent two more levels and 20 ps more
-insertion on a hundred lone sinks when they were connected before it ran.
-Most leaves sit behind a clock gate, and the few free-running ones lie too
-far from most spares, so a change that uses a spare flop either takes the
-enable of the gate in front of it or moves its clock pin to a free-running
-leaf in metal. Every spare but the flops is dont_touch, so no
-repair sizes or removes it. The flops stay free, because the tree builder
-stops at a dont_touch sink. Detailed placement makes the groups legal with the rest,
-and the spares count in every utilization figure after placement. The
-spare flops stay off the scan chains, and the chain checks leave out the
-``spare_*`` instances. The finish stage writes every spare with its cell,
-place, orientation and clock port to ``build/layout/spare_cells.csv``, and
-``doc/spare_cells.csv`` is a copy of it that sign-off holds to the one just
-built.
+included, and every output is left open. There are 100 groups (154.5 um2, 1.0
+% of the standard-cell area): 60 on an even grid of 12 by 5 over the core, 24
+more in a row through the south strip, where the wide buses land and a change
+is most likely, and one on each side of every staging bank. A group's flop
+belongs to ``pclk`` in the four groups nearest the middle of the APB registers
+and to ``clk`` in the other 96, so both domains have spare registers near
+their logic. Its clock pin hangs on the clock port's net until the tree stage,
+which takes it off for the build and joins it to the nearest leaf net after,
+because the tree builder spent two more levels and 20 ps more insertion on a
+hundred lone sinks when they were connected before it ran. Most leaves sit
+behind a clock gate, and the few free-running ones lie too far from most
+spares, so a change that uses a spare flop either takes the enable of the gate
+in front of it or moves its clock pin to a free-running leaf in metal. Every
+spare but the flops is dont_touch, so no repair sizes or removes it. The flops
+stay free, because the tree builder stops at a dont_touch sink. Detailed
+placement makes the groups legal with the rest, and the spares count in every
+utilization figure after placement. The spare flops stay off the scan chains,
+and the chain checks leave out the ``spare_*`` instances. The finish stage
+writes every spare with its cell, place, orientation and clock port to
+``build/layout/spare_cells.csv``, and ``doc/spare_cells.csv`` is a copy of it
+that sign-off holds to the one just built.
 
 Placement
 ---------

@@ -24,6 +24,13 @@ foreach inst [macro_instances] {
 }
 puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off for the build"
 
+# Spare flops wait on their clock port's net and stay out of the build too.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
 
 foreach {iterm net} $macro_clocks {

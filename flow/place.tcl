@@ -59,6 +59,14 @@ detailed_placement
 improve_placement
 check_placement
 global_connect
+
+# Spare flops take their clock port only now, so that the improvement pass
+# above does not pull the clock net's wire length toward them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_\d+_flop_(\w+)$} [$inst getName] -> port]} {
+    [$inst findITerm CLK] connect [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+}
 save_stage output
 
 # reports

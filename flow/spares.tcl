@@ -108,9 +108,10 @@ foreach {x y} $sites {
     }
   }
 
-  # The flop's name ends in its clock port. Its clock pin joins the nearest
-  # ungated leaf of that tree once the tree is built (flow/cts.tcl), because
-  # the tree builder would spend levels and skew on a hundred lone sinks.
+  # The flop's name ends in its clock port. The placement stage hangs it on
+  # the port's net at its end, and the tree stage takes it off for the build
+  # and then joins it to the nearest leaf (flow/cts.tcl), because the tree
+  # builder would spend levels and skew on a hundred lone sinks.
   if {[lsearch -exact $apb_groups $group] >= 0} {
     set clock_port pclk
   } else {
