@@ -205,6 +205,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(BLOCK_MANIFEST) $
 	check "sign-off run" "signoff run $(CONFIG) $(SIGNOFF_FLAGS)"; \
 	check "scan flush" "tools/scan_flush.sh --out $(OWN_CHECKS_DIR)/scan_flush $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.rpt"; \
 	check "reset X" "tools/reset_x.sh --out $(OWN_CHECKS_DIR)/reset_x --netlist $(FINAL_NETLIST)"; \
+	check "reset random" "tools/reset_x.sh --inputs random --seed 2 --out $(OWN_CHECKS_DIR)/reset_random --netlist $(FINAL_NETLIST)"; \
 	check "floorplan" "python3 scripts/check_floorplan.py $(FINAL_DEF)"; \
 	check "Vt share" "python3 scripts/check_vt.py $(FINAL_NETLIST)"; \
 	check "clock trees" "$(MAKE) --no-print-directory $(CLOCK_REPORT) && python3 scripts/check_clocks.py $(CLOCK_REPORT)"; \

@@ -26,14 +26,15 @@ step() {
 # macro timing views that the sign-off configuration names
 step views make macro-views
 
-# reference model
-step model python3 -m pytest -q tests/test_model.py
+# reference model and the chain diagnosis
+step model python3 -m pytest -q tests/test_model.py tests/scan/test_chain_diagnose.py
 
 # testbench, coverage and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # four-state reset simulation of the RTL
 step reset_x tools/reset_x.sh --seed 1
+step reset_x_random tools/reset_x.sh --inputs random --seed 2
 
 # synthesis and placement, with the stage's own checks
 step placement make place
