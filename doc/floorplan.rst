@@ -1,13 +1,22 @@
 Biskra-CPE floorplan and power grid
 ===================================
 
-The block is laid out flat in ASAP7, with the data flowing from west to east:
-the APB registers, the descriptor unit, the AR generator and the R input and
-unpacker sit in the west, the PV macros and the partition unit in the middle,
-and the staging banks, line table, arbiter and emitter in the east. The layout
-scripts are in flow/, with every size and margin in flow/settings.tcl, and run
-as stages (floorplan, then placement), each of which writes a database and a
-DEF to build/layout/.
+The block is laid out flat in ASAP7. The floorplan fixes the macros and pins
+from the data flow: the AXI pins in the west half of the south edge, the PV
+macros in the middle of the north half, the staging banks in a row above the
+south strip and the line-stream and credit pins in the east half of the south
+edge. The placer then puts the logic where its wires are shortest, and
+doc/layout_units.png shows the result of run 019 coloured by unit. The APB
+registers and the descriptor queue take the north-west corner, the descriptor
+unit and AXI read logic lie below them, the unpacker wraps around the PV
+macros, and the partition unit sits east of them. The scatter fills the
+north-east above the banks, with the crossbar between it and banks 3 to 7.
+The emitter, whose line table, arbiter and output stage hold about 28,000
+cells, takes the south-west half and the whole south strip, where its output
+stage reaches the line-stream pins. The layout scripts are in flow/, with
+every size and margin in flow/settings.tcl, and run as stages (floorplan,
+placement, clock tree, routing, ECO, finish), each of which writes a database
+and a DEF to build/layout/.
 
 Die
 ---
@@ -250,8 +259,9 @@ the 2.4 % limit at 85 mW (2.37 %) and VSS stays under it, while at 186 mW
 they read 5.2 % and 4.4 %, so the grid holds only if the virus load stays
 near the estimate. The sign-off power of the virus load on the routed block
 is 69.4 mW (run 017), and its IR drop is 1.18 % on VDD and 1.57 % on VSS.
-doc/layout_placed.png shows the placed cells and macros of run 017 without
-the grid (``make pictures``).
+doc/layout_placed.png shows the placed cells and macros of run 019 without
+the grid, and doc/layout_units.png the same placement coloured by unit
+(``make pictures``).
 
 Routing, ECO and finishing
 --------------------------
@@ -286,9 +296,8 @@ cell area                      15,436 um2 (55 %)
 fillers and decaps             98,137
 ============================== =====================================
 
-doc/layout.png shows the finished layout of run 017, the same flow on the
-frozen RTL, with cells, macros, pins and the M3 and M4 wires (``make
-pictures``).
+doc/layout.png shows the finished layout of run 019, with cells, macros,
+pins and the M3 and M4 wires (``make pictures``).
 
 Check
 -----
