@@ -461,6 +461,24 @@ package biskra_tb_tests_pkg;
         push(after);
         drain();
       end
+
+      // three payload columns with the clock gates open
+      // The core reset and the four records of the last descriptor leave the record queue
+      // at entry 0, so the column 3 record lands in entry 3. With the gates open that entry
+      // is clocked every cycle, and it must still hold the record until the unpacker takes it.
+      begin
+        descriptor three_payloads = board.new_descriptor(8, 40, 3, 0, 0, 5);
+        apb_write(REG_CTRL, CTRL_GATE_OPEN);
+        apb_expect(REG_CTRL, CTRL_GATE_OPEN);
+        board.place(three_payloads);
+        push(three_payloads);
+        drain();
+        if (three_payloads.rows_sent != 4 * three_payloads.rows)
+          board.fail($sformatf("gates open: %0d rows sent in four columns of %0d",
+                               three_payloads.rows_sent, three_payloads.rows));
+        apb_write(REG_CTRL, 32'h0);
+        apb_expect(REG_CTRL, 32'h0);
+      end
     endtask
 
     // -------------------------------------------------------------------------
