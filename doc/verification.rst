@@ -34,16 +34,20 @@ the build folder, never to ``rtl/``.
        3 is then rewritten every cycle from the splitter's live fields. A
        record that waits in entry 3 while the splitter moves on (to the next
        column or back to IDLE) changes under the unpacker.
-     - not equivalent, killed
+     - not equivalent, killed, and now caught by the testbench
      - ``tests/survivors/kill.py 4``: case ``record_overwrite`` (below).
        With GATE_OPEN left clear the same case gives equal traces, as the
-       analysis predicts.
+       analysis predicts. The widths run of the testbench now ends with the
+       same descriptor pushed with GATE_OPEN set, and the sign-off mutant
+       check catches the mutant there (30 of 30 caught).
    * - 98
      - ``rtl/descriptor_unit.sv`` line 195: bit 21 of ``rows_after`` stuck at
        0 when a chunk is split off
      - The bit is reached only by a descriptor of more than 2,097,152 rows.
-     - open
-     - not examined here, left to the testbench
+     - caught by the testbench
+     - The widths run pushes a descriptor of 2,101,581 rows, models its first
+       two chunks and checks that the third chunk is requested in full, which
+       the mutant cuts to 11 beats.
    * - 103
      - ``rtl/scatter_window.sv`` line 84: the term for entry j = 15 in the
        ``blocked`` flag of entry i = 23 is inverted. The sign-off mutant
