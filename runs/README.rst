@@ -25,4 +25,7 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 015   7f9bfb6  finish        +33.2 ps   0       +8.8 ps    0          0         15,436 um2
 016   a8d012c  sign-off      +41.2 ps   0       +8.7 ps    0          0         15,436 um2
 017   efe1c75  sign-off      +48.0 ps   0       +5.7 ps    1 edge     0         15,375 um2
+018   efe1c75  ECO           +30.4 ps   0       +9.2 ps    n/a        0         15,375 um2
+019   379ef50  finish        +20.0 ps   0       +7.8 ps    0          0         15,527 um2
+020   a63eb4a  sign-off      +33.1 ps   0       +7.8 ps    0          0         15,527 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
