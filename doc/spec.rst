@@ -508,8 +508,13 @@ The emitter is larger than planned because each of the 128 lines keeps its
 own state (row mask, word count, column and tag) and the arbiter looks at all
 32 partitions each cycle. The window is a 24-entry age matrix.
 
-The power-virus load on the placed and routed block is 69.2 mW, of which the
-ten macros draw 30 mW, inside the 65 to 85 mW that the grid was sized for.
+The power-virus load on the placed and routed block is 74.8 mW over the
+virus run's steady window (run 020), of which the ten macros draw 30.1 mW and
+the clock network 9.8 mW, inside the 65 to 85 mW that the grid was sized for.
+Averaged over the whole run, with its reset, programming, fetch latency and
+drain, the same load read 69.4 mW (run 017), so the window raised the power
+by 5.3 mW (7.7 %). The static drop rose with it from 1.18 % to 1.24 % on VDD
+and from 1.57 % to 1.61 % on VSS, against the 2.4 % limit.
 
 RTL freeze
 ----------
