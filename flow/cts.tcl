@@ -243,8 +243,8 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Every register lies within the skew of the mean, which the port registers
-# must keep to 30 ps at each corner.
+# The specification holds the register skew to 30 ps at each corner, which
+# keeps the port registers well inside sign-off's window about the mean.
 report_clock_trees
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner -digits 1 > $reports/cts_skew_$corner.rpt

@@ -1,7 +1,7 @@
 # The IR sources are the bump points that flow/pdn.tcl writes to
 # build/layout/power_sources.toml. signoff/power_sources.toml is a byte copy of
-# it (cp build/layout/power_sources.toml signoff/ after a floorplan change),
-# and the rebuilt check below fails while the copy is stale.
+# it (make copies, after a floorplan change), and the rebuilt check below
+# fails while the copy is stale.
 include = ["signoff/biskra_cpe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
@@ -164,9 +164,9 @@ committed = "doc/spare_cells.csv"
 built = "build/layout/spare_cells.csv"
 
 # Own checks
-# The clock and IR faults are patched into fixtures under tests/faults,
-# because the built clock report still misses the macro insertion budget and
-# the IR results are written by this run itself.
+# The clock and IR faults are patched into fixtures under tests/faults: the
+# clock report is made only after the sign-off run, and the IR results are
+# written by this run itself.
 [[fault]]
 name = "scan_link_open"
 build = "python3 tests/faults/damage.py open-scan-link build/layout/finish.v build/layout/scan_chains.rpt --chain 7 --stage 100"
