@@ -186,7 +186,7 @@ Spare cells
 
 A released block gets metal-only changes, so the placement carries spare
 cells from the start (flow/spares.tcl, run right after the timing-driven
-global placement). They come in groups of 15 cells, each about 1.5 um2:
+global placement). They come in groups of 14 cells, each about 1.5 um2:
 
 ========== =============================== =====
 Kind       Cell                            Count

@@ -9,9 +9,12 @@ the fabric, and a line stream with a credit return toward the cores' ring
 buffers. The four instances are identical, so everything below applies to
 each of them.
 
-The figures below are those of run 017, the whole sign-off from a clean
-checkout at the RTL freeze. The block is not signed off yet, and a later run
-will replace them. The open items are listed at the end.
+The figures below are those of run 020, the whole sign-off from a clean
+checkout of commit a63eb4a. Its layout is the same as that of run 019, and
+where a figure comes from the layout rather than from the sign-off it was
+read from run 020's build. Run 020 ended SIGNOFF PASS with 29 checks
+passed and none failed, and the project's own checks after it all passed.
+The open items are listed at the end.
 
 Placement
 ---------
@@ -19,28 +22,33 @@ Placement
 ======================= ============================================== ===========================
 Item                    Value                                          Source
 ======================= ============================================== ===========================
-outline                 241.92 x 120.96 um, 29,263 um2                 sign-off report (run 017)
-core                    239.22 x 118.26 um, 1.35 um in from each edge  sign-off report (run 017)
-signal layers           M2 to M7, nothing above M7                     sign-off routing (run 017)
+outline                 241.92 x 120.96 um, 29,263 um2                 sign-off report (run 020)
+core                    239.22 x 118.26 um, 1.35 um in from each edge  sign-off report (run 020)
+signal layers           M2 to M7, nothing above M7                     sign-off routing (run 020)
 power layers            M1 and M2 rails, M5 to M7 mesh, M8 and M9      power grid settings
-supply pins             VDD and VSS, full-height M9 straps, 1.6 um     abstract (run 017)
-                        wide, one of each net every 5.4 um
+supply pins             VDD and VSS, one port for each bump, made of   LEF abstract (run 020)
+                        the net's M9 straps inside the bump's 20 um
+                        landing square
 ======================= ============================================== ===========================
 
-The abstract obstructs M1 to M9 over the whole outline, so the chip routes
-nothing across the block. M1 to M7 carry the block's own signals, and M8 and
-M9 carry its power grid, which the chip feeds only through the bumps given
-under Power.
+The abstract obstructs M1 to M7 over the whole die, not only the core,
+because the block's own wires also run in the 1.35 um margin outside the
+core. On M3 and M5 each pin has a notch of one track pitch on both sides and
+above it, so that a chip wire can reach it from outside the die. The chip
+routes nothing across the block on M1 to M7.
 
-The block was laid out and checked in R0 only. The south edge must face the
-fabric and the rings. A cluster on the far side of the fabric can take MX,
-which keeps the west-to-east bit order with the pins on the top edge, but no
-check ran in that orientation. MY and R180 reverse the bit order and must not
-be used. The bump positions below are in block coordinates and move with the
-orientation.
+M8 and M9 carry the block's power grid over the whole die (1.6 um straps on a
+5.4 um pitch), but the abstract describes only the strap pieces inside the
+landing squares and leaves the rest of both layers open. The chip must
+therefore keep its own M8 and M9 wires off the block, for example with a
+routing blockage over each instance, and reach the block only through the
+bumps given under Power.
 
-No halo around the block was set or checked. Its own rows stop 1.35 um
-inside the outline, and no pin lies within 4 um of a corner.
+The abstract has no SYMMETRY statement, and the block was laid out and
+checked in R0 only, so every instance is placed R0. The south edge faces the
+fabric and the rings. No halo around the block was set or checked. Its own
+rows stop 1.35 um inside the outline, and no pin lies within 4 um of a
+corner.
 
 Pins
 ~~~~
@@ -49,21 +57,23 @@ Every AXI, line-stream and credit pin is on the south edge, with the AXI read
 port in the west half and the line stream and credits in the east half. Each
 bus runs in ascending bit index from west to east, as the neighbours' buses
 do. APB, scan, clocks and resets are on the north edge. The committed pin
-order list (Biskra-CPE floorplan and power grid, section Pins) gives the layer
-and position of all 821 pins and matches the abstract of run 017.
+order list, doc/pin_order.csv (Biskra-CPE floorplan and power grid, section
+Pins), gives the layer and position of all 821 pins. The LEF abstract of run
+020 lists them in the same order, and every pin lies within 1.5 nm of its
+listed position.
 
 ============================= ===== ============ ============ ========= ==========================
 Group                         Pins  First pin    Last pin     Pitch     Source
 ============================= ===== ============ ============ ========= ==========================
-south, AXI read port          331   4.284 um     119.772 um   0.350 um  pin order list (run 017)
-south, line stream, credits   286   122.172 um   237.717 um   0.405 um  pin order list (run 017)
-north, APB, test, clocks      204   4.572 um     237.357 um   1.147 um  pin order list (run 017)
+south, AXI read port          331   4.284 um     119.772 um   0.350 um  LEF abstract (run 020)
+south, line stream, credits   286   122.172 um   237.717 um   0.405 um  LEF abstract (run 020)
+north, APB, test, clocks      204   4.572 um     237.357 um   1.147 um  LEF abstract (run 020)
 ============================= ===== ============ ============ ========= ==========================
 
 Pins alternate between M3 (0.018 x 0.038 um) and M5 (0.024 x 0.084 um).
 ``m_axi_rdata`` spans 28.044 to 117.333 um and ``line_data`` 123.084 to
 226.377 um, and on the north edge ``pclk`` sits at 4.572 um and ``clk`` at
-107.964 um (run 017).
+107.964 um (run 020).
 
 Clocks and timing
 -----------------
@@ -74,27 +84,36 @@ Clocks
 ======== ====== ======= ======= ======================== =========================
 Clock    Port   func    shift   Pin capacitance at SS    Source
 ======== ====== ======= ======= ======================== =========================
-core_clk clk    943 ps  10 ns   8.55 fF                  Liberty view (run 017)
-apb_clk  pclk   10 ns   10 ns   7.48 fF                  Liberty view (run 017)
+core_clk clk    943 ps  10 ns   3.33 fF                  Liberty view (run 020)
+apb_clk  pclk   10 ns   10 ns   7.38 fF                  Liberty view (run 020)
 ======== ====== ======= ======= ======================== =========================
 
 The clocks are asynchronous to each other, and the block needs no phase
 relation between them. Every path between them ends in a synchronizer or in
 a Gray-coded queue and is bounded inside the block.
 
-The table gives the arrival of the rising edge at each register clock pin
-after the clock pin, on the extracted wires, midway between its early and
-late arrival under the 5% derates. The macros' clock pins sit behind their
-banks' clock gates and arrive later.
+Each clock is one balanced tree from its port. Every macro's clock pin sits
+behind its bank's clock gate, which is an ICGx8DC, and the tree has no buffer
+that drives macro gates alone, so the macro pins arrive 17 to 44 ps after the
+registers' mean at SS. The table gives the arrival of the rising edge at each
+clock pin after the port, on the extracted wires of the final database,
+midway between its early and late arrival under the 5% derates. The
+registers are every flop of the domain, with the reset synchronizers and the
+spare flops (96 on ``clk``, 4 on ``pclk``), and the macro column counts the
+ten macros' clock pins.
 
 ======== ====== ========= ===================== ======== ======= ================== ========================
 Clock    Corner Registers Registers, first/last Mean     Skew    Macro clock pins   Source
 ======== ====== ========= ===================== ======== ======= ================== ========================
-core_clk SS     10,810    214.2 to 239.6 ps     225.8 ps 25.4 ps 297.2 to 310.8 ps  clock report (run 017)
-core_clk FF     10,810    124.6 to 139.6 ps     130.7 ps 15.0 ps 162.4 to 173.2 ps  clock report (run 017)
-apb_clk  SS     1,025     127.6 to 141.9 ps     137.9 ps 14.3 ps none               clock report (run 017)
-apb_clk  FF     1,025     72.9 to 82.1 ps       78.6 ps  9.2 ps  none               clock report (run 017)
+core_clk SS     10,906    218.2 to 241.0 ps     230.7 ps 22.8 ps 247.9 to 274.3 ps  clock report (run 020)
+core_clk FF     10,906    128.9 to 144.4 ps     136.8 ps 15.5 ps 145.5 to 163.6 ps  clock report (run 020)
+apb_clk  SS     1,029     124.5 to 141.0 ps     138.0 ps 16.5 ps none               clock report (run 020)
+apb_clk  FF     1,029     71.6 to 82.5 ps       78.9 ps  10.8 ps none               clock report (run 020)
 ======== ====== ========= ===================== ======== ======= ================== ========================
+
+The block's own limits are 30 ps of register skew at each corner and 300 ps
+of insertion at SS for every register and macro clock pin (Biskra-CPE
+specification, section Clock trees).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -106,19 +125,21 @@ sign-off measured that mean itself, with the macros left out.
 ======== ========= ========= ========= ============== ========================= =========================
 Clock    Mean, SS  Mean, TT  Mean, FF  Port registers Farthest from mean, SS    Source
 ======== ========= ========= ========= ============== ========================= =========================
-core_clk 224.1 ps  163.8 ps  130.2 ps  1,794          10.9 ps (limit 47.2 ps)   sign-off report (run 017)
-apb_clk  136.6 ps  99.1 ps   78.0 ps   1,007          10.5 ps                   sign-off report (run 017)
+core_clk 229.9 ps  170.2 ps  136.8 ps  1,794          9.8 ps (limit 47.2 ps)    sign-off report (run 020)
+apb_clk  137.0 ps  99.6 ps   78.5 ps   1,007          10.4 ps                   sign-off report (run 020)
 ======== ========= ========= ========= ============== ========================= =========================
 
 The outside budgets below assume that the registers across each port see the
 edge when the block's registers do. The chip gets that by balancing its tree
 to the block's registers, so the ``clk`` pin is a sink that already carries
-about 224 ps of insertion at SS and 130 ps at FF. If the trees are balanced
+about 230 ps of insertion at SS and 137 ps at FF. If the trees are balanced
 at the pins instead, the neighbours' edge comes early by that insertion. The
 time is taken from the block's outputs and from the hold margin at its
-inputs, where the block has little to give (its worst hold path starts at
-``scan_in[0]``, +5.7 ps at FF, run 017). A chip timing run on the block's
-Liberty views sees this by itself, because the views carry the insertion.
+inputs, where the block has little to give (its worst hold slack is +7.8 ps
+at FF, and the worst endpoint fed from an input, by ``apb_penable``, has
++12.8 ps, run 020). A chip timing run on the block's Liberty views sees this
+by itself, because the arcs count from the clock pin and carry the
+insertion.
 
 =================================== ===== ======== ================================
 Ports                               Dir   Clock    Outside budget
@@ -132,11 +153,11 @@ APB                                 both  apb_clk  4.5 ns
 ``scan_in``, ``scan_out``, shift    both  own      2 ns
 =================================== ===== ======== ================================
 
-Every minimum delay is zero from the same reference. Every input was timed as driven by a
-BUFx2_ASAP7_75t_L and every output as loaded with 4 fF, which is a BUFx2
-input and a short wire, so the chip must place its own buffer close to each
-pin. The inside budgets and their derivation are in the specification
-(Biskra-CPE specification, section Budgets).
+Every minimum delay is zero from the same reference. Every input was timed
+as driven by a BUFx2_ASAP7_75t_L and every output as loaded with 4 fF, which
+is a BUFx2 input and a short wire, so the chip must place its own buffer
+close to each pin. The inside budgets and their derivation are in the
+specification (Biskra-CPE specification, section Budgets).
 
 Corners and margins
 ~~~~~~~~~~~~~~~~~~~
@@ -151,18 +172,18 @@ jitter and margin, so the chip's jitter on ``clk`` must fit inside it.
 ====== ==================== ================================== =========================
 Corner Supply, temperature  Used for                           Source
 ====== ==================== ================================== =========================
-SS     0.63 V, 100 C        setup, hold, slew, Liberty view    Liberty view (run 017)
-TT     0.70 V               setup, hold, power, clock slew     sign-off report (run 017)
-FF     0.77 V, 0 C          setup, hold, Liberty view          Liberty view (run 017)
+SS     0.63 V, 100 C        setup, hold, slew, Liberty view    Liberty view (run 020)
+TT     0.70 V               setup, hold, power, clock slew     sign-off report (run 020)
+FF     0.77 V, 0 C          setup, hold, Liberty view          Liberty view (run 020)
 ====== ==================== ================================== =========================
 
 ================================= ============================ =========================
 Figure                            Value                        Source
 ================================= ============================ =========================
-setup slack, func, SS             +48.0 ps                     sign-off report (run 017)
-hold slack, both modes, FF        +5.7 ps                      sign-off report (run 017)
-clock slew at registers, TT       24.7 ps, limit 60 ps         sign-off report (run 017)
-worst data slew, SS               344.6 ps, limit 320 ps       sign-off report (run 017)
+setup slack, func, SS             +33.1 ps                     sign-off report (run 020)
+hold slack, both modes, FF        +7.8 ps                      sign-off report (run 020)
+clock slew at registers, TT       24.4 ps, limit 60 ps         sign-off report (run 020)
+worst data slew, SS               252.4 ps, limit 320 ps       sign-off report (run 020)
 ================================= ============================ =========================
 
 Resets
@@ -183,17 +204,21 @@ Reset       Domain    Chip requirement
 Each reset must stay low for at least four ``pclk`` periods (40 ns) with both
 clocks running, so that both sides of every crossing queue see it. A shorter
 pulse, a glitch included, can leave the two sides of a queue out of step, so
-the chip's reset logic must never produce one. The read port and the rings
+the chip's reset logic must not produce one. The read port and the rings
 share ``rst_n`` because the engine drops its outstanding reads and clears its
-credit counters, so no response or credit from before the reset may arrive
+credit counters, and no response or credit from before the reset may arrive
 after it. The reset pins carry no clock, and the chip need only deliver a
 clean edge.
 
-The block needs no order of release. The bench's power-on sequence holds both
-resets low for 60 ns and releases ``rst_n`` 7.3 ns before ``presetn``. Each
-reset was also run alone, at the 40 ns minimum, in mid-traffic (bench runs
-core_reset and apb_reset, run 017). After the release the block behaves as
-follows:
+The block needs no order of release. The testbench's power-on sequence holds
+both resets low for 60 ns and releases ``rst_n`` 7.3 ns before ``presetn``.
+Each reset was also run alone, at the 40 ns minimum, in mid-traffic
+(testbench runs core_reset and apb_reset, run 020). The final netlist also
+came cleanly out of reset from an unknown state (run 020). The reset with the
+neighbours' inputs unknown or random passed on the final netlist of run 017
+(Biskra-CPE verification notes, section Four-state reset with unknown
+neighbours), and the bench of run 020 did not yet drive them so. After the
+release the block behaves as follows:
 
 * ``apb_pready`` stays low until two ``pclk`` edges after ``presetn`` rises,
   and an access started then waits for it.
@@ -213,34 +238,15 @@ Interfaces
 APB programming
 ~~~~~~~~~~~~~~~
 
-The register map and every case where two requests meet are in the interface
-document (Biskra-CPE interface, sections Register map and Requests that
-meet). The cores of a cluster share one engine, which cannot tell them apart,
-so ownership of the descriptor window is by convention. A core posts a
-descriptor as follows:
-
-#. Read CLAIM. A 1 gives it the window until its PUSH. A 0 means another core
-   holds the window, four descriptors are queued or the core domain is in
-   reset, and the core tries again later.
-#. Write the window: KEY_LO and KEY_HI, the payload addresses that FORMAT
-   names, ROWS, FORMAT and TAG.
-#. Write PUSH. The descriptor enters the queue and the claim is released.
-#. Wait for ``apb_irq`` with CTRL.DONE_IRQ_EN set, or poll
-   IRQ_STATUS.DONE_PENDING.
-#. Read DONE. Bit 31 is VALID, bit 8 is ERROR and bits 7:0 are the TAG.
-   Completions return in push order, and a read of an empty queue returns 0.
-
-============================================ ====================================== ==========================================
-Case                                         Seen as                                Meaning or action
-============================================ ====================================== ==========================================
-PUSH without a claim                         PSLVERR, nothing changes               claim first
-PUSH of an illegal window                    PSLVERR, claim kept                    correct the fields and push again
-PUSH while the core domain is in reset       PSLVERR, claim cleared                 wait for CORE_RESET 0, start from CLAIM
-read response other than OKAY                DONE.ERROR set                         its lines were sent as if good
-credit beyond 256 on one ring                IRQ_STATUS.CREDIT_ERROR, ``apb_irq``   ring fault, cleared only by ``rst_n``
-                                             with CTRL.ERROR_IRQ_EN
-four completions unread                      engine takes no new descriptor         read DONE
-============================================ ====================================== ==========================================
+The 32 cores of a cluster share one engine through its APB target, which
+cannot tell them apart, so ownership of the descriptor window is by a
+software convention. A core reads CLAIM, writes the window and then PUSH, and
+waits for ``apb_irq`` or polls before it reads DONE. ``apb_irq`` is a level
+from a register in the ``pclk`` domain. A PUSH that breaks the rules ends in
+PSLVERR, and a credit beyond 256 on one ring raises IRQ_STATUS.CREDIT_ERROR,
+which only ``rst_n`` clears. The register map, the posting sequence and every
+case where two requests meet are in the interface document (Biskra-CPE
+interface, sections Register map and Requests that meet).
 
 AXI read master
 ~~~~~~~~~~~~~~~
@@ -279,11 +285,11 @@ are both high, and the ring holds ``credit_valid``, ``credit_core`` and
 
 The chip must keep these conditions:
 
-* Each ring drains on its own. A core must never wait for lines of another
+* Each ring drains on its own. A core must not wait for lines of another
   column before it frees lines of this one, because one column chunk can send
   all its 256 lines to a single ring.
-* A ring returns one credit for each line of room and never holds more than
-  256 lines.
+* A ring returns one credit for each line of room and holds at most 256
+  lines.
 * Tags are unique among descriptors whose lines may still be in a ring,
   because ``line_tag`` is how a core tells where one descriptor's rows end.
 * Column addresses are 32-byte aligned.
@@ -293,10 +299,11 @@ Power
 
 The block has one supply domain, VDD and VSS at 0.70 V, with no power
 switches. Its grid is fed from above through a checkerboard of bumps at a
-50 um pitch, each landing on a 20 um square of M9. The lower bump row lies on
-the centre line of the staging banks, the densest load. In the block's IR run
-the supply entered at the points where each bump's own M8 and M9 straps cross
-under its square, 64 points for VDD and 68 for VSS (run 017).
+50 um pitch, each landing on a 20 um square of M9, which is one port of the
+VDD or VSS pin in the abstract. The lower bump row lies on the centre line of
+the staging banks, the densest load. In the block's IR run the supply
+entered at the points where each bump's own M8 and M9 straps cross under its
+square, 64 points for VDD and 68 for VSS (run 020).
 
 ============ ============ ============ ============ ============ ============
 Bump row     x 20.960     x 70.960     x 120.960    x 170.960    x 220.960
@@ -305,48 +312,49 @@ y 79.936     VSS          VDD          VSS          VDD          VSS
 y 29.936     VDD          VSS          VDD          VSS          VDD
 ============ ============ ============ ============ ============ ============
 
-The chip's bumps must land at these positions (run 017) with this polarity.
-On a chip-wide 50 um checkerboard, each instance is placed so that its point
-(20.960, 29.936) um in R0 falls on a VDD bump.
+The chip's bumps must land on these square centres (LEF abstract, run 020)
+with this polarity. On a chip-wide 50 um checkerboard, each instance is
+placed so that its point (20.960, 29.936) um falls on a VDD bump.
 
 ================================== ============================== ===========================
 Figure                             Value                          Source
 ================================== ============================== ===========================
-virus power, TT, whole run         69.4 mW                        sign-off power (run 017)
-of which the ten macros            30.1 mW, assumed               sign-off power (run 017)
-of which the clock network         9.6 mW                         sign-off power (run 017)
-of which leakage                   0.14 mW                        sign-off power (run 017)
-current per rail                   99 mA, from 69.4 mW at 0.70 V  derived (run 017)
-mean current per bump              20 mA, five bumps a rail       derived (run 017)
-largest branch current of the grid VDD 2.54 mA, VSS 2.14 mA       IR run (run 017)
+virus power, TT, steady window     74.8 mW                        sign-off power (run 020)
+of which the ten macros            30.1 mW, assumed               sign-off power (run 020)
+of which the clock network         9.8 mW                         sign-off power (run 020)
+of which leakage                   0.12 mW                        sign-off power (run 020)
+current per rail                   107 mA, from 74.8 mW at 0.70 V derived (run 020)
+mean current per bump              21 mA, five bumps a rail       derived (run 020)
+largest branch current of the grid VDD 2.68 mA, VSS 2.25 mA       IR run (run 020)
 ================================== ============================== ===========================
 
 The virus load writes every staging bank every cycle with every clock gate
-held open (CTRL.GATE_OPEN). The figure of run 017 averages the whole virus
-run of 20.9 us, its start and its drain included. The sign-off now takes the
-power over the run's steady window only, so the next run will give a figure
-that is likely higher, and the IR drop rises with it. Each macro counts an
-assumed 3 mW in place of its view's own power data. The IR run gives no
-current for each bump, so the per-bump figure above is a mean.
+held open (CTRL.GATE_OPEN). Its power is averaged over the steady window that
+the virus run bounds itself (Biskra-CPE specification, section Power-virus
+run), which in run 020 ran from 7,078.6 to 9,012.7 ns (2,051 cycles) of the
+20,892.6 ns run. Run 017 averaged the whole run, its start and drain
+included, and gave 69.4 mW. Each macro counts an assumed 3 mW in place of its
+view's own power data. The IR run gives no current for each bump, so the
+per-bump figure above is a mean.
 
 The IR limit is 3% of the supply per rail at 1.25 times the virus power.
 Static drop is linear in current, so that is 2.4% (16.8 mV) at the virus
 power. The drops of the block and of the chip add, so the chip's share is
 what the block's own drop leaves.
 
-====== ================== ========================= ============= ================ =======================
-Rail   Block drop         Worst point               Limit         Left for chip    Source
-====== ================== ========================= ============= ================ =======================
-VDD    8.26 mV (1.18%)    ``u_bank3`` (172.6, 29.9) 16.8 mV       8.54 mV (1.22%)  IR run (run 017)
-VSS    11.00 mV (1.57%)   ``u_bank7`` (236.4, 29.9) 16.8 mV       5.80 mV (0.83%)  IR run (run 017)
-====== ================== ========================= ============= ================ =======================
+====== ================== ============================= ============= ================ =======================
+Rail   Block drop         Worst point                   Limit         Left for chip    Source
+====== ================== ============================= ============= ================ =======================
+VDD    8.69 mV (1.24%)    ``rebuffer479`` (167.4, 35.1) 16.8 mV       8.11 mV (1.16%)  IR run (run 020)
+VSS    11.26 mV (1.61%)   ``u_bank7`` (236.4, 29.9)     16.8 mV       5.54 mV (0.79%)  IR run (run 020)
+====== ================== ============================= ============= ================ =======================
 
 The drop is static, from the virus power above with the macros at their
-assumed 3 mW, and the supply is ideal at the source points, so the bumps,
-the package and any chip wiring above M9 are the chip's share. No 5 um region
-of either rail exceeds the limit (run 017). At 85 mW, the top of the range
-the grid was sized for, the VSS drop would scale to 13.5 mV and leave the
-chip 3.3 mV.
+assumed 3 mW, and the supply is ideal at the source points, so the bumps, the
+package and any chip wiring above M9 are the chip's share. No 5 um region of
+either rail exceeds the limit (run 020). At 85 mW, the top of the range the
+grid was sized for, the VSS drop would scale to 12.8 mV and leave the chip
+4.0 mV.
 
 Test
 ----
@@ -358,47 +366,95 @@ synchronizers, so the tester drives ``rst_n`` and ``presetn`` directly and
 holds them steady during shift. Capture uses the functional clocks.
 
 Every flop is a scan flop on one of 56 chains, except the eight flops of the
-reset synchronizers. Chains never mix the two clock domains.
+reset synchronizers and the 100 spare flops. Chains never mix the two clock
+domains.
 
 ========== ======== ============ ================= ===================== ==========================
 Chains     Clock    Chain count  Flops per chain   Flops                 Source
 ========== ======== ============ ================= ===================== ==========================
-0 to 4     pclk     5            204 to 205        1,021                 scan flush (run 017)
-5 to 55    clk      51           211 to 212        10,806                scan flush (run 017)
+0 to 4     pclk     5            204 to 205        1,021                 chain map (run 020)
+5 to 55    clk      51           211 to 212        10,806                chain map (run 020)
 ========== ======== ============ ================= ===================== ==========================
 
 Shift runs both clocks at 100 MHz. The tester drives ``scan_in`` and samples
 ``scan_out`` within 2 ns of the edge, which leaves 8 ns of the period to the
 chain ends inside. Seven of the chains invert between ``scan_in`` and
-``scan_out``, and a flush of all 56 chains on the final netlist passed
-(run 017).
+``scan_out``. A flush of all 56 chains on the final netlist, the pattern
+comparison of every ``scan_out`` and the diagnosis of 19 planted faults
+passed (run 020).
 
-The scan test document, being written now, will give the chain map, the
-chain-integrity patterns and the diagnosis of a broken chain.
+The chain map (doc/scan_chains.csv, every flop in shift order), the flush
+patterns and the diagnosis of a broken chain are in the scan test document
+(Biskra-CPE scan test, sections Chain map, Flush patterns and Diagnosis).
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes after release. There
+are 100 groups of 14 cells: a TIELOx1 that holds every input of its group
+low, two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI22x1,
+OAI22x1, AOI21x1 and OAI21x1, and one SDFHx1 flop, 1,400 cells in all. Sixty
+groups lie on an even grid over the core, 24 in a row through the south
+strip where the wide buses land, and one on each side of every staging bank.
+The flops of the four groups nearest the APB registers are clocked by
+``pclk`` and the other 96 by ``clk``, each joined to the nearest leaf of the
+tree, and they stay off the scan chains. doc/spare_cells.csv lists every
+spare with its cell, place, orientation and clock, and sign-off holds it to
+the one the layout writes. The placement rules are in the floorplan document
+(Biskra-CPE floorplan and power grid, section Spare cells).
+
+A metal-only change leaves the abstract as it is. The ECO stage that the
+layout flow runs between routing and finishing found no miss in run 020's
+layout and changes nothing that the chip sees.
 
 Hand-off views
 --------------
 
-``make views`` writes the views below from the finished block. The set is
-being completed now. Run 017 wrote one SPEF, whose RC rules serve SS and FF
-alike, and none of its views is committed, since netlists, GDS and SPEF stay
-out of the repository.
+``make views`` writes the views below from the finished block into
+``build/views/biskra_cpe/``. The abstract and the two timing models are also
+committed in ``views/``, and the sign-off run rebuilds them and compares the
+two copies. The GDS, netlist and SPEF stay out of the repository as build
+outputs (Biskra-CPE hand-off views, section Views).
 
-======================= ============ ===========================================================
-View                    Corner       Use
-======================= ============ ===========================================================
-GDS                     none         merge into the chip layout (macros are empty cells)
-LEF abstract            none         chip placement and routing, pins and obstructions
-Liberty                 SS           chip setup and slew timing, func mode
-Liberty                 FF           chip hold timing, func mode
-netlist with scan       none         chip gate-level simulation, equivalence and test
-SPEF                    SS and FF    flat chip timing with the block's parasitics
-interface SDC           none         clocks, port budgets, driver and load for budgeted timing
-======================= ============ ===========================================================
+======================== ========== ===========================================================
+File                     Corner     Use
+======================== ========== ===========================================================
+``biskra_cpe.lef``       none       chip placement and routing, pins, supply squares, M1 to M7
+                                    obstructions
+``biskra_cpe_slow.lib``  SS         chip setup and slew timing, func mode
+``biskra_cpe_fast.lib``  FF         chip hold timing, func mode
+``biskra_cpe_func.sdc``  none       clocks, port budgets, driver and load, func mode
+``biskra_cpe_shift.sdc`` none       the same for scan shift
+``biskra_cpe.gds``       none       merge into the chip layout (macros are empty cells)
+``biskra_cpe.v``         none       gate netlist with scan, for simulation, equivalence and test
+``biskra_cpe_slow.spef`` SS         flat chip timing with the block's parasitics
+``biskra_cpe_fast.spef`` FF         the same extraction as the slow one
+``manifest.txt``         none       SHA-256 and size of every file above
+======================== ========== ===========================================================
 
-The Liberty views are written for the func mode only, and they leave out
-path exceptions with ``-through`` or ``-to``, so they may be tighter than the
-block. The kit ships no layout for the macros.
+The kit has one set of extraction rules, so the two SPEF files are the same
+extraction. The timing models are written for the func mode only, and they
+leave out path exceptions with ``-through`` or ``-to``, so they may be
+tighter than the block. Setup and hold arcs include the derates and leave out
+the uncertainty, and clock-to-output arcs are written without the derates, so
+the chip's timing run must apply its own. The header of each model gives the
+mean clock arrival at the registers at its corner (core_clk 215.5 ps at SS
+and 129.5 ps at FF, run 020). The kit ships no layout for the macros.
+
+``make check-views`` checks that the abstract, the netlist and both models
+have the same pins with the same directions, and that every port with a
+setup or clock-to-output arc fits its budget in the func mode (Biskra-CPE
+hand-off views, section Check of the models). In run 020 it passed, with
+the worst margins at SS on ``line_ready`` (+113.2 ps) and ``scan_out[35]``
+(+64.1 ps). The check takes the mean clock arrival from the model header,
+which at SS is lower than the mean that the sign-off measured (215.5 against
+229.9 ps for core_clk, 109.2 against 137.0 ps for apb_clk), so its input
+margins may be optimistic by up to about 15 ps. It does not cover hold,
+slew, the shift mode or the 24 ports without an arc.
+
+The committed abstract and models equal those that run 020 rebuilt, and
+its manifest.txt gives the SHA-256 and size of every view, so a copy taken
+for the chip can be checked against it.
 
 Estimates and sampled checks
 ----------------------------
@@ -406,33 +462,34 @@ Estimates and sampled checks
 ====================================== =================================================================
 Item                                   What it rests on
 ====================================== =================================================================
-macro timing                           typical-only views with a 10% derate at every corner
-macro power                            3 mW a macro, 30 mW of the virus power (run 017)
 power                                  TT only, activity from a run without cell delays, no glitch power
-parasitics                             one set of RC rules for SS and FF (108.6 pF of wire at both, run 017)
-DRC                                    65 of the 325 windows of 10 um, with 95,614 markers (run 017) in
-                                       14 rules that stock blocks break too left unjudged
+parasitics                             one set of RC rules for SS and FF (108.6 pF of wire at both, run 020)
 LVS                                    metal traced to the cell pins, no device extracted, macros as black boxes
 antennas                               not checked, because the kit has no antenna rules
-equivalence of the final netlist       1,551 of 37,240 compare points rest on 64 random runs of 20,000
-with the RTL                           cycles (run 017), ``scan_en`` and ``test_mode`` low, ``scan_out`` not compared
+equivalence with the RTL               11,855 of 37,240 compare points rest on 64 random runs of 20,000
+                                       cycles (run 020), ``scan_en`` and ``test_mode`` low, ``scan_out``
+                                       not compared
 capture timing                         no mode has ``test_mode`` high with ``scan_en`` low
 ====================================== =================================================================
 
 Open items
 ----------
 
-* The slew at ``hold15275/Y`` is 344.6 ps against 320 ps at SS in both modes
-  (run 017). It is a hold buffer that drives 11 write-mask pins of a staging
-  bank. An ECO stage on the routed database will resize it and is not written
-  yet. The Liberty and SPEF views of run 017 include the miss.
-* The macro clock pins of ``core_clk`` arrive at up to 310.8 ps at SS against
-  the block's own insertion budget of 300 ps (run 017). Register skew and the
-  port registers are within their limits.
-* The virus power moves to the steady window of the virus run, and the power
-  and IR figures will change with it.
-* The GDS, abstract, netlist and SPEF that the finishing stage writes are
-  being added to ``make views``, together with a SPEF for each corner and the
-  interface SDC. The scan test document is being written.
-* Run 017 ended SIGNOFF FAIL with 26 checks passed. Besides the slew miss, its
-  failures were pending rows with nothing left under them, which are gone.
+Run 020 passed every check, so the items below are limits of the sign-off
+rather than failures.
+
+* Mutant 103 of the sign-off mutant list (an inverted term in the scatter
+  window's ``blocked`` flag) is equivalent by analysis, but its formal proof
+  is undecided, so it stays open (Biskra-CPE verification notes, section
+  Surviving mutants).
+* DRC ran on 65 of the 325 windows of 10 um, and 96,997 markers in 13 rules
+  that stock blocks break too were left unjudged (run 020).
+* The macros' timing views are typical only, so every path through a macro
+  is an estimate, with a 10% derate at every corner.
+* Each macro counts an assumed 3 mW, 30 mW of the virus power.
+* The abstract leaves M8 and M9 open outside the landing squares although
+  the block's grid fills them (see Placement).
+* The timing models cover the func mode only and state a lower mean clock
+  arrival than the sign-off measured (see Hand-off views).
+* The reset with the neighbours' inputs unknown or random was last run on
+  the netlist of run 017, not on that of run 020.

@@ -58,7 +58,7 @@ setup / hold slack (flow)        +30.2 / +5.5 ps       +20.0 / +7.8 ps
 hold buffers                     7,252                 6,522
 ECO misses on the routed block   1 (run 018)           0
 cell area (flow's report)        15,375 um2 (54 %)     15,527 um2 (55 %)
-spare cells                      none                  100 groups, 1,500 cells
+spare cells                      none                  100 groups, 1,400 cells
 ================================ ===================== =====================
 
 scripts/check_clocks.py passes: skew 22.8 ps at SS and 15.5 ps at FF against
