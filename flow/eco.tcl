@@ -76,8 +76,13 @@ foreach miss $before {
 if {[llength $before] == 0} {
   # A clean database passes through unchanged.
   close $report
-  file copy -force [stage_file input] [stage_file output]
-  file copy -force [file rootname [stage_file input]].def [file rootname [stage_file output]].def
+  # The copies take the time of now, so that make sees the stage as done.
+  foreach suffix {.odb .def} {
+    set from [file rootname [stage_file input]]$suffix
+    set to [file rootname [stage_file output]]$suffix
+    file copy -force $from $to
+    file mtime $to [clock seconds]
+  }
   exit
 }
 
