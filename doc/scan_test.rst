@@ -2,7 +2,7 @@ Biskra-CPE scan test
 ====================
 
 The block has 56 scan chains, 5 in ``apb_clk`` of 204 or 205 flops and 51 in
-``core_clk`` of 211 or 212 flops (run 017). Every flop of a chain is an ASAP7
+``core_clk`` of 211 or 212 flops (run 020). Every flop of a chain is an ASAP7
 ``SDFH`` scan flop, which has only an inverted output, so the data inverts at
 every stage. Hold buffers sit between some flops, and a few of them are built
 as inverter pairs. A buffer drives each ``scan_out`` pin. The chains are
@@ -48,7 +48,7 @@ inverters    inverters on the path into this flop or pin
 ============ ==============================================================
 
 A chain inverts overall when its length plus all its path inverters is odd.
-In run 017 the inverters always come in pairs, so chains 4, 5, 13, 22, 30, 39
+In run 020 the inverters always come in pairs, so chains 4, 5, 13, 22, 30, 39
 and 47, which have an odd length, are the inverting ones.
 
 Flush patterns
@@ -167,7 +167,10 @@ Results
 -------
 
 These figures are from the run 017 database, with the targets run one after
-another at four threads.
+another at four threads. The whole sign-off run 020 ran the same targets on
+its own database as checks after the sign-off command, with the same
+results: 56 chains traced and equal to the report, every chain's
+``scan_out`` as expected, and the 19 planted faults named.
 
 ================== ====== ============================================================
 Target             Time   Result
