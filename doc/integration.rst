@@ -42,7 +42,10 @@ M8 and M9 carry the block's power grid over the whole die (1.6 um straps on a
 landing squares and leaves the rest of both layers open. The chip must
 therefore keep its own M8 and M9 wires off the block, for example with a
 routing blockage over each instance, and reach the block only through the
-bumps given under Power.
+bumps given under Power. The chip's bump grid must continue the block's 50 um
+checkerboard across each instance. A bump just outside the block lands its
+square over the edge (the next row north of the block, at y = 129.936 um,
+would reach 1.02 um inside it), so such squares are clipped at the outline.
 
 The abstract has no SYMMETRY statement, and the block was laid out and
 checked in R0 only, so every instance is placed R0. The south edge faces the
@@ -351,7 +354,7 @@ VSS    11.26 mV (1.61%)   ``u_bank7`` (236.4, 29.9)     16.8 mV       5.54 mV (0
 
 The drop is static, from the virus power above with the macros at their
 assumed 3 mW, and the supply is ideal at the source points, so the bumps, the
-package and any chip wiring above M9 are the chip's share. No 5 um region of
+package and the chip's own wiring to the bumps are the chip's share. No 5 um region of
 either rail exceeds the limit (run 020). At 85 mW, the top of the range the
 grid was sized for, the VSS drop would scale to 12.8 mV and leave the chip
 4.0 mV.
@@ -449,7 +452,11 @@ the worst margins at SS on ``line_ready`` (+113.2 ps) and ``scan_out[35]``
 (+64.1 ps). The check takes the mean clock arrival from the model header,
 which at SS is lower than the mean that the sign-off measured (215.5 against
 229.9 ps for core_clk, 109.2 against 137.0 ps for apb_clk), so its input
-margins may be optimistic by up to about 15 ps. It does not cover hold,
+margins may be optimistic by 14 ps on core_clk and 28 ps on apb_clk. The
+models are written without the BUFx2 that the constraints put on every
+input, clock pins included, so their clock paths start from a sharp edge.
+Balance the chip's tree to the sign-off and clock-report means above, which
+carry that driver. It does not cover hold,
 slew, the shift mode or the 24 ports without an arc.
 
 The committed abstract and models equal those that run 020 rebuilt, and

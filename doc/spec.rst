@@ -304,8 +304,8 @@ after the registers. The flow therefore uses a stronger gate for the macros
 (ICGx8DC, ICGx2 elsewhere) and takes out any buffer that drives macro gates
 alone, joining its gates to the net before it while the macro pins stay more
 than half a buffer delay after the registers' mean. That keeps the macros
-within about 30 ps of the registers and under the 300 ps limit, and it
-changes no register's branch.
+within about 45 ps of the registers' mean (17 to 44 ps later in run 020)
+and under the 300 ps limit, and it changes no register's branch.
 
 Scan
 ~~~~

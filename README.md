@@ -51,9 +51,10 @@ Figures that rest on the macros' typical-only timing or on their assumed
 Run 020 signed the block off: SIGNOFF PASS with 29 checks passed and lock,
 frozen, antenna, levels and record not applicable (the clone had no locked
 files beside it, and `--record` wrote runs/signoff.csv). The project's own
-checks (scan flush, four-state reset with unknown neighbour inputs, floorplan,
-Vt share, clock trees, IR map, timing models, scan patterns and diagnosis)
-all passed in the same run. signoff/pending is empty. CI (`make ci`) passes.
+checks (scan flush, four-state reset, floorplan, Vt share, clock trees, IR
+map, timing models, scan patterns and diagnosis) all passed in the same run.
+The reset check with the neighbours' inputs unknown or random came after run
+020's commit, and the release run runs it on its final netlist. signoff/pending is empty. CI (`make ci`) passes.
 
 Closed since run 017: the slew miss of a hold buffer in front of a bank (the
 repair after hold keeps 10% of the limit in hand, and an ECO stage runs on
