@@ -287,10 +287,10 @@ scan-diagnosis: scan-patterns
 	  --clean-observed $(SCAN_TEST_DIR)/flush/observed.txt --models $(CELL_MODELS) --out $(SCAN_TEST_DIR)/diagnosis
 
 # Committed copies of generated files, which sign-off holds to the ones just
-# built: the timing models and LEF abstract, the scan chain map, the spare
-# cells and the IR sources
-copies: $(BLOCK_LIBS) $(BLOCK_LEF) $(CHAIN_MAP) $(SPARE_LIST) $(LAYOUT_DIR)/power_sources.toml
-	cp $(BLOCK_LIBS) $(BLOCK_LEF) views/
+# built: the timing models, LEF abstract and interface constraints, the scan
+# chain map, the spare cells and the IR sources
+copies: $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) $(CHAIN_MAP) $(SPARE_LIST) $(LAYOUT_DIR)/power_sources.toml
+	cp $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) views/
 	cp $(CHAIN_MAP) doc/scan_chains.csv
 	cp $(SPARE_LIST) doc/spare_cells.csv
 	cp $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml

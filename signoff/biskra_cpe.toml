@@ -156,6 +156,14 @@ committed = "views/biskra_cpe_fast.lib"
 built = "build/views/biskra_cpe/biskra_cpe_fast.lib"
 
 [[rebuilt]]
+committed = "views/biskra_cpe_func.sdc"
+built = "build/views/biskra_cpe/biskra_cpe_func.sdc"
+
+[[rebuilt]]
+committed = "views/biskra_cpe_shift.sdc"
+built = "build/views/biskra_cpe/biskra_cpe_shift.sdc"
+
+[[rebuilt]]
 committed = "doc/scan_chains.csv"
 built = "build/scan_test/scan_chains.csv"
 
