@@ -414,10 +414,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below from the finished block into
-``build/views/biskra_cpe/``. The abstract and the two timing models are also
-committed in ``views/``, and the sign-off run rebuilds them and compares the
-two copies. The GDS, netlist and SPEF stay out of the repository as build
-outputs (Biskra-CPE hand-off views, section Views).
+``build/views/biskra_cpe/``. The abstract, the two timing models and the
+two interface SDCs are also committed in ``views/``, and the sign-off run
+rebuilds them and compares the two copies. The GDS, netlist and SPEF stay out
+of the repository as build outputs, which ``make views`` rebuilds from a
+clean checkout in about 80 minutes with the layout, and the release record
+gives the size and SHA-256 of each (Biskra-CPE hand-off views, section
+Views).
 
 ======================== ========== ===========================================================
 File                     Corner     Use
