@@ -50,10 +50,12 @@ tables (AR channel, then R channel), and the line-stream and credit pins take
 the east half. APB, scan, clocks and resets are on the north edge, with the
 APB pins and ``pclk`` in the west and ``clk`` near the middle.
 
-The south edge holds 617 pins at 0.35 to 0.40 um. The pins alternate between
-M5 and M3, so that neighbours on one layer stand about 0.75 um apart, and an
-M5 pin never sits on an M5 strap (each is moved to the nearest free track that
-keeps the bit order). M3 carries no supply, and M4 and M6 stay free for
+The south edge holds 617 pins at 0.35 to 0.40 um on average. The pins
+alternate between M5 and M3, so that neighbours on one layer stand about
+0.75 um apart (0.68 um at least on M3), and an M5 pin never sits on an M5
+strap: each is moved to the nearest free track that keeps the bit order,
+which brings some M5 neighbours to 0.38 um and opens gaps of up to 2.4 um
+at the straps. M3 carries no supply, and M4 and M6 stay free for
 horizontal escapes. The order is listed in doc/pin_order.csv, which
 scripts/pin_order.py writes from the floorplan DEF.
 

@@ -81,9 +81,11 @@ Open or weak, each with its reason:
 
 ## Release 1.0
 
-The release run 021 runs `make signoff SIGNOFF_FLAGS="--release --record"` in
-a fresh clone of commit 17a715c (tag `v1.0`) with an empty build folder.
-Its record is runs/021_release.rst, which gives the verdict.
+The release run 021 runs `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of commit 28340ac (tag `v1.0`) with an empty build folder, beside the
+project's locked limits, so that the lock check compares them. Its figures
+are held to runs/signoff.csv, which run 020 recorded. Its record is
+runs/021_release.rst, which gives the verdict.
 
 The views of the release, built by `make views` into
 `build/views/biskra_cpe/` (bytes and SHA-256 from run 020, the same layout):
@@ -93,8 +95,8 @@ The views of the release, built by `make views` into
 | biskra_cpe_slow.lib (SS, committed in views/) | 2,226,483 | 4f982811d447cc3b485465fae5527795d2684f23b036757cd4737e0f82aade40 |
 | biskra_cpe_fast.lib (FF, committed in views/) | 2,236,746 | 07a608a579b8ac33a21dc184e75236c01e23a7b91a184e47bddc87cd0ce091a0 |
 | biskra_cpe.lef (committed in views/) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
-| biskra_cpe_func.sdc | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
-| biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe_func.sdc (committed in views/) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
+| biskra_cpe_shift.sdc (committed in views/) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
 | biskra_cpe.gds | 142,199,304 | c33e544ed05c5e600f918c33d79fb5d3f54a2bb30db20e0139928f38e8fd2b04 |
 | biskra_cpe.v (netlist with scan) | 15,533,911 | 27726c098eb40437bc8579cb31a580a14b94478f37a18144a749a20a6bb289d3 |
 | biskra_cpe_slow.spef and biskra_cpe_fast.spef | 117,926,461 each | 24726a28bd2c025db92c34061a0458c8a669645b0e835c79fe2fbda5f6cd6f55 |
