@@ -502,4 +502,23 @@ rather than failures.
 * The timing models cover the func mode only and state a lower mean clock
   arrival than the sign-off measured (see Hand-off views).
 * The reset with the neighbours' inputs unknown or random was last run on
-  the netlist of run 017, not on that of run 020.
+  the netlist of run 017 before the release run, which runs it as one of
+  its own checks.
+
+A read of this repository from the chip's side found these further gaps,
+which stay open for the chip team:
+
+* The IR run gives no current for each bump, only the mean of about 21 mA a
+  bump at virus power, and there is no dynamic drop, no power at SS or FF
+  and no leakage in the timing models.
+* No halo or instance spacing was set or checked, though each of the 617
+  south pins wants a chip buffer close to it.
+* There are no TT or shift-mode timing models, and the slow and fast SPEF
+  are one extraction.
+* Test data is the chain flush and its diagnosis only: no capture or ATPG
+  patterns, no fault coverage, and no timing mode with ``test_mode`` high
+  and ``scan_en`` low. The patterns are in the project's own text format.
+* The block states no bandwidth or read latency that it needs from the
+  fabric, and no ring depth beyond the credit rules.
+* The GDS holds the ten macros as empty cells, since the kit has no layout
+  for them.
