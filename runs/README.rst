@@ -28,4 +28,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 018   efe1c75  ECO           +30.4 ps   0       +9.2 ps    n/a        0         15,375 um2
 019   379ef50  finish        +20.0 ps   0       +7.8 ps    0          0         15,527 um2
 020   a63eb4a  sign-off      +33.1 ps   0       +7.8 ps    0          0         15,527 um2
+021   28340ac  release       +33.1 ps   0       +7.8 ps    0          0         15,527 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
