@@ -79,7 +79,8 @@ Findings
        functional gate enable.
      - the virus run, which sets it (with it set, the engine was seen to run
        cycle for cycle as with the gates working), and the sign-off power run
-       on that workload (run 017: 9.6 mW of clock power of 69.4 mW); the
+       on that workload's steady window, in which the run also checks that
+       GATE_OPEN stays set (run 021: 9.8 mW of clock power of 74.8 mW); the
        gated clocks' toggle counts were not read one by one
    * - R7
      - A 4 ns ``presetn`` pulse reset the APB write pointer of a queue while
