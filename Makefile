@@ -298,3 +298,26 @@ copies: $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) $(CHAIN_MAP) $(SPARE_LIST) $(LAY
 # sign-off compares the committed chain map with the one just traced, and its
 # faults read the flush patterns
 signoff: $(CHAIN_MAP) $(CHAIN_PATTERNS)
+
+# ECO1: CREDIT_ERROR write one to clear, a metal-only change of release 1.0
+# The patches in eco/eco1/ are applied to copies of the RTL, the testbench and
+# the model under build/eco1/src, with a design description that names them.
+# rtl/, tb/ and model/ stay those of 1.0, so the targets above still rebuild
+# the 1.0 layout that the ECO starts from.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_BASE := $(RTL) $(wildcard tb/*.sv) model/biskra_model.py design.json
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+
+$(STAMPS)/eco1_sources.hash: $(ECO1_BASE) $(ECO1_PATCHES) scripts/eco_design.py
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_DESIGN)
+
+$(ECO1_DESIGN): $(STAMPS)/eco1_sources.hash
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design design.json --source $(ECO1_SRC) --out $@
