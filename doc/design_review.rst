@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows C1 to C5 come from a second reading of the
-plan.
+plan, and rows E1 and E2 from working the release 1.1 change (ECO1) through
+in the same way. That change makes CREDIT_ERROR write one to clear, in metal
+on the 1.0 layout.
 
 Findings
 --------
@@ -185,3 +187,37 @@ Findings
      - ``LANES`` is fixed at eight, and the instance count stays an estimate.
        The parameter still accepts six and seven.
      - the virus run at eight lanes, and the lane-count simulation of R5
+   * - E1
+     - After an odd number of clears the APB toggle holds 1, and an APB reset
+       alone returns it to 0. A core side that only compares the
+       synchronized toggle with its edge register takes that change for a
+       clear. With one clear, then an overflow of ring (3, 1), then
+       ``presetn`` low for 40 ns with ``rst_n`` high, CREDIT_ERROR reads 0
+       after the reset, so the error is lost and ``apb_irq`` stays low once
+       ERROR_IRQ_EN is set again.
+     - high
+     - The clear pulse is held off while the core domain sees the APB reset
+       (``apb_reset_in_core``, asserted with ``presetn`` and released two
+       ``clk`` edges after it rises). The toggle's reset reaches the edge
+       register within five core periods of the first ``pclk`` edge of the
+       reset, well inside the 40 ns minimum, so the core side has followed
+       it before the pulse is allowed again.
+     - the ECO bench's APB-reset case (|eco1-figure: run|) and the
+       four-state reset simulation of the ECO netlist (|eco1-figure: run|)
+   * - E2
+     - In 1.0 every spare flop hangs on the nearest leaf of its domain,
+       mostly behind an unrelated clock gate. Used there, the synchronizer
+       is clocked only when that gate opens, so a clear waits for unrelated
+       traffic or, with the engine idle, never arrives. A toggle flop behind
+       another gate than the access gate can miss the edge that decodes the
+       write. Joined to free-running leaves instead, some spares came 600 ps
+       late in run 019, twice the insertion limit.
+     - high
+     - The ECO moves the clock pins of the four used flops onto leaves of
+       the credit port gate (core) and of the APB access gate (APB), which
+       run at every edge that the clear needs, so that the flops arrive
+       inside the register window of 1.0 (skew 30 ps, insertion 300 ps at
+       SS).
+     - the clock check on the ECO layout with the four used spares counted
+       among the registers (|eco1-figure: run|). No scan link is added,
+       since the flops stay off the chains.

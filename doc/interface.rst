@@ -6,6 +6,9 @@ The data path, the partition function and the line format are specified in
 the specification (doc/spec.rst); this document covers every port, every
 register and every case where two requests meet on one address or resource.
 
+The document describes release 1.1 of the block. Release 1.0 differs only in
+IRQ_STATUS, as the section IRQ_STATUS and the interrupt gives.
+
 All times are at the ports. "Edge" means a rising edge of the port's clock,
 and "sampled at edge t" means the value is taken by a register at edge t.
 
@@ -142,7 +145,7 @@ Offset  Name           Type  Description
 0x038   TAG            RW    descriptor tag, bits 7:0
 0x03C   PUSH           WO    any write pushes the window as a descriptor
 0x040   DONE           RO    pops one completion
-0x044   IRQ_STATUS     RO    bit 0 DONE_PENDING, bit 1 CREDIT_ERROR
+0x044   IRQ_STATUS     W1C   bit 0 DONE_PENDING, bit 1 CREDIT_ERROR (write one to clear, read only in 1.0)
 ======= ============== ===== ====================================================
 
 The window registers (0x010 to 0x038) reset to zero, hold their value after a
@@ -221,9 +224,86 @@ IRQ_STATUS and the interrupt
 ``DONE_PENDING`` is 1 while the completion queue, as seen from the APB side,
 holds at least one completion. ``CREDIT_ERROR`` is a sticky core-domain bit set
 when a credit arrives for a ring whose counter already holds 256, seen through
-a synchronizer. It is cleared only by the core domain reset.
+a synchronizer. The core domain reset clears it.
 ``apb_irq`` is registered and equals
 ``(DONE_IRQ_EN & DONE_PENDING) | (ERROR_IRQ_EN & CREDIT_ERROR)``.
+
+In release 1.0 ``CREDIT_ERROR`` is sticky until the core domain reset. From
+release 1.1 a write to IRQ_STATUS with ``apb_pstrb[0]`` = 1 and
+``apb_pwdata[1]`` = 1 clears it as well. The clear is decoded from the write
+access, ``apb_pwdata[1]`` and ``apb_pstrb[0]`` themselves, not from the
+byte-merged write value, so a write with ``apb_pstrb[0]`` = 0 clears nothing,
+even though the merged value would carry the 1 that bit 1 reads.
+``DONE_PENDING`` and the other bits ignore writes, a write to IRQ_STATUS never
+returns PSLVERR, and a read is the same as in 1.0.
+
+The bank decodes the write at the edge that ends its setup phase, called E0
+below (E0 + n is the n-th ``pclk`` edge after it), and flips a toggle register
+(``u_apb.credit_clear_toggle``) there. The core domain passes the toggle
+through a two-flop synchronizer and then an edge register, both on the credit
+port's clock, and gives a one-cycle clear pulse while the two differ. The
+pulse opens the clock gate of the sticky bit and clears the bit at the next
+core edge, unless a credit overflows at that edge. The reset of the toggle
+looks like a change to the core side too, so the core side gives no pulse
+while it sees the APB reset.
+
+The table gives the outcome of a write to IRQ_STATUS in each case. Unless the
+case says otherwise, the write has ``apb_pstrb[0]`` and ``apb_pwdata[1]``
+high.
+
+============================================================ =================================================
+Case                                                         Outcome
+============================================================ =================================================
+``CREDIT_ERROR`` set                                         cleared, with the latency given under IRQ_STATUS clear latency
+``CREDIT_ERROR`` already clear                               no effect
+``apb_pwdata[1]`` = 0                                        no effect, whatever the other bits hold
+``apb_pstrb[0]`` = 0                                         no effect, although bit 1 may read 1
+core domain in reset                                         accepted without PSLVERR and no effect, since the bit is 0 and stays 0 after the reset
+APB reset alone, bit set, odd number of earlier clears (E1)  ``CREDIT_ERROR`` kept (see Resets). The reset clears ERROR_IRQ_EN, and ``apb_irq`` rises once software sets it again
+overflow at the edge of the clear pulse                      the overflow wins and the bit stays set
+overflow between E0 and the clear pulse                      cleared with the earlier error, so it is not reported
+overflow after the clear pulse                               sets the bit again
+two clears back to back                                      each clears, and an overflow between them is cleared by the second
+``clk`` stopped                                              the clears wait until ``clk`` runs again, and are then applied once for an odd number of writes and not at all for an even number
+============================================================ =================================================
+
+E1 names the case in the design review. An APB access takes two ``pclk``
+cycles, over twenty core cycles, so every toggle is seen while ``clk`` runs.
+The pulse of a clearing write comes before the write completes (below), so a
+clear whose access was finished when ``presetn`` fell has been applied, while
+one whose access the reset cut short may or may not be. An APB reset while
+``clk`` is stopped breaks the reset rule (see Resets), and after an odd number
+of clears it then acts as one more clear when ``clk`` runs again.
+
+IRQ_STATUS clear latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the specification's clocks (``clk`` 943 ps, ``pclk`` 10 ns), the sticky
+bit in the core domain falls at most about 3.8 ns after E0. A read of
+IRQ_STATUS decoded at E0 + 2, which is an access started right after the
+clearing write completed at E0 + 1, still returns bit 1 = 1. A read decoded
+at E0 + 3 or later returns 0, and the error term of ``apb_irq`` falls at edge
+E0 + 3, two ``pclk`` edges after the write completes. An interrupt handler that
+clears the bit and returns at once can therefore find ``apb_irq`` still high
+for two more ``pclk`` cycles.
+
+The bound follows from the path of the clear. The toggle changes at E0. The
+constraints bound every path from ``apb_clk`` to ``core_clk`` to one core
+period, so the new value is settled at the synchronizer's first stage within
+943 ps. The first core edge after that takes it, at most one core period
+later, and the second stage passes it on at the next edge. The pulse is then
+high, and the sticky bit falls at the following edge, at most four core
+periods (3.77 ns) after E0. The path back to the bit's two-flop synchronizer in
+the APB domain has the same one-period bound, so the new level reaches its
+first stage at most five core periods (4.7 ns) after E0, more than 5 ns before
+E0 + 1. The first stage takes it at E0 + 1 and the second at E0 + 2. The read
+data and the ``apb_irq`` register are decoded from the second stage, so the
+access decoded at E0 + 2 still sees 1 and edge E0 + 3 is the first to see 0.
+The clock insertion of both trees (under 300 ps) is small against the 5 ns
+left, and the level never changes near a ``pclk`` edge, so these edges are
+exact and not a range. The bound holds while four core periods plus the
+crossing bound stay under one ``pclk`` period. Where they do not, the first
+read of 0 and the fall of ``apb_irq`` can move to E0 + 4.
 
 CTRL.GATE_OPEN
 ~~~~~~~~~~~~~~
@@ -249,6 +329,8 @@ Staging read and write of one bank address     never sampled at one edge; the em
 PV macro at the key-to-payload boundary        one idle cycle separates the last key write from the first payload read of the same macro
 Credit and emission for one ring in one cycle  both apply: the counter adds one and takes one, so it keeps its value; a line is picked only with a count above zero before that edge
 Credit beyond 256 on one ring                  dropped; CREDIT_ERROR set, also when a pick takes one at the same edge
+Credit beyond 256 at a CREDIT_ERROR clear      the overflow wins at the edge of the clear pulse, so the bit stays set, and one after the pulse sets it again
+Credit beyond 256 before a clear's pulse       an overflow after the clearing write's E0 and before its pulse is cleared with the earlier error and not reported
 ``line_ready`` low with a line shown           the line and every output hold; the next line is not loaded
 ``line_ready`` toggling every cycle            every shown line transfers exactly once
 ``m_axi_arready`` low with a request shown     address and length hold; nothing is repeated or skipped
@@ -276,8 +358,17 @@ completion not yet read     dropped                             dropped
 window and claim            window kept, claim cleared          window cleared, claim cleared
 CTRL                        kept                                cleared
 credit counters             cleared to zero                     kept
-CREDIT_ERROR                cleared                             kept
+CREDIT_ERROR                cleared                             kept, also after an odd number of clears (E1)
+clear toggle (1.1)          kept, followed by the core side     cleared, with no clear pulse
 =========================== =================================== ===================================
+
+The clear's synchronizer and edge register in the core domain have no reset.
+They follow the toggle through a core reset, so that reset leaves no clear
+behind. They also follow it through an APB reset, which returns the toggle to
+0, but give no pulse, because the core side sees that reset from the fall of
+``presetn`` until two ``clk`` edges after its rise. The toggle is cleared at
+the first ``pclk`` edge of the reset, and the edge register has followed it
+within five core periods (4.7 ns) after that, well inside the 40 ns minimum.
 
 The fabric's read port and the cores' rings share ``rst_n`` with the engine,
 so no read response or credit from before a reset can arrive after it. After

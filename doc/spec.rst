@@ -14,7 +14,8 @@ The block is ``biskra_cpe``, implemented flat in ASAP7 at 1.06 GHz with ten
 SRAM macros. Ports and registers are tabled in the interface document
 (doc/interface.rst). This document gives the function, the pipeline, the
 clocking, the memories and the floorplan, with the budgets derived from the
-targets.
+targets. It describes revision 1.1, a metal-only change of release 1.0 that the
+section ECO1 gives.
 
 Operation
 ---------
@@ -101,8 +102,9 @@ Credits
 
 The engine keeps a 9-bit credit counter for each ring (32 cores times 4
 columns), cleared to zero by the core reset. Each counted credit adds one, up to
-256. A credit beyond 256 is dropped and sets CREDIT_ERROR. A line is picked for
-emission only while its ring's counter is above zero, and picking it takes one.
+256. A credit beyond 256 is dropped and sets CREDIT_ERROR, which software can
+clear by a write from revision 1.1. A line is picked for emission only while
+its ring's counter is above zero, and picking it takes one.
 
 Pipeline
 --------
@@ -243,10 +245,10 @@ functional clocks.
 
 Each domain has its own active-low reset. It is asserted asynchronously and
 released through a two-flop synchronizer whose flops have an asynchronous clear.
-These synchronizer flops are the only flops outside the scan chains, because
-ASAP7's scan flops have no asynchronous reset. Every other register uses a
-synchronous reset from a synchronizer output, and ``test_mode`` bypasses the
-synchronizers. Each reset is also synchronized into the other domain. Each
+In 1.0 these synchronizer flops are the only flops outside the scan chains,
+because ASAP7's scan flops have no asynchronous reset, and revision 1.1 adds
+the four flops of ECO1. Every other register uses a synchronous reset from a
+synchronizer output, and ``test_mode`` bypasses the synchronizers. Each reset is also synchronized into the other domain. Each
 crossing queue is held in reset on both sides while either reset is asserted.
 A reset must last at least four ``pclk`` periods (40 ns) with both clocks
 running, so that both sides of each queue have been reset before either side
@@ -265,6 +267,7 @@ completion queue          core_clk         apb_clk          4-entry queue, Gray 
 ``presetn``               pin              both             reset synchronizers
 GATE_OPEN                 apb_clk          core_clk         two-flop synchronizer, quasi-static
 CREDIT_ERROR              core_clk         apb_clk          two-flop synchronizer, sticky level
+CREDIT_ERROR clear (1.1)  apb_clk          core_clk         toggle, two-flop synchronizer and edge register
 ========================= ================ ================ =========================
 
 Queue words are written in the source domain and read in the destination
@@ -310,9 +313,9 @@ and under the 300 ps limit, and it changes no register's branch.
 Scan
 ~~~~
 
-Every flop except the reset synchronizers' is a scan flop on a chain. Chains
-never mix clock domains, none holds more than 250 flops, and their lengths are
-within 5% of each other. The RTL top carries 56 scan inputs and outputs, with
+Every flop except the reset synchronizers' and the four of ECO1 is a scan
+flop on a chain. Chains never mix clock domains, none holds more than 250
+flops, and their lengths are within 5% of each other. The RTL top carries 56 scan inputs and outputs, with
 the outputs tied low until the chains are stitched in the layout.
 
 Memories
@@ -525,3 +528,75 @@ core of 239.22 x 118.26 um starts at 50.1% utilization with the standard
 cells at their scan size, the taps and the macros. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Revisions
+---------
+
+======== ================================ ===================================== ======================
+Revision Base                             Change                                Record
+======== ================================ ===================================== ======================
+1.0      commit 28340ac, tag ``v1.0``     first release                         run 021
+1.1      the layout of 1.0, metal only    ECO1, CREDIT_ERROR write one to clear |eco1-figure: run|
+======== ================================ ===================================== ======================
+
+ECO1
+----
+
+In 1.0 CREDIT_ERROR stays set until the core domain reset. Software that has
+seen a credit overflow could clear the bit, and so use the error interrupt
+again, only by resetting the core domain, which drops the queued and running
+descriptors and zeroes the credits. In 1.1 a write to IRQ_STATUS with bit 1
+set clears it, as the interface document gives under IRQ_STATUS and the
+interrupt.
+
+The RTL change is eco/eco1/rtl.patch. ``make eco1-sources`` applies it to
+copies under ``build/eco1/src``, so rtl/ stays that of 1.0 and still builds the
+layout that the ECO starts from. The APB bank decodes the clear from the write
+access, ``apb_pwdata[1]`` and ``apb_pstrb[0]`` and flips
+``u_apb.credit_clear_toggle`` on its access clock. In the credit counters the
+toggle passes through a two-flop synchronizer (``u_clear_sync``) and an edge
+register without reset (``clear_toggle_seen``), all on the credit port's
+clock. A difference between the two is the clear pulse, which is held off
+while ``apb_reset_in_core`` is asserted. The pulse joins the enable of
+``u_status_gate`` and clears ``credit_error`` at an edge without overflow. The
+emitter and the top only carry the two new signals. The port's clock gate
+(``u_emitter.u_credits.u_port_gate``) is opened by ``credit_ready`` and forced
+open by the core reset and GATE_OPEN, so it runs in every functional cycle. It
+skips only the first edge after the core reset, when the bit is still 0.
+
+The change is made in metal on the layout of 1.0. The base layers, every cell
+and its place, and M8 and M9 stay as they are, and the new logic takes spare
+cells of 1.0 (floorplan document, section Spare cells). The decode and the
+toggle use spare gates and one spare flop of the APB domain, the synchronizer
+and the edge register three spare flops of the core domain, and the clear
+and the widened enable more spare gates. The spares used are
+|eco1-figure: spare cells used, by instance and function|,
+and the nets routed again are |eco1-figure: nets routed again|.
+
+A spare flop's clock pin is joined in 1.0 to the nearest leaf net of its
+domain, which mostly lies behind an unrelated clock gate. The ECO moves the
+clock pins of the four flops it uses onto leaves of the credit port gate
+(core) and of the APB access gate ``u_apb.u_access_gate`` (APB), so that they
+are clocked with the logic they serve and arrive inside the register window
+of 1.0 (skew 30 ps and insertion 300 ps at SS, core registers at 218.2 to
+241.0 ps in run 019). Their arrival is
+|eco1-figure: clock arrival of the four used spare flops, SS and FF|,
+and the slack of the ECO layout is
+|eco1-figure: setup and hold slack of the ECO layout, both modes and corners|.
+
+The pins, the abstract (LEF), the power grid, the base layers and the clock
+trees stay those of 1.0, apart from the leaf connections of the four moved
+flops.
+
+The four flops stay off the scan chains. Their scan enable and scan input
+stay tied low as in 1.0, so the chain map of 1.0 and its flush patterns hold,
+and shift is unchanged because ``scan_en`` opens every clock gate. In capture
+the four flops hold unknown values, so the clear pulse is unknown unless
+``presetn`` is held low (``test_mode`` makes ``apb_reset_in_core`` follow
+``presetn`` directly, which blocks the pulse). The pulse is part of the enable
+of ``u_status_gate``, which also clocks ``credit_ready``, so both
+``credit_ready`` and ``credit_error`` capture an unknown value with ``presetn``
+high, and holding it low keeps the APB domain in reset for that capture. The
+decode, the toggle and the synchronizer are observed by no chain, and the
+pulse can only be checked for being stuck high, so scan covers almost none of
+the ECO's own logic.
