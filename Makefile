@@ -321,3 +321,9 @@ $(ECO1_DESIGN): $(STAMPS)/eco1_sources.hash
 	cp -r rtl tb model $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py --design design.json --source $(ECO1_SRC) --out $@
+
+# The timing models against flat timing of the same database, for sampled
+# ports of each kind, at both corners
+.PHONY: check-view-arcs
+check-view-arcs: $(BLOCK_LIBS) $(LAYOUT_DIR)/finish.odb
+	tools/view_arcs.sh $(BLOCK_VIEWS_DIR)/arcs $(LAYOUT_DIR)/finish.odb $(BLOCK_LIBS)

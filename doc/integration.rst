@@ -441,25 +441,25 @@ File                     Corner     Use
 The kit has one set of extraction rules, so the two SPEF files are the same
 extraction. The timing models are written for the func mode only, and they
 leave out path exceptions with ``-through`` or ``-to``, so they may be
-tighter than the block. Setup and hold arcs include the derates and leave out
-the uncertainty, and clock-to-output arcs are written without the derates, so
-the chip's timing run must apply its own. The header of each model gives the
-mean clock arrival at the registers at its corner (core_clk 215.5 ps at SS
-and 129.5 ps at FF, run 020). The kit ships no layout for the macros.
+tighter than the block. Every arc of the models carries the block's derates,
+late in the maximum values and early in the minimum ones, and leaves out the
+uncertainty, so the chip's timing run must not derate the block's arcs
+again. The arcs count from the clock pin and leave out the chip's driver on
+it. The header of each model gives the mean clock arrival at the registers
+as the sign-off measures it, with a BUFx2_ASAP7_75t_L driving the clock pin
+(core_clk 230.7 ps at SS and 136.8 ps at FF, apb_clk 138.0 and 78.9 ps), and
+that driver's own delay at the pin (core_clk 9.2 and 5.3 ps). On a sample of
+ports of each kind the models agree with flat timing of the same database to
+0.6 ps at both corners (Biskra-CPE hand-off views, section Timing models).
+The kit ships no layout for the macros.
 
 ``make check-views`` checks that the abstract, the netlist and both models
 have the same pins with the same directions, and that every port with a
 setup or clock-to-output arc fits its budget in the func mode (Biskra-CPE
-hand-off views, section Check of the models). In run 020 it passed, with
-the worst margins at SS on ``line_ready`` (+113.2 ps) and ``scan_out[35]``
-(+64.1 ps). The check takes the mean clock arrival from the model header,
-which at SS is lower than the mean that the sign-off measured (215.5 against
-229.9 ps for core_clk, 109.2 against 137.0 ps for apb_clk), so its input
-margins may be optimistic by 14 ps on core_clk and 28 ps on apb_clk. The
-models are written without the BUFx2 that the constraints put on every
-input, clock pins included, so their clock paths start from a sharp edge.
-Balance the chip's tree to the sign-off and clock-report means above, which
-carry that driver. It does not cover hold,
+hand-off views, section Check of the models). On the 1.0 database it passes,
+with the worst margins at SS on ``line_ready`` (+96.8 ps) and
+``scan_out[35]`` (+64.9 ps). Balance the chip's tree to the means above,
+which count from the input of the pin's driver. It does not cover hold,
 slew, the shift mode or the 24 ports without an arc.
 
 The committed abstract and models equal those that run 020 rebuilt, and
@@ -499,8 +499,7 @@ rather than failures.
 * Each macro counts an assumed 3 mW, 30 mW of the virus power.
 * The abstract leaves M8 and M9 open outside the landing squares although
   the block's grid fills them (see Placement).
-* The timing models cover the func mode only and state a lower mean clock
-  arrival than the sign-off measured (see Hand-off views).
+* The timing models cover the func mode only (see Hand-off views).
 * The reset with the neighbours' inputs unknown or random was last run on
   the netlist of run 017 before the release run, which runs it as one of
   its own checks.

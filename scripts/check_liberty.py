@@ -72,6 +72,27 @@ def arc_value(timing, templates, kinds, at):
     return max(values)
 
 
+def net_load(pin, load):
+    """The load on an output's net, which takes the pin's own capacitance (the
+    block's wire to the pin) besides the outside load, as a timer counts it."""
+    return load + float(pin.attributes.get("capacitance", 0))
+
+
+def port_margin(kind, timing, templates, transition, load, limits, budget, clock, derates):
+    """Margin of a port's setup or clock-to-output arc within its period, and the arc's value.
+    Budgets count from the mean register arrival M behind the clock port's driver,
+    whose own delay D the arcs leave out. D also stands for the driver of the data input."""
+    mean, pin = clock["mean"], clock["pin"]
+    slack = limits["period"] - limits["setup"] - budget
+    if kind == "setup_rising":
+        setup = arc_value(timing, templates, ("rise_constraint", "fall_constraint"),
+                          {"related_pin_transition": transition, "constrained_pin_transition": transition})
+        return slack - setup - mean * derates["late"] - pin * (1 - derates["early"]), setup
+    delay = arc_value(timing, templates, ("cell_rise", "cell_fall"),
+                      {"input_net_transition": transition, "total_output_net_capacitance": load})
+    return slack - delay - pin * derates["late"] + mean * derates["early"], delay
+
+
 def check_model(path, ports, clocks, asynchronous, transition, problems):
     library = liberty.read(path)
     cells = library.find("cell")
@@ -111,19 +132,10 @@ def check_model(path, ports, clocks, asynchronous, transition, problems):
             if budget is None:
                 problems.append(f"{name}: an arc from {related} but no {direction} budget in the configuration")
                 continue
-            if kind == "setup_rising":
-                setup = arc_value(timing, templates, ("rise_constraint", "fall_constraint"),
-                                  {"related_pin_transition": transition, "constrained_pin_transition": transition})
-                launch = clock["mean"] * derates["late"]
-                margin = limits["period"] - limits["setup"] - budget - setup - launch
-                checked.append(("input", name, clock["name"], setup, budget, margin))
-            else:
-                delay = arc_value(timing, templates, ("cell_rise", "cell_fall"),
-                                  {"input_net_transition": transition, "total_output_net_capacitance": load})
-                delay *= derates["late"]
-                capture = clock["mean"] * derates["early"]
-                margin = limits["period"] - limits["setup"] - budget - delay + capture
-                checked.append(("output", name, clock["name"], delay, budget, margin))
+            margin, value = port_margin(kind, timing, templates, transition, net_load(pin, load), limits, budget,
+                                        clock, derates)
+            direction_label = "input" if kind == "setup_rising" else "output"
+            checked.append((direction_label, name, clock["name"], value, budget, margin))
         if not checked and direction in ("input", "output"):
             no_arc.append(name)
         results += checked
@@ -161,7 +173,8 @@ def main():
             problems.append(f"{path}: {error}")
             continue
         no_arcs[path] = no_arc
-        arrivals = ", ".join(f"{clock['name']} {clock['mean']:.1f} ps" for clock in clock_pins.values())
+        arrivals = ", ".join(f"{clock['name']} {clock['mean']:.1f} ps ({clock['pin']:.1f} ps at the pin)"
+                             for clock in clock_pins.values())
         print(f"check_liberty: {name}: {len(results)} port arcs, derates {derates['early']}/{derates['late']}, "
               f"mean clock arrival {arrivals}")
         for direction in ("input", "output"):

@@ -94,7 +94,9 @@ def budget_entry(ports, port, direction, mode):
 
 
 def header_facts(path):
-    """Derates and clocks that flow/views.tcl states in a model's header comment."""
+    """Derates and clocks that flow/views.tcl states in a model's header comment:
+    for each clock, its port, period, driver, the arrival at the port's loads
+    through the driver and the mean arrival at the registers."""
     with open(path) as handle:
         text = handle.read(20000)
     match = re.match(r"\s*/\*(.*?)\*/", text, re.S)
@@ -107,9 +109,11 @@ def header_facts(path):
         if found:
             derates[found.group(1)] = float(found.group(2))
     clocks = {}
-    for found in re.finditer(r"clock (\S+) port (\S+) period ([0-9.]+) mean_arrival ([-0-9.]+)", header):
+    pattern = r"clock (\S+) port (\S+) period ([0-9.]+) driver (\S+) pin_arrival ([-0-9.]+) mean_arrival ([-0-9.]+)"
+    for found in re.finditer(pattern, header):
         clocks[found.group(2)] = {"name": found.group(1), "sdc_period": float(found.group(3)),
-                                  "mean": float(found.group(4))}
+                                  "driver": found.group(4), "pin": float(found.group(5)),
+                                  "mean": float(found.group(6))}
     if set(derates) != {"early", "late"} or not clocks:
         raise ValueError(f"{path}: header lacks the global derates or the clock arrivals")
     return derates, clocks
