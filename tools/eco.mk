@@ -1,0 +1,6 @@
+# Tools of the ECO stages, kept apart from tools.mk so that the 1.0 stages,
+# which depend on that file, are not redone for them
+
+# ECO patch logic onto the spare cells' kinds: gatesyn, run as a script
+ECO_MAP_SCRIPT := tools/eco_map.tcl
+ECO_MAP = $(GATESYN) $(ECO_MAP_SCRIPT)
