@@ -1,6 +1,7 @@
 # Biskra-CPE: RTL to GDS in ASAP7
 
 include tools/tools.mk
+include tools/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -327,3 +328,167 @@ $(ECO1_DESIGN): $(STAMPS)/eco1_sources.hash
 .PHONY: check-view-arcs
 check-view-arcs: $(BLOCK_LIBS) $(LAYOUT_DIR)/finish.odb
 	tools/view_arcs.sh $(BLOCK_VIEWS_DIR)/arcs $(LAYOUT_DIR)/finish.odb $(BLOCK_LIBS)
+
+# ECO1 synthesis: the patched RTL with the script and settings of 1.0. The
+# sign-off of ECO1 proves the patched layout equal to this netlist.
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_SYNTH := $(ECO1_SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/eco1_synth.hash: $(ECO1_DESIGN) $(ECO1_PATCHES) $(SDC) $(TOOL_INPUTS)
+
+$(ECO1_SYNTH): $(STAMPS)/eco1_synth.hash
+	@mkdir -p $(ECO1_SYNTH_DIR)
+	SYNTH_KEEP="$(SYNTH_KEEP)" $(SYNTH) $(ECO1_SYNTH_DIR) constraints/func.sdc $(ECO1_RTL) 2>&1 | tee $(ECO1_SYNTH_DIR)/synth.log
+
+# ECO1 patch: the logic that differs from the 1.0 netlist, synthesized onto
+# the spare cells' kinds, and a spare cell for each of its gates and flops
+ECO1_PATCH_DIR := $(ECO1_DIR)/patch
+ECO1_PLAN := $(ECO1_PATCH_DIR)/plan.tcl
+
+$(ECO1_PATCH_DIR)/patch.json: $(FINAL_NETLIST) $(ECO1_SYNTH) scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py find --base $(FINAL_NETLIST) --new $(ECO1_SYNTH) --liberty $(LIBERTY) \
+	  --verilog $(@D)/patch.v --work $(@D) --out $@ | tee $(@D)/find.log
+
+$(ECO1_PATCH_DIR)/mapped.v: $(ECO1_PATCH_DIR)/patch.json $(SPARE_LIST) $(TOOL_INPUTS) tools/eco.mk $(ECO_MAP_SCRIPT)
+	$(ECO_MAP) $@ $(@D)/patch.v $$(python3 scripts/eco_patch.py kinds --spares $(SPARE_LIST)) 2>&1 | tee $(@D)/map.log
+
+$(ECO1_PLAN): $(ECO1_PATCH_DIR)/mapped.v $(FINAL_DEF) $(SPARE_LIST)
+	python3 scripts/eco_patch.py assign --base $(FINAL_NETLIST) --patch $(ECO1_PATCH_DIR)/patch.json \
+	  --mapped $< --liberty $(LIBERTY) --def $(FINAL_DEF) --spares $(SPARE_LIST) \
+	  --out $(ECO1_PATCH_DIR)/plan.json --tcl $@ | tee $(ECO1_PATCH_DIR)/assign.log
+
+# ECO1 layout: the plan wired onto the 1.0 finished database, the touched nets
+# routed again, and the database, DEF, GDS, netlist and SPEF written with a
+# report. The scan chains and the grid's sources are those of 1.0.
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_DB := $(ECO1_LAYOUT)/eco1.odb
+
+$(STAMPS)/eco1.hash: $(LAYOUT_DIR)/finish.odb $(ECO1_PLAN) flow/eco1.tcl flow/settings.tcl scripts/merge_gds.py $(SDC) $(TOOL_INPUTS)
+
+.PHONY: eco1
+eco1: $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAYOUT)/scan_chains.rpt
+
+$(ECO1_DB): $(STAMPS)/eco1.hash
+	@mkdir -p $(ECO1_LAYOUT)
+	SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(ECO1_LAYOUT) INPUT=$(LAYOUT_DIR)/finish.odb OUTPUT=$@ ECO_PLAN=$(ECO1_PLAN) \
+	  $(LAYOUT) -log $(ECO1_LAYOUT)/eco1.log flow/eco1.tcl
+
+$(ECO1_LAYOUT)/eco1.def $(ECO1_LAYOUT)/eco1.gds $(ECO1_LAYOUT)/eco1.v $(ECO1_LAYOUT)/eco1.spef: $(ECO1_DB)
+
+$(ECO1_LAYOUT)/spare_cells.csv: $(ECO1_DB) $(SPARE_LIST)
+	python3 scripts/eco_patch.py remaining --spares $(SPARE_LIST) --plan $(ECO1_PATCH_DIR)/plan.json --out $@
+
+$(ECO1_LAYOUT)/scan_chains.rpt: $(LAYOUT_DIR)/scan_chains.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Views of release 1.1 from the ECO1 database, built by the same scripts as
+# those of 1.0. The LEF abstract must come out equal to 1.0's.
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_VIEWS := $(ECO1_DIR)/views/$(TOP)
+ECO1_LIBS := $(foreach corner,slow fast,$(ECO1_VIEWS)/$(TOP)_$(corner).lib)
+ECO1_LEF := $(ECO1_VIEWS)/$(TOP).lef
+ECO1_SDC := $(foreach mode,func shift,$(ECO1_VIEWS)/$(TOP)_$(mode).sdc)
+ECO1_COPIES := $(ECO1_VIEWS)/$(TOP).gds $(ECO1_VIEWS)/$(TOP).v \
+  $(foreach corner,slow fast,$(ECO1_VIEWS)/$(TOP)_$(corner).spef)
+ECO1_MANIFEST := $(ECO1_VIEWS)/manifest.txt
+
+.PHONY: eco1-views check-views-eco1 eco1-copies
+eco1-views: $(ECO1_MANIFEST)
+
+$(ECO1_VIEWS)/$(TOP)_%.lib: $(ECO1_DB) $(ECO1_LAYOUT)/eco1.spef flow/views.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(ECO1_LAYOUT) INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl
+
+$(ECO1_LEF): $(ECO1_LAYOUT)/eco1.def $(LAYOUT_DIR)/power_sources.toml doc/pin_order.csv scripts/write_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/write_lef.py --def $< --pin-order doc/pin_order.csv \
+	  --bumps $(LAYOUT_DIR)/power_sources.toml --tech-lef $(TECH_LEF) --out $@
+
+$(ECO1_VIEWS)/$(TOP)_%.sdc: $(ECO1_VIEWS)/$(TOP)_slow.lib $(ECO1_CONFIG) signoff/$(TOP)_eco1.limits.toml $(SDC) \
+  scripts/interface_sdc.py scripts/interface.py scripts/liberty.py
+	python3 scripts/interface_sdc.py --config $(ECO1_CONFIG) --model $< --constraints constraints --mode $* --out $@
+
+$(ECO1_VIEWS)/$(TOP).gds: $(ECO1_LAYOUT)/eco1.gds
+$(ECO1_VIEWS)/$(TOP).v: $(ECO1_LAYOUT)/eco1.v
+$(ECO1_VIEWS)/$(TOP)_slow.spef $(ECO1_VIEWS)/$(TOP)_fast.spef: $(ECO1_LAYOUT)/eco1.spef
+$(ECO1_COPIES):
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp -f $< $@
+
+$(ECO1_MANIFEST): $(ECO1_LIBS) $(ECO1_LEF) $(ECO1_SDC) $(ECO1_COPIES)
+	@{ echo "# Views of $(TOP) release 1.1 from the ECO1 database, written by make eco1-views: SHA-256, bytes, file"; \
+	  for file in $(notdir $^); do \
+	    printf '%s %12d %s\n' "$$(sha256sum < $(@D)/$$file | cut -d' ' -f1)" "$$(stat -L -c %s $(@D)/$$file)" "$$file"; \
+	  done; } > $@
+	@cat $@
+
+check-views-eco1: $(ECO1_LIBS) $(ECO1_LEF) $(ECO1_LAYOUT)/eco1.v
+	python3 scripts/check_liberty.py --config $(ECO1_CONFIG) --lef $(ECO1_LEF) --netlist $(ECO1_LAYOUT)/eco1.v $(ECO1_LIBS)
+
+# ECO1 scan test data, traced in the ECO database. The four flops of the
+# patch stay off the chains, so the map must equal 1.0's but for its first line.
+ECO1_SCAN := $(ECO1_DIR)/scan_test
+ECO1_CHAIN_MAP := $(ECO1_SCAN)/scan_chains.csv
+ECO1_PATTERNS := $(ECO1_SCAN)/patterns.txt
+
+$(ECO1_CHAIN_MAP): $(ECO1_DB) $(ECO1_LAYOUT)/scan_chains.rpt flow/chain_map.tcl flow/settings.tcl scripts/chain_map.py $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ECO1_LAYOUT) INPUT=$< CHAIN_TRACE=$(ECO1_SCAN)/chain_trace.txt $(LAYOUT) -log $(ECO1_SCAN)/chain_map.log flow/chain_map.tcl
+	python3 scripts/chain_map.py --trace $(ECO1_SCAN)/chain_trace.txt --report $(ECO1_LAYOUT)/scan_chains.rpt --source eco1.odb --out $@
+
+$(ECO1_PATTERNS): $(ECO1_CHAIN_MAP) scripts/chain_patterns.py
+	python3 scripts/chain_patterns.py write --map $< --source scan_chains.csv --out $@
+
+.PHONY: eco1-scan-patterns eco1-scan-diagnosis
+eco1-scan-patterns: $(ECO1_PATTERNS) $(ECO1_LAYOUT)/eco1.v
+	python3 scripts/chain_patterns.py bench --patterns $(ECO1_PATTERNS) --netlist $(ECO1_LAYOUT)/eco1.v --models $(CELL_MODELS) --out $(ECO1_SCAN)/flush
+	tools/chain_sim.sh $(ECO1_SCAN)/flush
+	python3 scripts/chain_patterns.py compare --patterns $(ECO1_PATTERNS) --observed $(ECO1_SCAN)/flush/observed.txt
+
+eco1-scan-diagnosis: eco1-scan-patterns
+	python3 tests/scan/diagnosis_demo.py --map $(ECO1_CHAIN_MAP) --patterns $(ECO1_PATTERNS) --netlist $(ECO1_LAYOUT)/eco1.v \
+	  --clean-observed $(ECO1_SCAN)/flush/observed.txt --models $(CELL_MODELS) --out $(ECO1_SCAN)/diagnosis
+
+ECO1_CLOCK_REPORT := $(ECO1_LAYOUT)/reports/clock_arrivals.rpt
+
+$(ECO1_CLOCK_REPORT): $(ECO1_DB) $(ECO1_LAYOUT)/eco1.spef flow/clock_report.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(ECO1_LAYOUT) INPUT=$< CLOCK_REPORT=$@ \
+	  $(LAYOUT) -log $(ECO1_LAYOUT)/clock_report.log flow/clock_report.tcl
+
+# Committed copies of the ECO1 views, held by the ECO1 sign-off's rebuilt check
+eco1-copies: $(ECO1_LIBS) $(ECO1_SDC) $(ECO1_CHAIN_MAP) $(ECO1_LAYOUT)/spare_cells.csv
+	@mkdir -p views/eco1 doc/eco1
+	cp $(ECO1_LIBS) $(ECO1_SDC) views/eco1/
+	cp $(ECO1_CHAIN_MAP) doc/eco1/scan_chains.csv
+	cp $(ECO1_LAYOUT)/spare_cells.csv doc/eco1/spare_cells.csv
+
+# Sign-off of ECO1: the command on the ECO configuration, then every own check
+# on the ECO layout, each one even if an earlier one failed
+ECO1_OWN := $(BUILD)/signoff/own_eco1
+
+.PHONY: signoff-eco1
+signoff-eco1: $(ECO1_SYNTH) $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAYOUT)/scan_chains.rpt $(VIEWS) \
+  $(ECO1_MANIFEST) $(ECO1_CHAIN_MAP) $(ECO1_PATTERNS) $(FINAL_DEF)
+	@results=(); status=0; \
+	check() { \
+	  echo "signoff-eco1: $$1: $$2"; \
+	  if eval "$$2"; then results+=("PASS $$1"); else results+=("FAIL $$1"); status=1; fi; \
+	}; \
+	check "sign-off run" "signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)"; \
+	check "scan flush" "tools/scan_flush.sh --out $(ECO1_OWN)/scan_flush $(ECO1_LAYOUT)/eco1.v $(ECO1_LAYOUT)/scan_chains.rpt"; \
+	check "reset X" "tools/reset_x.sh --out $(ECO1_OWN)/reset_x --netlist $(ECO1_LAYOUT)/eco1.v"; \
+	check "reset random" "tools/reset_x.sh --inputs random --seed 2 --out $(ECO1_OWN)/reset_random --netlist $(ECO1_LAYOUT)/eco1.v"; \
+	check "floorplan" "python3 scripts/check_floorplan.py $(ECO1_LAYOUT)/eco1.def --floorplan $(LAYOUT_DIR)/floorplan.def --chains $(ECO1_LAYOUT)/scan_chains.rpt"; \
+	check "Vt share" "python3 scripts/check_vt.py $(ECO1_LAYOUT)/eco1.v"; \
+	check "clock trees" "$(MAKE) --no-print-directory $(ECO1_CLOCK_REPORT) && python3 scripts/check_clocks.py $(ECO1_CLOCK_REPORT)"; \
+	check "IR map" "python3 scripts/ir_map.py --run $(BUILD)/signoff/$(TOP)_eco1 --def $(ECO1_LAYOUT)/eco1.def --png doc/eco1/ir_map.png"; \
+	check "timing models" "$(MAKE) --no-print-directory check-views-eco1"; \
+	check "scan patterns and diagnosis" "$(MAKE) --no-print-directory eco1-scan-diagnosis"; \
+	echo "signoff-eco1: own checks after the sign-off run:"; \
+	printf 'signoff-eco1:   %s\n' "$${results[@]}"; \
+	exit $$status

@@ -32,6 +32,9 @@ step model python3 -m pytest -q tests/test_model.py tests/scan/test_chain_diagno
 # testbench, coverage and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# the ECO1 testbench on the patched copies of the RTL and bench
+step eco1_function bash -c "make eco1-sources && signoff run signoff/biskra_cpe_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1"
+
 # four-state reset simulation of the RTL
 step reset_x tools/reset_x.sh --seed 1
 step reset_x_random tools/reset_x.sh --inputs random --seed 2

@@ -138,5 +138,64 @@ reason = "CREDIT_ERROR, a sticky level, through two flops into the APB domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["eco1_credit_clear_toggle_n"]
+from = ["eco1_u_apb_credit_clear_toggle_n"]
 reason = "the CREDIT_ERROR clear, a toggle of the APB domain, through two flops into the core domain, where an edge register makes one pulse per toggle"
+
+# Metal only: the ECO layout against the rebuilt 1.0 finished layout
+[frozen]
+start = "build/layout/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_005_flop_clk", "spare_006_flop_clk", "spare_009_flop_pclk", "spare_011_flop_clk"]
+reason = "the four spare flops that ECO1 uses leave the gated leaves that 1.0 gave them for leaves of the credit port gate (core) and of the APB access clock, so that they clock every functional cycle and arrive inside the register window; the move is a change of their clock pins' wiring alone"
+
+# Figures of the patch, from the ECO report: no cell added, removed or moved,
+# and no more nets routed again than the report counts
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 46
+
+# Committed views of release 1.1, copied by make eco1-copies
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/layout/power_sources.toml"
+
+[[rebuilt]]
+committed = "views/biskra_cpe.lef"
+built = "build/eco1/views/biskra_cpe/biskra_cpe.lef"
+
+[[rebuilt]]
+committed = "views/eco1/biskra_cpe_slow.lib"
+built = "build/eco1/views/biskra_cpe/biskra_cpe_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/biskra_cpe_fast.lib"
+built = "build/eco1/views/biskra_cpe/biskra_cpe_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco1/biskra_cpe_func.sdc"
+built = "build/eco1/views/biskra_cpe/biskra_cpe_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/biskra_cpe_shift.sdc"
+built = "build/eco1/views/biskra_cpe/biskra_cpe_shift.sdc"
+
+[[rebuilt]]
+committed = "doc/eco1/scan_chains.csv"
+built = "build/eco1/scan_test/scan_chains.csv"
+
+[[rebuilt]]
+committed = "doc/eco1/spare_cells.csv"
+built = "build/eco1/layout/spare_cells.csv"
