@@ -492,3 +492,9 @@ signoff-eco1: $(ECO1_SYNTH) $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAY
 	echo "signoff-eco1: own checks after the sign-off run:"; \
 	printf 'signoff-eco1:   %s\n' "$${results[@]}"; \
 	exit $$status
+
+# Picture of the ECO1 layout with the used spares and the nets routed again
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DB) scripts/eco_picture.py scripts/unit_picture.py
+	@mkdir -p doc/eco1
+	python3 scripts/eco_picture.py $(ECO1_LAYOUT)/eco1.def --marks $(ECO1_LAYOUT)/reports/eco1_marks.tcl -o doc/eco1/layout_eco1.png

@@ -201,6 +201,20 @@ note [format "  wire added: %.2f um" $added]
 save_stage output
 set final [file rootname [stage_file output]]
 
+# what the picture marks: the used spares and the nets routed again
+set marks [open $reports/eco1_marks.tcl w]
+set used {}
+foreach cell [dict get $plan cells] {
+  lappend used [dict get $cell instance]
+}
+set routed {}
+foreach net $touched {
+  lappend routed [$net getName]
+}
+puts $marks "set eco_instances [list $used]"
+puts $marks "set eco_nets [list $routed]"
+close $marks
+
 # Timing on the extracted wires, both modes at both corners
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final.spef
