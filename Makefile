@@ -335,7 +335,11 @@ ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_SYNTH := $(ECO1_SYNTH_DIR)/$(TOP).v
 
-$(STAMPS)/eco1_synth.hash: $(ECO1_DESIGN) $(ECO1_PATCHES) $(SDC) $(TOOL_INPUTS)
+# The patched copies come with the design description. Synthesis hashes
+# their content, so a change of the bench patch alone redoes nothing here.
+$(ECO1_RTL): $(ECO1_DESIGN) ;
+
+$(STAMPS)/eco1_synth.hash: $(ECO1_RTL) $(SDC) $(TOOL_INPUTS)
 
 $(ECO1_SYNTH): $(STAMPS)/eco1_synth.hash
 	@mkdir -p $(ECO1_SYNTH_DIR)

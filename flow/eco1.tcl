@@ -187,6 +187,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco1_drc.rpt
 global_connect
 
+note "Nets whose wires were removed with their driver ([llength $dead]): [join $dead { }]"
 note "Nets routed again ([llength $touched]), wire in um before and after"
 set added 0.0
 foreach net $touched {
@@ -197,6 +198,7 @@ foreach net $touched {
   note [format "  %-48s %8.2f %8.2f" $name $before $after]
 }
 note [format "  wire added: %.2f um" $added]
+note "Nets changed: [expr {[llength $touched] + [llength $dead]}]"
 
 save_stage output
 set final [file rootname [stage_file output]]

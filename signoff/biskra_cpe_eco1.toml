@@ -150,7 +150,8 @@ except = ["spare_005_flop_clk", "spare_006_flop_clk", "spare_009_flop_pclk", "sp
 reason = "the four spare flops that ECO1 uses leave the gated leaves that 1.0 gave them for leaves of the credit port gate (core) and of the APB access clock, so that they clock every functional cycle and arrive inside the register window; the move is a change of their clock pins' wiring alone"
 
 # Figures of the patch, from the ECO report: no cell added, removed or moved,
-# and no more nets routed again than the report counts
+# and no more nets changed than the report counts (46 routed again, and the
+# 2 that lost their only load and their wires)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -165,7 +166,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 46
+max = 48
 
 # Committed views of release 1.1, copied by make eco1-copies
 [[rebuilt]]
