@@ -202,16 +202,16 @@ Findings
        register within five core periods of the first ``pclk`` edge of the
        reset, well inside the 40 ns minimum, so the core side has followed
        it before the pulse is allowed again.
-     - the ECO bench's APB-reset case (|eco1-figure: run|) and the
-       four-state reset simulation of the ECO netlist (|eco1-figure: run|)
+     - the ECO bench's APB-reset case (errors and apb_reset runs, run 023)
+       and the four-state reset simulation of the ECO netlist (run 023)
    * - E2
      - In 1.0 every spare flop hangs on the nearest leaf of its domain,
        mostly behind an unrelated clock gate. Used there, the synchronizer
        is clocked only when that gate opens, so a clear waits for unrelated
        traffic or, with the engine idle, never arrives. A toggle flop behind
        another gate than the access gate can miss the edge that decodes the
-       write. Joined to free-running leaves instead, some spares came 600 ps
-       late in run 019, twice the insertion limit.
+       write. Joined to free-running leaves instead, the far spares would arrive
+       at up to 600 ps at SS, twice the insertion limit.
      - high
      - The ECO moves the clock pins of the four used flops onto leaves of
        the credit port gate (core) and of the APB access gate (APB), which
@@ -219,5 +219,5 @@ Findings
        inside the register window of 1.0 (skew 30 ps, insertion 300 ps at
        SS).
      - the clock check on the ECO layout with the four used spares counted
-       among the registers (|eco1-figure: run|). No scan link is added,
+       among the registers (run 023). No scan link is added,
        since the flops stay off the chains.
