@@ -466,6 +466,62 @@ The committed abstract and models equal those that run 020 rebuilt, and
 its manifest.txt gives the SHA-256 and size of every view, so a copy taken
 for the chip can be checked against it.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, ECO1, made in metal
+only on the 1.0 layout: a write to IRQ_STATUS with bit 1 set clears
+CREDIT_ERROR (Biskra-CPE interface, section IRQ_STATUS). Driver software can
+then acknowledge a credit overflow without resetting the core domain. A
+read right after the clearing write still returns 1, and the bit and the
+error term of ``apb_irq`` fall by the third ``pclk`` edge after the write's
+setup edge. The clear needs ``clk`` to run.
+
+What changes for the chip:
+
+================================ ================================================================
+View or item                     Change in 1.1
+================================ ================================================================
+register map                     IRQ_STATUS bit 1 is write one to clear; no other register changes
+``biskra_cpe_slow.lib``,         rebuilt from the ECO database (views/eco1/); the header means are
+``biskra_cpe_fast.lib``          1.0's, and the arcs that change are listed below
+``biskra_cpe.v``                 22 spare cells are connected, two 1.0 gates lose their output
+                                 net, and four spare flops move to other clock leaves
+``biskra_cpe.gds``               new wires on M2 to M7 for 46 nets; cells, places, fill, M8 and
+                                 M9 unchanged
+``biskra_cpe_*.spef``            rebuilt from the ECO layout
+================================ ================================================================
+
+The arcs of 1.1 against 1.0, read at 20 ps and 4 fF by
+scripts/compare_models.py, differ by more than 1 ps only on these ports:
+
+============================================ ================================================
+Ports                                        Change at SS (FF)
+============================================ ================================================
+``apb_pwdata[1]``                            setup +64.0 ps (+32.8 ps), the new decode
+``apb_paddr[6]``, ``apb_psel``,              up to 12.0 ps (6.3 ps), the new decode's load
+``apb_pwrite``
+``credit_valid``, ``credit_core``,           setup and hold up to 6.5 ps (3.9 ps), because
+``credit_column``                            the credit port's clock leaf now also clocks
+                                             three ECO flops
+============================================ ================================================
+
+Every other table of the 3,192 stays within 1 ps. All of these arcs still
+fit their budgets in the model check of 1.1.
+
+What does not change: the pins, their order and the outline, the LEF
+abstract (the one of ECO1 equals 1.0's byte for byte), the interface SDCs,
+the power grid and its bump landings, the macro placement, the clock trees
+apart from the four moved flops, and the scan chains with their map and
+flush patterns. The chip's floorplan, grid and test program for 1.0 serve
+1.1 unchanged. ``make eco1-views`` writes the views of 1.1 into
+``build/eco1/views/biskra_cpe/`` with a manifest, and the README gives the
+size and SHA-256 of each from the release run.
+
+The four flops of ECO1 stay off the scan chains, so in capture the clear
+pulse, and with it ``credit_ready`` and ``credit_error``, are unknown unless
+``presetn`` is held low (Biskra-CPE specification, section ECO1).
+
 Estimates and sampled checks
 ----------------------------
 
