@@ -498,12 +498,14 @@ scripts/compare_models.py, differ by more than 1 ps only on these ports:
 ============================================ ================================================
 Ports                                        Change at SS (FF)
 ============================================ ================================================
-``apb_pwdata[1]``                            setup +64.0 ps (+32.8 ps), the new decode
-``apb_paddr[6]``, ``apb_psel``,              up to 12.0 ps (6.3 ps), the new decode's load
+``apb_pwdata[1]``, ``apb_pstrb[0]``          setup +96.9 and +34.4 ps (+46.8 and +16.3 ps),
+                                             the new decode behind their port buffers
+``apb_paddr[6]``, ``apb_psel``,              up to 13.2 ps (6.5 ps), the new decode's load
 ``apb_pwrite``
-``credit_valid``, ``credit_core``,           setup and hold up to 6.5 ps (3.9 ps), because
-``credit_column``                            the credit port's clock leaf now also clocks
-                                             three ECO flops
+``credit_valid``, ``credit_core``,           setup up to 6.3 ps, hold up to 3.7 ps at FF,
+``credit_column``                            because the credit port's clock leaf now also
+                                             clocks three ECO flops
+``m_axi_rdata[9]``, ``m_axi_rdata[31]``      1.1 to 1.8 ps, wires moved by the router
 ============================================ ================================================
 
 Every other table of the 3,192 stays within 1 ps. All of these arcs still

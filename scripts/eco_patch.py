@@ -338,6 +338,20 @@ class Prover:
         return proved
 
 
+def port_buffer_output(netlist, port):
+    """The net behind an input port's buffer: every port has one, and the
+    patch must not load the port net itself"""
+    loads = netlist.loads.get(port, [])
+    if len(loads) == 1:
+        name, _ = loads[0]
+        master, pins = netlist.cells[name]
+        if netlist.kind(name) == "gate" and master.startswith("BUF"):
+            for pin, net in pins.items():
+                if pin_direction(netlist.library, master, pin) == "output":
+                    return netlist.resolve(net)
+    fail(f"input {port} has no single buffer in the base netlist")
+
+
 def random_word_block(index):
     # Each input takes a bias per word, so that rare conditions such as a
     # full counter are reached in some words.
@@ -419,8 +433,6 @@ def find(args):
         if constant(value):
             continue
         by_value.setdefault(signature(value), []).append(net)
-    for net in base.inputs:
-        by_value.setdefault(signature(base_simulation.value(net)), []).append(net)
     prover = Prover(base, new, args.work)
 
     # Cones, copied down to nets that the base netlist has
@@ -434,7 +446,7 @@ def find(args):
             if key[0] == "port":
                 if key[1] not in base.inputs:
                     fail(f"input {key[1]} is not a port of the base netlist")
-                return key[1], False
+                return port_buffer_output(base, key[1]), False
             if key[0] == "register" and key[1] in registers:
                 return None
             if key[0] in ("register", "macro", "clock_gate"):
