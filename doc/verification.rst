@@ -6,8 +6,9 @@ netlists with the RTL. The checks in these notes go beyond it. They settle the
 mutants that sign-off left alive, run the reset with the neighbours' outputs
 unknown, and show by a second means whether a gate change that the
 equivalence checker accepted is redundant. Each section gives the command, what
-was run, what it showed and what it leaves out. Every figure comes from the
-frozen RTL and the netlists of the whole sign-off run 017.
+was run, what it showed and what it leaves out. Figures come from the
+frozen RTL and the netlists of the whole sign-off run 017, except where a
+section names the release run 021 or the ECO1 RTL.
 
 Surviving mutants
 -----------------
@@ -60,10 +61,10 @@ the build folder, never to ``rtl/``.
        only with 16 or fewer pending, and a cycle with a pending row picks at
        least one (the oldest row of a bank is never blocked), so the sum stays
        at 23 or below.
-     - not killed, equivalent by the analysis, but the formal proof is
-       undecided, so the mutant stays open
-     - ``tests/survivors/kill.py 103`` (equal traces), and the proof attempts
-       below
+     - not killed, equivalent by the analysis, but neither of two formal
+       proofs is complete, so the mutant stays open
+     - ``tests/survivors/kill.py 103`` (equal traces), and the two proof
+       attempts below
 
 The case that kills mutant 4 (``record_overwrite`` in
 ``tests/survivors/survivors_tb.sv``) is one descriptor, with every port
@@ -95,6 +96,9 @@ the same case saw 23 rows pending and 22 stored at the most, which is the
 bound of the analysis, and the traces of the RTL and the mutant were equal.
 The script reports that the case does not kill the mutant, as expected of an
 equivalent one.
+
+First attempt: two stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/proofs/window_proof.py`` is the formal form of the analysis. It binds
 ``tests/proofs/window_checks.sv`` into the window and runs it from reset with
@@ -158,6 +162,115 @@ With the room limit raised from 16 to 17 pending (``--change``), a bounded
 search of six cycles from reset passed the first stage and failed the second
 at its fifth cycle, on the check that the room flag means 16 or fewer
 pending.
+
+Second attempt: an inductive invariant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/window_invariant.py`` binds ``tests/proofs/window_invariant.sv``
+into the window and proves the same claim by an invariant that is checked one
+step at a time. It targets the step where the first attempt stalled. A solver
+does not find on its own that an age order without a cycle has a least
+element: with the order assumed and the window's registers free, the single
+statement "a stored row means a pick" had no answer after 300 s in Yosys's
+SAT solver and after 600 s in Yices and in Z3. The checks therefore name the
+oldest stored row with a knockout tree over the 24 entries, in which every
+node keeps the older of its two children's rows, and prove the tree one level
+at a time.
+
+Lemmas, each for every register state (no reset, one cycle):
+
+* tree levels 1 to 5: with the age order, every stored row under a node is
+  the node's row or younger than it, given the same for both children;
+* oldest: with the age order and the lemma of the root, the root's row is
+  picked whenever a row is stored.
+
+The invariant has six parts, proved from reset on in the window alone with
+open gates and the allocator's guarantees, as in the first attempt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Part
+     - Statement
+     - Engine
+   * - order
+     - the stored rows keep an age order without a cycle
+     - PDR
+   * - count
+     - the occupancy count equals the stored rows plus the rows in S1
+     - k-induction, 1 step
+   * - lanes
+     - the group in S1 is a run of lanes from lane 0
+     - k-induction, 1 step
+   * - room
+     - the room flag set means 16 or fewer pending
+     - k-induction, 1 step
+   * - bound
+     - never more than 23 pending
+     - k-induction, 1 step
+   * - claim
+     - entry 23 is empty
+     - k-induction, 1 step
+
+Each part is proved on its own from all six parts in the cycle before, which
+is enough for all of them to hold in every cycle after the reset. The lemma
+"the oldest row is picked" is assumed in every cycle, which is sound because
+it was proved for every register state.
+
+Results on the RTL, from ``tests/proofs/window_invariant.py --timeout 900
+--jobs 3``, one thread per query:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Query
+     - Result
+     - Time
+   * - tree levels 1 to 5, oldest
+     - proved
+     - 75 to 80 s each, with the model written
+   * - order (PDR)
+     - proved
+     - 380 s
+   * - lanes, room, bound, claim
+     - proved
+     - 30 to 60 s each
+   * - count (k-induction, 1 step)
+     - undecided
+     - no answer after 900 s (time-out)
+
+Runs made while the checks were written, each stopped or timed out without
+an answer: all six parts in one k-induction (9 minutes), the order part by
+k-induction of one step (21 minutes), the count part by k-induction of one
+step (24 minutes), by PDR (25 minutes), by k-induction of one step in Z3
+(600 s) and by k-induction of two steps (600 s). The count's own two steps, the
+picks per cycle against the picked entries and lanes, and the rows stored
+against the rows that leave and arrive, had no answer after 6 minutes each
+when checked alone for every register state.
+
+The run took 1,054 s and ended with exit 2. In that run each k-induction ran
+its base case and its step side by side. The script now runs them one after
+the other (one process per query), and a rerun of the lanes, room, bound and
+claim parts with it proved them again in 23 to 46 s each. All six lemmas and five of the
+six parts are proved. Because each part rests on all six in the cycle before,
+this shows that the oldest stored row is always picked, that more than 23 rows
+are never pending and that entry 23 stays empty, but only as long as the count
+holds, and the count is undecided. The count is plain bookkeeping (each pick
+takes one row out and each lane of a taken group puts one in), yet the solvers
+do not close the counting of rows across entries, lanes and banks in the time
+given. So the second attempt is undecided too, and mutant 103 stays open.
+Splitting the count into smaller lemmas, as the tree does for the oldest row,
+is the next thing to try.
+
+The script fails on bad inputs. With mutant 103 applied (``--mutant 103
+--only oldest``), the lemma "the oldest row is picked" fails in 73 s, since
+for a free register state the oldest row can be in entry 23, which the mutant
+can block. With the room limit raised from 16 to 17 pending (``--change``,
+``--only part_room part_claim --depth 6``), the room part fails with a
+counterexample from reset at step 5 of the trace (step 0 holds the reset), in
+32 s, and the script ends with exit 1.
 
 The equivalence checker was not used for mutant 103. Its settled mode starts
 from any register state, and from a state with entry 23 filled the mutant does
@@ -311,38 +424,88 @@ It is not part of the check, because it drives what AXI and APB forbid.
 PUSH legality adder
 -------------------
 
-A PUSH is legal in radix mode only with RADIX_LO + RADIX_BITS at most 32. In
-the synthesized netlist of run 017 the sum starts with the AND gate
-``u_apb._0821_`` (carry out of bit 0, from ``radix_lo[0]`` and
-``radix_bits[0]``). A bad-input test of the equivalence job changed that gate
+A PUSH is legal in radix mode only with RADIX_LO + RADIX_BITS at most 32. The
+sum starts with the carry out of bit 0, ``radix_lo[0] & radix_bits[0]``, which
+synthesis builds as one AND gate. In the synthesized netlist of run 017 that
+gate was ``u_apb._0821_``. A bad-input test of the equivalence job changed it
 to an OR and the job still found the designs equivalent.
 
 ``tests/proofs/gate_change.py`` settles such a case by a SAT proof in Yosys.
-It takes the cone of the cell forward to the first register, memory or port
+It finds the gate by what it computes, because instance names change with
+every synthesis run. ``--find`` takes a function of register bits and input
+ports, where a register is named by its instance name up to the ``$`` suffix.
+The script follows the outputs of those registers forward through every cell
+whose inputs depend on them alone, and evaluates each such cell for every
+value of the named bits (the polarity of a flop's output comes from its
+Liberty model). The gate is the one cell whose output is the function while
+none of its inputs is, so a buffer or copy of its output does not count. When
+no cell or more than one cell qualifies, the script lists them and exits 2.
+``--cell`` still takes an instance name instead.
+
+From the gate it takes the cone forward to the first register, memory or port
 on every path, and that cone's whole fan-in back to register and memory
 outputs and input ports, which are left free. The cone as built and the cone
 with the cell of the new type are compared over every value of those inputs.
 It exits 0 when the change is redundant, 1 with the distinguishing values when
 it is not, and 2 when it cannot decide.
 
+Runs with ``--find 'u_apb.radix_lo[0] & u_apb.radix_bits[0]'`` and the AND2
+changed to ``OR2x2_ASAP7_75t_L``, on one thread:
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 34 18 48
 
-   * - Change of ``u_apb._0821_``
+   * - Netlist
+     - Gate found
      - Result
-     - Detail
-   * - AND2 to OR2
-     - redundant
-     - The cone has 1,793 cells, 975 free inputs and 769 endpoints (764 flop
-       D pins, among them the APB error flag, the claim and the descriptor
-       queue words and pointers, and 5 clock-gate enables). The SAT proof
-       took 4 s and the whole run 18 to 23 s.
-   * - AND2 to NAND2 (bad input)
-     - not redundant
-     - 46 endpoints differ, among them the D pins of
-       ``u_apb.apb_pslverr`` and ``u_apb.claimed``, with ``radix_lo[0]`` and
-       ``radix_bits[0]`` both 0
+   * - release 1.0, final netlist of run 021 (the view ``biskra_cpe.v``,
+       SHA-256 27726c09...)
+     - ``u_apb._0821_``, AND2x2
+     - redundant in 18 s, cone of 1,848 cells, 975 free inputs and 769
+       endpoints
+   * - release 1.0, synthesized netlist in the same build folder
+     - ``u_apb._0821_``, AND2x2
+     - redundant in 18 s, cone of 1,793 cells
+   * - RTL of ECO1 (``make eco1-sources``), synthesized with the flow's
+       synthesis script into a folder of its own (72,973 cells)
+     - ``u_apb._0924_``, AND2x2
+     - redundant in 17 s, cone of 1,792 cells, 975 free inputs and 769
+       endpoints
+
+In the ECO1 netlist the name ``u_apb._0821_`` belongs to an inverter, and
+the same run with ``--cell u_apb._0821_`` stops with ``OR2x2_ASAP7_75t_L and
+INVx1_ASAP7_75t_L have different pins``. ECO1 is made as a metal-only change
+of the 1.0 layout, which keeps the register bank's cells of 1.0, but the
+query does not rely on that. No final netlist of ECO1 existed for these runs.
+
+Bad inputs, all on the final netlist of run 021 or a copy of it, and each
+failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Input
+     - Exit
+     - Output
+   * - the gate changed to NAND2 (``--type NAND2x1_ASAP7_75t_L``)
+     - 1
+     - not redundant, 44 endpoints differ, among them the D pins of
+       ``u_apb.apb_pslverr`` and ``u_apb.claimed``, with ``radix_lo[0]``
+       and ``radix_bits[0]`` both 0
+   * - a copy in which the gate's output also drives the D pin of an added
+       flop, so the carry is seen directly
+     - 1
+     - not redundant, the added flop's D pin differs, with ``radix_lo[0]``
+       1 and ``radix_bits[0]`` 0
+   * - a copy with the gate already an OR2
+     - 2
+     - ``query ... finds 0 gates; it must find one``
+   * - a copy with a second AND2 of the same two nets
+     - 2
+     - ``query ... finds 2 gates: u_apb._0821_ (AND2x2_ASAP7_75t_L),
+       carry_copy (AND2x2_ASAP7_75t_L); it must find one``
 
 So the equivalence checker did not miss a real difference, because the OR
 gate is redundant. The proof alone settles that, and the low end of the
@@ -352,10 +515,8 @@ bits then stand for s + 1. The netlist's test that the two low bits of the sum
 are zero is ``!sum[1] & ((lo[0] == bits[0]) | carry)``, which with the OR gate
 no longer depends on bit 0, so the compare sees the even number s + 1. For odd
 s the answers agree, since s <= 31 exactly when s + 1 <= 32. For even s the
-AND and the OR give the same carry.
-
-The cell names belong to the netlist of run 017, and a new synthesis run
-renames them.
+AND and the OR give the same carry. That reading of the structure was made on
+the netlist of run 017, and the other netlists were only proved.
 
 Other checks besides sign-off
 -----------------------------
@@ -384,12 +545,16 @@ Rerunning the checks
 
   tools/reset_x.sh --inputs x --seed 1 --out build/reset_x
   tools/reset_x.sh --inputs random --seed 2 --netlist build/layout/finish.v --out build/reset_x
-  python3 tests/proofs/gate_change.py --netlist build/synth/biskra_cpe.v \
-    --cell u_apb._0821_ --type OR2x2_ASAP7_75t_L --out build/proofs/push_adder
+  python3 tests/proofs/gate_change.py --netlist build/layout/finish.v \
+    --find 'u_apb.radix_lo[0] & u_apb.radix_bits[0]' \
+    --type OR2x2_ASAP7_75t_L --out build/proofs/push_adder
   python3 tests/survivors/kill.py 4 --out build/survivors
   python3 tests/survivors/kill.py 103 --out build/survivors
   python3 tests/proofs/window_proof.py --open-gates --out build/proofs/window
+  python3 tests/proofs/window_invariant.py --timeout 900 --jobs 3 \
+    --out build/proofs/window_invariant
 
 On the RTL of run 017 the case for mutant 103 ends with exit 1, because it
 does not kill that mutant, and the window proof with exit 2, because its
-second stage is undecided.
+second stage is undecided. The invariant script ends with exit 2 on the
+frozen RTL, because its count part is undecided.

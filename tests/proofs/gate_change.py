@@ -55,8 +55,58 @@ def read_liberty(paths):
             outputs = [name for name, (direction, _) in pins.items() if direction == "output"]
             combinational = (not state and "bus_type" not in body and outputs
                              and all(pins[name][1] is not None for name in outputs))
-            cells[match.group(1)] = {"pins": pins, "combinational": bool(combinational)}
+            ff = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{[^}]*?"
+                           r"next_state\s*:\s*\"([^\"]*)\"", body)
+            cells[match.group(1)] = {"pins": pins, "combinational": bool(combinational),
+                                     "ff": ff.groups() if ff else None}
     return cells
+
+
+def truth_table(function, values, full):
+    """Value of a Liberty function over truth tables held as integers."""
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if re.search(r"[^\w\s~&|^()]", expression):
+        fail(f"unparsed function '{function}'")
+
+    def operand(match):
+        name = match.group(0)
+        if name in ("0", "1"):
+            return str(full if name == "1" else 0)
+        if name not in values:
+            raise KeyError(name)
+        return str(values[name])
+
+    return eval(re.sub(r"\b\w+\b", operand, expression), {"__builtins__": {}}) & full
+
+
+def output_polarity(cell, pin):
+    """1 when the flop's output pin carries the complement of the value taken at D."""
+    if not cell["ff"] or "D" not in cell["pins"]:
+        return None
+    state, complement, next_state = cell["ff"]
+    function = (cell["pins"][pin][1] or "").replace(" ", "")
+    if function in (state, f"!{complement}", f"!({complement})"):
+        inverted = 0
+    elif function in (complement, f"!{state}", f"!({state})"):
+        inverted = 1
+    else:
+        return None
+    # Over every value of the other inputs (scan enable among them), the
+    # state must follow D with one polarity wherever it depends on D.
+    others = [name for name, (direction, _) in cell["pins"].items()
+              if direction == "input" and name != "D" and re.search(rf"\b{name}\b", next_state)]
+    polarities = set()
+    for row in range(1 << len(others)):
+        values = {name: (row >> index) & 1 for index, name in enumerate(others)}
+        low = truth_table(next_state, {**values, "D": 0}, 1)
+        high = truth_table(next_state, {**values, "D": 1}, 1)
+        if low != high:
+            polarities.add(low)
+    return polarities.pop() ^ inverted if len(polarities) == 1 else None
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
 
 
 def verilog_function(function, connections, net_name):
@@ -111,11 +161,105 @@ def read_netlist(path, top):
     return ports, instances
 
 
+# Query
+# The gate is the one cell whose output is the given function of the named
+# register bits and input ports, formed from other signals. Its own buffers
+# and copies of its output do not count.
+def find_cell(query, ports, instances, cells, drivers, loads):
+    names = list(dict.fromkeys(re.findall(r"[A-Za-z_][\w.$]*(?:\[\d+\])?", query)))
+    if not names:
+        fail(f"query '{query}' names no register or port")
+    full = (1 << (1 << len(names))) - 1
+    variables = {}
+    for index, name in enumerate(names):
+        row_mask = 0
+        for row in range(1 << len(names)):
+            if (row >> index) & 1:
+                row_mask |= 1 << row
+        variables[name] = row_mask
+
+    tables = {"1'b0": 0, "1'b1": full, "1'h0": 0, "1'h1": full}
+    for name, (kind, connections) in instances.items():
+        if cells[kind]["combinational"] and not any(
+                cells[kind]["pins"].get(pin, (None,))[0] == "input" for pin in connections):
+            for pin, net in connections.items():
+                tables[net] = truth_table(cells[kind]["pins"][pin][1], {}, full)
+
+    for name, mask in variables.items():
+        if name in ports["input"]:
+            tables[name] = mask
+            continue
+        registers = [instance for instance in instances
+                     if instance.lstrip("\\").split("$")[0] == name
+                     and not cells[instances[instance][0]]["combinational"]]
+        if len(registers) != 1:
+            fail(f"query '{query}': {len(registers)} registers or ports are named {name}")
+        kind, connections = instances[registers[0]]
+        outputs = [pin for pin, (direction, _) in cells[kind]["pins"].items()
+                   if direction == "output" and pin in connections]
+        for pin in outputs:
+            polarity = output_polarity(cells[kind], pin)
+            if polarity is None:
+                fail(f"query '{query}': cannot tell how {pin} of {plain(registers[0])} ({kind}) follows its D pin")
+            tables[connections[pin]] = mask ^ (full if polarity else 0)
+
+    placeholders = {name: f"v{index}" for index, name in enumerate(names)}
+    expression = re.sub(r"[A-Za-z_][\w.$]*(?:\[\d+\])?", lambda match: placeholders[match.group(0)], query)
+    if re.search(r"[^\w\s~!&|^()]", expression):
+        fail(f"query '{query}' does not parse")
+    try:
+        wanted = truth_table(expression.replace("~", "!"),
+                             {placeholders[name]: mask for name, mask in variables.items()}, full)
+    except (KeyError, SyntaxError) as error:
+        fail(f"query '{query}' does not parse: {error!r}")
+
+    # forward from the named bits, through cells whose every input is known
+    work = [net for net in tables if not net.startswith("1'")]
+    matches = []
+    done = set()
+    while work:
+        net = work.pop()
+        for name, _ in loads.get(net, []):
+            kind, connections = instances[name]
+            if name in done or not cells[kind]["combinational"]:
+                continue
+            pins = cells[kind]["pins"]
+            inputs = {pin: source for pin, source in connections.items() if pins[pin][0] == "input"}
+            if not all(source in tables for source in inputs.values()):
+                continue
+            done.add(name)
+            values = {pin: tables[source] for pin, source in inputs.items()}
+            for pin, output in connections.items():
+                if pins[pin][0] != "output":
+                    continue
+                tables[output] = truth_table(pins[pin][1], values, full)
+                work.append(output)
+                if tables[output] == wanted and wanted not in values.values():
+                    matches.append((name, pin, output))
+
+    if len(matches) != 1:
+        listed = ", ".join(f"{plain(name)} ({instances[name][0]})" for name, _, _ in matches)
+        fail(f"query '{query}' finds {len(matches)} gates{': ' + listed if matches else ''}; it must find one")
+    name, pin, _ = matches[0]
+    kind, connections = instances[name]
+    sources = []
+    for input_pin, net in sorted(connections.items()):
+        if cells[kind]["pins"][input_pin][0] == "input":
+            driver = drivers.get(net)
+            sources.append(f"{input_pin} from {driver[1]} of {plain(driver[0])}" if driver else f"{input_pin} from {net}")
+    print(f"gate_change: query '{query}' finds {plain(name)} ({kind}), output {pin}, inputs {', '.join(sources)}")
+    return name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="biskra_cpe")
-    parser.add_argument("--cell", required=True, help="instance name, as in the netlist without the backslash")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--find", metavar="FUNCTION",
+                        help="the cell whose output is this function of register bits and input ports, "
+                             "for example 'u_apb.radix_lo[0] & u_apb.radix_bits[0]'")
+    target.add_argument("--cell", help="instance name, as in the netlist without the backslash")
     parser.add_argument("--type", required=True, help="cell type that replaces it, with the same pins")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the SAT proof")
@@ -127,17 +271,6 @@ def main():
         fail("no Liberty files")
     cells = read_liberty(liberty)
     ports, instances = read_netlist(args.netlist, args.top)
-
-    target = args.cell if args.cell.startswith("\\") else "\\" + args.cell
-    if target not in instances:
-        fail(f"no cell {args.cell} in {args.netlist}")
-    old_type, target_pins = instances[target]
-    if args.type not in cells or old_type not in cells:
-        fail(f"no Liberty cell {args.type if args.type not in cells else old_type}")
-    if set(cells[args.type]["pins"]) != set(cells[old_type]["pins"]):
-        fail(f"{args.type} and {old_type} have different pins")
-    if not cells[args.type]["combinational"] or not cells[old_type]["combinational"]:
-        fail("both types must be combinational cells")
 
     # drivers and loads
     drivers = {}
@@ -157,6 +290,21 @@ def main():
                     loads.setdefault(net, []).append((name, pin))
                 else:
                     fail(f"pin {pin} of {kind} has no direction")
+
+    if args.find:
+        target = find_cell(args.find, ports, instances, cells, drivers, loads)
+        args.cell = plain(target)
+    else:
+        target = args.cell if args.cell.startswith("\\") else "\\" + args.cell
+        if target not in instances:
+            fail(f"no cell {args.cell} in {args.netlist}")
+    old_type, target_pins = instances[target]
+    if args.type not in cells:
+        fail(f"no Liberty cell {args.type}")
+    if set(cells[args.type]["pins"]) != set(cells[old_type]["pins"]):
+        fail(f"{args.type} and {old_type} have different pins")
+    if not cells[args.type]["combinational"] or not cells[old_type]["combinational"]:
+        fail("both types must be combinational cells")
 
     def outputs_of(name):
         kind, connections = instances[name]
@@ -267,10 +415,10 @@ def main():
     with open(os.path.join(args.out, "names.txt"), "w") as stream:
         for net in inputs_sorted:
             driver = drivers.get(net)
-            where = f"{driver[1]} of {driver[0][1:]}" if driver else "input port"
+            where = f"{driver[1]} of {plain(driver[0])}" if driver else "input port"
             stream.write(f"n{number[net]} {net} ({where})\n")
         for index, net in enumerate(endpoints_sorted):
-            ends = [f"{pin} of {name[1:]}" for name, pin in loads.get(net, [])
+            ends = [f"{pin} of {plain(name)}" for name, pin in loads.get(net, [])
                     if not cells[instances[name][0]]["combinational"]]
             if net in ports["output"]:
                 ends.append("output port")
@@ -313,7 +461,8 @@ def main():
                 stream.write(f"{key} {values[key]} {names.get(key.partition('_')[2], '')}\n")
         differ = [key for key in names if key.startswith("o")
                   and values.get(f"gold_{key}") != values.get(f"gate_{key}")]
-        print(f"gate_change: FAIL not redundant, {len(differ)} endpoints differ, for example:")
+        print(f"gate_change: FAIL not redundant, {len(differ)} "
+              f"{'endpoint differs' if len(differ) == 1 else 'endpoints differ'}, for example:")
         for key in differ[:5]:
             print(f"  {names[key]}: {values.get('gold_' + key)} as built, {values.get('gate_' + key)} changed")
         print(f"gate_change: inputs of {args.cell}'s own fan-in:")
