@@ -368,11 +368,12 @@ $(ECO1_PLAN): $(ECO1_PATCH_DIR)/mapped.v $(FINAL_DEF) $(SPARE_LIST)
 # report. The scan chains and the grid's sources are those of 1.0.
 ECO1_LAYOUT := $(ECO1_DIR)/layout
 ECO1_DB := $(ECO1_LAYOUT)/eco1.odb
+ECO1_NETS := $(ECO1_LAYOUT)/reports/eco1_nets.rpt
 
 $(STAMPS)/eco1.hash: $(LAYOUT_DIR)/finish.odb $(ECO1_PLAN) flow/eco1.tcl flow/settings.tcl scripts/merge_gds.py $(SDC) $(TOOL_INPUTS)
 
 .PHONY: eco1
-eco1: $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAYOUT)/scan_chains.rpt
+eco1: $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAYOUT)/scan_chains.rpt $(ECO1_NETS)
 
 $(ECO1_DB): $(STAMPS)/eco1.hash
 	@mkdir -p $(ECO1_LAYOUT)
@@ -380,6 +381,12 @@ $(ECO1_DB): $(STAMPS)/eco1.hash
 	  $(LAYOUT) -log $(ECO1_LAYOUT)/eco1.log flow/eco1.tcl
 
 $(ECO1_LAYOUT)/eco1.def $(ECO1_LAYOUT)/eco1.gds $(ECO1_LAYOUT)/eco1.v $(ECO1_LAYOUT)/eco1.spef: $(ECO1_DB)
+
+# Every net whose wiring differs from 1.0's, the router's moves included,
+# from the two DEFs
+$(ECO1_NETS): $(ECO1_DB) $(FINAL_DEF) scripts/eco_patch.py
+	python3 scripts/eco_patch.py changes --before $(FINAL_DEF) --after $(ECO1_LAYOUT)/eco1.def \
+	  --marks $(ECO1_LAYOUT)/reports/eco1_marks.tcl --out $@
 
 $(ECO1_LAYOUT)/spare_cells.csv: $(ECO1_DB) $(SPARE_LIST)
 	python3 scripts/eco_patch.py remaining --spares $(SPARE_LIST) --plan $(ECO1_PATCH_DIR)/plan.json --out $@
@@ -476,7 +483,7 @@ eco1-copies: $(ECO1_LIBS) $(ECO1_SDC) $(ECO1_CHAIN_MAP) $(ECO1_LAYOUT)/spare_cel
 ECO1_OWN := $(BUILD)/signoff/own_eco1
 
 .PHONY: signoff-eco1
-signoff-eco1: $(ECO1_SYNTH) $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAYOUT)/scan_chains.rpt $(VIEWS) \
+signoff-eco1: $(ECO1_SYNTH) $(ECO1_DB) $(ECO1_NETS) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAYOUT)/scan_chains.rpt $(VIEWS) \
   $(ECO1_MANIFEST) $(ECO1_CHAIN_MAP) $(ECO1_PATTERNS) $(FINAL_DEF)
 	@results=(); status=0; \
 	check() { \
@@ -499,6 +506,7 @@ signoff-eco1: $(ECO1_SYNTH) $(ECO1_DB) $(ECO1_LAYOUT)/spare_cells.csv $(ECO1_LAY
 
 # Picture of the ECO1 layout with the used spares and the nets routed again
 .PHONY: eco1-picture
-eco1-picture: $(ECO1_DB) scripts/eco_picture.py scripts/unit_picture.py
+eco1-picture: $(ECO1_DB) $(ECO1_NETS) scripts/eco_picture.py scripts/unit_picture.py
 	@mkdir -p doc/eco1
-	python3 scripts/eco_picture.py $(ECO1_LAYOUT)/eco1.def --marks $(ECO1_LAYOUT)/reports/eco1_marks.tcl -o doc/eco1/layout_eco1.png
+	python3 scripts/eco_picture.py $(ECO1_LAYOUT)/eco1.def --marks $(ECO1_LAYOUT)/reports/eco1_marks.tcl \
+	  --nets $(ECO1_NETS) -o doc/eco1/layout_eco1.png

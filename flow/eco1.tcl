@@ -198,7 +198,7 @@ foreach net $touched {
   note [format "  %-48s %8.2f %8.2f" $name $before $after]
 }
 note [format "  wire added: %.2f um" $added]
-note "Nets changed: [expr {[llength $touched] + [llength $dead]}]"
+note "Nets the patch changed: [expr {[llength $touched] + [llength $dead]}] (the router's moves of other nets are counted from the DEFs in eco1_nets.rpt)"
 
 save_stage output
 set final [file rootname [stage_file output]]

@@ -816,9 +816,76 @@ def remaining(args):
                 handle.write(line)
 
 
+def def_nets(path):
+    """Each net of a DEF with its routing text and wire length in um"""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no NETS section")
+    nets = {}
+    for entry in section.group(1).split(";"):
+        fields = entry.split()
+        if len(fields) < 2 or fields[0] != "-":
+            continue
+        parts = entry.split("+ ROUTED", 1)
+        routing = " ".join(parts[1].split()) if len(parts) > 1 else ""
+        length = 0.0
+        for route in re.split(r"\bNEW\b", routing):
+            last = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+                point = (float(x) if x != "*" else last[0], float(y) if y != "*" else last[1])
+                if last is not None:
+                    length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+                last = point
+        nets[fields[1].replace("\\", "")] = (routing, length / units)
+    return nets
+
+
+def changes(args):
+    before = def_nets(args.before)
+    after = def_nets(args.after)
+    touched = None
+    with open(args.marks) as handle:
+        for line in handle:
+            match = re.match(r"set eco_nets \{(.*)\}\s*$", line)
+            if match:
+                touched = {a or b for a, b in re.findall(r"\{([^}]*)\}|(\S+)", match.group(1))}
+    if touched is None:
+        fail(f"{args.marks} names no nets")
+    added = sorted(set(after) - set(before))
+    removed = sorted(set(before) - set(after))
+    rerouted = sorted(name for name in after if name in before and after[name][0] != before[name][0])
+    lines = ["# Nets of the ECO layout against its start, written by scripts/eco_patch.py changes",
+             f"# from {args.before} and {args.after}: net, change, wire before and after in um"]
+    for name in added:
+        lines.append(f"{name} new 0.00 {after[name][1]:.2f}")
+    for name in removed:
+        lines.append(f"{name} removed {before[name][1]:.2f} 0.00")
+    for name in rerouted:
+        kind = "patch" if name in touched else "neighbour"
+        lines.append(f"{name} rerouted_{kind} {before[name][1]:.2f} {after[name][1]:.2f}")
+    wire = sum(after[n][1] for n in added) + sum(after[n][1] - before[n][1] for n in rerouted) \
+        - sum(before[n][1] for n in removed)
+    neighbours = sum(1 for line in lines if "rerouted_neighbour" in line)
+    total = len(added) + len(removed) + len(rerouted)
+    lines.append(f"# {total} nets changed: {len(added)} new, {len(removed)} removed, "
+                 f"{len(rerouted) - neighbours} rerouted for the patch, {neighbours} moved by the router; "
+                 f"wire added {wire:.2f} um")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("eco_patch: " + lines[-1][2:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="step", required=True)
+    step = sub.add_parser("changes")
+    step.add_argument("--before", required=True)
+    step.add_argument("--after", required=True)
+    step.add_argument("--marks", required=True)
+    step.add_argument("--out", required=True)
     step = sub.add_parser("kinds")
     step.add_argument("--spares", required=True)
     step = sub.add_parser("remaining")
@@ -842,7 +909,7 @@ def main():
     step.add_argument("--out", required=True)
     step.add_argument("--tcl", required=True)
     args = parser.parse_args()
-    {"find": find, "assign": assign, "kinds": kinds, "remaining": remaining}[args.step](args)
+    {"find": find, "assign": assign, "kinds": kinds, "remaining": remaining, "changes": changes}[args.step](args)
 
 
 if __name__ == "__main__":

@@ -69,6 +69,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
     parser.add_argument("--marks", required=True)
+    parser.add_argument("--nets", help="report of the changed nets; its new and rerouted nets are drawn")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
@@ -79,6 +80,10 @@ def main():
     with open(args.def_path) as handle:
         units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", handle.read(4096), re.M).group(1))
     instances, nets = read_marks(args.marks)
+    if args.nets:
+        with open(args.nets) as handle:
+            nets = [line.split()[0] for line in handle
+                    if not line.startswith("#") and line.split()[1] != "removed"]
 
     margin = unit_picture.MARGIN
     scale = (args.width - 2 * margin) / (die[2] - die[0])

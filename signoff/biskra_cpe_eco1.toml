@@ -149,9 +149,10 @@ layers = ["M8", "M9", "V7", "V8"]
 except = ["spare_005_flop_clk", "spare_006_flop_clk", "spare_009_flop_pclk", "spare_011_flop_clk"]
 reason = "the four spare flops that ECO1 uses leave the gated leaves that 1.0 gave them for leaves of the credit port gate (core) and of the APB access clock, so that they clock every functional cycle and arrive inside the register window; the move is a change of their clock pins' wiring alone"
 
-# Figures of the patch, from the ECO report: no cell added, removed or moved,
-# and no more nets changed than the report counts (46 routed again, and the
-# 2 that lost their only load and their wires)
+# Figures of the patch, from the ECO reports: no cell added, removed or moved,
+# and no more nets changed than build/eco1/layout/reports/eco1_nets.rpt
+# counts from the two DEFs (22 new, 2 removed with their driver, 24 rerouted
+# for the patch and 3 moved by the router)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -166,7 +167,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 48
+max = 51
 
 # Committed views of release 1.1, copied by make eco1-copies
 [[rebuilt]]
