@@ -487,7 +487,7 @@ register map                     IRQ_STATUS bit 1 is write one to clear; no othe
 ``biskra_cpe_fast.lib``          1.0's, and the arcs that change are listed below
 ``biskra_cpe.v``                 22 spare cells are connected, two 1.0 gates lose their output
                                  net, and four spare flops move to other clock leaves
-``biskra_cpe.gds``               new wires on M2 to M7 for 46 nets; cells, places, fill, M8 and
+``biskra_cpe.gds``               new wires on M2 to M7 for 49 nets; cells, places, fill, M8 and
                                  M9 unchanged
 ``biskra_cpe_*.spef``            rebuilt from the ECO layout
 ================================ ================================================================

@@ -518,9 +518,10 @@ s the answers agree, since s <= 31 exactly when s + 1 <= 32. For even s the
 AND and the OR give the same carry. That reading of the structure was made on
 the netlist of run 017, and the other netlists were only proved.
 
-The same query on the final netlist of the ECO1 layout (run 024's layout,
-built in the working folder) finds ``u_apb._0821_`` again, since the metal
-change keeps every cell of 1.0, and proves it redundant in 17 s.
+The same query on the final netlist of the ECO1 layout (the layout of runs
+024 and 025, built in the working folder) finds ``u_apb._0821_`` again,
+since the metal change keeps every cell of 1.0, and proves it redundant in
+17 s.
 
 ECO1
 ----
