@@ -350,10 +350,11 @@ $(ECO1_SYNTH): $(STAMPS)/eco1_synth.hash
 ECO1_PATCH_DIR := $(ECO1_DIR)/patch
 ECO1_PLAN := $(ECO1_PATCH_DIR)/plan.tcl
 
-$(ECO1_PATCH_DIR)/patch.json: $(FINAL_NETLIST) $(ECO1_SYNTH) scripts/eco_patch.py
+$(ECO1_PATCH_DIR)/patch.json: $(FINAL_NETLIST) $(ECO1_SYNTH) scripts/eco_patch.py tools/eco.mk $(ECO_PROVE)
 	@mkdir -p $(@D)
+	rm -rf $(@D)/cut_*
 	python3 scripts/eco_patch.py find --base $(FINAL_NETLIST) --new $(ECO1_SYNTH) --liberty $(LIBERTY) \
-	  --verilog $(@D)/patch.v --work $(@D) --out $@ | tee $(@D)/find.log
+	  --verilog $(@D)/patch.v --work $(@D) --prove $(ECO_PROVE) --out $@ | tee $(@D)/find.log
 
 $(ECO1_PATCH_DIR)/mapped.v: $(ECO1_PATCH_DIR)/patch.json $(SPARE_LIST) $(TOOL_INPUTS) tools/eco.mk $(ECO_MAP_SCRIPT)
 	$(ECO_MAP) $@ $(@D)/patch.v $$(python3 scripts/eco_patch.py kinds --spares $(SPARE_LIST)) 2>&1 | tee $(@D)/map.log

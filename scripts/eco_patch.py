@@ -19,7 +19,9 @@ import csv
 import gzip
 import json
 import math
+import os
 import re
+import subprocess
 import sys
 
 import numpy
@@ -261,14 +263,14 @@ class Prover:
     """Proves a base net equal to a new net, or to its inverse, over the
     shared sources (ports, registers, clock gates and macro outputs)"""
 
-    def __init__(self, base, new, work):
+    def __init__(self, base, new, work, prove):
         self.base = base
         self.new = new
-        self.work = work
+        self.work = os.path.realpath(work)
+        self.prove = prove
         self.count = 0
 
     def equal(self, base_net, new_net, inverted):
-        import subprocess
         sources = {}
         lines = []
         wires = []
@@ -316,26 +318,31 @@ class Prover:
         if base_top is None or new_top is None:
             return False
         self.count += 1
-        path = f"{self.work}/proof_{self.count}.v"
-        with open(path, "w") as handle:
-            ports = list(sources.values())
-            handle.write(f"module miter ({', '.join(ports + ['differ'])});\n")
-            for port in ports:
-                handle.write(f"  input {port};\n")
-            handle.write("  output differ;\n")
-            for wire in wires:
-                handle.write(f"  wire {wire};\n")
-            handle.write("\n".join(lines) + "\n")
-            handle.write(f"  assign differ = {base_top} ^ {'~' if inverted else ''}{new_top};\n")
-            handle.write("endmodule\n")
-        result = subprocess.run(
-            ["yosys", "-q", "-p", f"read_verilog {path}; hierarchy -top miter; proc; "
-             "sat -prove differ 0 -verify -timeout 120"],
-            capture_output=True, text=True, timeout=300)
-        proved = result.returncode == 0
+        folder = os.path.join(self.work, f"cut_{self.count}")
+        os.makedirs(os.path.join(folder, "in"), exist_ok=True)
+        ports = list(sources.values())
+        for role, top, prefix, invert in (("golden", base_top, "base_", False),
+                                          ("candidate", new_top, "new_", inverted)):
+            with open(os.path.join(folder, "in", f"{role}.v"), "w") as handle:
+                handle.write(f"module cone ({', '.join(ports + ['out'])});\n")
+                for port in ports:
+                    handle.write(f"  input {port};\n")
+                handle.write("  output out;\n")
+                for wire in wires:
+                    if wire.startswith(prefix):
+                        handle.write(f"  wire {wire};\n")
+                for line in lines:
+                    if line.split()[1].startswith(prefix):
+                        handle.write(line + "\n")
+                handle.write(f"  assign out = {'~' if invert else ''}{top};\n")
+                handle.write("endmodule\n")
+        result = subprocess.run([self.prove, folder], capture_output=True, text=True, timeout=600)
+        if result.returncode not in (0, 1, 2):
+            fail(f"the proof of cut {base_net} for {new_net} could not run (exit {result.returncode})")
+        verdict = {0: "proved", 1: "refuted", 2: "undecided, not taken"}[result.returncode]
         print(f"eco_patch: cut {base_net}{' inverted' if inverted else ''} for {new_net}: "
-              f"{'proved' if proved else 'refuted'} ({len(lines)} lines)")
-        return proved
+              f"{verdict} ({len(lines)} lines, {folder})")
+        return result.returncode == 0
 
 
 def port_buffer_output(netlist, port):
@@ -433,7 +440,7 @@ def find(args):
         if constant(value):
             continue
         by_value.setdefault(signature(value), []).append(net)
-    prover = Prover(base, new, args.work)
+    prover = Prover(base, new, args.work, args.prove)
 
     # Cones, copied down to nets that the base netlist has
     gates = {}
@@ -898,6 +905,7 @@ def main():
     step.add_argument("--liberty", nargs="+", required=True)
     step.add_argument("--verilog", required=True)
     step.add_argument("--work", required=True)
+    step.add_argument("--prove", required=True, help="command that proves the two cones in a folder equal")
     step.add_argument("--out", required=True)
     step = sub.add_parser("assign")
     step.add_argument("--base", required=True)
