@@ -226,6 +226,14 @@ writes every spare with its cell, place, orientation and clock port to
 ``build/layout/spare_cells.csv``, and ``doc/spare_cells.csv`` is a copy of it
 that sign-off holds to the one just built.
 
+ECO1 (release 1.1) took 22 of them from groups 005, 006, 008, 009, 011, 013
+and 014, near the credit counters, the APB registers and the path between
+them. Its stage picks, for each gate of the patch, the nearest free spare of
+that kind, and for each flop a spare flop of the right clock near the leaves
+of the clock gate that its register needs, and moves that flop's clock pin
+there. doc/eco1/spare_cells.csv lists the 1,378 spares left for later
+changes.
+
 Placement
 ---------
 
