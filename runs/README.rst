@@ -32,4 +32,6 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 022   9cda668  ECO1 stage    +20.0 ps   0       +7.8 ps    n/a        0         15,527 um2
 023   9cda668  ECO1 sign-off +33.1 ps   0       +7.8 ps    0          0         15,527 um2
 024   ebdd154  ECO1 sign-off +33.2 ps   0       +7.8 ps    0          0         15,527 um2
+025   47f26ba  cut off       n/a        n/a     n/a        n/a        n/a       n/a
+026   a6bc00b  ECO1 sign-off +33.2 ps   0       +7.8 ps    0          0         15,527 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

@@ -20,3 +20,24 @@ biskra_cpe,setup_slack_ns,0.033126
 biskra_cpe,synth_cells,72935
 biskra_cpe,timed_endpoints,50962
 biskra_cpe,wire_length_um,627423
+biskra_cpe_eco1,bench_key_latency_cycles,8
+biskra_cpe_eco1,bench_uniform_rows_per_cycle,6.006
+biskra_cpe_eco1,bench_virus_bank_read_pct,100
+biskra_cpe_eco1,bench_virus_bank_write_pct,97.62
+biskra_cpe_eco1,bench_virus_lane_busy_pct,97.61
+biskra_cpe_eco1,bench_virus_window_cycles,2051
+biskra_cpe_eco1,bench_virus_window_end_ns,9012.72
+biskra_cpe_eco1,bench_virus_window_start_ns,7078.63
+biskra_cpe_eco1,cell_area_um2,12137.2
+biskra_cpe_eco1,core_area_um2,28290.2
+biskra_cpe_eco1,die_area_um2,29262.6
+biskra_cpe_eco1,excepted_endpoints,9698
+biskra_cpe_eco1,exceptions,10
+biskra_cpe_eco1,hold_slack_ns,0.007821
+biskra_cpe_eco1,max_delays_ns,2.943
+biskra_cpe_eco1,period_ns,0.943
+biskra_cpe_eco1,power_mw,74.7602
+biskra_cpe_eco1,setup_slack_ns,0.033178
+biskra_cpe_eco1,synth_cells,72963
+biskra_cpe_eco1,timed_endpoints,50972
+biskra_cpe_eco1,wire_length_um,628136
