@@ -202,8 +202,8 @@ Findings
        register within five core periods of the first ``pclk`` edge of the
        reset, well inside the 40 ns minimum, so the core side has followed
        it before the pulse is allowed again.
-     - the ECO bench's APB-reset case (errors and apb_reset runs, run 025)
-       and the four-state reset simulation of the ECO netlist (run 025)
+     - the ECO bench's APB-reset case (errors and apb_reset runs, run 026)
+       and the four-state reset simulation of the ECO netlist (run 026)
    * - E2
      - In 1.0 every spare flop hangs on the nearest leaf of its domain,
        mostly behind an unrelated clock gate. Used there, the synchronizer
@@ -219,5 +219,5 @@ Findings
        inside the register window of 1.0 (skew 30 ps, insertion 300 ps at
        SS).
      - the clock check on the ECO layout with the four used spares counted
-       among the registers (run 025). No scan link is added,
+       among the registers (run 026). No scan link is added,
        since the flops stay off the chains.

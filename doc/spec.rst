@@ -536,7 +536,7 @@ Revisions
 Revision Base                             Change                                Record
 ======== ================================ ===================================== ======================
 1.0      commit 28340ac, tag ``v1.0``     first release                         run 021
-1.1      the layout of 1.0, metal only    ECO1, CREDIT_ERROR write one to clear run 025
+1.1      the layout of 1.0, metal only    ECO1, CREDIT_ERROR write one to clear run 026
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -569,7 +569,7 @@ and its place, and M8 and M9 stay as they are, and the new logic takes spare
 cells of 1.0 (floorplan document, section Spare cells). The decode and the
 toggle use spare gates and one spare flop of the APB domain, the synchronizer
 and the edge register three spare flops of the core domain, and the clear
-and the widened enable more spare gates. The ECO uses 22 of the 1,400 spares (run 025):
+and the widened enable more spare gates. The ECO uses 22 of the 1,400 spares (run 026):
 
 ================================== ========================== ==========================================
 Function                           Spare cells                Kinds
@@ -596,11 +596,11 @@ clock pins of the four flops it uses onto leaves of the credit port gate
 (core) and of the APB access gate ``u_apb.u_access_gate`` (APB), so that they
 are clocked with the logic they serve and arrive inside the register window
 of 1.0 (skew 30 ps and insertion 300 ps at SS, core registers at 218.2 to
-241.0 ps and APB registers at 124.5 to 141.0 ps, run 025). The three core
+241.0 ps and APB registers at 124.5 to 141.0 ps, run 026). The three core
 flops arrive at 228.9, 230.7 and 231.8 ps and the APB flop at 136.7 ps at SS.
 The new paths keep at least +139.2 ps of setup and +35.9 ps of hold slack
 at either corner, and the sign-off slack of the whole ECO layout is given in
-the README with run 025.
+the README with run 026.
 
 The pins, the abstract (LEF), the power grid, the base layers and the clock
 trees stay those of 1.0, apart from the leaf connections of the four moved

@@ -12,75 +12,88 @@ flat as the block `biskra_cpe`. The chip carries four of them.
 ![Placed block, coloured by unit](doc/layout_units.png)
 
 The picture shows the placement of run 019 coloured by unit, with the macros
-named; doc/layout.png shows the routed block.
+named; doc/layout.png shows the routed block, and doc/eco1/layout_eco1.png
+the spare cells and wires of release 1.1.
 
 ## Targets and results
 
-Figures come from run 021, the release run (`make signoff
-SIGNOFF_FLAGS=--release`) of commit 28340ac from a clean checkout, which
-ended SIGNOFF PASS with every own check passing. It rebuilt the same layout
-as run 020, which recorded runs/signoff.csv. Figures that rest on the
-macros' typical-only timing or on their assumed 3 mW each are estimates.
+The block has two releases. Release 1.0 is the layout built by the flow,
+signed off in its release run 021. Release 1.1 is that layout with one
+metal-only change, ECO1, which makes IRQ_STATUS.CREDIT_ERROR write one to
+clear. Its figures come from run 026, the whole ECO1 sign-off (`make
+signoff-eco1 SIGNOFF_FLAGS=--record`) of commit a6bc00b from a clean
+checkout, which ended SIGNOFF PASS with every own check passing, under the
+ECO1 sign-off configuration (signoff/biskra_cpe_eco1.toml). Figures that
+rest on the macros' typical-only timing or on their assumed 3 mW each are
+estimates.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps | +33.1 ps slack, both modes | sign-off, run 021 |
-| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | sign-off, run 021 |
-| APB clock and scan shift | 10 ns | met | sign-off, run 021 |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | sign-off, run 021 |
-| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | sign-off, run 021 |
-| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | bench run `test=uniform` |
-| Key word to staging write | at most 9 cycles | 8 | bench run `test=latency` |
-| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | sign-off, run 021 (estimate) |
-| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | sign-off and scripts/ir_map.py, run 021 (estimate) |
-| SLVT share | at most 28% of cells | 1.52% | scripts/check_vt.py, run 021 |
-| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | scripts/check_floorplan.py, run 021 |
-| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | tools/scan_flush.sh and `make scan-diagnosis`, run 021 |
-| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | sign-off goal and scripts/check_floorplan.py, run 021 |
-| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | scripts/check_floorplan.py, run 021 |
-| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | sign-off routing, run 021 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | scripts/check_clocks.py, run 021 |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | sign-off, run 021 |
-| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | sign-off, run 021; placed netlist in CI |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | sign-off, run 021 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | sign-off, run 021 |
-| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | sign-off, run 021 |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Source |
+|---|---|---|---|---|
+| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps | +33.1 ps slack, both modes | +33.2 ps, both modes | sign-off |
+| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | sign-off |
+| APB clock and scan shift | 10 ns | met | met | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | sign-off |
+| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | sign-off |
+| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | bench run `test=uniform` |
+| Key word to staging write | at most 9 cycles | 8 | 8 | bench run `test=latency` |
+| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | sign-off (estimate) |
+| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
+| SLVT share | at most 28% of cells | 1.52% | 1.52% | scripts/check_vt.py |
+| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | scripts/check_floorplan.py |
+| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | tools/scan_flush.sh and `make scan-diagnosis` |
+| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | sign-off goal and scripts/check_floorplan.py |
+| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | scripts/check_floorplan.py |
+| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | sign-off routing and frozen |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | scripts/check_clocks.py |
+| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | sign-off frozen and goals |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | sign-off |
+| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20 (103 survives); 29 of 29 of the new logic | sign-off; eco/eco1/mutants |
+| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | sign-off |
 
 ## Status
 
-The block is signed off and released as 1.0. The release run 021 ended
-SIGNOFF PASS with the release bars: 31 checks passed, frozen, antenna and
-levels not applicable, the lock compared with the locked limits, and every
-figure within 2% of runs/signoff.csv. The project's own checks (scan flush,
-four-state reset with the neighbours' inputs unknown and then random,
-floorplan, Vt share, clock trees, IR map, timing models, scan patterns and
-diagnosis) all passed in the same run. signoff/pending is empty, and CI
-(`make ci`) passes.
+Both releases are signed off. Release 1.0 ended SIGNOFF PASS in its release
+run 021. Release 1.1 ended SIGNOFF PASS in run 026, the whole ECO1 sign-off
+with `--record` from a clean checkout, with the frozen check comparing the
+ECO layout with the rebuilt 1.0 layout. Every own check passed in both runs
+(scan flush, four-state reset with the neighbours' inputs unknown and then
+random, floorplan, Vt share, clock trees, IR map, timing models, scan
+patterns and diagnosis). signoff/pending is empty, and CI (`make ci`)
+passes.
 
-Closed since run 017: the slew miss of a hold buffer in front of a bank (the
-repair after hold keeps 10% of the limit in hand, and an ECO stage runs on
-every routed database), the macro clock insertion (stronger macro clock
-gates, and the buffers that drove macro gates alone taken out), the virus
-power measured over the run's steady window, spare cells for metal-only
-changes, the hand-off views with their interface check, the integration
-notes, the scan chain map, flush patterns and diagnosis, and mutants 4 and
-98.
+Closed since release 1.0: ECO1 itself (RTL and bench patches, the metal-only
+stage on the 1.0 layout, its sign-off with a frozen table), the timing
+models' header arrival and derates (both releases' models are now measured
+as the sign-off measures, and the 1.0 models were rebuilt from the
+unchanged database), and the PUSH adder check, which now finds its gate by
+query and runs on the ECO netlist too.
 
 Open or weak, each with its reason:
 
 * Mutant 103 (an inverted term in the scheduling window's pick) survives. It
   is equivalent by analysis, since entry 23 of the window can never be
-  filled, but the formal proof's second stage is undecided
-  (doc/verification.rst).
+  filled, but neither formal attempt decided it: the two-stage proof's
+  second stage and the inductive invariant's occupancy count both stay
+  undecided (doc/verification.rst).
+* Mutant 13 of the ECO1 mutants (the toggle without its reset) is caught only
+  in four-state simulation. In two states no legal input tells it apart.
+* The four flops of ECO1 stay off the scan chains, so in capture the clear
+  pulse and the status gate that `credit_ready` shares are unknown unless
+  `presetn` is held low, and scan covers almost none of the ECO's logic
+  (doc/spec.rst, section ECO1).
 * DRC ran on 65 of the die's 325 windows of 10 um, as the sign-off samples a
   block of this size. Markers in 13 rules that stock blocks break too are not
   judged.
 * The macros have typical timing only (10% derate) and count 3 mW each, so
   power, IR drop and paths through them are estimates.
-* The timing models' headers give a mean clock arrival without the clock
-  pin's driver, 14 ps (core_clk) and 28 ps (apb_clk) under the sign-off's at
-  SS, so the model check's input margins are that much optimistic
-  (doc/integration.rst).
+* The 1.0 sign-off was not run again as a whole after the 1.0 timing models
+  were rebuilt. Its layout is unchanged: runs 023 to 026 rebuilt it as the
+  ECO's start, with a netlist equal byte for byte to the 1.0 release view,
+  and the 1.0 configuration's lock and rebuilt checks passed on the rebuilt
+  views (8 of 8, in a working build before run 026). Its other figures are
+  those of run 021.
 * The chip-side gaps that doc/integration.rst lists under Open items (no
   current for each bump, no halo, no TT or shift models, flush patterns only).
 
@@ -92,7 +105,13 @@ build folder, beside the project's locked limits, and ended SIGNOFF PASS
 (runs/021_release.rst). Its figures are those of the table above.
 
 The views of the release, built by `make views` into
-`build/views/biskra_cpe/` (bytes and SHA-256 from run 021):
+`build/views/biskra_cpe/` (bytes and SHA-256 from run 021). After the
+release the two timing models were rebuilt from the unchanged database with
+the sign-off's clock arrival in the header and every arc derated (commit
+eb97735, doc/integration.rst). The committed models in views/ are now those,
+at 2,226,626 bytes (SHA-256 e14d816904b15df14f5fe9cb91ddab3f8dad08e64d1c26af874a80c311a5be6d,
+slow) and 2,237,140 bytes (6f93381b78045aaa15299f967a99f52618a70833c21fac0601a2d4abee64ac6b,
+fast). Every other view is unchanged.
 
 | View | Bytes | SHA-256 |
 |---|---|---|
@@ -110,6 +129,60 @@ extraction. The GDS header carries its write time, so the GDS checksum
 changes with every build while its contents stay the same. What is
 estimated and what stays open is listed under Status.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO1: a write to IRQ_STATUS with bit 1 set
+clears CREDIT_ERROR, so software can acknowledge a credit overflow without
+resetting the core domain (doc/interface.rst, IRQ_STATUS). The change was
+made as a block gets it after tape-out, in metal only on the 1.0 layout.
+rtl/ and the flow stay those of 1.0, the RTL and bench changes are patches
+in eco/eco1/, and `make eco1` rebuilds the 1.0 database, finds the changed
+logic by comparing the patched RTL's netlist with 1.0's, puts it on spare
+cells and reroutes only the changed nets (doc/spec.rst, section ECO1). The
+whole ECO1 run 026 with `--record` from a clean checkout of commit a6bc00b
+ended SIGNOFF PASS, with frozen passing 11 of 11 items against the rebuilt
+1.0 layout (runs/026_eco1_signoff_pass.rst).
+
+| Figure | 1.0 (run 021) | 1.1 (run 026) |
+|---|---|---|
+| Setup slack, SS | +33.1 ps | +33.2 ps |
+| Hold slack, FF | +7.8 ps | +7.8 ps |
+| Virus power | 74.8 mW | 74.8 mW |
+| IR drop, worst rail | 1.61% (VSS) | 1.61% (VSS) |
+| core_clk register skew, SS | 22.8 ps | 22.8 ps |
+| Cells placed | 85,925 | 85,925 (22 spares now used) |
+| Cells added, removed, moved | none | 0, 0, 0 |
+| Nets changed | none | 51: 22 new, 24 rerouted for the patch, 3 moved by the router, 2 removed |
+| Wire added | none | 713.3 um |
+| Spare cells left | 1,400 | 1,378 |
+
+The spares used are 4 SDFHx1 flops, 6 INVx2, 5 NAND2, 3 NOR2, 2 AOI21, 1
+OAI21 and 1 OAI22 of groups 005, 006, 008, 009, 011, 013 and 014. The four
+flops' clock pins moved onto leaves of the credit port gate and the APB
+access gate, where they arrive at 228.9 to 231.8 ps (core_clk) and 136.7 ps
+(apb_clk) at SS, inside the register window of 1.0. doc/eco1/layout_eco1.png
+marks them and the changed nets, and doc/eco1/ir_map.png is the IR map of
+the ECO layout.
+
+The views of release 1.1, built by `make eco1-views` into
+`build/eco1/views/biskra_cpe/` (bytes and SHA-256 from run 026):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| biskra_cpe_slow.lib (SS, committed in views/eco1/) | 2,226,744 | 400928d8ea0ff9e3385f085320765b230f9cf4d1b1d47eb9281432789cff69a7 |
+| biskra_cpe_fast.lib (FF, committed in views/eco1/) | 2,237,386 | 54f2575b761352c04e44c096f955a4d297628fbdd7414d745bcdf0bda9c9599b |
+| biskra_cpe.lef (the one of 1.0, in views/) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
+| biskra_cpe_func.sdc (committed in views/eco1/) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
+| biskra_cpe_shift.sdc (committed in views/eco1/) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe.gds | 142,255,946 | 0da260d1d15419d6285fc8a3fa674918e50661c6ba529f28e5eaa184b53fb450 |
+| biskra_cpe.v (netlist with scan) | 15,535,584 | 10857d0f92a83c5fdc8a58df7b33b64425e024f1d92d5b68d171823818d60ae2 |
+| biskra_cpe_slow.spef and biskra_cpe_fast.spef | 118,000,757 each | 1ed4a225c9d7eba5131c3c475191488eaaaa9589399e6edb68188a165ec8a758 |
+
+The LEF and the two interface SDCs equal those of 1.0, and the GDS checksum
+varies from build to build as for 1.0. What stays open for 1.1 is listed
+under Status: the scan coverage of the ECO's logic, mutant 13 of the ECO
+mutants, and the items that 1.0 already had.
+
 ## Documents
 
 | Document | Content |
@@ -124,6 +197,9 @@ estimated and what stays open is listed under Status.
 | doc/model.rst | the reference model and the rate estimate |
 | doc/pin_order.csv, doc/scan_chains.csv, doc/spare_cells.csv | pin order, chain map and spare cells, generated |
 | doc/ir_map.png | the power-virus IR map of both rails |
+| eco/eco1/ | the ECO1 patches of the RTL and testbench, its mutants and its verification notes |
+| doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
+| views/eco1/ | the timing models and interface SDCs of release 1.1 |
 | views/README.rst | the hand-off views and their check |
 | runs/README.rst | one row per layout and sign-off run, with records of the runs that decided something |
 | signoff/pending | open sign-off items (empty) |
@@ -140,9 +216,19 @@ sign-off run and the project's own checks, about 75 minutes). Stages are
 redone when the content of their inputs changes. The build folder is
 `build/`.
 
+Release 1.1 is built on top of that: `make eco1-sources` (the patched RTL,
+bench and design description under `build/eco1/src`), `eco1` (synthesis of
+the patched RTL, the patch onto spare cells and the metal-only layout
+stage, with its report in `build/eco1/layout/reports/eco1.rpt`),
+`eco1-views`, `eco1-copies`, `eco1-picture`, `check-views-eco1` and
+`signoff-eco1` (the whole ECO1 sign-off and every own check on the ECO
+layout, about 50 minutes from a clean checkout). rtl/, tb/ and the flow stay
+those of 1.0, so `make signoff` still signs off release 1.0.
+
 The test command is `make ci` (about 15 minutes). It runs the reference
 model's and the chain diagnosis's tests, the testbench with coverage and
-mutants, the four-state reset simulation with unknown and random inputs,
+mutants, the ECO1 testbench on the patched copies, the four-state reset
+simulation with unknown and random inputs,
 synthesis and placement, the equivalence check of the placed netlist, the
 early sign-off of the placed block and the floorplan check, and ends with a
 pass count.
@@ -151,5 +237,5 @@ The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in tools/README.rst, Verilator (the
 sign-off command builds the testbench with it), Yosys and SymbiYosys for the
 proofs in tests/proofs, OpenROAD for the layout pictures, KLayout with its
-Python module, ImageMagick, the ASAP7 platform of OpenROAD-flow-scripts at
+Python module, ImageMagick, GNU patch, the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`, and Python 3 with pytest and NumPy.
