@@ -23,7 +23,8 @@ metal-only change, ECO1, which makes IRQ_STATUS.CREDIT_ERROR write one to
 clear. Its figures come from run 026, the whole ECO1 sign-off (`make
 signoff-eco1 SIGNOFF_FLAGS=--record`) of commit a6bc00b from a clean
 checkout, which ended SIGNOFF PASS with every own check passing, under the
-ECO1 sign-off configuration (signoff/biskra_cpe_eco1.toml). Figures that
+ECO1 sign-off configuration (signoff/biskra_cpe_eco1.toml). The release run
+027 of commit e078249 repeated every one of them. Figures that
 rest on the macros' typical-only timing or on their assumed 3 mW each are
 estimates.
 
@@ -57,7 +58,10 @@ estimates.
 Both releases are signed off. Release 1.0 ended SIGNOFF PASS in its release
 run 021. Release 1.1 ended SIGNOFF PASS in run 026, the whole ECO1 sign-off
 with `--record` from a clean checkout, with the frozen check comparing the
-ECO layout with the rebuilt 1.0 layout. Every own check passed in both runs
+ECO layout with the rebuilt 1.0 layout, and again in its release run 027
+(`make signoff-eco1 SIGNOFF_FLAGS=--release` in a fresh clone of commit
+e078249), whose record check found every figure of run 026. Every own check
+passed in all three runs
 (scan flush, four-state reset with the neighbours' inputs unknown and then
 random, floorplan, Vt share, clock trees, IR map, timing models, scan
 patterns and diagnosis). signoff/pending is empty, and CI (`make ci`)
@@ -115,8 +119,8 @@ fast). Every other view is unchanged.
 
 | View | Bytes | SHA-256 |
 |---|---|---|
-| biskra_cpe_slow.lib (SS, committed in views/) | 2,226,483 | 4f982811d447cc3b485465fae5527795d2684f23b036757cd4737e0f82aade40 |
-| biskra_cpe_fast.lib (FF, committed in views/) | 2,236,746 | 07a608a579b8ac33a21dc184e75236c01e23a7b91a184e47bddc87cd0ce091a0 |
+| biskra_cpe_slow.lib (SS, as released) | 2,226,483 | 4f982811d447cc3b485465fae5527795d2684f23b036757cd4737e0f82aade40 |
+| biskra_cpe_fast.lib (FF, as released) | 2,236,746 | 07a608a579b8ac33a21dc184e75236c01e23a7b91a184e47bddc87cd0ce091a0 |
 | biskra_cpe.lef (committed in views/) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
 | biskra_cpe_func.sdc (committed in views/) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
 | biskra_cpe_shift.sdc (committed in views/) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
@@ -131,7 +135,7 @@ estimated and what stays open is listed under Status.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO1: a write to IRQ_STATUS with bit 1 set
+Release 1.1 is commit e078249, tagged `v1.1`. It is release 1.0 with ECO1: a write to IRQ_STATUS with bit 1 set
 clears CREDIT_ERROR, so software can acknowledge a credit overflow without
 resetting the core domain (doc/interface.rst, IRQ_STATUS). The change was
 made as a block gets it after tape-out, in metal only on the 1.0 layout.
@@ -141,7 +145,11 @@ logic by comparing the patched RTL's netlist with 1.0's, puts it on spare
 cells and reroutes only the changed nets (doc/spec.rst, section ECO1). The
 whole ECO1 run 026 with `--record` from a clean checkout of commit a6bc00b
 ended SIGNOFF PASS, with frozen passing 11 of 11 items against the rebuilt
-1.0 layout (runs/026_eco1_signoff_pass.rst).
+1.0 layout (runs/026_eco1_signoff_pass.rst). The release run 027 ran `make
+signoff-eco1 SIGNOFF_FLAGS=--release` in a fresh clone of e078249 with an
+empty build folder, beside the locked limits, and ended SIGNOFF PASS with
+31 checks passed and every figure equal to run 026's
+(runs/027_release_1_1.rst).
 
 | Figure | 1.0 (run 021) | 1.1 (run 026) |
 |---|---|---|
@@ -165,7 +173,8 @@ marks them and the changed nets, and doc/eco1/ir_map.png is the IR map of
 the ECO layout.
 
 The views of release 1.1, built by `make eco1-views` into
-`build/eco1/views/biskra_cpe/` (bytes and SHA-256 from run 026):
+`build/eco1/views/biskra_cpe/` (bytes and SHA-256 from run 027, the same
+as run 026's but for the GDS):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
@@ -174,7 +183,7 @@ The views of release 1.1, built by `make eco1-views` into
 | biskra_cpe.lef (the one of 1.0, in views/) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
 | biskra_cpe_func.sdc (committed in views/eco1/) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
 | biskra_cpe_shift.sdc (committed in views/eco1/) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
-| biskra_cpe.gds | 142,255,946 | 0da260d1d15419d6285fc8a3fa674918e50661c6ba529f28e5eaa184b53fb450 |
+| biskra_cpe.gds | 142,255,946 | d9486ae2f40f70ccf14adffc64eee6302167bb2a792c5addef677f611f4e9eab |
 | biskra_cpe.v (netlist with scan) | 15,535,584 | 10857d0f92a83c5fdc8a58df7b33b64425e024f1d92d5b68d171823818d60ae2 |
 | biskra_cpe_slow.spef and biskra_cpe_fast.spef | 118,000,757 each | 1ed4a225c9d7eba5131c3c475191488eaaaa9589399e6edb68188a165ec8a758 |
 
