@@ -60,12 +60,13 @@ run 021. Release 1.1 ended SIGNOFF PASS in run 026, the whole ECO1 sign-off
 with `--record` from a clean checkout, with the frozen check comparing the
 ECO layout with the rebuilt 1.0 layout, and again in its release run 027
 (`make signoff-eco1 SIGNOFF_FLAGS=--release` in a fresh clone of commit
-e078249), whose record check found every figure of run 026. Every own check
-passed in all three runs
-(scan flush, four-state reset with the neighbours' inputs unknown and then
-random, floorplan, Vt share, clock trees, IR map, timing models, scan
-patterns and diagnosis). signoff/pending is empty, and CI (`make ci`)
-passes.
+e078249), whose record check found every figure of run 026. Run 028
+repeated the whole 1.0 sign-off with `--release` on the rebuilt 1.0 layout,
+after the 1.0 timing models had been rebuilt, and it ended SIGNOFF PASS with
+every figure of run 021. Every own check passed in all four runs (scan
+flush, four-state reset with the neighbours' inputs unknown and then random,
+floorplan, Vt share, clock trees, IR map, timing models, scan patterns and
+diagnosis). signoff/pending is empty, and CI (`make ci`) passes.
 
 Closed since release 1.0: ECO1 itself (RTL and bench patches, the metal-only
 stage on the 1.0 layout, its sign-off with a frozen table), the timing
@@ -89,15 +90,10 @@ Open or weak, each with its reason:
   (doc/spec.rst, section ECO1).
 * DRC ran on 65 of the die's 325 windows of 10 um, as the sign-off samples a
   block of this size. Markers in 13 rules that stock blocks break too are not
-  judged.
+  judged. Two more draws of 65 windows on the ECO layout (seeds 1 and 2,
+  beside run 028) also passed, but no run has checked every window.
 * The macros have typical timing only (10% derate) and count 3 mW each, so
   power, IR drop and paths through them are estimates.
-* The 1.0 sign-off was not run again as a whole after the 1.0 timing models
-  were rebuilt. Its layout is unchanged: runs 023 to 026 rebuilt it as the
-  ECO's start, with a netlist equal byte for byte to the 1.0 release view,
-  and the 1.0 configuration's lock and rebuilt checks passed on the rebuilt
-  views (8 of 8, in a working build before run 026). Its other figures are
-  those of run 021.
 * The chip-side gaps that doc/integration.rst lists under Open items (no
   current for each bump, no halo, no TT or shift models, flush patterns only).
 
@@ -106,7 +102,9 @@ Open or weak, each with its reason:
 Release 1.0 is commit 28340ac, tagged `v1.0`. The release run 021 ran
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it with an empty
 build folder, beside the project's locked limits, and ended SIGNOFF PASS
-(runs/021_release.rst). Its figures are those of the table above.
+(runs/021_release.rst). Its figures are those of the table above. Run 028
+repeated the whole 1.0 sign-off with `--release` from commit e078249 and
+found the same figures (runs/028_release_1_0_again.rst).
 
 The views of the release, built by `make views` into
 `build/views/biskra_cpe/` (bytes and SHA-256 from run 021). After the
