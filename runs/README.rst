@@ -3,7 +3,9 @@ Layout runs
 
 One row per run of the layout flow or of the whole sign-off. Slacks are the
 worst over both corners. runs/signoff.csv holds the figures of the last
-recorded sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
+recorded sign-off run of each design, written with ``SIGNOFF_FLAGS=--record``
+by ``make signoff`` (``biskra_cpe``, run 020) and ``make signoff-eco1``
+(``biskra_cpe_eco1``, run 026).
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
