@@ -547,9 +547,10 @@ Run 020 passed every check, so the items below are limits of the sign-off
 rather than failures.
 
 * Mutant 103 of the sign-off mutant list (an inverted term in the scatter
-  window's ``blocked`` flag) is equivalent by analysis, but its formal proof
-  is undecided, so it stays open (Biskra-CPE verification notes, section
-  Surviving mutants).
+  window's ``blocked`` flag) survives the testbench. An inductive invariant
+  proves it equivalent for the window with the allocator's guarantees and
+  open clock gates, but not with the allocator's RTL or the gated clocks
+  (Biskra-CPE verification notes, section Surviving mutants).
 * DRC ran on 65 of the 325 windows of 10 um, and 96,997 markers in 13 rules
   that stock blocks break too were left unjudged (run 020).
 * The macros' timing views are typical only, so every path through a macro

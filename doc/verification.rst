@@ -61,9 +61,9 @@ the build folder, never to ``rtl/``.
        only with 16 or fewer pending, and a cycle with a pending row picks at
        least one (the oldest row of a bank is never blocked), so the sum stays
        at 23 or below.
-     - not killed, equivalent by the analysis, but neither of two formal
-       proofs is complete, so the mutant stays open
-     - ``tests/survivors/kill.py 103`` (equal traces), and the two proof
+     - not killed, equivalent by the analysis, and proved equivalent by the
+       third formal attempt within a model of the window alone
+     - ``tests/survivors/kill.py 103`` (equal traces), and the three proof
        attempts below
 
 The case that kills mutant 4 (``record_overwrite`` in
@@ -123,7 +123,7 @@ window and the allocator because each of their gated registers keeps its
 value by its own code when its gate is closed (read for every gated register
 of both files).
 
-The claim is not proved, so mutant 103 stays open. The runs, all on the RTL:
+The first attempt did not prove the claim. The runs, all on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +260,7 @@ are never pending and that entry 23 stays empty, but only as long as the count
 holds, and the count is undecided. The count is plain bookkeeping (each pick
 takes one row out and each lane of a taken group puts one in), yet the solvers
 do not close the counting of rows across entries, lanes and banks in the time
-given. So the second attempt is undecided too, and mutant 103 stays open.
-Splitting the count into smaller lemmas, as the tree does for the oldest row,
-is the next thing to try.
+given. So the second attempt is undecided too.
 
 The script fails on bad inputs. With mutant 103 applied (``--mutant 103
 --only oldest``), the lemma "the oldest row is picked" fails in 73 s, since
@@ -271,6 +269,167 @@ can block. With the room limit raised from 16 to 17 pending (``--change``,
 ``--only part_room part_claim --depth 6``), the room part fails with a
 counterexample from reset at step 5 of the trace (step 0 holds the reset), in
 32 s, and the script ends with exit 1.
+
+Third attempt: the count by parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third attempt keeps the invariant of the second one and proves its count
+part by smaller lemmas, as the knockout tree does for the oldest row. The
+checks in ``tests/proofs/window_invariant.sv`` now carry chains of partial
+counts next to the window. A chain runs along the 24 entries and then along
+the 8 lanes, and each step adds one entry or one lane. Every step is then a
+small lemma about that one entry or lane, and the count part only has to add
+up the ends of the chains.
+
+The chains, with their value after step s (entries below s, or lanes below
+s - 24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Chain
+     - Value
+   * - ``free_now``
+     - free entries below s, added up as the window adds them for the load
+       rank (three ``count8`` sums of eight entries)
+   * - ``free_next``
+     - the same for ``valid_next``, the entry valids of the next cycle
+   * - ``kept``
+     - rows of the group in S1 loaded into entries below s and not picked in
+       the same cycle
+   * - ``banks_taken``, ``picked``
+     - banks picked so far and the number of picks so far, first by the
+       entries and then by the lanes
+   * - ``lanes_below``, ``lanes_kept``, ``lanes_picked``
+     - valid lanes, valid lanes not picked, and picked lanes below a lane
+
+After every entry step the picked entries so far have distinct banks (the
+count of ``banks_taken`` equals ``picked``), and each of those banks has a
+stored row. The rows kept so far are the valid lanes not picked below the
+number of free entries so far (at most 8), and ``free_next + kept`` equals
+``free_now + picked``. The last holds entry by entry, since a picked entry
+frees its place and a loaded row that is not picked takes one. After every
+lane step the picked lanes so far add banks not yet taken, and
+``lanes_kept + lanes_picked`` equals ``lanes_below``. An entry step needs
+only the blocking terms between its entry and the lower ones, the load rank
+of the entry and its own update, and a lane step only the blocking of its
+lane, so no step has to count across the window.
+
+The lemmas are the steps themselves, each for every register state (no reset,
+one cycle):
+
+* count0 to count31: step s + 1 holds if step s does. count0 also checks step
+  0, where every chain is empty. count31 also checks that the banks taken
+  after the last lane equal ``pick_valid``, the banks that the steering
+  reports.
+* count_form: 24 less ``free_now`` after step 24 equals ``$countones(valid)``,
+  and ``lanes_below`` after lane 8 equals ``$countones(incoming_valid)``.
+
+The count part is now written with the chain ends (24 less the free entries,
+plus the valid lanes). Query count_form shows that this is the statement of
+the second attempt.
+
+Because step 0 holds and every step follows from the one before, in every
+register state, all steps hold in every state, and they are assumed in every
+cycle of the induction for the count, lanes, room, bound and claim parts.
+The order part is proved without them, because it does not need them. With
+them its PDR run took 682 s in an earlier full run, which also ended with exit
+0, against 222 s without them in the run below. The machine was shared with
+other jobs, so the two times are only a rough guide.
+
+With the chain ends the count step is only a sum. Take 10 stored rows and a
+group of 3 lanes in S1, with 4 entries and 1 lane picked and a group of 5
+rows taken, so the count goes from 13 to 13 - 5 + 5 = 13. The ends give
+``picked`` = 5 after the last lane and 4 after the last entry. Two lanes are
+loaded and kept, so 10 - 4 + 2 = 8 rows are stored next, and 8 plus the 5
+lanes of the new group is 13 again. The lanes rest on the other parts. The
+valid lanes are a run from lane 0, and with never more than 23 pending they
+are fewer than the free entries, so every valid lane is loaded and
+``kept`` after entry 24 equals ``lanes_kept`` after lane 8.
+
+Results on the RTL, from the run of ``tests/proofs/window_invariant.py
+--timeout 900 --jobs 3`` with one thread per query. The run took 465 s and
+ended with exit 0 and ``PASS the RTL: entry 23 stays empty from reset on,
+for every input``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Query
+     - Result
+     - Time, with the model written
+   * - tree1 to tree5, oldest
+     - proved
+     - 58 to 66 s each
+   * - count0 to count31
+     - proved
+     - 10 to 12 s each
+   * - count_form
+     - proved
+     - 9 s
+   * - order (PDR)
+     - proved
+     - 222 s
+   * - count (k-induction, 1 step)
+     - proved
+     - 44 s
+   * - lanes, room, bound, claim (k-induction, 1 step)
+     - proved
+     - 24 to 28 s each
+
+Every lemma and all six parts are proved, so entry 23 stays empty from reset
+on, for every input of the window with the allocator's guarantees. Mutant 103
+changes only the pick of entry 23, which is never valid, so the mutant and the
+RTL stay in the same state in every cycle and mutant 103 is equivalent within
+this model. The model is the window alone, with open gates and the guarantees
+of the allocator as the first attempt states them. The allocator's RTL
+(``--whole-scatter`` of the first attempt) and the gated clocks were not run
+with this invariant.
+
+While the chains were written, all 32 steps in one query had no answer after
+600 s (stopped), while a single step was proved in about a second once its
+model was written. That is why every step has its own query.
+
+The script fails on bad inputs. Each run below used the files of the run
+above and ended with exit 1, and step 0 of a trace holds the reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Input and queries
+     - Result
+     - Time
+   * - mutant 103 (``--mutant 103 --only count0 ... count31``)
+     - count23 fails, the other 31 steps are proved
+     - 8 s for count23
+   * - count update off by one for every taken group (``--change``,
+       ``group_rows`` plus 1, ``--only part_count --depth 4``)
+     - the count part fails from reset at step 3 of the trace
+     - 21 s
+   * - mutant 103 (``--mutant 103 --only oldest``)
+     - oldest fails
+     - 53 s
+   * - room limit 17 pending (``--change``, ``--only part_room part_claim
+       --depth 6``)
+     - the room part fails from reset at step 5, the claim part is
+       proved
+     - 28 s
+
+With mutant 103, step 23 fails because a free register state can hold rows of
+one bank in entries 15 and 23, and the mutant then picks both, so the picked
+banks no longer count the picks. Like the lemma "the oldest row is picked",
+the step is stated for every register state, where entry 23 can be filled.
+With the count off by one the window takes a group after the reset and the
+count part fails in the cycle after. The script ends with exit 2 when a tool
+is missing. With ``yosys-smtbmc``, ``sby``, ``yices-smt2`` and ``yosys-abc``
+left off the path (``--only count0``) it reported ``FAIL yosys-smtbmc, sby,
+yices-smt2, yosys-abc not found``. It also ends with exit 2 on a time-out.
+The order part with ``--timeout 30`` (``--only part_order``) was reported
+``undecided in 30 s, no answer after 30 s``. A query that ends without a
+verdict is undecided too, which was read in the script and not run.
 
 The equivalence checker was not used for mutant 103. Its settled mode starts
 from any register state, and from a state with entry 23 filled the mutant does
@@ -598,5 +757,5 @@ Rerunning the checks
 
 On the RTL of run 017 the case for mutant 103 ends with exit 1, because it
 does not kill that mutant, and the window proof with exit 2, because its
-second stage is undecided. The invariant script ends with exit 2 on the
-frozen RTL, because its count part is undecided.
+second stage is undecided. The invariant script ends with exit 0 on the
+frozen RTL, since the third attempt proves every query.

@@ -44,11 +44,11 @@ def run(command, folder, log_path, timeout):
 # Lemma queries
 # Each holds for every register state, so the state is left free (no reset,
 # no initial values) and one step is checked.
-def lemma(name, define, sources, top, out, timeout):
+def lemma(name, defines, sources, top, out, timeout):
     folder = os.path.join(out, name)
     os.makedirs(folder)
     with open(os.path.join(folder, "model.ys"), "w") as stream:
-        stream.write(f"read_slang --top {top} -D {define} {' '.join(sources)}\n"
+        stream.write(f"read_slang --top {top} {' '.join('-D ' + define for define in defines)} {' '.join(sources)}\n"
                      f"prep -top {top}\nflatten\nasync2sync\ndffunmap\nopt_clean\n"
                      "write_smt2 -wires model.smt2\n")
     start = time.time()
@@ -71,9 +71,14 @@ def lemma(name, define, sources, top, out, timeout):
     return name, "undecided", f"no verdict (exit {status}), log {log_path}", elapsed
 
 
+# The count chains have one step per entry and one per lane. Step 0 also
+# checks the start of the chains and the last step the steering of the picks.
+COUNT_STEPS = 24 + 8
+
+
 # Induction
 # One part of the invariant from reset on, with the other parts holding in the
-# cycle before and the lemma in every cycle.
+# cycle before and the lemmas in every cycle.
 PARTS = ["order", "count", "lanes", "room", "bound", "claim"]
 
 
@@ -119,9 +124,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each query")
     parser.add_argument("--jobs", type=int, default=4, help="queries run side by side, one thread each")
     parser.add_argument("--only", nargs="+", metavar="QUERY",
-                        help="run these queries alone (tree1 to tree5, oldest, part_order, part_count, "
-                             "part_lanes, part_room, part_bound, part_claim), which can fail but never pass")
+                        help="run these queries alone (tree1 to tree5, oldest, count0 to count31, count_form, "
+                             "part_order, part_count, part_lanes, part_room, part_bound, part_claim), which "
+                             "can fail but never pass")
     args = parser.parse_args()
+
+    missing = [tool for tool in ("yosys", "yosys-smtbmc", "sby", "yices-smt2", "yosys-abc") if not shutil.which(tool)]
+    if missing:
+        fail(f"{', '.join(missing)} not found")
 
     out = os.path.abspath(args.out)
     shutil.rmtree(out, ignore_errors=True)
@@ -166,8 +176,11 @@ def main():
         what += " with a change"
 
     # Exit 0 proved, 1 a counterexample, 2 undecided.
-    queries = [(f"tree{level}", lemma, (f"TREE_LEVEL={level}",)) for level in range(1, 6)]
-    queries.append(("oldest", lemma, ("OLDEST_PICKED",)))
+    queries = [(f"tree{level}", lemma, ([f"TREE_LEVEL={level}"],)) for level in range(1, 6)]
+    queries.append(("oldest", lemma, (["OLDEST_PICKED"],)))
+    for step in range(COUNT_STEPS):
+        queries.append((f"count{step}", lemma, ([f"COUNT_FIRST={step}", f"COUNT_LAST={step + 1}"],)))
+    queries.append(("count_form", lemma, (["COUNT_FORM"],)))
     for part, name in enumerate(PARTS):
         engine = args.order_engine if name == "order" else args.engine
         queries.append((f"part_{name}", induction, (part, engine)))

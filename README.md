@@ -50,7 +50,7 @@ estimates.
 | DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | sign-off |
 | Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | sign-off |
 | Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20 (103 survives); 29 of 29 of the new logic | sign-off; eco/eco1/mutants |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20 (103 survives, proved equivalent); 29 of 29 of the new logic | sign-off; eco/eco1/mutants |
 | Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | sign-off |
 
 ## Status
@@ -73,15 +73,18 @@ stage on the 1.0 layout, its sign-off with a frozen table), the timing
 models' header arrival and derates (both releases' models are now measured
 as the sign-off measures, and the 1.0 models were rebuilt from the
 unchanged database), and the PUSH adder check, which now finds its gate by
-query and runs on the ECO netlist too.
+query and runs on the ECO netlist too, and the proof that mutant 103 is
+equivalent, whose occupancy count is now proved step by step.
 
 Open or weak, each with its reason:
 
-* Mutant 103 (an inverted term in the scheduling window's pick) survives. It
-  is equivalent by analysis, since entry 23 of the window can never be
-  filled, but neither formal attempt decided it: the two-stage proof's
-  second stage and the inductive invariant's occupancy count both stay
-  undecided (doc/verification.rst).
+* Mutant 103 (an inverted term in the scheduling window's pick) survives the
+  testbench, and the sign-off counts it as not caught. It changes only the
+  pick of entry 23, and an inductive invariant proves that entry 23 stays
+  empty from reset on, so the mutant is equivalent. The proof covers the
+  window alone, with the allocator replaced by its guarantees and every
+  clock gate open. The allocator's RTL and the gated clocks were not run
+  with it (doc/verification.rst, Third attempt).
 * Mutant 13 of the ECO1 mutants (the toggle without its reset) is caught only
   in four-state simulation. In two states no legal input tells it apart.
 * The four flops of ECO1 stay off the scan chains, so in capture the clear
