@@ -136,9 +136,10 @@ estimated and what stays open is listed under Status.
 
 ## Release 1.1
 
-Release 1.1 is commit e078249, tagged `v1.1`. It is release 1.0 with ECO1: a write to IRQ_STATUS with bit 1 set
-clears CREDIT_ERROR, so software can acknowledge a credit overflow without
-resetting the core domain (doc/interface.rst, IRQ_STATUS). The change was
+Release 1.1 is commit e078249, tagged `v1.1`. It is release 1.0 with
+ECO1: a write to IRQ_STATUS with bit 1 set clears CREDIT_ERROR, so software
+can acknowledge a credit overflow without resetting the core domain
+(doc/interface.rst, IRQ_STATUS). The change was
 made as a block gets it after tape-out, in metal only on the 1.0 layout.
 rtl/ and the flow stay those of 1.0, the RTL and bench changes are patches
 in eco/eco1/, and `make eco1` rebuilds the 1.0 database, finds the changed
