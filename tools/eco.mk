@@ -1,4 +1,4 @@
-# Tools of the ECO stages, kept apart from tools.mk so that the 1.0 stages,
+# Tools of the ECO stages, kept apart from tools.mk so that the layout stages,
 # which depend on that file, are not redone for them
 
 # ECO patch logic onto the spare cells' kinds: gatesyn, run as a script
