@@ -1,8 +1,9 @@
 # Biskra-CPE functional mode
 
-set core_period 943
-set apb_period 10000
 set here [file dirname [info script]]
+source [file join $here periods.sdc]
+set core_period $core_functional_period
+set apb_period 10000
 source [file join $here clocks.sdc]
 
 # scan_en is low in functional operation

@@ -1,8 +1,9 @@
 # Biskra-CPE scan shift mode
 
+set here [file dirname [info script]]
+source [file join $here periods.sdc]
 set core_period 10000
 set apb_period 10000
-set here [file dirname [info script]]
 source [file join $here clocks.sdc]
 
 # scan_en selects the chains and holds every clock gate open

@@ -35,6 +35,7 @@ module apb_regs
   output logic        done_ready,
 
   input  logic        credit_error,
+  output logic        credit_clear_toggle,
   output logic        gate_open
 );
 
@@ -264,6 +265,20 @@ module apb_regs
       done_irq_enable <= written[0];
       error_irq_enable <= written[1];
       gate_open <= written[8];
+    end
+  end
+
+  // CREDIT_ERROR write one to clear, sent to the core domain as a toggle.
+  // The strobe and write data are decoded directly, because the merged value
+  // takes the read value where the strobe is low.
+  logic credit_clear;
+  assign credit_clear = write_access & (word_address == ADDR_IRQ_STATUS) & apb_pstrb[0] & apb_pwdata[1];
+
+  always_ff @(posedge access_clk) begin
+    if (reset) begin
+      credit_clear_toggle <= 1'b0;
+    end else if (credit_clear) begin
+      credit_clear_toggle <= !credit_clear_toggle;
     end
   end
 

@@ -114,6 +114,7 @@ module biskra_cpe
   logic gate_open;
   logic credit_error;
   logic credit_error_apb;
+  logic credit_clear_toggle;
 
   sync_bit u_gate_open_sync (
     .clk (clk),
@@ -159,6 +160,7 @@ module biskra_cpe
     .done_completion (done_completion),
     .done_ready      (done_ready),
     .credit_error    (credit_error_apb),
+    .credit_clear_toggle (credit_clear_toggle),
     .gate_open       (gate_open_apb)
   );
 
@@ -613,7 +615,9 @@ module biskra_cpe
     .credit_core   (credit_core),
     .credit_column (credit_column),
     .credit_ready  (credit_ready),
-    .credit_error  (credit_error)
+    .credit_error  (credit_error),
+    .credit_clear_toggle (credit_clear_toggle),
+    .apb_reset_seen (apb_reset_in_core)
   );
 
 endmodule

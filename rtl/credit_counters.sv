@@ -13,6 +13,8 @@ module credit_counters (
   input  logic [1:0]   credit_column,
   output logic         credit_ready,
   output logic         credit_error,
+  input  logic         clear_toggle,
+  input  logic         apb_reset_seen,
 
   input  logic         take_valid,
   input  logic [4:0]   take_core,
@@ -52,13 +54,33 @@ module credit_counters (
       counted_column <= credit_column;
     end
 
+  // CREDIT_ERROR clear from the APB domain
+  // The toggle is synchronized on the port clock, which runs in every
+  // functional cycle. The edge register has no reset, and the pulse is held
+  // off while the APB reset is seen here, because the toggle's own reset
+  // would look like a clear.
+  logic clear_toggle_core;
+  logic clear_toggle_seen;
+  logic clear;
+
+  sync_bit u_clear_sync (
+    .clk (port_clock),
+    .d   (clear_toggle),
+    .q   (clear_toggle_core)
+  );
+
+  always_ff @(posedge port_clock)
+    clear_toggle_seen <= clear_toggle_core;
+
+  assign clear = (clear_toggle_core != clear_toggle_seen) & !apb_reset_seen;
+
   // ready rises once the counters have seen the reset
   logic status_clock;
   logic [31:0] overflow;
 
   clock_gate u_status_gate (
     .clk_in      (clk),
-    .enable      (~credit_ready | (|overflow)),
+    .enable      (~credit_ready | (|overflow) | clear),
     .force_on    (force_on),
     .scan_enable (scan_en),
     .clk_out     (status_clock)
@@ -72,6 +94,8 @@ module credit_counters (
       credit_ready <= 1'b1;
       if (|overflow)
         credit_error <= 1'b1;
+      else if (clear)
+        credit_error <= 1'b0;
     end
 
   // counters, gated per core

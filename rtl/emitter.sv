@@ -39,7 +39,9 @@ module emitter (
   input  logic [4:0]      credit_core,
   input  logic [1:0]      credit_column,
   output logic            credit_ready,
-  output logic            credit_error
+  output logic            credit_error,
+  input  logic            credit_clear_toggle,
+  input  logic            apb_reset_seen
 );
 
   localparam int PARTITIONS = 32;
@@ -100,6 +102,8 @@ module emitter (
     .credit_column  (credit_column),
     .credit_ready   (credit_ready),
     .credit_error   (credit_error),
+    .clear_toggle   (credit_clear_toggle),
+    .apb_reset_seen (apb_reset_seen),
     .take_valid     (pick_valid),
     .take_core      (pick_core),
     .take_column    (pick_column),

@@ -32,8 +32,8 @@ step model python3 -m pytest -q tests/test_model.py tests/scan/test_chain_diagno
 # testbench, coverage and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# the ECO1 testbench on the patched copies of the RTL and bench
-step eco1_function bash -c "make eco1-sources && signoff run signoff/biskra_cpe_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1"
+# the mutants of the CREDIT_ERROR clear against the testbench
+step credit_clear_mutants tests/credit_clear/mutants/run.sh
 
 # four-state reset simulation of the RTL
 step reset_x tools/reset_x.sh --seed 1

@@ -1,4 +1,5 @@
-# Biskra-CPE sign-off limits, from the specification
+# Biskra-CPE sign-off limits, from the specification: release 2.0, the 1.15 GHz
+# grade, in the outline and pins of release 1.0
 
 kind = "block"
 kit = "asap7"
@@ -32,10 +33,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# 1.15 GHz grade; the port budgets below are the neighbours' delays and stay in ns
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -79,8 +81,8 @@ min = 5.0
 figure = "bench_max_key_latency_cycles"
 max = 9
 
-# outline at the RTL freeze: 2:1 at 50% starting utilization gives a die of
-# 241.92 x 120.96 um (29,263 um2) for the frozen netlist; held within 1%
+# outline of release 1.0, kept so that the block drops into the same place: 2:1
+# at 50% starting utilization gave 241.92 x 120.96 um (29,263 um2); held within 1%
 [[goal]]
 figure = "die_area_um2"
 min = 28970

@@ -138,6 +138,11 @@ scheme = "synchroniser"
 from = ["u_emitter.u_credits.credit_error*"]
 reason = "CREDIT_ERROR, a sticky level, through two flops into the APB domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.credit_clear_toggle*"]
+reason = "the CREDIT_ERROR clear, a toggle of the APB domain, through two flops into the core domain, where an edge register makes one pulse per toggle"
+
 # Committed views, copied by make copies
 [[rebuilt]]
 committed = "signoff/power_sources.toml"

@@ -58,15 +58,21 @@ module biskra_cpe_tb;
   // clocks
   real period_ns = 0.943;
 
+  // clk_hold stops the core clock low after its next falling edge
   initial begin
     real high;
     real low;
     void'($value$plusargs("period_ns=%f", period_ns));
+    bus.clk_period = period_ns;
     high = real'(longint'(period_ns * 500.0)) / 1000.0;
     low = period_ns - high;
     forever begin
-      #(low) bus.clk = 1'b1;
+      #(low);
+      bus.clk_edge_time = $realtime;
+      bus.clk = 1'b1;
       #(high) bus.clk = 1'b0;
+      if (bus.clk_hold)
+        wait (!bus.clk_hold);
     end
   end
 
@@ -270,9 +276,10 @@ module biskra_cpe_tb;
       bus.apb_penable = 1'b0;
       bus.apb_pwrite = bus.request_write;
       bus.apb_paddr = bus.request_address;
-      bus.apb_pwdata = bus.request_write ? bus.request_wdata : 32'h0;
-      bus.apb_pstrb = bus.request_write ? bus.request_strobe : 4'h0;
+      bus.apb_pwdata = bus.request_wdata;
+      bus.apb_pstrb = bus.request_strobe;
       @(posedge bus.pclk);
+      bus.setup_edge_time = $realtime;
       #1ns;
       bus.apb_penable = 1'b1;
       waits = 0;

@@ -10,6 +10,9 @@ interface biskra_tb_if;
   logic         presetn = 1'b0;
   realtime      pclk_edge_time = -1.0;
   longint       cycle = 0;
+  bit           clk_hold = 0;
+  real          clk_period = 0.943;
+  realtime      clk_edge_time = -1.0;
 
   // test
   logic         scan_en = 1'b0;
@@ -66,5 +69,6 @@ interface biskra_tb_if;
   bit           request_at_once = 0;
   logic [31:0]  response_data = '0;
   logic         response_error = 1'b0;
+  realtime      setup_edge_time = -1.0;
 
 endinterface

@@ -244,6 +244,7 @@ package biskra_tb_pkg;
     int              drain_percent = 100;
     int              credit_queue [$];
     int              credits_dropped = 0;
+    realtime         dropped_ns = -1.0;
     young_t          young [$];
     int              line_ready_mode = ALWAYS;
     int              line_ready_percent = 50;
@@ -619,6 +620,7 @@ package biskra_tb_pkg;
       int ring = credit_queue.pop_front();
       if (ring_credit[ring] >= CREDIT_LIMIT) begin
         credits_dropped++;
+        dropped_ns = $realtime;
       end else begin
         ring_credit[ring]++;
         young.push_back('{cycle, ring});

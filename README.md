@@ -6,8 +6,20 @@ reads a bit-packed key column over a 256-bit AXI4 read port, derives a 5-bit
 core ID for every row (a radix field or CRC-32C), and steers each row, and the
 rows of up to three payload columns, into 256-bit lines on a valid/ready
 stream toward each core's ring buffer, under per-ring credits. It takes eight
-rows a cycle at 1.06 GHz in ASAP7, with ten SRAM macros, and is implemented
-flat as the block `biskra_cpe`. The chip carries four of them.
+rows a cycle, with ten SRAM macros in ASAP7, and is implemented flat as the
+block `biskra_cpe`. The chip carries four of them. Releases 1.0 and 1.1 run
+the core clock at 1.06 GHz (943 ps). The head of this tree is release 2.0,
+the 1.15 GHz grade (869 ps), which keeps the pins, outline, power grid and
+bumps of 1.0 and is laid out again along the data flow.
+
+## Release 2.0 (in progress)
+
+The RTL of release 1.1 is folded into rtl/ (CREDIT_ERROR is write one to
+clear) and the testbench of 1.1 is tb/. The constraints set the core period
+once (constraints/periods.sdc), and the crossing bound follows it. What is
+not met yet at 869 ps stands in tb/pending with its figure. The sections on
+releases 1.0 and 1.1 below describe those releases, which are rebuilt from
+their own commits (Building).
 
 ![Placed block, coloured by unit](doc/layout_units.png)
 
@@ -208,12 +220,11 @@ mutants, and the items that 1.0 already had.
 | doc/model.rst | the reference model and the rate estimate |
 | doc/pin_order.csv, doc/scan_chains.csv, doc/spare_cells.csv | pin order, chain map and spare cells, generated |
 | doc/ir_map.png | the power-virus IR map of both rails |
-| eco/eco1/ | the ECO1 patches of the RTL and testbench, its mutants and its verification notes |
+| tests/credit_clear/ | the cases and mutants of the CREDIT_ERROR clear (ECO1 of release 1.1, now in rtl/) |
 | doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
-| views/eco1/ | the timing models and interface SDCs of release 1.1 |
 | views/README.rst | the hand-off views and their check |
 | runs/README.rst | one row per layout and sign-off run, with records of the runs that decided something |
-| signoff/pending | open sign-off items (empty) |
+| tb/pending | open sign-off items |
 | tools/README.rst | the tools, their versions and which one runs each step |
 
 ## Building
@@ -227,18 +238,19 @@ sign-off run and the project's own checks, about 75 minutes). Stages are
 redone when the content of their inputs changes. The build folder is
 `build/`.
 
-Release 1.1 is built on top of that: `make eco1-sources` (the patched RTL,
-bench and design description under `build/eco1/src`), `eco1` (synthesis of
-the patched RTL, the patch onto spare cells and the metal-only layout
-stage, with its report in `build/eco1/layout/reports/eco1.rpt`),
-`eco1-views`, `eco1-copies`, `eco1-picture`, `check-views-eco1` and
-`signoff-eco1` (the whole ECO1 sign-off and every own check on the ECO
-layout, about 50 minutes from a clean checkout). rtl/, tb/ and the flow stay
-those of 1.0, so `make signoff` still signs off release 1.0.
+Releases 1.0 and 1.1 are rebuilt from their release commits, in a worktree
+placed away from this tree's locked limits of 2.0, each with its own sign-off
+target:
+
+    git worktree add /tmp/biskra-1.0 28340ac
+    cd /tmp/biskra-1.0 && make signoff SIGNOFF_FLAGS=--release
+
+    git worktree add /tmp/biskra-1.1 e078249
+    cd /tmp/biskra-1.1 && make signoff-eco1 SIGNOFF_FLAGS=--release
 
 The test command is `make ci` (about 15 minutes). It runs the reference
 model's and the chain diagnosis's tests, the testbench with coverage and
-mutants, the ECO1 testbench on the patched copies, the four-state reset
+mutants, the mutants of the CREDIT_ERROR clear, the four-state reset
 simulation with unknown and random inputs,
 synthesis and placement, the equivalence check of the placed netlist, the
 early sign-off of the placed block and the floorplan check, and ends with a
