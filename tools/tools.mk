@@ -6,7 +6,7 @@ THREADS := 8
 GATESYN := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(GATESYN) $(SYNTH_SCRIPT)
-SYNTH_KEEP := apb_regs async_fifo descriptor_unit axi_read unpacker partition scatter crossbar stage_bank emitter
+SYNTH_KEEP := apb_regs async_fifo descriptor_unit axi_read unpacker partition scatter scatter_alloc scatter_window crossbar stage_bank emitter line_table credit_counters line_output
 
 # Place and route: laypnr, with OpenROAD's command line
 LAYPNR := laypnr
