@@ -7,7 +7,11 @@ severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows C1 to C5 come from a second reading of the
 plan, and rows E1 and E2 from working the release 1.1 change (ECO1) through
 in the same way. That change makes CREDIT_ERROR write one to clear, in metal
-on the 1.0 layout.
+on the 1.0 layout. Rows G1 to G5 come from working release 2.0 through in
+the same way before its first layout. That release is the 1.15 GHz grade
+(869 ps) in the pins and outline of 1.0. The runs that cover G1 to G5 are
+still to come on the first 2.0 layout, and only the flop count of G2 has
+been made, on the 2.0 synthesis.
 
 Findings
 --------
@@ -221,3 +225,61 @@ Findings
      - the clock check on the ECO layout with the four used spares counted
        among the registers (run 026). No scan link is added,
        since the flops stay off the chains.
+   * - G1
+     - 1.0's bank row is 8 x 8.37 + 4 x 15.12 + 3 x 0.054 = 127.6 um long
+       from x = 113 um. A crossbar west of every bank needs every bank in R0
+       with its own 15.12 um channel, a row of 187.9 um that runs into the PV
+       pair at x = 96 to 144 um. In the mirrored pairs of 1.0 four banks
+       face their pins east, away from such a crossbar. Nothing fits between
+       the south strip and banks that stay under the bump row at y = 30 um.
+     - high
+     - The bank row and its channels stay as 1.0 built them, with the
+       channels fed from the north. The crossbar, line table, arbiter and
+       credit counters stand north of the row in the east half, and the line
+       output stage stays in the south strip along the line pins.
+     - the floorplan check of each unit's region (scripts/check_floorplan.py,
+       whose region check comes with flow/regions.tcl), and the routing
+       congestion and IR map of the first placement with a grid
+   * - G2
+     - The 56 scan ports stay for the drop-in. The APB domain's 1,022 flops
+       take 5 chains of 204 and 205, so chains within 5% cap the longest at
+       214 and the core domain's 51 chains at 10,914 flops, 105 above the
+       2.0 synthesis. A pick retimed to hold a line one cycle longer needs a
+       fifth output entry of about 275 flops, which puts the core chains at
+       218 and the spread at 6.4%.
+     - high
+     - The specification states the ceiling of each domain, and every
+       synthesis of changed RTL counts each domain's flops against it.
+     - the chain check (scripts/check_floorplan.py, chain lengths and
+       balance), and a count of each domain's flops at every synthesis (1,022
+       and 10,809 for the synthesis of commit e18ceed)
+   * - G3
+     - In the functional mode the scan ports are held to 400 ps in and
+       470 ps out. ``scan_out[35]``, the worst output of 1.1 at +64.9 ps
+       (run 026), runs from an unpacker flop to the north edge and comes to
+       about -9 ps at 869 ps.
+     - medium
+     - The scan ports are in the budgets at 869 ps, and each chain ends on a
+       flop placed beside its ``scan_out`` pin.
+     - the sign-off's port checks in the functional mode, with the
+       ``scan_*`` budgets in signoff/biskra_cpe.toml, and the output margins
+       of the timing models' check
+   * - G4
+     - ``line_ready`` enables the line output stage's clock gates and
+       ``m_axi_arready`` the AR gate. An enable must arrive before its gate's
+       clock, about 75 ps ahead of the leaves', so ``line_ready`` has about
+       366 ps less the gate's setup, not 441 ps, and its margin of +96.8 ps
+       at 943 ps (run 026) becomes about +23 ps.
+     - medium
+     - Both are budgeted as gate-enable paths with the gate's depth taken
+       off, and those gates stay next to the south pins.
+     - the sign-off's port and gating checks at SS
+   * - G5
+     - Both crossing directions were bounded by a literal 943 ps in both
+       modes, so at 869 ps a 900 ps path of a Gray pointer or queue word
+       would pass although it is longer than one core period.
+     - medium
+     - constraints/periods.sdc sets the functional core period once, and
+       constraints/crossings.sdc derives the bound from it in both modes.
+     - the sign-off's crossing and timing checks with the 869 ps
+       constraints

@@ -18,6 +18,10 @@ every size and margin in flow/settings.tcl, and run as stages (floorplan,
 placement, clock tree, routing, ECO, finish), each of which writes a database
 and a DEF to build/layout/.
 
+This document describes the layout of releases 1.0 and 1.1. Release 2.0
+keeps its die, pins, bank row, grid and bumps, and places the units again
+along the data flow, as the specification gives in its section Release 2.0.
+
 Die
 ---
 

@@ -483,8 +483,9 @@ What changes for the chip:
 View or item                     Change in 1.1
 ================================ ================================================================
 register map                     IRQ_STATUS bit 1 is write one to clear; no other register changes
-``biskra_cpe_slow.lib``,         rebuilt from the ECO database (views/eco1/); the header means are
-``biskra_cpe_fast.lib``          1.0's, and the arcs that change are listed below
+``biskra_cpe_slow.lib``,         rebuilt from the ECO database and committed in views/eco1/ at commit
+``biskra_cpe_fast.lib``          e078249; the header means are 1.0's, and the arcs that change are
+                                 listed below
 ``biskra_cpe.v``                 22 spare cells are connected, two 1.0 gates lose their output
                                  net, and four spare flops move to other clock leaves
 ``biskra_cpe.gds``               new wires on M2 to M7 for 49 nets; cells, places, fill, M8 and
@@ -516,9 +517,10 @@ abstract (the one of ECO1 equals 1.0's byte for byte), the interface SDCs,
 the power grid and its bump landings, the macro placement, the clock trees
 apart from the four moved flops, and the scan chains with their map and
 flush patterns. The chip's floorplan, grid and test program for 1.0 serve
-1.1 unchanged. ``make eco1-views`` writes the views of 1.1 into
-``build/eco1/views/biskra_cpe/`` with a manifest, and the README gives the
-size and SHA-256 of each from the release run.
+1.1 unchanged. Release 1.1 was built at commit e078249, whose ECO1 views
+target wrote the views of 1.1 with a manifest, and the README gives the size
+and SHA-256 of each from the release run 027. Those views are rebuilt from
+that commit (Biskra-CPE README, section Building).
 
 The four flops of ECO1 stay off the scan chains, so in capture the clear
 pulse, and with it ``credit_ready`` and ``credit_error``, are unknown unless

@@ -52,11 +52,11 @@ In run 020 the inverters always come in pairs, so chains 4, 5, 13, 22, 30, 39
 and 47, which have an odd length, are the inverting ones.
 
 Release 1.1 keeps these chains. The four spare flops that ECO1 uses stay off
-them, so the chain map traced in the ECO database equals this one but for
-its first line (doc/eco1/scan_chains.csv, held by the ECO1 sign-off), and
-the flush patterns and the diagnosis below serve both releases. The
-specification (section ECO1) states what the four flops leave unknown in
-capture.
+them, so the chain map traced in the ECO database equals this one but for its
+first line (doc/eco1/scan_chains.csv, which the ECO1 sign-off of commit
+e078249 held to the ECO database), and the flush patterns and the diagnosis
+below serve both releases. The specification (section ECO1) states what the
+four flops leave unknown in capture.
 
 Flush patterns
 --------------

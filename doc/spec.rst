@@ -14,8 +14,10 @@ The block is ``biskra_cpe``, implemented flat in ASAP7 at 1.06 GHz with ten
 SRAM macros. Ports and registers are tabled in the interface document
 (doc/interface.rst). This document gives the function, the pipeline, the
 clocking, the memories and the floorplan, with the budgets derived from the
-targets. It describes revision 1.1, a metal-only change of release 1.0 that the
-section ECO1 gives.
+targets. The sections up to ECO1 describe release 1.0 and revision 1.1, a
+metal-only change of 1.0 that the section ECO1 gives. Release 2.0, the
+1.15 GHz grade, keeps their function and pins, and the section Release 2.0
+gives what it changes.
 
 Operation
 ---------
@@ -537,6 +539,7 @@ Revision Base                             Change                                
 ======== ================================ ===================================== ======================
 1.0      commit 28340ac, tag ``v1.0``     first release                         run 021
 1.1      the layout of 1.0, metal only    ECO1, CREDIT_ERROR write one to clear run 026
+2.0      the RTL of 1.1, a new layout     1.15 GHz grade, core clock 869 ps     not yet signed off
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -549,20 +552,25 @@ descriptors and zeroes the credits. In 1.1 a write to IRQ_STATUS with bit 1
 set clears it, as the interface document gives under IRQ_STATUS and the
 interrupt.
 
-The RTL change is eco/eco1/rtl.patch. ``make eco1-sources`` applies it to
-copies under ``build/eco1/src``, so rtl/ stays that of 1.0 and still builds the
-layout that the ECO starts from. The APB bank decodes the clear from the write
-access, ``apb_pwdata[1]`` and ``apb_pstrb[0]`` and flips
-``u_apb.credit_clear_toggle`` on its access clock. In the credit counters the
-toggle passes through a two-flop synchronizer (``u_clear_sync``) and an edge
-register without reset (``clear_toggle_seen``), all on the credit port's
-clock. A difference between the two is the clear pulse, which is held off
-while ``apb_reset_in_core`` is asserted. The pulse joins the enable of
-``u_status_gate`` and clears ``credit_error`` at an edge without overflow. The
-emitter and the top only carry the two new signals. The port's clock gate
-(``u_emitter.u_credits.u_port_gate``) is opened by ``credit_ready`` and forced
-open by the core reset and GATE_OPEN, so it runs in every functional cycle. It
-skips only the first edge after the core reset, when the bit is still 0.
+Release 1.1 was built at commit e078249, where the RTL change was a patch
+that the build applied to copies of the sources, so that rtl/ stayed that of
+1.0 and still built the layout that the ECO started from. The change is now
+part of rtl/, its testbench cases and mutants are in tests/credit_clear/
+(README.rst there), and releases 1.0 and 1.1 are rebuilt from their release
+commits, 28340ac and e078249 (Biskra-CPE README, section Building).
+
+The APB bank decodes the clear from the write access, ``apb_pwdata[1]`` and
+``apb_pstrb[0]`` and flips ``u_apb.credit_clear_toggle`` on its access clock.
+In the credit counters the toggle passes through a two-flop synchronizer
+(``u_clear_sync``) and an edge register without reset (``clear_toggle_seen``),
+all on the credit port's clock. A difference between the two is the clear
+pulse, which is held off while ``apb_reset_in_core`` is asserted. The pulse
+joins the enable of ``u_status_gate`` and clears ``credit_error`` at an edge
+without overflow. The emitter and the top only carry the two new signals. The
+port's clock gate (``u_emitter.u_credits.u_port_gate``) is opened by
+``credit_ready`` and forced open by the core reset and GATE_OPEN, so it runs
+in every functional cycle. It skips only the first edge after the core reset,
+when the bit is still 0.
 
 The change is made in metal on the layout of 1.0. The base layers, every cell
 and its place, and M8 and M9 stay as they are, and the new logic takes spare
@@ -582,8 +590,8 @@ clear pulse                        group 006                  AOI21, OAI21
 ``u_status_gate`` enable           group 011                  NAND2
 ================================== ========================== ==========================================
 
-The report of the stage lists each cell with its place. 51 nets differ from
-1.0's (build/eco1/layout/reports/eco1_nets.rpt): 22 new ones, 24 rerouted for
+The report of the stage listed each cell with its place. 51 nets differ from
+1.0's (the stage's net report in run 026): 22 new ones, 24 rerouted for
 the patch, 3 that the router moved aside without a change of length, and the
 2 that drove ``credit_error``'s input and the gate's enable in 1.0. Those two
 1.0 gates lose their only load, so their outputs are left unconnected and
@@ -618,3 +626,160 @@ high, and holding it low keeps the APB domain in reset for that capture. The
 decode, the toggle and the synchronizer are observed by no chain, and the
 pulse can only be checked for being stuck high, so scan covers almost none of
 the ECO's own logic.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.15 GHz speed grade of the block, a new tape-out with the
+function of release 1.1. It keeps the pins, their order, the outline
+(241.92 x 120.96 um), the power grid and the bump landings of 1.0, and it
+drops into the chip where 1.0 stood. Everything under them is laid out again
+on a floorplan that follows the data flow. The only target that changes is
+the core clock in the functional mode, 869 ps in place of 943 ps. The
+uncertainties, corners and derates, the port budgets in picoseconds, the
+bench goals per cycle and every other limit stay as above.
+
+No 2.0 layout has been signed off yet. The figures of this section are
+derived from the records of 1.0 and 1.1 and from a synthesis of the 2.0 RTL
+at 869 ps (commit e18ceed, flops counted by domain at the chain stitch), and
+none of them is a layout result of 2.0.
+
+Budgets at 869 ps
+~~~~~~~~~~~~~~~~~
+
+A path from a core register to a core register has 869 - 28 = 841 ps less
+OCV. The port budgets still count from the mean clock arrival at the
+registers, so every inside budget loses the 74 ps by which the period
+shrinks.
+
+=============================== ========= ============= ==================================================
+Ports                           Outside   Inside        Inside path
+=============================== ========= ============= ==================================================
+``m_axi_r*`` inputs             380 ps    461 ps        pin to the skid buffer's first register
+``m_axi_arready``               380 ps    about 386 ps  pin to the AR clock gate's enable, less its setup
+AR outputs, ``m_axi_rready``    420 ps    421 ps        clock to output, buffering and the wire to the pin
+``line_ready``                  400 ps    about 366 ps  pin to the output stage's gate enables, less their setup
+``credit_*`` inputs             400 ps    441 ps        pin to the credit input register
+line outputs, ``credit_ready``  470 ps    371 ps        clock to output, buffering and the wire to the pin
+``scan_in``, func mode          400 ps    441 ps        pin to the first flop of the chain
+``scan_out``, func mode         470 ps    371 ps        last flop of the chain to the pin
+=============================== ========= ============= ==================================================
+
+The two ready inputs drive clock-gate enables, ``line_ready`` those of the
+line output stage with about 280 flops behind them, and ``m_axi_arready``
+that of the AR registers. A gate's enable must arrive before the gate's own
+clock, which comes earlier than the leaves' clock by the gate's depth in the
+tree, about 75 ps at SS in 1.0 (section Clock trees). ``line_ready`` thus has
+about 869 - 400 - 28 - 75 = 366 ps less the gate's setup, and
+``m_axi_arready`` about 386 ps. The 1.0 table under Port timing leaves that
+depth out, but the margins measured on 1.0 include it. At 943 ps
+``line_ready`` had +96.8 ps at SS in the model check of runs 021 and 026,
+which falls with the period to about +23 ps. Those gates must therefore
+stay next to the south pins. Every other clock-gating enable loses its gate's
+depth in the same way, and the gating paths are timed as a class of their
+own.
+
+In the functional mode the scan ports are held to the smallest core budgets,
+400 ps in and 470 ps out. The worst of them in 1.1, ``scan_out[35]`` at
++64.9 ps (run 026), runs from an unpacker flop at x = 125 um to its pin at
+x = 214 um and would miss by about 9 ps at 869 ps. Each chain therefore ends
+on a flop placed beside its ``scan_out`` pin on the north edge.
+
+The macros still have typical timing only, with the 10% derate. The PV read,
+about 240 ps from clock to output, stays registered before S1 as in 1.0
+(section Memories). A bank read into the line output stage has what is left
+of the 841 ps after the bank's derated clock-to-output.
+
+The crossing bound between the two clocks is one core period, 869 ps in
+both modes. The functional period is set once in constraints/periods.sdc,
+and constraints/crossings.sdc takes the bound from it rather than from a
+number. The shift mode, whose core clock is slowed for the tester, keeps the
+functional bound.
+
+Size and scan
+~~~~~~~~~~~~~
+
+The die stays 241.92 x 120.96 um, so the floorplan stage of 2.0 keeps that
+die instead of sizing it from the netlist (Biskra-CPE floorplan and power
+grid, section Die). Start utilization must stay within 50% +- 1 point, which
+lets the synthesized cell area move from about -2.9% to +2.3% of 1.0's. The
+speed has to come from sizing, Vt and wire at placement rather than from a
+larger netlist.
+
+========================================= ============= =============
+Item                                      1.0           2.0
+========================================= ============= =============
+standard cells, flops at scan size        10,787 um2    10,888 um2
+macros                                    3,277 um2     3,277 um2
+taps                                      112.5 um2     112.5 um2
+start utilization, core 239.22 x 118.26   50.11%        50.47%
+flops on ``apb_clk`` chains               1,021         1,022
+flops on ``core_clk`` chains              10,806        10,809
+========================================= ============= =============
+
+The areas of 1.0 are those of the floorplan in run 014, and its flop counts
+those of the chain map in run 020.
+
+The 56 scan ports stay for the drop-in, so the chains stay at 5 in the APB
+domain and 51 in the core domain. ECO1's four registers are ordinary RTL
+registers in 2.0 and sit on the chains, one in the APB domain and three in
+the core domain. The 1,022 APB flops give chains of 204 and 205, and with
+every chain within 5% of the others the longest may hold 214 flops. The core
+domain can therefore hold at most 51 x 214 = 10,914 scan flops. The 2.0
+synthesis has 10,809 (chains of 211 and 212), which leaves 105. A change that
+holds a line one cycle longer in the output stage would need a fifth output
+entry of about 275 flops, which the ceiling does not allow. Every synthesis
+of changed RTL counts the flops of each domain against it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power-virus load rises with the clock, apart from the macros' 30.1 mW,
+which rest on a fixed 3 mW per macro. From the 74.8 mW of run 020 it comes
+to about (74.8 - 30.1) x 943 / 869 + 30.1 = 78.6 mW before any leakage that
+added SLVT cells bring. The IR analysis is run again against the same grid.
+Static drop is linear in current, so VSS is expected at about 1.7% against
+the 2.4% limit (1.61% in 1.0). With the emitter moved east, its cells and
+all eight banks share the east half, and the IR map is checked at the first
+placement that has a grid.
+
+Floorplan
+~~~~~~~~~
+
+In 1.0 the placer put the emitter in the south-west over the AXI pins, away
+from the banks. In 2.0 every unit is placed on the path of its data. The R
+input registers, the skid buffer and the AR registers stand on their pins in
+the south-west, with the unpacker north of them. The APB registers, the two
+queues and the descriptor unit take the north-west under the APB pins. The
+partition unit and the two PV macros stand north of the centre, with the
+macros' pin edges facing the partition, and the scatter fills the centre.
+
+The bank row stays as 1.0 built it, from x = 113 um in mirrored pairs that
+face shared channels, under the bump row at y = 30 um. Its four channels are
+fed from the north, where the crossbar and the emitter's line table, arbiter
+and credit counters stand in the east half. The line output stage stays in
+the south strip along the line pins, with the credit port logic at its east
+end by the credit pins. The clock enters at the north edge at x = 108 um, so
+the trunk of the core tree crosses the die toward the dense registers of the
+south-east.
+
+::
+
+       APB pins, pclk, presetn    clk  scan_in            scan_out
+  N  +-----------------------------v--------------------------------------+
+     | APB registers, queues,  |  PV0 > partition < PV1 | crossbar,       |
+     | descriptor unit         |                        | line table,     |
+     |-------------------------+                        | arbiter,        |
+     | unpacker                |        scatter         | credit counters |
+     |                         |         vv       vv    |  vv       vv    |
+     |                         |    +-------------------------------------|
+     |                         |    | B0>  <B1 B2>  <B3 B4>  <B5 B6>  <B7 |
+     | R input, skid buffer,   |    +-------------------------------------|
+     | AR registers            |      line output stage       credit port |
+  S  +--------------------------------------------------------------------+
+       AR and R pins                    line pins             credit pins
+
+In the sketch, ``>`` and ``<`` mark the pin edges of the macros and ``vv``
+the feeds into the four bank channels. The floorplan stage sets each unit's
+region from flow/regions.tcl, and the project's floorplan check holds every
+unit to its region by the centroid and spread of its cells.

@@ -626,8 +626,9 @@ changed to ``OR2x2_ASAP7_75t_L``, on one thread:
    * - release 1.0, synthesized netlist in the same build folder
      - ``u_apb._0821_``, AND2x2
      - redundant in 18 s, cone of 1,793 cells
-   * - RTL of ECO1 (``make eco1-sources``), synthesized with the flow's
-       synthesis script into a folder of its own (72,973 cells)
+   * - RTL of ECO1 (the patched sources of commit e078249), synthesized
+       with the flow's synthesis script into a folder of its own (72,973
+       cells)
      - ``u_apb._0924_``, AND2x2
      - redundant in 17 s, cone of 1,792 cells, 975 free inputs and 769
        endpoints
@@ -685,39 +686,42 @@ since the metal change keeps every cell of 1.0, and proves it redundant in
 ECO1
 ----
 
-The release 1.1 change is verified on patched copies of the RTL and the
-testbench (eco/eco1/README.rst gives the cases, the mutants and the
-coverage). The bench patch adds the directed cases of every outcome that the
-interface document lists for a write to IRQ_STATUS to the errors, apb_reset
-and apb runs, so design.json keeps its twelve runs and every other run
-passes unchanged. The uniform, latency and virus figures are those of 1.0
-(6.006 rows a cycle, 8 cycles, a window of 2,051 cycles). The new cases fail
-on the 1.0 RTL.
+Release 1.1 was built and verified at commit e078249, on patched copies of
+the RTL and the testbench. The change is now part of rtl/ and tb/, and its
+cases and mutants are in tests/credit_clear/ (README.rst there). The bench
+patch added the directed cases of every outcome that the interface document
+lists for a write to IRQ_STATUS to the errors, apb_reset and apb runs, so
+design.json kept its twelve runs and every other run passed unchanged. The
+uniform, latency and virus figures were those of 1.0 (6.006 rows a cycle,
+8 cycles, a window of 2,051 cycles). The new cases fail on the 1.0 RTL.
 
-Mutants of the new logic are eco/eco1/mutants/, 29 hand-written patches of
-the new and changed lines (decode terms, strobe, toggle, synchronizer
-stages, edge register, pulse, the APB-reset block, overflow priority and the
-widened gate enable). ``eco/eco1/mutants/run.sh`` applies each to a fresh
-copy and runs the patched bench in the four-state simulator. All 29 are
-caught, each first by the errors run. The runner was seen to fail on a
-mutant that changes nothing and on a patch that applies to nothing. Mutant 13
-(the toggle without its reset) is caught only in four states, where the
-toggle stays unknown. In two states, as the sign-off's Verilator bench runs,
-no legal input tells it apart, so if the sign-off's own draw picks that
-reset it would survive there. Two more changes were not written as mutants,
-because they are equivalent by analysis: the toggle's reset value, and
-synchronizing on ``clk`` instead of the credit port clock.
+The mutants of the new logic are 29 hand-written patches of the new and
+changed lines (decode terms, strobe, toggle, synchronizer stages, edge
+register, pulse, the APB-reset block, overflow priority and the widened gate
+enable). At commit e078249 the mutant runner applied each to a fresh copy of
+the patched sources and ran the patched bench in the four-state simulator.
+All 29 were caught, each first by the errors run. The runner was seen to fail
+on a mutant that changes nothing and on a patch that applies to nothing. The
+same 29 mutants are now patches of rtl/ in tests/credit_clear/mutants/, whose
+run.sh applies them to the checkout's sources. Mutant 13 (the toggle without
+its reset) is caught only in four states, where the toggle stays unknown. In
+two states, as the sign-off's Verilator bench runs, no legal input tells it
+apart, so if the sign-off's own draw picks that reset it would survive there.
+Two more changes were not written as mutants, because they are equivalent by
+analysis: the toggle's reset value, and synchronizing on ``clk`` instead of
+the credit port clock.
 
 Every new line ran, and both new branches were taken both ways (the toggle's
-24 and 6,814 times, the sticky bit's clear 20 and 22,564 times), by
-``eco/eco1/coverage.sh``. The sign-off's coverage check on the ECO1
+24 and 6,814 times, the sticky bit's clear 20 and 22,564 times), by the ECO1
+coverage script of commit e078249. The sign-off's coverage check on the ECO1
 configuration gave 100% lines and 98.56% branches, the uncovered branches all
-in 1.0 code.
+in 1.0 code. From 2.0 the lines are part of rtl/, and the sign-off's
+coverage check of the block counts them.
 
 The four-state reset simulation with unknown and with random neighbour
-inputs passes on the ECO1 netlist as own checks of ``make signoff-eco1``
-(E1: the edge register has no reset, and the pulse stays blocked until the
-toggle's reset has passed the synchronizer).
+inputs passed on the ECO1 netlist as own checks of the ECO1 sign-off (runs
+026 and 027, E1: the edge register has no reset, and the pulse stays blocked
+until the toggle's reset has passed the synchronizer).
 
 Other checks besides sign-off
 -----------------------------
