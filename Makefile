@@ -92,6 +92,9 @@ $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
+# placement fences each unit to its region
+$(STAMPS)/place.hash: flow/regions.tcl
+
 # finish also writes the DEF and the GDS that sign-off reads, merged in
 # KLayout, the netlist and SPEF of the block, and the list of spare cells
 $(STAMPS)/finish.hash: scripts/merge_gds.py

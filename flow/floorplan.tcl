@@ -1,4 +1,4 @@
-# Floorplan: die from the netlist, macros, pins, taps, scan flops, power grid
+# Floorplan: the die of release 1.0, macros, pins, taps, scan flops, power grid
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -27,42 +27,30 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $macro_area]
 
-# Solve (2H - 2m)(H - 2m) = core area for the die height H, then snap the core to rows;
-# the first pass measures the taps, the second sizes the core with them.
+# The die stays that of release 1.0, so that the block keeps its place in the
+# chip, and the utilization is measured rather than set.
+lassign $die_size die_w die_h
+set m $core_margin
+set rows [expr {int(floor(($die_h - 2.0 * $m) / $row_height + 1e-6))}]
+set core_h [expr {$rows * $row_height}]
+set core_w [expr {$die_w - 2.0 * $m}]
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+source $flow_dir/macros.tcl
+
+tapcell -distance $tap_distance -tapcell_master $tap_master_pattern -endcap_master $tap_master_pattern \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 set tap_area 0.0
-foreach pass {1 2} {
-  set core_need [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-  set m $core_margin
-  set die_h [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_need))) / 4.0}]
-  set rows [expr {round(($die_h - 2.0 * $m) / $row_height)}]
-  set core_h [expr {$rows * $row_height}]
-  set die_h [expr {$core_h + 2.0 * $m}]
-  set die_w [expr {$die_aspect * $die_h}]
-  set core_w [expr {$die_w - 2.0 * $m}]
-
-  foreach inst [$block getInsts] {
-    if {[string match $tap_master_pattern [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match $tap_master_pattern [$master getName]]} {
+    set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
-    -core_area [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]] -site $site
-  source $platform_dir/openRoad/make_tracks.tcl
-  source $flow_dir/macros.tcl
-
-  tapcell -distance $tap_distance -tapcell_master $tap_master_pattern -endcap_master $tap_master_pattern \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
-  set tap_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match $tap_master_pattern [$master getName]]} {
-      set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-  }
-  set utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_w * $core_h)}]
-  puts [format "floorplan pass %d: die %.3f x %.3f um, core %.3f x %.3f um, taps %.1f um2, utilization %.2f %%" \
-    $pass $die_w $die_h $core_w $core_h $tap_area [expr {100.0 * $utilization}]]
 }
+set utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_w * $core_h)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, taps %.1f um2, utilization %.2f %%" \
+  $die_w $die_h $core_w $core_h $tap_area [expr {100.0 * $utilization}]]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/pins.tcl

@@ -8,6 +8,48 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Unit regions
+# The cells of each fenced unit form a group fenced to its region for both
+# global placements. The fences are taken off again before repair and
+# legalization, so that new buffers and the legalizer can use every row.
+source $flow_dir/regions.tcl
+set block [ord::get_db_block]
+set unit_groups {}
+foreach row $unit_regions {
+  lassign $row name hold patterns boxes
+  set group ""
+  if {$hold eq "fence"} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+  }
+  lappend unit_groups [list $name $group $patterns]
+}
+set fenced [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set inst_name [$inst getName]
+  foreach entry $unit_groups {
+    lassign $entry name group patterns
+    if {[lsearch -exact [lmap pattern $patterns {string match $pattern $inst_name}] 1] >= 0} {
+      if {$group ne ""} {
+        $group addInst $inst
+        dict incr fenced $name
+      }
+      break
+    }
+  }
+}
+dict for {name count} $fenced {
+  puts "place: $count cells fenced to region $name"
+}
+
 # first placement, for the chain order only
 global_placement -density $place_density -skip_io
 save_stage place_global
@@ -15,6 +57,14 @@ source $flow_dir/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
+foreach entry $unit_groups {
+  set group [lindex $entry 1]
+  if {$group ne ""} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
 source $flow_dir/spares.tcl
 save_stage place_timed
 

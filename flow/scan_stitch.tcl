@@ -115,8 +115,96 @@ if {$spread > $scan_balance_limit} {
   puts "scan: WARNING chain lengths differ by more than [expr {100.0 * $scan_balance_limit}] %"
 }
 
+# Chain ends
+# Each chain ends on the flop of its domain nearest to its scan_out pin, so that
+# the output path in the functional mode stays inside the port budget. Where
+# that flop is further than end_reach from the pin (the APB domain lies in the
+# north-west, its scan_out pins in the north-east), it is moved beside the pin
+# and fixed there. Its functional paths run on the 100 MHz clock. Synchronizer
+# stages and Gray pointers are never taken, so that crossing paths stay short.
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# A free spot in the top row of the core beside the pin, clear of the taps
+proc place_beside {inst pin} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set site [dbu $::site_width]
+  set y [expr {[$core yMax] - $height}]
+  set orient R0
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      set orient [$row getOrient]
+    }
+  }
+  set x0 [expr {([lindex $pin 0] - $width / 2) / $site * $site}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+    set x [expr {$x0 + $step * 4 * $site}]
+    set clear 1
+    foreach other [$block getInsts] {
+      if {![$other isFixed] || $other eq $inst} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no free spot beside the scan_out pin for [$inst getName]"
+}
+set end_reach [dbu 60.0]
+set chain_ends [dict create]
+set end_flops [dict create]
+set index 0
+foreach clock {apb_clk core_clk} {
+  for {set chain 0} {$chain < [dict get $chain_counts $clock]} {incr chain} {
+    set pin [pin_centre [$block findBTerm "scan_out\[$index\]"]]
+    set best ""
+    foreach flop [dict get $flops $clock] {
+      if {[dict exists $end_flops [$flop getName]] || [first_stage $flop] || [string match *_sync.* [$flop getName]] || [string match *gray* [$flop getName]]} {
+        continue
+      }
+      set reach [distance [inst_centre $flop] $pin]
+      if {$best eq "" || $reach < [lindex $best 1]} {
+        set best [list $flop $reach]
+      }
+    }
+    lassign $best flop reach
+    if {$reach > $end_reach} {
+      place_beside $flop $pin
+      puts [format "scan: chain %d ends on %s, moved %.1f um to its scan_out pin" $index [$flop getName] [microns $reach]]
+    }
+    dict set chain_ends $index $flop
+    dict set end_flops [$flop getName] 1
+    incr index
+  }
+}
+foreach clock {apb_clk core_clk} {
+  dict set flops $clock [lmap flop [dict get $flops $clock] {
+    expr {[dict exists $end_flops [$flop getName]] ? [continue] : $flop}
+  }]
+}
+
 # Order by location: each chain takes a vertical stripe of the domain's flops and runs
-# down its west half and back up its east half, so both ends lie near the north pins.
+# down its west half and back up its east half, then ends on its end flop.
 proc by_x {a b} {
   return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
 }
@@ -138,7 +226,7 @@ foreach clock {apb_clk core_clk} {
     set middle [expr {[llength $stripe] / 2}]
     set down [lsort -decreasing -command by_y [lrange $stripe 0 [expr {$middle - 1}]]]
     set up [lsort -command by_y [lrange $stripe $middle end]]
-    set chain [concat $down $up]
+    set chain [concat $down $up [list [dict get $chain_ends [llength $chains]]]]
     for {set tail [expr {[llength $chain] - 1}]} {$tail > 0 && [first_stage [lindex $chain $tail]]} {incr tail -1} {}
     if {$tail != [llength $chain] - 1} {
       set moved [lindex $chain $tail]

@@ -37,6 +37,9 @@ if {$slow_libs eq ""} {
 }
 
 # floorplan
+# the die of release 1.0, 2:1, which gave 50% start utilization for its netlist
+set die_size {241.92 120.96}
+# start utilization and aspect that the floorplan check holds it to
 set target_utilization 0.50
 set die_aspect 2.0
 # 1.35 um is 25 sites and 5 rows, so a 2:1 die keeps the core on the site grid

@@ -84,7 +84,11 @@ def main():
     if vias == 0:
         sys.exit("merge_gds: no via shapes in the block, so the LEF vias were not found")
 
-    layout.write(args.out)
+    # The header's times are written as zero rather than the write time, so the
+    # GDS of one database has one checksum from build to build.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: {replaced} cells from their layouts, {copied} pin shapes drawn, "
           f"vias found, written to {args.out}")
 
