@@ -223,6 +223,25 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(BLOCK_MANIFEST) $
 early: $(LAYOUT_DIR)/place.odb $(VIEWS)
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
 
+# Setup endpoints of a stage below a margin in ps at the slow corner, by unit
+# and cause. The target reads the database as it stands and never rebuilds it.
+# Stages before the tree are timed with ideal clocks.
+.PHONY: endpoints
+ENDPOINT_STAGE ?= cts
+ENDPOINT_MARGIN ?= 0
+ENDPOINT_CLOCKS ?= $(if $(filter floorplan place%,$(ENDPOINT_STAGE)),ideal,propagated)
+ENDPOINT_REPORT = $(LAYOUT_DIR)/reports/endpoints_$(ENDPOINT_STAGE).rpt
+ENDPOINT_CLASSES = $(LAYOUT_DIR)/reports/endpoints_$(ENDPOINT_STAGE)_classes.txt
+
+endpoints: flow/endpoint_report.tcl scripts/endpoint_classes.py
+	$(LAYOUT_ENV) INPUT=$(LAYOUT_DIR)/$(ENDPOINT_STAGE).odb ENDPOINT_MARGIN=$(ENDPOINT_MARGIN) \
+	  ENDPOINT_CLOCKS=$(ENDPOINT_CLOCKS) ENDPOINT_REPORT=$(ENDPOINT_REPORT) \
+	  $(LAYOUT) -log $(LAYOUT_DIR)/endpoints_$(ENDPOINT_STAGE).log flow/endpoint_report.tcl
+	python3 scripts/endpoint_classes.py --def $(LAYOUT_DIR)/$(ENDPOINT_STAGE).def $(ENDPOINT_REPORT) \
+	  > $(ENDPOINT_CLASSES).new
+	mv $(ENDPOINT_CLASSES).new $(ENDPOINT_CLASSES)
+	@sed -n '/^Endpoints by unit/,/^$$/p' $(ENDPOINT_CLASSES)
+
 # Equivalence of the synthesized netlist and the RTL
 # The placed database is the last netlist that CI builds, with scan flops in
 # place, so that is the one proved. equivalence-synth proves synthesis alone.

@@ -38,4 +38,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 026   a6bc00b  ECO1 sign-off +33.2 ps   0       +7.8 ps    0          0         15,527 um2
 027   e078249  ECO1 release  +33.2 ps   0       +7.8 ps    0          0         15,527 um2
 028   e078249  1.0 release   +33.1 ps   0       +7.8 ps    0          0         15,527 um2
+029   e18ceed  cts           +21.6 ps   0       +10.0 ps   n/a        n/a       15,347 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
