@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Floorplan and placement check of biskra_cpe: reads the placed DEF, the floorplan DEF,
-the macro LEFs, flow/settings.tcl and the scan chain report."""
+the macro LEFs, flow/settings.tcl, flow/regions.tcl, the pin order, the block's abstract
+and the scan chain report."""
 
 import argparse
+import csv
+import fnmatch
+import math
 import os
 import re
 import sys
@@ -22,6 +26,11 @@ MACROS = {"fakeram_256x64": 2, "fakeregfile_64x64": 8}
 ORIENTATIONS = {"N", "FN"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SIGNAL_LAYER = "M7"
+REGION_SHARES = {"fence": 0.90, "guide": 0.60}
+PIN_TOLERANCE = 0.001
+# x' = a x + b y, y' = c x + d y for (a, b, c, d), as the DEF orientations turn a shape
+ORIENT_MATRIX = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                 "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 
 
 class CheckError(Exception):
@@ -39,7 +48,7 @@ def parse_def(path):
     if not os.path.exists(path):
         raise CheckError(f"missing DEF {path}")
     text = statements(path)
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}}
+    design = {"rows": [], "components": {}, "pins": {}, "pin_shapes": {}, "nets": {}}
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     if not units or not die:
@@ -81,6 +90,19 @@ def parse_def(path):
         if not layer or not place:
             raise CheckError(f"{path}: pin {name} has no layer or place")
         design["pins"][name] = (layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+
+        # centre of the first shape, turned by the pin's orientation
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        orient = re.search(r"\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) (\w+)", entry)
+        if not shape or not orient or orient.group(1) not in ORIENT_MATRIX:
+            raise CheckError(f"{path}: cannot read the shape or orientation of pin {name}")
+        x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+        a, b, c, d = ORIENT_MATRIX[orient.group(1)]
+        middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+        centre_x = int(place.group(1)) + a * middle_x + b * middle_y
+        centre_y = int(place.group(2)) + c * middle_x + d * middle_y
+        count = len(re.findall(r"\+ (?:LAYER|POLYGON) ", entry))
+        design["pin_shapes"][name] = (shape.group(1), centre_x / scale, centre_y / scale, count)
     for entry in section("NETS"):
         name = entry.split()[1]
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", entry)
@@ -135,9 +157,9 @@ def read_settings(path):
     return settings
 
 
-def cell_areas(platform_dir, masters):
-    """Area of each master from the kit's LEFs."""
-    areas = {}
+def cell_sizes(platform_dir, masters):
+    """Width and height of each master from the kit's LEFs."""
+    sizes = {}
     lefs = [os.path.join(platform_dir, "lef", name) for name in os.listdir(os.path.join(platform_dir, "lef"))]
     for path in lefs:
         with open(path) as handle:
@@ -145,11 +167,15 @@ def cell_areas(platform_dir, masters):
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
             if match.group(1) in masters:
                 size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
-                areas[match.group(1)] = float(size.group(1)) * float(size.group(2))
-    missing = masters - set(areas)
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    missing = masters - set(sizes)
     if missing:
         raise CheckError(f"no LEF size for {sorted(missing)[:5]}")
-    return areas
+    return sizes
+
+
+def cell_areas(platform_dir, masters):
+    return {master: width * height for master, (width, height) in cell_sizes(platform_dir, masters).items()}
 
 
 def core_box(design):
@@ -163,6 +189,8 @@ def core_box(design):
     return x0, y0, x1, y1
 
 
+# The floorplan keeps the die of release 1.0 rather than sizing it, so this
+# measures the start utilization that the die gives.
 def check_utilization(floorplan, settings, platform_dir):
     masters = {master for master, _ in floorplan["components"].values()}
     areas = cell_areas(platform_dir, masters)
@@ -225,6 +253,197 @@ def check_pins(design):
                 previous = (x, name)
     detail = f"{len(south)} pins south in bus and bit order, {len(design['pins']) - len(south)} north"
     return not problems, detail if not problems else "; ".join(problems[:6])
+
+
+def read_pin_order(path):
+    if not os.path.exists(path):
+        raise CheckError(f"missing pin order {path}")
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if not reader.fieldnames or not {"port", "layer", "x_um", "y_um"} <= set(reader.fieldnames):
+        raise CheckError(f"{path}: no port, layer, x_um and y_um columns")
+    order = {}
+    for row in reader:
+        try:
+            place = (row["layer"], float(row["x_um"]), float(row["y_um"]))
+        except (TypeError, ValueError):
+            raise CheckError(f"{path}: cannot read row {row}")
+        if not row["port"] or not row["layer"] or row["port"] in order:
+            raise CheckError(f"{path}: empty or repeated port in row {row}")
+        order[row["port"]] = place
+    if not order:
+        raise CheckError(f"{path}: no pins")
+    return order
+
+
+def check_pin_places(design, order):
+    shapes = design["pin_shapes"]
+    results = []
+    for name in order:
+        if name not in shapes:
+            results.append((False, f"{name} missing from the DEF"))
+    for name in sorted(set(shapes) - set(order)):
+        results.append((False, f"{name} is not in the pin order"))
+    for name, (want_layer, want_x, want_y) in order.items():
+        if name not in shapes:
+            continue
+        layer, x, y, count = shapes[name]
+        if count != 1:
+            results.append((False, f"{name} has {count} shapes, the pin order one"))
+        elif layer != want_layer or abs(x - want_x) > PIN_TOLERANCE + 1e-9 or abs(y - want_y) > PIN_TOLERANCE + 1e-9:
+            results.append((False, f"{name} at ({x:.3f}, {y:.3f}) on {layer}, "
+                                   f"the pin order puts it at ({want_x:.3f}, {want_y:.3f}) on {want_layer}"))
+    if not results:
+        results.append((True, f"{len(order)} pins where the pin order puts them, within 1 nm and on its layers"))
+    return results
+
+
+def abstract_size(path):
+    if not os.path.exists(path):
+        raise CheckError(f"missing abstract {path}")
+    with open(path) as handle:
+        found = re.search(r"^MACRO \S+.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", handle.read(), re.M | re.S)
+    if not found:
+        raise CheckError(f"{path}: no MACRO SIZE")
+    return float(found.group(1)), float(found.group(2))
+
+
+def check_die(design, size):
+    x0, y0, x1, y1 = design["die"]
+    width, height = size
+    ok = all(abs(have - want) < 0.0005 for have, want in zip((x0, y0, x1, y1), (0.0, 0.0, width, height)))
+    detail = f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um, "
+    detail += "the size of the release 1.0 abstract" if ok else f"the release 1.0 abstract is {width:.3f} x {height:.3f} um"
+    return ok, detail
+
+
+def braced_end(text, start, path):
+    """Index just past the brace that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    raise CheckError(f"{path}: unbalanced braces in {text[start:start + 40]!r}")
+
+
+def tcl_words(text, path):
+    """Elements of a Tcl list of braced and bare words; quotes and backslashes are refused."""
+    if '"' in text or "\\" in text:
+        raise CheckError(f"{path}: quotes or backslashes in a list")
+    words = []
+    index = 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index == len(text):
+            return words
+        start = index
+        if text[index] == "{":
+            index = braced_end(text, start, path)
+            words.append(text[start + 1:index - 1])
+        else:
+            while index < len(text) and not text[index].isspace():
+                if text[index] in "{}":
+                    raise CheckError(f"{path}: brace inside the word {text[start:index + 1]!r}")
+                index += 1
+            words.append(text[start:index])
+        if index < len(text) and not text[index].isspace():
+            raise CheckError(f"{path}: no space after {text[start:index]!r}")
+
+
+def read_regions(path):
+    if not os.path.exists(path):
+        raise CheckError(f"missing regions {path}")
+    with open(path) as handle:
+        text = handle.read()
+    starts = list(re.finditer(r"^set unit_regions \{", text, re.M))
+    if len(starts) != 1:
+        raise CheckError(f"{path}: {len(starts)} braced settings of unit_regions, expected 1")
+    start = starts[0].end() - 1
+    end = braced_end(text, start, path)
+    if text[end:].split("\n", 1)[0].strip():
+        raise CheckError(f"{path}: text after the unit_regions list")
+    regions = []
+    for row in tcl_words(text[start + 1:end - 1], path):
+        fields = tcl_words(row, path)
+        if len(fields) != 4 or fields[1] not in REGION_SHARES:
+            raise CheckError(f"{path}: row {{{row}}} is not {{name fence|guide patterns boxes}}")
+        name, hold, patterns, boxes = fields[0], fields[1], tcl_words(fields[2], path), []
+        for box in tcl_words(fields[3], path):
+            try:
+                x0, y0, x1, y1 = (float(value) for value in tcl_words(box, path))
+            except ValueError:
+                raise CheckError(f"{path}: box {{{box}}} of {name} is not x0 y0 x1 y1")
+            if x0 >= x1 or y0 >= y1:
+                raise CheckError(f"{path}: box {{{box}}} of {name} is empty")
+            boxes.append((x0, y0, x1, y1))
+        if not patterns or not boxes or name in (region[0] for region in regions):
+            raise CheckError(f"{path}: row {name} has no patterns or boxes, or repeats a name")
+        regions.append((name, hold, patterns, boxes))
+    if not regions:
+        raise CheckError(f"{path}: no regions")
+    return regions
+
+
+def check_regions(design, regions, platform_dir):
+    matchers = [(name, [re.compile(fnmatch.translate(pattern)) for pattern in patterns])
+                for name, _, patterns, _ in regions]
+    members = {name: [] for name, _, _, _ in regions}
+    unplaced = {name: 0 for name, _, _, _ in regions}
+    found = {name: [0] * len(patterns) for name, _, patterns, _ in regions}
+
+    # First matching row takes the cell. Names lose the DEF's escapes first,
+    # because placement matches the patterns on the names that it reads.
+    for instance, (master, location) in design["components"].items():
+        if master in MACROS:
+            continue
+        plain = re.sub(r"\\(.)", r"\1", instance)
+        for name, patterns in matchers:
+            hits = [index for index, pattern in enumerate(patterns) if pattern.match(plain)]
+            if hits:
+                for index in hits:
+                    found[name][index] += 1
+                if location is None:
+                    unplaced[name] += 1
+                else:
+                    members[name].append((master, location))
+                break
+    sizes = cell_sizes(platform_dir, {master for cells in members.values() for master, _ in cells})
+
+    results = []
+    for name, hold, patterns, boxes in regions:
+        if not members[name]:
+            results.append((False, f"{name} {hold}: no placed standard cell matches {' '.join(patterns)}"))
+            continue
+        cells = []
+        for master, (x, y, orient) in members[name]:
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            cells.append((x + width / 2, y + height / 2, width * height))
+
+        def inside(x, y):
+            return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+        area = sum(cell_area for _, _, cell_area in cells)
+        centre_x = sum(x * cell_area for x, _, cell_area in cells) / area
+        centre_y = sum(y * cell_area for _, y, cell_area in cells) / area
+        spread_x = math.sqrt(sum(cell_area * (x - centre_x) ** 2 for x, _, cell_area in cells) / area)
+        spread_y = math.sqrt(sum(cell_area * (y - centre_y) ** 2 for _, y, cell_area in cells) / area)
+        share = sum(cell_area for x, y, cell_area in cells if inside(x, y)) / area
+        problems = [f"{pattern} finds no cell" for pattern, count in zip(patterns, found[name]) if not count]
+        if unplaced[name]:
+            problems.append(f"{unplaced[name]} cells unplaced")
+        if not inside(centre_x, centre_y):
+            problems.append("centroid outside the boxes")
+        if share < REGION_SHARES[hold]:
+            problems.append(f"under {100 * REGION_SHARES[hold]:.0f} % inside")
+        detail = (f"{name} {hold}, {len(cells)} cells, {area:.1f} um2, centroid ({centre_x:.2f}, {centre_y:.2f}), "
+                  f"rms {spread_x:.2f} x {spread_y:.2f} um, {100 * share:.1f} % inside")
+        results.append((not problems, detail + "".join(f"; {problem}" for problem in problems)))
+    return results
 
 
 def check_macros(design, settings, platform_dir):
@@ -431,6 +650,10 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, default floorplan.def beside the placed DEF")
     parser.add_argument("--chains", help="chain report, default scan_chains.rpt beside the placed DEF")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow/settings.tcl"))
+    parser.add_argument("--regions", default=os.path.join(ROOT, "flow/regions.tcl"))
+    parser.add_argument("--pin-order", default=os.path.join(ROOT, "doc/pin_order.csv"))
+    parser.add_argument("--abstract", default=os.path.join(ROOT, "views/biskra_cpe.lef"),
+                        help="LEF abstract of release 1.0, whose size the die keeps")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     args = parser.parse_args()
@@ -438,19 +661,23 @@ def main():
     floorplan_path = args.floorplan or os.path.join(folder, "floorplan.def")
     chains_path = args.chains or os.path.join(folder, "scan_chains.rpt")
 
+    passed = 0
     failed = 0
     cache = {}
 
+    # A check gives one (ok, detail) pair or a list of them, one line each.
     def run(name, check):
-        nonlocal failed
+        nonlocal passed, failed
         try:
-            ok, detail = check()
+            results = check()
         except CheckError as error:
-            ok, detail = False, f"cannot check: {error}"
+            results = False, f"cannot check: {error}"
         except Exception as error:  # a crash is a failure, never a pass
-            ok, detail = False, f"crashed: {type(error).__name__}: {error}"
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        failed += not ok
+            results = False, f"crashed: {type(error).__name__}: {error}"
+        for ok, detail in [results] if isinstance(results, tuple) else results:
+            print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+            passed += bool(ok)
+            failed += not ok
 
     def placed():
         if "placed" not in cache:
@@ -464,11 +691,14 @@ def main():
 
     run("utilization", lambda: check_utilization(parse_def(floorplan_path), settings(), args.platform))
     run("outline", lambda: check_outline(placed(), settings()))
+    run("die", lambda: check_die(placed(), abstract_size(args.abstract)))
     run("pins", lambda: check_pins(placed()))
+    run("pins", lambda: check_pin_places(placed(), read_pin_order(args.pin_order)))
+    run("region", lambda: check_regions(placed(), read_regions(args.regions), args.platform))
     run("macros", lambda: check_macros(placed(), settings(), args.platform))
     run("layers", lambda: check_layers(settings()))
     run("scan chains", lambda: check_chains(placed(), settings(), chains_path))
-    print(f"{6 - failed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -202,6 +202,20 @@ says = "FAIL pins: m_axi_rdata[11] lies west of m_axi_rdata[10]"
 needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
 
 [[fault]]
+name = "line_table_west"
+build = "python3 tests/faults/damage.py move-unit build/layout/finish.def 'u_emitter.u_line_table.*' -150 0"
+command = "python3 scripts/check_floorplan.py build/layout/finish.def"
+says = "FAIL region: emitter"
+needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
+
+[[fault]]
+name = "pin_off_order"
+build = "python3 tests/faults/damage.py move-pin build/layout/finish.def line_ready 2 0"
+command = "python3 scripts/check_floorplan.py build/layout/finish.def"
+says = "FAIL pins: line_ready"
+needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
+
+[[fault]]
 name = "slvt_buffers"
 build = "python3 tests/faults/damage.py slvt-buffers build/layout/finish.v"
 command = "python3 scripts/check_vt.py build/layout/finish.v"

@@ -2,6 +2,7 @@
 """Deliberate damage to a copy of a built netlist or DEF, for the fault entries of signoff/biskra_cpe.toml."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -151,6 +152,59 @@ def swap_pins(args):
     print(f"damage: places of pins {args.first} and {args.second} swapped")
 
 
+def def_scale(text, path):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise DamageError(f"{path} has no UNITS")
+    return int(units.group(1))
+
+
+def move_unit(args):
+    text = read(args.def_path)
+    section = re.search(r"^COMPONENTS \d+ ;.*?^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise DamageError(f"{args.def_path} has no COMPONENTS section")
+    scale = def_scale(text, args.def_path)
+    step_x, step_y = round(args.dx * scale), round(args.dy * scale)
+    moved = 0
+
+    # names as the layout tool reads them, without the DEF's escapes
+    def shift(match):
+        nonlocal moved
+        if not fnmatch.fnmatchcase(re.sub(r"\\(.)", r"\1", match.group(2)), args.pattern):
+            return match.group()
+        moved += 1
+        return f"{match.group(1)}( {int(match.group(3)) + step_x} {int(match.group(4)) + step_y} )"
+
+    body = re.sub(r"^(\s*- (\S+) [^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) )\( (-?\d+) (-?\d+) \)",
+                  shift, section.group(), flags=re.M)
+    if moved == 0:
+        raise DamageError(f"no placed component of {args.def_path} matches {args.pattern}")
+    replace_file(args.def_path, text[:section.start()] + body + text[section.end():])
+    print(f"damage: {moved} components matching {args.pattern} moved by ({args.dx}, {args.dy}) um")
+
+
+def move_pin(args):
+    text = read(args.def_path)
+    section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.M | re.S)
+    if not section:
+        raise DamageError(f"{args.def_path} has no PINS section")
+    scale = def_scale(text, args.def_path)
+    body = section.group()
+    entry = re.search(rf"^\s*- {re.escape(args.name)} \+ NET .*?;", body, re.M | re.S)
+    if not entry:
+        raise DamageError(f"no pin {args.name} in {args.def_path}")
+    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry.group())
+    if not place:
+        raise DamageError(f"pin {args.name} is not placed")
+    x = int(place.group(1)) + round(args.dx * scale)
+    y = int(place.group(2)) + round(args.dy * scale)
+    start, end = entry.start() + place.start(1), entry.start() + place.end(2)
+    body = f"{body[:start]}{x} {y}{body[end:]}"
+    replace_file(args.def_path, text[:section.start()] + body + text[section.end():])
+    print(f"damage: pin {args.name} moved by ({args.dx}, {args.dy}) um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -176,6 +230,20 @@ def main():
     command.add_argument("first")
     command.add_argument("second")
     command.set_defaults(run=swap_pins)
+
+    command = commands.add_parser("move-unit", help="move every component whose name matches a glob pattern")
+    command.add_argument("def_path")
+    command.add_argument("pattern")
+    command.add_argument("dx", type=float, help="um")
+    command.add_argument("dy", type=float, help="um")
+    command.set_defaults(run=move_unit)
+
+    command = commands.add_parser("move-pin", help="move the place of one pin")
+    command.add_argument("def_path")
+    command.add_argument("name")
+    command.add_argument("dx", type=float, help="um")
+    command.add_argument("dy", type=float, help="um")
+    command.set_defaults(run=move_pin)
 
     args = parser.parse_args()
     try:
