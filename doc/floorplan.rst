@@ -325,3 +325,15 @@ layers of the settings (M1 to M7), and the chains traced through the DEF
 no chain ending on a synchronizer). Macros must lie on the site grid in x
 and have every signal pin on its layer's tracks in y. It exits with 1 on any
 miss.
+
+From release 2.0 it also holds the layout to the die and pins of 1.0 and to
+the unit regions. The die must equal the size of the abstract
+(views/biskra_cpe.lef, 241.92 x 120.96 um), and every pin must lie where
+doc/pin_order.csv puts it, within 1 nm and on its layer. For every row of
+flow/regions.tcl it reports the unit's cells, area, area-weighted centroid,
+RMS spread and the share of its area inside the row's boxes, and it fails a
+unit whose centroid lies outside them, a fenced unit with less than 90% of
+its area inside and a guided unit with less than 60%. A row or pattern that
+finds no cell fails too. Two planted faults show the new tests failing: the
+line table moved 150 um west (``FAIL region: emitter``) and ``line_ready``
+moved 2 um (``FAIL pins: line_ready``).
