@@ -50,6 +50,28 @@ dict for {name count} $fenced {
   puts "place: $count cells fenced to region $name"
 }
 
+# Bank channel mouths
+# Every signal of a bank pair enters its channel from the north, and the first
+# global routes overflowed at the first channel's mouth, where the scatter's
+# and crossbar's cells crowded. A partial blockage over each mouth keeps the
+# placer's density there down for both global placements.
+set banks [lsort -real -index 0 [lmap inst [macro_instances] {
+  if {![string match *bank* [$inst getName]]} continue
+  list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] [microns [[$inst getBBox] yMax]]
+}]]
+set mouths {}
+foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+  lassign $left -> left_x1 top
+  set right_x0 [lindex $right 0]
+  if {$right_x0 - $left_x1 > $min_row_beside_macro} {
+    set mouth [odb::dbBlockage_create $block [dbu $left_x1] [dbu [expr {$top + $macro_halo}]] \
+      [dbu $right_x0] [dbu [expr {$top + $macro_halo + $channel_mouth_depth}]]]
+    $mouth setMaxDensity $channel_mouth_density
+    lappend mouths $mouth
+  }
+}
+puts "place: [llength $mouths] channel mouths held to $channel_mouth_density % density"
+
 # first placement, for the chain order only
 global_placement -density $place_density -skip_io
 save_stage place_global
@@ -57,6 +79,9 @@ source $flow_dir/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
+foreach mouth $mouths {
+  odb::dbBlockage_destroy $mouth
+}
 foreach entry $unit_groups {
   set group [lindex $entry 1]
   if {$group ne ""} {

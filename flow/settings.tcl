@@ -89,6 +89,9 @@ set bump_landing 20.0
 
 # placement
 set place_density 0.62
+# the strip north of each bank channel, where its wires enter
+set channel_mouth_depth 10.0
+set channel_mouth_density 40
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set port_buffer BUFx2_ASAP7_75t_L
 set case_port_buffer BUFx4f_ASAP7_75t_L
