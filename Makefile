@@ -327,3 +327,14 @@ signoff: $(CHAIN_MAP) $(CHAIN_PATTERNS)
 .PHONY: check-view-arcs
 check-view-arcs: $(BLOCK_LIBS) $(LAYOUT_DIR)/finish.odb
 	tools/view_arcs.sh $(BLOCK_VIEWS_DIR)/arcs $(LAYOUT_DIR)/finish.odb $(BLOCK_LIBS)
+
+# Setup margins of every clock-gate enable and of the ready inputs' gate paths
+GATING_REPORT := $(LAYOUT_DIR)/reports/gating.rpt
+
+$(GATING_REPORT): $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/finish.spef flow/gating_report.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	$(LAYOUT_ENV) INPUT=$< GATING_REPORT=$@ $(LAYOUT) -log $(LAYOUT_DIR)/gating_report.log flow/gating_report.tcl
+
+.PHONY: gating
+gating: $(GATING_REPORT)
+	@grep -m 10 '^gate ' $<
+	@grep '^gates' $<

@@ -66,14 +66,47 @@ proc instance_masters {} {
   return $masters
 }
 
+# Register clock pins more than the window ahead of the latest register of
+# their tree at the slow corner, macros left out
+proc early_clock_pins {window} {
+  global macro_masters
+  set early {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] >= 0} {
+        continue
+      }
+      set time [clock_arrival $name slow $pin]
+      if {$time ne ""} {
+        lappend times [list [get_full_name $pin] $time]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $times {lindex $entry 1}]]
+    foreach entry $times {
+      if {[lindex $entry 1] < $latest - $window} {
+        lappend early [list {*}$entry $latest]
+      }
+    }
+  }
+  return $early
+}
+
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 set before [misses]
 note "[llength $before] misses on the routed database"
 foreach miss $before {
   note "  before: [join $miss {  }]"
 }
+set skew_window [expr {$clock_max_skew - $skew_margin}]
+set early [early_clock_pins $skew_window]
+note "[llength $early] register clock pins more than $skew_window ps ahead of the latest of their tree"
+foreach pin $early {
+  note [format "  early: %s at %.1f ps, latest %.1f ps" {*}$pin]
+}
 
-if {[llength $before] == 0} {
+if {[llength $before] == 0 && [llength $early] == 0} {
   # A clean database passes through unchanged.
   close $report
   # The copies take the time of now, so that make sees the stage as done.
@@ -91,6 +124,20 @@ if {[llength $before] == 0} {
 # placement moves only the new and resized ones.
 set old_masters [instance_masters]
 global_route -start_incremental
+
+# Routing can leave a few registers ahead of the rest of their tree, beyond
+# the specification's skew. Each early register gets a buffer of its own in
+# front of its clock pin. One buffer with a single load delays it by about
+# 12 ps at SS, less than the window it is early by, where a buffer shared by
+# a leaf's registers would add 35 to 40 ps and overshoot the latest.
+set index 0
+foreach entry $early {
+  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins [lindex $entry 0]] \
+    -buffer_name eco_skew_$index -net_name eco_skew_$index
+  note "  skew buffer eco_skew_$index for [lindex $entry 0]"
+  incr index
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin 0
 repair_timing -setup -setup_margin 0
@@ -153,6 +200,11 @@ set after [misses]
 note "[llength $after] misses after the ECO"
 foreach miss $after {
   note "  after: [join $miss {  }]"
+}
+set early [early_clock_pins $skew_window]
+note "[llength $early] register clock pins more than $skew_window ps ahead of the latest after the ECO"
+foreach pin $early {
+  note [format "  early after: %s at %.1f ps, latest %.1f ps" {*}$pin]
 }
 foreach scene $scenes {
   foreach delay {max min} {

@@ -109,6 +109,10 @@ set clock_wire_layer M5
 # the macros' clock gates, which drive a 25 fF clock pin each
 set macro_gate_cell ICGx8DC_ASAP7_75t_L
 set setup_margin 0
+# The ECO stage delays registers that routing left more than the skew limit
+# less this margin ahead of their tree's latest, with one LVT buffer each.
+set skew_margin 2
+set skew_buffer BUFx2_ASAP7_75t_L
 # Hold fell by 3.7 ps from the global routes to the extracted ones, so the
 # tree stage pads hold by 10 ps.
 set hold_margin 10
