@@ -338,3 +338,6 @@ $(GATING_REPORT): $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/finish.spef flow/gating
 gating: $(GATING_REPORT)
 	@grep -m 10 '^gate ' $<
 	@grep '^gates' $<
+
+# the gating margins are reported with every sign-off
+signoff: $(GATING_REPORT)

@@ -5,7 +5,7 @@
 # each timing model gives for its corner. Derates and the block's own exceptions are left out.
 
 # Clocks
-create_clock -name core_clk -period 943 [get_ports clk]
+create_clock -name core_clk -period 869 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
