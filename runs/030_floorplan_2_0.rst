@@ -48,3 +48,62 @@ table, arbiter and credit counters north of the bank row in the east (179,
 79; 201, 77; 222, 75), and the output stage in the south strip (178, 9). The
 partition lies between the unpacker and the scatter (73, 55), reaching its
 macros in the channel between them.
+
+Routing
+-------
+
+With those regions the first global route overflowed on 2 gcell edges, at
+the mouth of the first bank channel (x = 118.6 to 120.8 um, y = 37.6 to
+39.9 um at its tightest), where the scatter window's and the crossbar's
+cells had gathered because that channel is the nearest to the scatter.
+Every signal of a bank pair enters its channel from the north, so the
+crowding sat exactly where the wires converge. Fencing the crossbar into a
+strip along the bank row made it worse (6 edges, placement +14.2 ps): the
+scatter's wires still met at the same mouth, now over a denser strip. A
+partial placement blockage over each channel mouth, 10 um deep and held to
+40% density during both global placements (flow/place.tcl), cleared it:
+the global route had no overflow, and detailed routing ended with no
+marker.
+
+The routed block then read 31.4 ps of core_clk register skew at SS against
+the specification's 30 ps (scripts/check_clocks.py). Only four registers lay
+outside a 30 ps window: the pipeline valid registers of the unpacker and the
+partition (``u1_valid``, ``unpacked_valid``, ``group_valid``,
+``p1_valid``, 221.7 to 224.1 ps against a latest of 253.1 ps), each clocked
+straight from a small gate of its own. The ECO stage now gives every
+register more than 28 ps ahead of the latest of its tree a clock buffer of
+its own. A first version shared one buffer between a leaf's early
+registers, which added 35 to 40 ps to a leaf of 18 credit counter flops and
+overshot the latest, so each register gets its own buffer (about 12 ps).
+
+======================================== =============== ===============
+Figure (flow estimates, SS)              Run 029 (1.0)   Run 030 (2.0)
+======================================== =============== ===============
+setup WNS after placement                +27.9 ps        +31.7 ps
+setup WNS after the tree                 +21.6 ps        +25.2 ps
+setup WNS, routed and extracted          not routed      +15.7 ps
+hold WNS, routed and extracted (FF)      not routed      +8.9 ps
+global route overflow                    not routed      0 edges
+detailed route markers                   not routed      0
+core_clk register skew, routed           not routed      26.5 ps (31.4 before the ECO)
+SLVT share                               not measured    15.36%
+======================================== =============== ===============
+
+On that build the sign-off's slack, electrical, routing, grid, macros and
+placement checks passed, and so did power and IR (78.6 mW, VSS 1.63%,
+VDD 1.21%, no 5 um region over 2.4%). Those checks ran on the working
+build, not from a clean checkout. The whole sign-off from a clean checkout
+is run 032 (run 031 was cut off by a machine stop before its last checks).
+
+.. image:: ../doc/layout_units.png
+   :width: 100%
+
+The placement of 2.0 by unit (above) beside that of 1.0, run 019
+(doc/layout_units_1_0.png), where the emitter fills the south-west.
+
+The placement stage's own IR estimate, on the bump sources with the
+default activity (a coarse check, well above the sign-off's analysis), read
+33.7 mV on VDD and 36.0 mV on VSS at its worst point, against 31.4 and 34.2
+mV for the 1.0 floorplan at 869 ps in run 029. The east half, which now holds
+the emitter beside the banks, draws a little more, but the sign-off's
+analysis of the same grid stays at 1.63% (above).
