@@ -9,9 +9,8 @@ plan, and rows E1 and E2 from working the release 1.1 change (ECO1) through
 in the same way. That change makes CREDIT_ERROR write one to clear, in metal
 on the 1.0 layout. Rows G1 to G5 come from working release 2.0 through in
 the same way before its first layout. That release is the 1.15 GHz grade
-(869 ps) in the pins and outline of 1.0. The runs that cover G1 to G5 are
-still to come on the first 2.0 layout, and only the flop count of G2 has
-been made, on the 2.0 synthesis.
+(869 ps) in the pins and outline of 1.0. Rows G1 to G5 are covered by the
+whole 2.0 sign-off, run 032, which passed.
 
 Findings
 --------
@@ -238,8 +237,10 @@ Findings
        credit counters stand north of the row in the east half, and the line
        output stage stays in the south strip along the line pins.
      - the floorplan check of each unit's region (scripts/check_floorplan.py,
-       whose region check comes with flow/regions.tcl), and the routing
-       congestion and IR map of the first placement with a grid
+       whose region check comes with flow/regions.tcl; run 032: four fences
+       99.3% to 99.9% inside, four guides 65.2% to 100%), the global route
+       without overflow (runs 030 and 032), and the IR map (run 032: VSS
+       1.63%, no 5 um region over)
    * - G2
      - The 56 scan ports stay for the drop-in. The APB domain's 1,022 flops
        take 5 chains of 204 and 205, so chains within 5% cap the longest at
@@ -251,8 +252,9 @@ Findings
      - The specification states the ceiling of each domain, and every
        synthesis of changed RTL counts each domain's flops against it.
      - the chain check (scripts/check_floorplan.py, chain lengths and
-       balance), and a count of each domain's flops at every synthesis (1,022
-       and 10,809 for the synthesis of commit e18ceed)
+       balance; run 032: 204 to 212 flops), and a count of each domain's
+       flops at every synthesis (1,022 and 10,809 for the synthesis of commit
+       e18ceed, unchanged through run 032)
    * - G3
      - In the functional mode the scan ports are held to 400 ps in and
        470 ps out. ``scan_out[35]``, the worst output of 1.1 at +64.9 ps
@@ -263,7 +265,9 @@ Findings
        flop placed beside its ``scan_out`` pin.
      - the sign-off's port checks in the functional mode, with the
        ``scan_*`` budgets in signoff/biskra_cpe.toml, and the output margins
-       of the timing models' check
+       of the timing models' check (run 032: every chain ends within 22.2 um
+       of its pin, and the worst output margin is +150.2 ps on
+       ``line_valid``)
    * - G4
      - ``line_ready`` enables the line output stage's clock gates and
        ``m_axi_arready`` the AR gate. An enable must arrive before its gate's
@@ -273,7 +277,10 @@ Findings
      - medium
      - Both are budgeted as gate-enable paths with the gate's depth taken
        off, and those gates stay next to the south pins.
-     - the sign-off's port and gating checks at SS
+     - the sign-off's port and gating checks at SS, and ``make gating``
+       (run 032: ``line_ready`` +108.9 ps, and +136.4 ps to a gate enable,
+       ``m_axi_arready`` +72.9 and +141.0 ps, 160 gate enables at +34.8 ps
+       or more)
    * - G5
      - Both crossing directions were bounded by a literal 943 ps in both
        modes, so at 869 ps a 900 ps path of a Gray pointer or queue word
@@ -282,4 +289,5 @@ Findings
      - constraints/periods.sdc sets the functional core period once, and
        constraints/crossings.sdc derives the bound from it in both modes.
      - the sign-off's crossing and timing checks with the 869 ps
-       constraints
+       constraints (run 032, where the crossing paths keep over 600 ps of
+       their 869 ps bound)

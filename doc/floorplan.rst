@@ -21,6 +21,7 @@ and a DEF to build/layout/.
 This document describes the layout of releases 1.0 and 1.1. Release 2.0
 keeps its die, pins, bank row, grid and bumps, and places the units again
 along the data flow, as the specification gives in its section Release 2.0.
+The section Release 2.0 at the end gives what its flow does differently.
 
 Die
 ---
@@ -337,3 +338,46 @@ its area inside and a guided unit with less than 60%. A row or pattern that
 finds no cell fails too. Two planted faults show the new tests failing: the
 line table moved 150 um west (``FAIL region: emitter``) and ``line_ready``
 moved 2 um (``FAIL pins: line_ready``).
+
+Release 2.0
+-----------
+
+The 2.0 flow keeps the die of 1.0 instead of sizing it from the netlist: the
+floorplan stage takes 241.92 x 120.96 um from ``die_size`` in
+flow/settings.tcl and the same core margin, so the rows, the macro places,
+the pins and the grid come out as in 1.0. The 2.0 netlist fills 50.36% of
+that core at the floorplan (run 032).
+
+Each unit is then placed by a row of flow/regions.tcl. Four units that
+follow fixed pins are fenced during both global placements: the R input and
+AR registers along the AXI pins, the line output stage along the line pins,
+and the unpacker and the APB side (APB registers, queues and descriptor
+unit) in the west. The partition, the scatter, the crossbar and the emitter
+are guides only, which the floorplan check holds by centroid and spread,
+since fencing all eight left the placement at -153.6 ps and a fence on the
+crossbar overflowed the bank channels (run 030). The fences come off before repair and legalization, so that buffers
+and the legalizer can use every row.
+
+With the scatter and the crossbar next to the bank row, their cells crowded
+the mouths of the bank channels, where every bank signal enters from the
+north, and the global route overflowed there. Each mouth, 10 um deep above
+the bank row's halo (``channel_mouth_depth``), is held to 40% density
+(``channel_mouth_density``) during both global placements and freed
+afterwards, which removed the overflow (run 030).
+
+The tree of 2.0 left four pipeline valid registers, each behind a small
+clock gate of its own, up to 31.4 ps ahead of the latest register. The ECO
+stage gives every register more than the skew limit less ``skew_margin``
+ahead of the latest of its tree a ``skew_buffer`` of its own, which brought
+the routed register skew at SS to 26.5 ps (runs 030 and 032).
+
+======================================= ==================================
+Result (run 032)                        Value
+======================================= ==================================
+regions, fences inside                  99.3% to 99.9% of each unit's area
+regions, guides inside                  65.2% (partition) to 100%
+global route overflow                   0
+detailed route markers                  0
+core_clk register skew, insertion, SS   26.5 ps, 226.6 to 274.4 ps
+chain ends from their ``scan_out``      5.6 um median, 22.2 um at most
+======================================= ==================================

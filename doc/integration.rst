@@ -3,10 +3,10 @@ Biskra-CPE integration notes
 
 The chip carries four ``biskra_cpe`` blocks, one for each 32-core cluster.
 Each is a flat hard block of 241.92 x 120.96 um in ASAP7 with ten SRAM macros
-inside. It has two asynchronous clocks (``clk`` at 1.06 GHz, ``pclk`` at
-100 MHz), an APB target for the cluster's cores, an AXI4 read master toward
-the fabric, and a line stream with a credit return toward the cores' ring
-buffers. The four instances are identical, so everything below applies to
+inside. It has two asynchronous clocks (``clk`` at 1.06 GHz in releases
+1.0 and 1.1 and at 1.15 GHz in release 2.0, ``pclk`` at 100 MHz), an APB
+target for the cluster's cores, an AXI4 read master toward the fabric, and a
+line stream with a credit return toward the cores' ring buffers. The four instances are identical, so everything below applies to
 each of them.
 
 The figures below are those of run 020, the whole sign-off from a clean
@@ -14,7 +14,9 @@ checkout of commit a63eb4a. Its layout is the same as that of run 019, and
 where a figure comes from the layout rather than from the sign-off it was
 read from run 020's build. Run 020 ended SIGNOFF PASS with 29 checks
 passed and none failed, and the project's own checks after it all passed.
-The open items are listed at the end.
+Release 2.0 keeps the pins, abstract, grid and bumps of 1.0, and the section
+Release 2.0 gives what changes for it, with the figures of its sign-off run
+032. The open items are listed at the end.
 
 Placement
 ---------
@@ -525,6 +527,88 @@ that commit (Biskra-CPE README, section Building).
 The four flops of ECO1 stay off the scan chains, so in capture the clear
 pulse, and with it ``credit_ready`` and ``credit_error``, are unknown unless
 ``presetn`` is held low (Biskra-CPE specification, section ECO1).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.15 GHz grade of the block. It has the function of
+release 1.1, so the register map is that of 1.1, and it drops into the chip
+where 1.0 stands. Only the core clock's period in the functional mode
+changes, from 943 ps to 869 ps. Everything under the pins was laid out again
+on a floorplan that follows the data flow (Biskra-CPE specification, section
+Release 2.0). The figures of this section come from run 032, the whole
+sign-off with ``--record`` from a clean checkout, and from the views that
+its build wrote. The body of this document above gives the figures of 1.0
+wherever this section names no other.
+
+What changes for the chip:
+
+================================ ================================================================
+View or item                     Change in 2.0
+================================ ================================================================
+``clk`` period, func mode        869 ps; the APB clock and scan shift stay at 10 ns
+``biskra_cpe_func.sdc``          the core clock's period only; port budgets and loads unchanged
+``biskra_cpe_slow.lib``,         rebuilt from the 2.0 database at 869 ps, with new arcs and new
+``biskra_cpe_fast.lib``          header means (below)
+``biskra_cpe.v``                 a new synthesis and layout: 74,044 cells synthesized, with
+                                 ECO1's four registers as ordinary scan flops
+``biskra_cpe.gds``               new cells, places and wires on M1 to M7; written with a fixed
+                                 header time, so a rebuild gives the same checksum
+``biskra_cpe_*.spef``            rebuilt from the 2.0 layout
+scan chains                      a new chain map and flush patterns for the same 56 ports
+spare cells                      placed again by the same rules as in 1.0 (doc/spare_cells.csv)
+================================ ================================================================
+
+The chip balances its ``clk`` tree to the mean clock arrival at the block's
+registers, which the header of each timing model gives. The new tree
+arrives later than 1.0's, so each instance's ``clk`` pin is a sink with more
+insertion than before:
+
+======== ====== ================ ============ ======================
+Clock    Corner Mean in 1.0, 1.1 Mean in 2.0  Source
+======== ====== ================ ============ ======================
+core_clk SS     230.7 ps         236.8 ps     timing model (run 032)
+core_clk FF     136.8 ps         141.3 ps     timing model (run 032)
+apb_clk  SS     138.0 ps         168.2 ps     timing model (run 032)
+apb_clk  FF     78.9 ps          100.4 ps     timing model (run 032)
+======== ====== ================ ============ ======================
+
+The means count from the input of the clock pin's driver, as in 1.0. A chip
+that balanced its trees to 1.0's means must give each 2.0 instance 6.1 ps
+more on ``clk`` and 30.2 ps more on ``pclk`` at SS. The registers of 2.0
+arrive within 26.5 ps of each other on ``clk`` and 11.6 ps on ``pclk`` at SS,
+and the macro clock pins at 240.3 to 274.4 ps (clock report, run 032). The
+model check of 2.0 passes with the worst margins at SS on ``m_axi_rvalid``
+(+52.5 ps) and ``line_valid`` (+150.2 ps).
+
+Power and IR drop at virus activity rise with the clock. The grid and the
+bump landings are those of 1.0, so the chip's share of the drop is what the
+block's own drop leaves:
+
+==================== ================ ================ ========================
+Figure               1.0 and 1.1      2.0              Source
+==================== ================ ================ ========================
+virus power, TT      74.8 mW          78.6 mW          sign-off power (run 032)
+VDD drop             8.69 mV (1.24%)  8.44 mV (1.21%)  IR run (run 032)
+VSS drop             11.26 mV (1.61%) 11.44 mV (1.63%) IR run (run 032)
+left for the chip    5.54 mV (VSS)    5.36 mV (VSS)    derived (run 032)
+==================== ================ ================ ========================
+
+The 56 scan ports and their use do not change. The chains are 5 on
+``pclk`` of 204 and 205 flops (1,022, with ECO1's APB register) and 51 on
+``clk`` of 211 and 212 flops (10,809, with ECO1's three core registers), and
+each chain ends on a flop placed beside its ``scan_out`` pin, so the
+functional output budget of the scan ports holds at 869 ps. The chain map,
+flush patterns and diagnosis of doc/scan_test.rst are those of 2.0, and a
+tester program for 1.0 must take the new map. ECO1's flops are now scanned,
+so the coverage gap that 1.1 listed for them is closed.
+
+What does not change: the pins, their places, layers and order, the outline,
+the LEF abstract (the 2.0 abstract equals 1.0's byte for byte), the power
+grid on M8 and M9 and the bump landings, the shift-mode interface SDC, and
+the register map of 1.1. The chip's floorplan and grid for 1.0 serve 2.0
+unchanged. The README gives the size and SHA-256 of every 2.0 view from the
+release run.
 
 Estimates and sampled checks
 ----------------------------

@@ -58,6 +58,16 @@ e078249 held to the ECO database), and the flush patterns and the diagnosis
 below serve both releases. The specification (section ECO1) states what the
 four flops leave unknown in capture.
 
+Release 2.0 has chains of its own, stitched again on its new placement, and
+``doc/scan_chains.csv`` is now its map (run 032). The ports, the domains and
+the lengths stay: 5 chains of 204 or 205 flops on ``apb_clk`` and 51 of 211 or
+212 on ``core_clk``, 11,831 flops in all, with ECO1's four registers on
+chains like any other. Each chain ends on a flop placed beside its
+``scan_out`` pin, 5.6 um away at the median and 22.2 um at most. Its hold
+buffers and inverters come in pairs again, so chains 2, 4, 5, 22 and 39,
+which have an odd length, are the inverting ones. A tester program written
+for the 1.0 map must take this one.
+
 Flush patterns
 --------------
 
@@ -178,6 +188,10 @@ another at four threads. The whole sign-off run 020 ran the same targets on
 its own database as checks after the sign-off command, with the same
 results: 56 chains traced and equal to the report, every chain's
 ``scan_out`` as expected, and the 19 planted faults named.
+The 2.0 sign-off run 032 ran them on the 2.0 database with the same
+outcome: 56 chains and 11,831 flops flushed, every ``scan_out`` equal to its
+expected sequence over 648 cycles, and the same 19 planted faults named in
+both copies with no miss. The tables below are those of run 017.
 
 ================== ====== ============================================================
 Target             Time   Result

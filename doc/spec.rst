@@ -539,7 +539,7 @@ Revision Base                             Change                                
 ======== ================================ ===================================== ======================
 1.0      commit 28340ac, tag ``v1.0``     first release                         run 021
 1.1      the layout of 1.0, metal only    ECO1, CREDIT_ERROR write one to clear run 026
-2.0      the RTL of 1.1, a new layout     1.15 GHz grade, core clock 869 ps     not yet signed off
+2.0      the RTL of 1.1, a new layout     1.15 GHz grade, core clock 869 ps     run 032
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -639,10 +639,11 @@ the core clock in the functional mode, 869 ps in place of 943 ps. The
 uncertainties, corners and derates, the port budgets in picoseconds, the
 bench goals per cycle and every other limit stay as above.
 
-No 2.0 layout has been signed off yet. The figures of this section are
-derived from the records of 1.0 and 1.1 and from a synthesis of the 2.0 RTL
-at 869 ps (commit e18ceed, flops counted by domain at the chain stitch), and
-none of them is a layout result of 2.0.
+The budgets and sizes of this section were derived before the first 2.0
+layout, from the records of 1.0 and 1.1 and from a synthesis of the 2.0 RTL
+at 869 ps (commit e18ceed, flops counted by domain at the chain stitch). The
+2.0 layout was then signed off in run 032, and the last subsection sets its
+figures beside the derived ones.
 
 Budgets at 869 ps
 ~~~~~~~~~~~~~~~~~
@@ -783,3 +784,36 @@ In the sketch, ``>`` and ``<`` mark the pin edges of the macros and ``vv``
 the feeds into the four bank channels. The floorplan stage sets each unit's
 region from flow/regions.tcl, and the project's floorplan check holds every
 unit to its region by the centroid and spread of its cells.
+
+Results of 2.0
+~~~~~~~~~~~~~~
+
+The whole sign-off of 2.0 (run 032) passed with the RTL of 1.1 unchanged, so
+no path class needed retiming. The floorplan, the flow's Vt choice and its
+sizing at the slow corner closed the period. The emitter's pick, the worst
+class of 1.0 at 869 ps, now sits next to the banks, and the worst setup path
+is in the partition unit's first stage.
+
+============================================ ================ ================
+Figure                                       Derived          Run 032
+============================================ ================ ================
+setup slack at SS                            none             +27.6 ps
+``line_ready`` to its worst register, SS     about +23 ps     +108.9 ps
+``line_ready`` to a gate enable, SS          none             +136.4 ps
+``m_axi_arready`` to a gate enable, SS       none             +141.0 ps
+worst clock-gate enable, SS                  none             +34.8 ps
+worst output budget margin (timing model)    about -9 ps      +150.2 ps
+flops on ``core_clk`` / ``apb_clk`` chains   10,809 / 1,022   10,809 / 1,022
+SLVT share                                   well under 28%   15.36%
+virus power                                  about 78.6 mW    78.6 mW
+VSS drop at virus power                      about 1.7%       1.63%
+core_clk register skew, insertion at SS      30 ps, 300 ps    26.5, 274.4 ps
+============================================ ================ ================
+
+The derived ``line_ready`` margin was that of 1.0 less the 74 ps that the
+period lost. In 2.0 the output stage is fenced into the south strip along
+the line pins, where 1.0 had placed the emitter in the south-west, and the
+margin came out 86 ps better than derived. The parts of the path were not
+compared with those of 1.0. The worst output was ``scan_out[35]`` in 1.1,
+whose chain now ends beside its pin, and the worst output of the 2.0 model is
+``line_valid``.

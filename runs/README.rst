@@ -4,8 +4,9 @@ Layout runs
 One row per run of the layout flow or of the whole sign-off. Slacks are the
 worst over both corners. runs/signoff.csv holds the figures of the last
 recorded sign-off run of each design, written with ``SIGNOFF_FLAGS=--record``
-by ``make signoff`` (``biskra_cpe``, run 020) and ``make signoff-eco1``
-(``biskra_cpe_eco1``, run 026).
+by ``make signoff`` (``biskra_cpe``, run 032 for release 2.0; run 020 wrote
+those of 1.0) and by the retired ``make signoff-eco1`` of release 1.1
+(``biskra_cpe_eco1``, run 026). Runs 029 on are at the 2.0 period of 869 ps.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -39,4 +40,7 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 027   e078249  ECO1 release  +33.2 ps   0       +7.8 ps    0          0         15,527 um2
 028   e078249  1.0 release   +33.1 ps   0       +7.8 ps    0          0         15,527 um2
 029   e18ceed  cts           +21.6 ps   0       +10.0 ps   n/a        n/a       15,347 um2
+030   56f1465  finish        +15.7 ps   0       +8.9 ps    0          0         15,414 um2
+031   dc57e63  cut off       n/a        n/a     n/a        n/a        n/a       n/a
+032   dffb713  sign-off      +27.6 ps   0       +8.6 ps    0          0         15,414 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
