@@ -7,106 +7,126 @@ core ID for every row (a radix field or CRC-32C), and steers each row, and the
 rows of up to three payload columns, into 256-bit lines on a valid/ready
 stream toward each core's ring buffer, under per-ring credits. It takes eight
 rows a cycle, with ten SRAM macros in ASAP7, and is implemented flat as the
-block `biskra_cpe`. The chip carries four of them. Releases 1.0 and 1.1 run
-the core clock at 1.06 GHz (943 ps). The head of this tree is release 2.0,
-the 1.15 GHz grade (869 ps), which keeps the pins, outline, power grid and
-bumps of 1.0 and is laid out again along the data flow.
+block `biskra_cpe`. The chip carries four of them.
 
-## Release 2.0 (in progress)
+The head of this tree is release 2.0, the 1.15 GHz grade: the core clock runs
+at 869 ps, with the function of release 1.1 (CREDIT_ERROR is write one to
+clear) and the pins, outline, power grid and bumps of release 1.0, laid out
+again on a floorplan that follows the data flow. Releases 1.0 and 1.1 run the
+core clock at 1.06 GHz (943 ps) and are rebuilt from their own commits
+(Building).
 
-The RTL of release 1.1 is folded into rtl/ (CREDIT_ERROR is write one to
-clear) and the testbench of 1.1 is tb/. The constraints set the core period
-once (constraints/periods.sdc), and the crossing bound follows it. What is
-not met yet at 869 ps stands in tb/pending with its figure. The sections on
-releases 1.0 and 1.1 below describe those releases, which are rebuilt from
-their own commits (Building).
+![Release 2.0 placement, coloured by unit](doc/layout_units.png)
 
-![Placed block, coloured by unit](doc/layout_units.png)
+The picture is the 2.0 placement of run 032 coloured by unit, with the data
+entering in the south-west and leaving in the south-east. doc/layout.png
+shows the routed block, and doc/layout_units_1_0.png the placement of 1.0,
+where the emitter filled the south-west.
 
-The picture shows the placement of run 019 coloured by unit, with the macros
-named; doc/layout.png shows the routed block, and doc/eco1/layout_eco1.png
-the spare cells and wires of release 1.1.
+## Release 2.0
+
+Release 2.0 is signed off. The whole sign-off run 032, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit dffb713 with an empty
+build folder, ended SIGNOFF PASS with 30 checks passed and every own check
+passing (runs/032_signoff_2_0.rst), and its figures are the `biskra_cpe`
+rows of runs/signoff.csv. The release run of `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of the release commit is given
+below once it has run.
+
+| Figure | Release 1.1 (run 026) | Release 2.0 (run 032) |
+|---|---|---|
+| Core clock, functional mode | 943 ps | 869 ps |
+| Setup slack, SS | +33.2 ps | +27.6 ps |
+| Hold slack, FF | +7.8 ps | +8.6 ps |
+| Mean core_clk arrival at the registers, SS / FF | 230.7 / 136.8 ps | 236.8 / 141.3 ps |
+| core_clk register skew, SS | 22.8 ps | 26.5 ps |
+| Virus power | 74.8 mW | 78.6 mW |
+| IR drop, VDD / VSS | 1.24% / 1.61% | 1.21% / 1.63% |
+| SLVT share | 1.52% | 15.36% |
+| Cells, synthesized / placed | 72,963 / 85,925 | 74,044 / 85,237 |
+| Scan flops on chains | 11,827 (ECO1's four off the chains) | 11,831 |
+| Mutants caught, all / control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+
+The chip sees a new period, new timing models with a later mean clock
+arrival, more virus power, a new netlist, SPEF and GDS, and a new chain map.
+The pins, the LEF abstract (byte for byte that of 1.0), the grid and the
+bump landings do not change (doc/integration.rst, section Release 2.0).
+
+The views of release 2.0 are built by `make views` into
+`build/views/biskra_cpe/`. Bytes and SHA-256 from run 032:
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| biskra_cpe_slow.lib (SS, committed in views/) | 2,250,572 | 34a9eb81f8c29eb465e1cf8ec83f7150ee14257e0a90a90796ec8dd3c1ed633a |
+| biskra_cpe_fast.lib (FF, committed in views/) | 2,260,529 | 7052f74d5189a23869347b413c9312f7644ec9a953db19c3124ae8f119816ae3 |
+| biskra_cpe.lef (committed in views/, equal to 1.0's) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
+| biskra_cpe_func.sdc (committed in views/) | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| biskra_cpe_shift.sdc (committed in views/, equal to 1.0's) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe.gds | 145,354,894 | 428923c3a6be1e9798e3e5466b88e30c13203bce6a8ebcc6f780441cd7a0d011 |
+| biskra_cpe.v (netlist with scan) | 18,103,917 | 0835c9cfc7eaea43479762e8cecfe6969767f5585c47e716a0a5aef8c046bff3 |
+| biskra_cpe_slow.spef and biskra_cpe_fast.spef | 118,508,323 each | 30c67e0583eccd9f2914283a03f96cf3299c9e8d3074cab82c0a030a8d078265 |
+
+The GDS is written with a zero header time, so its checksum repeats: the
+working build of run 030 and the clean build of run 032 gave the same one.
 
 ## Targets and results
 
-The block has two releases. Release 1.0 is the layout built by the flow,
-signed off in its release run 021. Release 1.1 is that layout with one
-metal-only change, ECO1, which makes IRQ_STATUS.CREDIT_ERROR write one to
-clear. Its figures come from run 026, the whole ECO1 sign-off (`make
-signoff-eco1 SIGNOFF_FLAGS=--record`) of commit a6bc00b from a clean
-checkout, which ended SIGNOFF PASS with every own check passing, under the
-ECO1 sign-off configuration (signoff/biskra_cpe_eco1.toml). The release run
-027 of commit e078249 repeated every one of them. Figures that
-rest on the macros' typical-only timing or on their assumed 3 mW each are
-estimates.
+Release 1.0 is the layout built by the flow, signed off in its release run
+021. Release 1.1 is that layout with one metal-only change, ECO1, signed off
+in run 026 (`make signoff-eco1 SIGNOFF_FLAGS=--record` of commit a6bc00b) and
+again in its release run 027. Release 2.0 is a new layout at 869 ps, signed
+off in run 032. Each column names its run. Figures that rest on the macros'
+typical-only timing or on their assumed 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Source |
-|---|---|---|---|---|
-| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps | +33.1 ps slack, both modes | +33.2 ps, both modes | sign-off |
-| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | sign-off |
-| APB clock and scan shift | 10 ns | met | met | sign-off |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | sign-off |
-| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | sign-off |
-| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | bench run `test=uniform` |
-| Key word to staging write | at most 9 cycles | 8 | 8 | bench run `test=latency` |
-| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | sign-off (estimate) |
-| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
-| SLVT share | at most 28% of cells | 1.52% | 1.52% | scripts/check_vt.py |
-| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | scripts/check_floorplan.py |
-| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | tools/scan_flush.sh and `make scan-diagnosis` |
-| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | sign-off goal and scripts/check_floorplan.py |
-| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | scripts/check_floorplan.py |
-| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | sign-off routing and frozen |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | scripts/check_clocks.py |
-| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | sign-off frozen and goals |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | sign-off |
-| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | sign-off |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20 (103 survives, proved equivalent); 29 of 29 of the new logic | sign-off; eco/eco1/mutants |
-| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | sign-off |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (run 032) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | sign-off |
+| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | sign-off |
+| APB clock and scan shift | 10 ns | met | met | met | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | sign-off |
+| Ready inputs as clock-gate enables, SS | met | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `make gating` |
+| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | sign-off |
+| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
+| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | bench run `test=latency` |
+| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | sign-off (estimate) |
+| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
+| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | scripts/check_vt.py |
+| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | scripts/check_floorplan.py |
+| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
+| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | sign-off goal and scripts/check_floorplan.py |
+| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | scripts/check_floorplan.py |
+| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | scripts/check_floorplan.py |
+| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | scripts/check_clocks.py |
+| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | sign-off frozen and goals |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way | sign-off |
+| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | sign-off; tests/credit_clear |
+| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | sign-off |
 
 ## Status
 
-Both releases are signed off. Release 1.0 ended SIGNOFF PASS in its release
-run 021. Release 1.1 ended SIGNOFF PASS in run 026, the whole ECO1 sign-off
-with `--record` from a clean checkout, with the frozen check comparing the
-ECO layout with the rebuilt 1.0 layout, and again in its release run 027
-(`make signoff-eco1 SIGNOFF_FLAGS=--release` in a fresh clone of commit
-e078249), whose record check found every figure of run 026. Run 028
-repeated the whole 1.0 sign-off with `--release` on the rebuilt 1.0 layout,
-after the 1.0 timing models had been rebuilt, and it ended SIGNOFF PASS with
-every figure of run 021. Every own check passed in all four runs (scan
-flush, four-state reset with the neighbours' inputs unknown and then random,
-floorplan, Vt share, clock trees, IR map, timing models, scan patterns and
-diagnosis). signoff/pending is empty, and CI (`make ci`) passes.
-
-Closed since release 1.0: ECO1 itself (RTL and bench patches, the metal-only
-stage on the 1.0 layout, its sign-off with a frozen table), the timing
-models' header arrival and derates (both releases' models are now measured
-as the sign-off measures, and the 1.0 models were rebuilt from the
-unchanged database), and the PUSH adder check, which now finds its gate by
-query and runs on the ECO netlist too, and the proof that mutant 103 is
-equivalent, whose occupancy count is now proved step by step.
+Release 2.0 is signed off by run 032, and CI (`make ci`) passes on it.
+Releases 1.0 and 1.1 stay signed off by their runs 021, 026 and 027.
 
 Open or weak, each with its reason:
 
-* Mutant 103 (an inverted term in the scheduling window's pick) survives the
-  testbench, and the sign-off counts it as not caught. It changes only the
-  pick of entry 23, and an inductive invariant proves that entry 23 stays
-  empty from reset on, so the mutant is equivalent. The proof covers the
-  window alone, with the allocator replaced by its guarantees and every
-  clock gate open. The allocator's RTL and the gated clocks were not run
-  with it (doc/verification.rst, Third attempt).
-* Mutant 13 of the ECO1 mutants (the toggle without its reset) is caught only
-  in four-state simulation. In two states no legal input tells it apart.
-* The four flops of ECO1 stay off the scan chains, so in capture the clear
-  pulse and the status gate that `credit_ready` shares are unknown unless
-  `presetn` is held low, and scan covers almost none of the ECO's logic
-  (doc/spec.rst, section ECO1).
+* Mutant 24 of the 2.0 mutant list (the emitter's backlog flag held at 0,
+  which leaves the arbiter a plain round robin) survives the locked
+  testbench, which cannot change. The sign-off's bar still passes. It is a
+  new draw, since folding ECO1 into the RTL changed the list.
+* Mutant 103 (an inverted term in the scheduling window's pick) survives as
+  in 1.0. An inductive invariant proves it equivalent for the window alone,
+  with the allocator replaced by its guarantees and every clock gate open;
+  the allocator's RTL and the gated clocks were not run with it
+  (doc/verification.rst, Third attempt).
+* The partition's guide holds 65.2% of its cells, against 60% required,
+  because the partition reaches its two macros through the scatter's
+  region. Its centroid lies inside the guide.
 * DRC ran on 65 of the die's 325 windows of 10 um, as the sign-off samples a
-  block of this size. Markers in 13 rules that stock blocks break too are not
-  judged. Two more draws of 65 windows on the ECO layout (seeds 1 and 2,
-  beside run 028) also passed, but no run has checked every window.
+  block of this size, and 92,188 markers in 16 rules that stock blocks break
+  too were not judged. No run has checked every window.
 * The macros have typical timing only (10% derate) and count 3 mW each, so
   power, IR drop and paths through them are estimates.
 * The chip-side gaps that doc/integration.rst lists under Open items (no
@@ -114,18 +134,20 @@ Open or weak, each with its reason:
 
 ## Release 1.0
 
-Release 1.0 is commit 28340ac, tagged `v1.0`. The release run 021 ran
+Release 1.0 is commit 28340ac. The release run 021 ran
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it with an empty
 build folder, beside the project's locked limits, and ended SIGNOFF PASS
 (runs/021_release.rst). Its figures are those of the table above. Run 028
 repeated the whole 1.0 sign-off with `--release` from commit e078249 and
-found the same figures (runs/028_release_1_0_again.rst).
+found the same figures (runs/028_release_1_0_again.rst). Its placement
+coloured by unit is doc/layout_units_1_0.png, its routed layout
+doc/layout_1_0.png and its IR map doc/ir_map_1_0.png.
 
-The views of the release, built by `make views` into
+The views of the release, built at commit 28340ac by `make views` into
 `build/views/biskra_cpe/` (bytes and SHA-256 from run 021). After the
 release the two timing models were rebuilt from the unchanged database with
 the sign-off's clock arrival in the header and every arc derated (commit
-eb97735, doc/integration.rst). The committed models in views/ are now those,
+eb97735, doc/integration.rst). The models in views/ of commit e078249 are those,
 at 2,226,626 bytes (SHA-256 e14d816904b15df14f5fe9cb91ddab3f8dad08e64d1c26af874a80c311a5be6d,
 slow) and 2,237,140 bytes (6f93381b78045aaa15299f967a99f52618a70833c21fac0601a2d4abee64ac6b,
 fast). Every other view is unchanged.
@@ -134,27 +156,28 @@ fast). Every other view is unchanged.
 |---|---|---|
 | biskra_cpe_slow.lib (SS, as released) | 2,226,483 | 4f982811d447cc3b485465fae5527795d2684f23b036757cd4737e0f82aade40 |
 | biskra_cpe_fast.lib (FF, as released) | 2,236,746 | 07a608a579b8ac33a21dc184e75236c01e23a7b91a184e47bddc87cd0ce091a0 |
-| biskra_cpe.lef (committed in views/) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
-| biskra_cpe_func.sdc (committed in views/) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
-| biskra_cpe_shift.sdc (committed in views/) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe.lef (in views/, also 2.0's) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
+| biskra_cpe_func.sdc (in views/ of 28340ac) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
+| biskra_cpe_shift.sdc (in views/, also 2.0's) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
 | biskra_cpe.gds | 142,199,304 | a7bfbb198c8b2ec84cd52175f2703cd296f7ae511bf4ece228f34c3081c9668d |
 | biskra_cpe.v (netlist with scan) | 15,533,911 | 27726c098eb40437bc8579cb31a580a14b94478f37a18144a749a20a6bb289d3 |
 | biskra_cpe_slow.spef and biskra_cpe_fast.spef | 117,926,461 each | 24726a28bd2c025db92c34061a0458c8a669645b0e835c79fe2fbda5f6cd6f55 |
 
 The kit has one set of extraction rules, so both SPEF files are the same
-extraction. The GDS header carries its write time, so the GDS checksum
-changes with every build while its contents stay the same. What is
-estimated and what stays open is listed under Status.
+extraction. The GDS of 1.0 carries its write time in the header, so its
+checksum changes with every build of that commit while its contents stay the
+same (2.0 writes a fixed time). The items that stayed open for 1.0 are
+listed in runs/021_release.rst.
 
 ## Release 1.1
 
-Release 1.1 is commit e078249, tagged `v1.1`. It is release 1.0 with
+Release 1.1 is commit e078249. It is release 1.0 with
 ECO1: a write to IRQ_STATUS with bit 1 set clears CREDIT_ERROR, so software
 can acknowledge a credit overflow without resetting the core domain
 (doc/interface.rst, IRQ_STATUS). The change was
 made as a block gets it after tape-out, in metal only on the 1.0 layout.
-rtl/ and the flow stay those of 1.0, the RTL and bench changes are patches
-in eco/eco1/, and `make eco1` rebuilds the 1.0 database, finds the changed
+At that commit rtl/ and the flow are those of 1.0, the RTL and bench changes
+are patches in eco/eco1/, and `make eco1` rebuilds the 1.0 database, finds the changed
 logic by comparing the patched RTL's netlist with 1.0's, puts it on spare
 cells and reroutes only the changed nets (doc/spec.rst, section ECO1). The
 whole ECO1 run 026 with `--record` from a clean checkout of commit a6bc00b
@@ -186,25 +209,26 @@ access gate, where they arrive at 228.9 to 231.8 ps (core_clk) and 136.7 ps
 marks them and the changed nets, and doc/eco1/ir_map.png is the IR map of
 the ECO layout.
 
-The views of release 1.1, built by `make eco1-views` into
+The views of release 1.1, built at commit e078249 by `make eco1-views` into
 `build/eco1/views/biskra_cpe/` (bytes and SHA-256 from run 027, the same
 as run 026's but for the GDS):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
-| biskra_cpe_slow.lib (SS, committed in views/eco1/) | 2,226,744 | 400928d8ea0ff9e3385f085320765b230f9cf4d1b1d47eb9281432789cff69a7 |
-| biskra_cpe_fast.lib (FF, committed in views/eco1/) | 2,237,386 | 54f2575b761352c04e44c096f955a4d297628fbdd7414d745bcdf0bda9c9599b |
+| biskra_cpe_slow.lib (SS, in views/eco1/ of e078249) | 2,226,744 | 400928d8ea0ff9e3385f085320765b230f9cf4d1b1d47eb9281432789cff69a7 |
+| biskra_cpe_fast.lib (FF, in views/eco1/ of e078249) | 2,237,386 | 54f2575b761352c04e44c096f955a4d297628fbdd7414d745bcdf0bda9c9599b |
 | biskra_cpe.lef (the one of 1.0, in views/) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
-| biskra_cpe_func.sdc (committed in views/eco1/) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
-| biskra_cpe_shift.sdc (committed in views/eco1/) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe_func.sdc (in views/eco1/ of e078249) | 5,937 | 4d1a2e772c8a0eb1327bb11f1454cd9edca377fd44a3d424bfa7b208c7fb701b |
+| biskra_cpe_shift.sdc (in views/eco1/ of e078249) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
 | biskra_cpe.gds | 142,255,946 | d9486ae2f40f70ccf14adffc64eee6302167bb2a792c5addef677f611f4e9eab |
 | biskra_cpe.v (netlist with scan) | 15,535,584 | 10857d0f92a83c5fdc8a58df7b33b64425e024f1d92d5b68d171823818d60ae2 |
 | biskra_cpe_slow.spef and biskra_cpe_fast.spef | 118,000,757 each | 1ed4a225c9d7eba5131c3c475191488eaaaa9589399e6edb68188a165ec8a758 |
 
 The LEF and the two interface SDCs equal those of 1.0, and the GDS checksum
-varies from build to build as for 1.0. What stays open for 1.1 is listed
-under Status: the scan coverage of the ECO's logic, mutant 13 of the ECO
-mutants, and the items that 1.0 already had.
+varies from build to build as for 1.0. What stayed open for 1.1: the four
+ECO flops off the scan chains (closed in 2.0, where they are scanned),
+mutant 13 of the ECO mutants, caught only in four-state simulation, and the
+items that 1.0 already had.
 
 ## Documents
 
@@ -219,12 +243,12 @@ mutants, and the items that 1.0 already had.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/model.rst | the reference model and the rate estimate |
 | doc/pin_order.csv, doc/scan_chains.csv, doc/spare_cells.csv | pin order, chain map and spare cells, generated |
-| doc/ir_map.png | the power-virus IR map of both rails |
+| doc/ir_map.png, doc/ir_map_1_0.png | the power-virus IR map of both rails, of 2.0 and of 1.0 |
 | tests/credit_clear/ | the cases and mutants of the CREDIT_ERROR clear (ECO1 of release 1.1, now in rtl/) |
 | doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
 | views/README.rst | the hand-off views and their check |
 | runs/README.rst | one row per layout and sign-off run, with records of the runs that decided something |
-| tb/pending | open sign-off items |
+| tb/pending | open sign-off items (empty for 2.0) |
 | tools/README.rst | the tools, their versions and which one runs each step |
 
 ## Building
@@ -233,10 +257,16 @@ mutants, and the items that 1.0 already had.
 `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views` (under
 `build/views/biskra_cpe/`), `copies` (refreshes the committed views, chain
 map, spare list and IR sources from the build), `pictures`, `chain-map`,
-`scan-patterns`, `scan-diagnosis`, `check-views` and `signoff` (the whole
-sign-off run and the project's own checks, about 75 minutes). Stages are
-redone when the content of their inputs changes. The build folder is
-`build/`.
+`scan-patterns`, `scan-diagnosis`, `check-views`, `gating` (the margins of
+every clock-gate enable and both ready inputs) and `signoff` (the whole
+sign-off run and the project's own checks, 47 minutes from an empty build
+folder in run 032). Stages are redone when the content of their inputs
+changes. The build folder is `build/`. Release 2.0 is rebuilt and signed off
+at the head of this tree with `make signoff SIGNOFF_FLAGS=--release`.
+
+Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1 and,
+for 2.0, the commit given in its section. The repository carries no tags,
+and a tag on one of these commits would only be an addition.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits, in a worktree
 placed away from this tree's locked limits of 2.0, each with its own sign-off
@@ -248,7 +278,11 @@ target:
     git worktree add /tmp/biskra-1.1 e078249
     cd /tmp/biskra-1.1 && make signoff-eco1 SIGNOFF_FLAGS=--release
 
-The test command is `make ci` (about 15 minutes). It runs the reference
+Placed there, the sign-off's lock check of those runs finds no lock to
+compare and reports itself not applicable, since the locked limits of 1.0
+and 1.1 are not kept beside this tree.
+
+The test command is `make ci` (12.5 minutes on commit dffb713). It runs the reference
 model's and the chain diagnosis's tests, the testbench with coverage and
 mutants, the mutants of the CREDIT_ERROR clear, the four-state reset
 simulation with unknown and random inputs,
