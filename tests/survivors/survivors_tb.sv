@@ -7,6 +7,8 @@ module survivors_tb;
   localparam int RINGS = 128;
   localparam int RING_CREDITS = 4;
   localparam int TIMEOUT_CYCLES = 50_000;
+  localparam int HOLD_PICKS = 4;
+  localparam int RELEASE_DELAY = 64;
 
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -92,12 +94,18 @@ module survivors_tb;
   // memory
   // A key word holds its own index in the column, so a 32-bit key column
   // counts the rows up from zero. Payload words are scrambled addresses.
+  // A case that plans its cores puts row i's core in the low five bits of
+  // key i and the index above them.
+  int key_core [$];
+
   function automatic logic [255:0] memory(logic [39:0] address);
     logic [255:0] beat;
     for (int w = 0; w < 8; w++) begin
       logic [31:0] index;
       index = 32'(address[31:0] - KEY_BASE) / 4 + w;
-      if (address[31:0] < PAYLOAD_BASE[0])
+      if (address[31:0] < PAYLOAD_BASE[0] && index < key_core.size())
+        beat[32*w +: 32] = {index[26:0], 5'(key_core[index])};
+      else if (address[31:0] < PAYLOAD_BASE[0])
         beat[32*w +: 32] = index;
       else
         beat[32*w +: 32] = (address[31:0] + 32'(4 * w)) * 32'h9E37_79B1;
@@ -135,6 +143,104 @@ module survivors_tb;
     end
   end
 
+  // backlog preference
+  // Lines leave the output stage in pick order, so at each pick a partition
+  // still holds its planned lines less those transferred before. The first
+  // HOLD_PICKS lines, one for each output entry, were picked while line_ready
+  // was low and the column was still arriving, and every later one with the
+  // whole column in staging.
+  bit check_backlog = 1'b0;
+  bit filler [32];
+  int lines_held [32];
+  int backlog_partitions = 0;
+  int backlog_picks = 0;
+  int rule_errors = 0;
+  logic [4:0] turns [$];
+
+  function automatic void backlog_rule(logic [4:0] core, int transferred);
+    int backlogged = 0;
+    foreach (lines_held[p])
+      if (lines_held[p] >= 2)
+        backlogged++;
+
+    if (transferred < HOLD_PICKS && !filler[core]) begin
+      $display("%0d RULE line %0d from core %0d, which is not a filler", cycle, transferred + 1,
+               core);
+      rule_errors++;
+    end
+    if (transferred == HOLD_PICKS && backlogged != backlog_partitions) begin
+      $display("%0d RULE %0d partitions hold two lines after the hold, %0d planned", cycle,
+               backlogged, backlog_partitions);
+      rule_errors++;
+    end
+    if (transferred >= HOLD_PICKS && backlogged > 0) begin
+      backlog_picks++;
+      if (lines_held[core] < 2) begin
+        $display("%0d RULE line %0d: core %0d holds %0d, %0d partitions hold two or more",
+                 cycle, transferred + 1, core, lines_held[core], backlogged);
+        rule_errors++;
+      end
+    end
+    if (transferred >= HOLD_PICKS && backlogged == 0)
+      turns.push_back(core);
+
+    lines_held[core]--;
+  endfunction
+
+  // round robin over single lines, one rotation of the core numbers
+  function automatic void check_turns();
+    int rises = 0;
+    int falls = 0;
+    foreach (turns[i]) begin
+      logic [4:0] next = turns[(i + 1) % turns.size()];
+      if (next > turns[i])
+        rises++;
+      else
+        falls++;
+    end
+    if (turns.size() < 2 || (rises > 1 && falls > 1)) begin
+      $display("%0d RULE %0d turns, %0d rises and %0d falls", cycle, turns.size(), rises, falls);
+      rule_errors++;
+    end
+    foreach (lines_held[p])
+      if (lines_held[p] != 0) begin
+        $display("%0d RULE core %0d ends with %0d lines planned and not seen", cycle, p,
+                 lines_held[p]);
+        rule_errors++;
+      end
+  endfunction
+
+  // Eight fillers close a full line each first and take the output stage.
+  // Every other core then gets one line of 8 or 5 rows, and at the end
+  // cores 3, 11, 19 and 27 get 3 rows more, 11 for core 11, so they hold two
+  // lines and core 11 three. Three is the most, because once a fourth slot
+  // is open and the next slot is taken, S1 stalls on the partition's rows,
+  // and with line_ready low nothing frees the slot.
+  task automatic plan_backlog();
+    int rows_planned [32] = '{default: 0};
+    for (int c = 0; c < 32; c += 4) begin
+      filler[c] = 1'b1;
+      repeat (8)
+        key_core.push_back(c);
+    end
+    for (int c = 0; c < 32; c++)
+      if (c % 4 != 0)
+        repeat (c % 2 ? 8 : 5)
+          key_core.push_back(c);
+    for (int c = 3; c < 32; c += 8)
+      repeat (c == 11 ? 11 : 3)
+        key_core.push_back(c);
+
+    foreach (key_core[i])
+      rows_planned[key_core[i]]++;
+    foreach (lines_held[p]) begin
+      lines_held[p] = (rows_planned[p] + 7) / 8;
+      if (lines_held[p] >= 2)
+        backlog_partitions++;
+    end
+    check_backlog = 1'b1;
+  endtask
+
   // line stream and rings
   // Every ring starts with RING_CREDITS credits and returns one for each
   // line it takes.
@@ -147,6 +253,8 @@ module survivors_tb;
       if (line_valid && line_ready) begin
         $display("%0d LINE core %0d column %0d tag %h words %0d data %h", cycle, line_core,
                  line_column, line_tag, line_words, line_data);
+        if (check_backlog)
+          backlog_rule(line_core, lines_seen);
         rows_seen[line_column] += line_words;
         lines_seen++;
         credit_queue.push_back({line_core, line_column});
@@ -237,8 +345,23 @@ module survivors_tb;
         rows = 2048;
         tag = 8'h3C;
       end
+      // Mutant 24: line_ready is held low until the whole key column is
+      // closed in staging, with four partitions holding two lines or more
+      // and the others one, so the picks after the release show the
+      // preference.
+      "backlog_first": begin
+        gate_open = 1'b0;
+        width = 32;
+        payloads = 0;
+        radix_bits = 5;
+        plan_backlog();
+        rows = key_core.size();
+        tag = 8'hB4;
+        line_ready = 1'b0;
+      end
       default:
-        $fatal(1, "survivors_tb: +case=%s is not record_overwrite or bank_pileup", case_name);
+        $fatal(1, "survivors_tb: +case=%s is not record_overwrite, bank_pileup or backlog_first",
+               case_name);
     endcase
     $display("survivors_tb: case %s", case_name);
 
@@ -272,6 +395,17 @@ module survivors_tb;
         do
           apb_read(REG_DONE, value);
         while (value[31] !== 1'b1);
+        // The start credits come back one a cycle, core 31's last, so the
+        // release waits for all of them. A partition without credit is
+        // rightly passed over, and the order checks would count it a fault.
+        if (!line_ready) begin
+          wait (credit_queue.size() == 0);
+          repeat (RELEASE_DELAY)
+            @(posedge clk);
+          @(negedge clk);
+          $display("%0d RELEASE line_ready", cycle);
+          line_ready = 1'b1;
+        end
         wait (lines_seen > 0 && rows_seen[payloads] == rows);
         repeat (100)
           @(posedge clk);
@@ -291,6 +425,15 @@ module survivors_tb;
     end
     if (value !== {1'b1, 23'd0, tag})
       errors++;
+    if (check_backlog) begin
+      check_turns();
+      $display("%0d BACKLOG %0d partitions held two or more, %0d backlog picks, %0d turns, %0d %s",
+               cycle, backlog_partitions, backlog_picks, turns.size(), rule_errors,
+               "rule errors");
+      errors += rule_errors;
+      if (backlog_picks == 0)
+        errors++;
+    end
     $display("survivors_tb: %s, %0d lines, %0d errors", errors == 0 ? "complete" : "incomplete",
              lines_seen, errors);
     $finish;
