@@ -19,6 +19,10 @@ MUTANTS = {
           "          blocked |= valid[j] && bank[j] == bank[i] && (j < i ? older[j][i] : !older[i][j]);",
           "          blocked |= (i == 23 && j == 15) ^ (valid[j] && bank[j] == bank[i] && (j < i ? older[j][i] : !older[i][j]));",
           "bank_pileup"),
+    24: ("rtl/line_table.sv",
+         "    assign head_backlog[p] = used[next_head] && closed[next_head];",
+         "    assign head_backlog[p] = 1'b0 && closed[next_head];",
+         "backlog_first"),
 }
 
 
