@@ -435,6 +435,121 @@ The equivalence checker was not used for mutant 103. Its settled mode starts
 from any register state, and from a state with entry 23 filled the mutant does
 differ, so it could only report a difference that no reset can reach.
 
+Mutant 24 of run 032
+~~~~~~~~~~~~~~~~~~~~
+
+Run 032 drew 30 mutants of the 2.0 RTL (commit e18ceed), numbered in its own
+sign-off mutant list, and caught 29. The one left alive is its mutant 24 in
+``rtl/line_table.sv`` line 165, where ``used[next_head]`` is stuck at 0 in
+``head_backlog[p] = used[next_head] && closed[next_head]`` for every
+partition. The flag that says a partition's next line is closed as well is
+then always 0, and the emitter's arbiter becomes a plain round robin.
+
+The flag only decides which of several eligible partitions is picked first,
+so the mutant changes the order of lines between cores and nothing else. The
+specification leaves that order open (section Order), and the testbench
+compares each core's lines with that core's own expected list, so it cannot
+see the change.
+
+Case ``backlog_first`` in ``tests/survivors/survivors_tb.sv`` turns the order
+into a check. It pushes one descriptor of 252 keys of 32 bits in radix mode
+(RADIX_LO 0, RADIX_BITS 5, no payload, TAG 0xB4), and the bench plans the
+core of every row:
+
+* Eight fillers (cores 0, 4, 8 and so on up to 28) close one full line each
+  first.
+* Every other core then gets one line, of 8 rows for odd cores and 5 for
+  even ones.
+* At the end of the column cores 3, 19 and 27 get 3 rows more and core 11
+  gets 11, so those four hold two lines and core 11 three. Their last lines
+  are closed by the chunk end.
+
+``line_ready`` is held low from the reset. The first four filler lines take
+the four output entries, and the rest of the column closes in staging. The
+release waits for DONE to read valid, for all start credits (the bench
+returns them one a cycle, core 31's last) and for 64 cycles more, so at the
+release every partition with a line is eligible and four of them hold a
+closed line behind the head. The four are 8 cores apart, with single-line
+partitions between them, so a plain round robin picks a single line within
+two picks after the hold wherever its pointer stands.
+
+Lines leave the output stage in pick order, so the bench knows at every pick
+how many lines each partition still holds: its planned lines less those
+already transferred. The case checks these rules at the line port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Transfers
+     - Rule
+   * - 1 to 4
+     - filler lines, picked while the column was still arriving
+   * - 5
+     - four partitions hold two lines or more, as planned
+   * - 5 and later, while a partition holds two or more
+     - the line comes from a partition that holds two or more
+   * - the rest
+     - one rotation of the core numbers, up or down
+   * - end
+     - every planned line seen, and DONE reads 0x8000_00B4
+
+Results of ``python3 tests/survivors/kill.py 24 --out build/survivors``, which
+ends with exit 0 and ``survivors: PASS mutant 24 killed by backlog_first,
+first difference at event 21``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - RTL
+     - Mutant 24
+   * - cores after the hold (transfers 5 to 37)
+     - 19, 27, 3, 11, 11, then 13 to 31 and 1 to 11 in turn
+     - 13 to 31 and 1 to 11 in turn, then 19, 27, 3, 11, 11
+   * - backlog picks
+     - 5, each from a partition with two lines or more
+     - 32, of which 27 took a single line
+   * - turns after the backlog
+     - 28, one rotation upward
+     - 1
+   * - summary
+     - complete, 37 lines, 0 errors
+     - incomplete, 37 lines, 28 errors
+
+The case ends at core cycle 768, and two runs gave the same log. With
+the RTL, core 11 is picked twice running, which shows that a partition stays
+first while its next line is closed. ``kill.py 4`` still kills mutant 4 at
+event 53, and ``kill.py 103`` still reports mutant 103 as surviving with 319
+equal events (exit 1), as before.
+
+The checks were seen to fail on bad inputs. Against the mutant the
+preference check fails 27 times, at the first pick after the hold (core 13
+with one line while four partitions hold two). Two edits of the bench, run
+once and not kept, gave these results:
+
+* With the release right after the DONE read and no wait for credits, the
+  release came at cycle 476, before the start credits of core 27's key ring.
+  The arbiter rightly passed core 27 over, and the preference check failed 9
+  times.
+* With the start credits of core 20's key ring held back until 40 cycles
+  after the release, core 20 lost its turn and came last, and the rotation
+  check failed with 26 rises and 2 falls.
+
+Some things are left out. The order among the partitions that hold two
+lines is not checked, since the specification gives none (the RTL continues
+the round robin, 19, 27, 3, 11). Only the rotation is checked for the round
+robin, not its direction or starting point. The preference is checked only
+with the whole column in staging, every ring in credit and no partner slot
+pending, and the drain of the power-virus load, which is the reason for the
+preference, is not measured. A plan may give a partition a fourth line only
+if the rows of that line come in the group that fills the third. Once the
+fourth slot is open and the next slot is taken, S1 stalls on the
+partition's rows, and with ``line_ready`` low nothing frees the slot. A plan
+edited to give core 13 four lines, the last three rows in a group of their
+own, waited for DONE until the 50,000-cycle time-out.
+
 Four-state reset with unknown neighbours
 ----------------------------------------
 
@@ -755,6 +870,7 @@ Rerunning the checks
     --type OR2x2_ASAP7_75t_L --out build/proofs/push_adder
   python3 tests/survivors/kill.py 4 --out build/survivors
   python3 tests/survivors/kill.py 103 --out build/survivors
+  python3 tests/survivors/kill.py 24 --out build/survivors
   python3 tests/proofs/window_proof.py --open-gates --out build/proofs/window
   python3 tests/proofs/window_invariant.py --timeout 900 --jobs 3 \
     --out build/proofs/window_invariant
@@ -762,4 +878,5 @@ Rerunning the checks
 On the RTL of run 017 the case for mutant 103 ends with exit 1, because it
 does not kill that mutant, and the window proof with exit 2, because its
 second stage is undecided. The invariant script ends with exit 0 on the
-frozen RTL, since the third attempt proves every query.
+frozen RTL, since the third attempt proves every query. On the 2.0 RTL
+the case for mutant 24 ends with exit 0, because it kills that mutant.
