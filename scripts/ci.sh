@@ -35,6 +35,10 @@ step function signoff run "$config" --only lock,design,bench,mutants,coverage --
 # the mutants of the CREDIT_ERROR clear against the testbench
 step credit_clear_mutants tests/credit_clear/mutants/run.sh
 
+# directed cases that kill the mutants the testbench leaves alive
+step survivor_4 python3 tests/survivors/kill.py 4 --out build/survivors
+step survivor_24 python3 tests/survivors/kill.py 24 --out build/survivors
+
 # four-state reset simulation of the RTL
 step reset_x tools/reset_x.sh --seed 1
 step reset_x_random tools/reset_x.sh --inputs random --seed 2

@@ -114,8 +114,11 @@ Open or weak, each with its reason:
 
 * Mutant 24 of the 2.0 mutant list (the emitter's backlog flag held at 0,
   which leaves the arbiter a plain round robin) survives the locked
-  testbench, which cannot change. The sign-off's bar still passes. It is a
-  new draw, since folding ECO1 into the RTL changed the list.
+  testbench, which cannot change, so the sign-off counts it as not caught
+  (its bar still passes). It is a new draw, since folding ECO1 into the RTL
+  changed the list. A directed case, run in CI, checks the backlog
+  preference at the line port and kills it; it does not cover the drain
+  under the power-virus load (doc/verification.rst, Mutant 24 of run 032).
 * Mutant 103 (an inverted term in the scheduling window's pick) survives as
   in 1.0. An inductive invariant proves it equivalent for the window alone,
   with the allocator replaced by its guarantees and every clock gate open;
@@ -284,7 +287,8 @@ and 1.1 are not kept beside this tree.
 
 The test command is `make ci` (12.5 minutes on commit dffb713). It runs the reference
 model's and the chain diagnosis's tests, the testbench with coverage and
-mutants, the mutants of the CREDIT_ERROR clear, the four-state reset
+mutants, the mutants of the CREDIT_ERROR clear, the directed cases that
+kill mutants 4 (of 1.0's list) and 24 (of 2.0's list), the four-state reset
 simulation with unknown and random inputs,
 synthesis and placement, the equivalence check of the placed netlist, the
 early sign-off of the placed block and the floorplan check, and ends with a
