@@ -43,4 +43,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 030   56f1465  finish        +15.7 ps   0       +8.9 ps    0          0         15,414 um2
 031   dc57e63  cut off       n/a        n/a     n/a        n/a        n/a       n/a
 032   dffb713  sign-off      +27.6 ps   0       +8.6 ps    0          0         15,414 um2
+033   362dfdc  release       +27.6 ps   0       +8.6 ps    0          0         15,414 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

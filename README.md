@@ -18,22 +18,27 @@ core clock at 1.06 GHz (943 ps) and are rebuilt from their own commits
 
 ![Release 2.0 placement, coloured by unit](doc/layout_units.png)
 
-The picture is the 2.0 placement of run 032 coloured by unit, with the data
-entering in the south-west and leaving in the south-east. doc/layout.png
-shows the routed block, and doc/layout_units_1_0.png the placement of 1.0,
-where the emitter filled the south-west.
+The picture is the 2.0 placement coloured by unit, with the data entering
+in the south-west and leaving in the south-east. It was drawn from the build
+of run 030, whose layout runs 032 and 033 rebuilt with the same GDS
+checksum. doc/layout.png shows the routed block, and
+doc/layout_units_1_0.png the placement of 1.0, where the emitter filled the
+south-west.
 
 ## Release 2.0
 
-Release 2.0 is signed off. The whole sign-off run 032, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit dffb713 with an empty
-build folder, ended SIGNOFF PASS with 30 checks passed and every own check
-passing (runs/032_signoff_2_0.rst), and its figures are the `biskra_cpe`
-rows of runs/signoff.csv. The release run of `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of the release commit is given
-below once it has run.
+Release 2.0 is commit 362dfdc, and it is signed off. The whole sign-off run
+032, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+dffb713 with an empty build folder, ended SIGNOFF PASS with 30 checks passed
+and every own check passing (runs/032_signoff_2_0.rst), and its figures are
+the `biskra_cpe` rows of runs/signoff.csv. The release run 033, `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of 362dfdc with an empty
+build folder, ended SIGNOFF PASS with 31 checks passed, the record check
+finding every figure of run 032 (23 of 23), and every own check passing, in
+51 minutes (runs/033_release_2_0.rst). The commits between the two changed
+no input of the layout. Later commits change documents only.
 
-| Figure | Release 1.1 (run 026) | Release 2.0 (run 032) |
+| Figure | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) |
 |---|---|---|
 | Core clock, functional mode | 943 ps | 869 ps |
 | Setup slack, SS | +33.2 ps | +27.6 ps |
@@ -53,7 +58,8 @@ The pins, the LEF abstract (byte for byte that of 1.0), the grid and the
 bump landings do not change (doc/integration.rst, section Release 2.0).
 
 The views of release 2.0 are built by `make views` into
-`build/views/biskra_cpe/`. Bytes and SHA-256 from run 032:
+`build/views/biskra_cpe/`. Bytes and SHA-256 from the release run 033, each
+equal to run 032's:
 
 | View | Bytes | SHA-256 |
 |---|---|---|
@@ -67,7 +73,8 @@ The views of release 2.0 are built by `make views` into
 | biskra_cpe_slow.spef and biskra_cpe_fast.spef | 118,508,323 each | 30c67e0583eccd9f2914283a03f96cf3299c9e8d3074cab82c0a030a8d078265 |
 
 The GDS is written with a zero header time, so its checksum repeats: the
-working build of run 030 and the clean build of run 032 gave the same one.
+working build of run 030 and the clean builds of runs 032 and 033 gave the
+same one.
 
 ## Targets and results
 
@@ -75,10 +82,10 @@ Release 1.0 is the layout built by the flow, signed off in its release run
 021. Release 1.1 is that layout with one metal-only change, ECO1, signed off
 in run 026 (`make signoff-eco1 SIGNOFF_FLAGS=--record` of commit a6bc00b) and
 again in its release run 027. Release 2.0 is a new layout at 869 ps, signed
-off in run 032. Each column names its run. Figures that rest on the macros'
+off in run 032 and again in its release run 033. Each column names its run. Figures that rest on the macros'
 typical-only timing or on their assumed 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (run 032) | Source |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Source |
 |---|---|---|---|---|---|
 | Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | sign-off |
 | Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | sign-off |
@@ -107,7 +114,8 @@ typical-only timing or on their assumed 3 mW each are estimates.
 
 ## Status
 
-Release 2.0 is signed off by run 032, and CI (`make ci`) passes on it.
+Release 2.0 is signed off by run 032 and its release run 033, and CI (`make
+ci`, 12 passed in 13.6 minutes) passes on its commit 362dfdc.
 Releases 1.0 and 1.1 stay signed off by their runs 021, 026 and 027.
 
 Open or weak, each with its reason:
@@ -268,7 +276,7 @@ changes. The build folder is `build/`. Release 2.0 is rebuilt and signed off
 at the head of this tree with `make signoff SIGNOFF_FLAGS=--release`.
 
 Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1 and,
-for 2.0, the commit given in its section. The repository carries no tags,
+362dfdc for 2.0. The repository carries no tags,
 and a tag on one of these commits would only be an addition.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits, in a worktree
@@ -285,7 +293,7 @@ Placed there, the sign-off's lock check of those runs finds no lock to
 compare and reports itself not applicable, since the locked limits of 1.0
 and 1.1 are not kept beside this tree.
 
-The test command is `make ci` (12.5 minutes on commit dffb713). It runs the reference
+The test command is `make ci` (13.6 minutes on commit 362dfdc). It runs the reference
 model's and the chain diagnosis's tests, the testbench with coverage and
 mutants, the mutants of the CREDIT_ERROR clear, the directed cases that
 kill mutants 4 (of 1.0's list) and 24 (of 2.0's list), the four-state reset
