@@ -790,9 +790,10 @@ Results of 2.0
 
 The whole sign-off of 2.0 (run 032) passed with the RTL of 1.1 unchanged, so
 no path class needed retiming. The floorplan, the flow's Vt choice and its
-sizing at the slow corner closed the period. The emitter's pick, the worst
-class of 1.0 at 869 ps, now sits next to the banks, and the worst setup path
-is in the partition unit's first stage.
+sizing at the slow corner closed the period. The emitter's pick, expected at
+-41 ps on 1.0's floorplan, has +48.9 ps with the emitter north of the banks,
+and the worst setup path, at +27.6 ps, is the CRC-32C of the partition unit's
+first stage.
 
 ============================================ ================ ================
 Figure                                       Derived          Run 032

@@ -39,8 +39,24 @@ and CRC stage, from the unpacker's row register to the first ID register
 (``u_unpacker.unpacked_row[225]`` to ``u_partition.p1_id[7][2]``). The next
 classes are the scatter window's bank compare into the crossbar's data
 register (+29.5 ps) and more of the same partition stage (+31.0 to
-+32.3 ps). The emitter's pick, the worst class of 1.0 at 869 ps, is no longer
-among them. Hold is worst at FF, +8.6 ps, on shift links of the descriptor
++32.3 ps). The worst endpoint of each other unit, from the sign-off's
+timing table at SS (read in release run 033, which rebuilt the same layout
+and found the same worst slack):
+
+================================================ ==========
+Path class                                       Setup, SS
+================================================ ==========
+unpacker row to partition P1 ID (CRC-32C)        +27.6 ps
+scatter window bank to crossbar data             +29.5 ps
+descriptor width to beat count                   +38.3 ps
+scatter window bank to ``window_room``           +38.4 ps
+line table head to a line table gate enable      +43.5 ps
+line table head to the emitter's pick registers  +48.9 ps
+================================================ ==========
+
+The emitter's pick, which the specification expected at -41 ps for 1.0's
+floorplan at 869 ps, keeps +48.9 ps now that the emitter stands north of
+the banks. Hold is worst at FF, +8.6 ps, on shift links of the descriptor
 queue's words in the APB domain. The crossing paths have over 600 ps to
 spare against their 869 ps bound.
 
