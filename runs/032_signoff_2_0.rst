@@ -56,8 +56,10 @@ line table head to the emitter's pick registers  +48.9 ps
 
 The emitter's pick, which the specification expected at -41 ps for 1.0's
 floorplan at 869 ps, keeps +48.9 ps now that the emitter stands north of
-the banks. Hold is worst at FF, +8.6 ps, on shift links of the descriptor
-queue's words in the APB domain. The crossing paths have over 600 ps to
+the banks. Hold is worst at FF, +8.6 ps, on scan links into the
+scan inputs of core registers (``u_unpacker.low_data[186]`` to
+``u_unpacker.unpacked_row[116]``, then links in the crossbar and the
+scatter window at +8.9 ps). The crossing paths have over 600 ps to
 spare against their 869 ps bound.
 
 The ports read from the timing models' check: the worst input at SS is
