@@ -44,4 +44,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 031   dc57e63  cut off       n/a        n/a     n/a        n/a        n/a       n/a
 032   dffb713  sign-off      +27.6 ps   0       +8.6 ps    0          0         15,414 um2
 033   362dfdc  release       +27.6 ps   0       +8.6 ps    0          0         15,414 um2
+034   362dfdc  DRC draws     n/a        n/a     n/a        n/a        0         15,414 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

@@ -106,7 +106,7 @@ typical-only timing or on their assumed 3 mW each are estimates.
 | Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
 | Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | scripts/check_clocks.py |
 | Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | sign-off frozen and goals |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way | sign-off |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | sign-off |
 | Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | sign-off |
 | Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | sign-off; tests/credit_clear |
@@ -135,9 +135,12 @@ Open or weak, each with its reason:
 * The partition's guide holds 65.2% of its cells, against 60% required,
   because the partition reaches its two macros through the scatter's
   region. Its centroid lies inside the guide.
-* DRC ran on 65 of the die's 325 windows of 10 um, as the sign-off samples a
-  block of this size, and 92,188 markers in 16 rules that stock blocks break
-  too were not judged. No run has checked every window.
+* DRC ran on 65 of the die's 325 windows of 10 um in each sign-off run, as
+  the sign-off samples a block of this size, and markers in the 13 to 16
+  rules that stock blocks break too were not judged. Twenty-five more draws
+  on the 2.0 layout (run 034) all passed and reached, by our own count, 290
+  of the 325 windows; most of the 35 left lie over the macros. No run has
+  checked every window.
 * The macros have typical timing only (10% derate) and count 3 mW each, so
   power, IR drop and paths through them are estimates.
 * The chip-side gaps that doc/integration.rst lists under Open items (no
