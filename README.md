@@ -82,7 +82,8 @@ Release 1.0 is the layout built by the flow, signed off in its release run
 021. Release 1.1 is that layout with one metal-only change, ECO1, signed off
 in run 026 (`make signoff-eco1 SIGNOFF_FLAGS=--record` of commit a6bc00b) and
 again in its release run 027. Release 2.0 is a new layout at 869 ps, signed
-off in run 032 and again in its release run 033. Each column names its run. Figures that rest on the macros'
+off in run 032 and again in its release run 033. Each column names its run.
+Figures that rest on the macros'
 typical-only timing or on their assumed 3 mW each are estimates.
 
 | Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Source |
@@ -91,7 +92,7 @@ typical-only timing or on their assumed 3 mW each are estimates.
 | Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | sign-off |
 | APB clock and scan shift | 10 ns | met | met | met | sign-off |
 | Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | sign-off |
-| Ready inputs as clock-gate enables, SS | met | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `make gating` |
+| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `make gating` |
 | Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | sign-off |
 | Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
 | Key word to staging write | at most 9 cycles | 8 | 8 | 8 | bench run `test=latency` |
