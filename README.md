@@ -83,8 +83,8 @@ Release 1.0 is the layout built by the flow, signed off in its release run
 in run 026 (`make signoff-eco1 SIGNOFF_FLAGS=--record` of commit a6bc00b) and
 again in its release run 027. Release 2.0 is a new layout at 869 ps, signed
 off in run 032 and again in its release run 033. Each column names its run.
-Figures that rest on the macros'
-typical-only timing or on their assumed 3 mW each are estimates.
+Figures that rest on the macros' typical-only timing or on their assumed
+3 mW each are estimates.
 
 | Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Source |
 |---|---|---|---|---|---|
