@@ -242,6 +242,48 @@ endpoints: flow/endpoint_report.tcl scripts/endpoint_classes.py
 	mv $(ENDPOINT_CLASSES).new $(ENDPOINT_CLASSES)
 	@sed -n '/^Endpoints by unit/,/^$$/p' $(ENDPOINT_CLASSES)
 
+# Power by cell class and unit from the sign-off's instance table, with the
+# change from release 2.0 once runs/power_2_0.csv is there. The target reads
+# the build as it stands and never rebuilds a stage.
+.PHONY: power-report power-report-fault
+POWER_TABLE = $(BUILD)/signoff/$(TOP)/power/instances.tsv
+POWER_OUT = $(BUILD)/reports/power_table
+POWER_BASELINE := runs/power_2_0.csv
+POWER_REPORT = python3 scripts/power_report.py --liberty-dir $(LIB_DIR)
+
+power-report: scripts/power_report.py
+	@mkdir -p $(dir $(POWER_OUT))
+	$(POWER_REPORT) --table $(POWER_TABLE) --netlist $(LAYOUT_DIR)/finish.v \
+	  --report $(BUILD)/signoff/$(TOP)/report.json --csv $(POWER_OUT).csv.new \
+	  $(if $(wildcard $(POWER_BASELINE)),--baseline $(POWER_BASELINE)) | tee $(POWER_OUT).txt.new
+	mv $(POWER_OUT).csv.new $(POWER_OUT).csv
+	mv $(POWER_OUT).txt.new $(POWER_OUT).txt
+
+# The same report on the small cases of tests/cases/power. Each table must
+# fail on its last row, with that row's own message, and pass without it.
+POWER_CASES := tests/cases/power
+POWER_FAULT_DIR = $(BUILD)/reports/power_fault
+POWER_CASE_RUN = $(POWER_REPORT) --netlist $(POWER_CASES)/block.v --report $(POWER_CASES)/report.json
+
+power-report-fault: scripts/power_report.py
+	@mkdir -p $(POWER_FAULT_DIR)
+	@fault() { \
+	  head -n -1 $(POWER_CASES)/$$1.tsv > $(POWER_FAULT_DIR)/$$1_clean.tsv; \
+	  if ! $(POWER_CASE_RUN) --table $(POWER_FAULT_DIR)/$$1_clean.tsv > $(POWER_FAULT_DIR)/$$1_clean.txt; then \
+	    cat $(POWER_FAULT_DIR)/$$1_clean.txt; echo "power-report-fault: $$1 fails without its last row"; return 1; \
+	  fi; \
+	  if $(POWER_CASE_RUN) --table $(POWER_CASES)/$$1.tsv > $(POWER_FAULT_DIR)/$$1.log; then \
+	    echo "power-report-fault: the report passed $$1"; return 1; \
+	  fi; \
+	  cat $(POWER_FAULT_DIR)/$$1.log; \
+	  grep -q "$$2" $(POWER_FAULT_DIR)/$$1.log || \
+	    { echo "power-report-fault: the report failed on $$1, but not on its last row"; return 1; }; \
+	  echo "power-report-fault: the report failed on $$1, as it must"; \
+	}; \
+	fault no_liberty 'FAIL cell type NOSUCHCELLx1_ASAP7_75t_L (instance u_apb.spare_gate) has no Liberty' && \
+	fault bad_number "FAIL .*line 20: switching_w '2.0e-8.5' is not a number" && \
+	fault short_row 'FAIL .*line 20: 5 fields where 6 are expected'
+
 # Equivalence of the synthesized netlist and the RTL
 # The placed database is the last netlist that CI builds, with scan flops in
 # place, so that is the one proved. equivalence-synth proves synthesis alone.
