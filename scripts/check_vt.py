@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells in the final netlist of biskra_cpe."""
+"""SLVT share and count of the standard cells in the final netlist of biskra_cpe."""
 
 import argparse
 import os
@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description="SLVT share of the final netlist's standard cells.")
     parser.add_argument("netlist", nargs="?", default=os.path.join(ROOT, "build/layout/finish.v"))
     parser.add_argument("--limit", type=float, default=28.0, help="largest SLVT share in percent of the cells")
+    parser.add_argument("--max-slvt", type=int, help="largest count of SLVT cells")
     args = parser.parse_args()
 
     try:
@@ -56,7 +57,12 @@ def main():
     print(f"check_vt: {total} standard cells (RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}), "
           f"{physical} fillers, taps and decaps left out")
     print(f"check_vt: {verdict} SLVT share {share:.2f} % of cells, limit {args.limit:g} %")
-    return 0 if verdict == "PASS" else 1
+    passed = verdict == "PASS"
+    if args.max_slvt is not None:
+        verdict = "PASS" if counts["SL"] <= args.max_slvt else "FAIL"
+        print(f"check_vt: {verdict} {counts['SL']} SLVT cells, limit {args.max_slvt}")
+        passed = passed and verdict == "PASS"
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

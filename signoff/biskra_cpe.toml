@@ -143,6 +143,29 @@ scheme = "synchroniser"
 from = ["u_apb.credit_clear_toggle*"]
 reason = "the CREDIT_ERROR clear, a toggle of the APB domain, through two flops into the core domain, where an edge register makes one pulse per toggle"
 
+# Goals of release 2.1
+# Virus power at most that of release 1.0, on a virus run whose activity is
+# no lower than release 2.0's (the locked bench's figures of run 033).
+[[goal]]
+figure = "power_mw"
+max = 74.8
+
+[[goal]]
+figure = "bench_min_virus_lane_busy_pct"
+min = 97.61
+
+[[goal]]
+figure = "bench_min_virus_bank_write_pct"
+min = 97.62
+
+[[goal]]
+figure = "bench_min_virus_bank_read_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_min_virus_window_cycles"
+min = 2051
+
 # Committed views, copied by make copies
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
