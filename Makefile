@@ -37,7 +37,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route eco finish views macro-views copies signoff ci equivalence equivalence-synth early model pictures clean FORCE
+.PHONY: all synth floorplan place cts route recover eco finish views macro-views copies signoff ci equivalence equivalence-synth early model pictures clean FORCE
 
 all: finish
 
@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 # Each stage runs flow/STAGE.tcl on the database named by INPUT and writes
 # the one named by OUTPUT, with a DEF beside it.
 LAYOUT_DIR := $(BUILD)/layout
-STAGES := floorplan place cts route eco finish
+STAGES := floorplan place cts route recover eco finish
 # the settings and the scripts that the stages source
 FLOW_SHARED := $(addprefix flow/,$(addsuffix .tcl,settings macros pins pdn scan_swap scan_stitch spares))
 
@@ -76,7 +76,8 @@ stage_input.floorplan := $(SYNTH_NETLIST)
 stage_input.place := $(LAYOUT_DIR)/floorplan.odb
 stage_input.cts := $(LAYOUT_DIR)/place.odb
 stage_input.route := $(LAYOUT_DIR)/cts.odb
-stage_input.eco := $(LAYOUT_DIR)/route.odb
+stage_input.recover := $(LAYOUT_DIR)/route.odb
+stage_input.eco := $(LAYOUT_DIR)/recover.odb
 stage_input.finish := $(LAYOUT_DIR)/eco.odb
 
 LAYOUT_ENV = SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(LAYOUT_DIR)
@@ -94,6 +95,9 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # placement fences each unit to its region
 $(STAMPS)/place.hash: flow/regions.tcl
+
+# the tree stage reorders the chains by leaf
+$(STAMPS)/cts.hash: flow/scan_order.tcl
 
 # finish also writes the DEF and the GDS that sign-off reads, merged in
 # KLayout, the netlist and SPEF of the block, and the list of spare cells
@@ -200,6 +204,9 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/finish.odb flow/clock_report.tcl flow/settings.tc
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
+# SLVT cells of release 2.0, which release 2.1 may not exceed
+MAX_SLVT_CELLS := 13095
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(BLOCK_MANIFEST) $(SPARE_LIST)
 	@results=(); status=0; \
 	check() { \
@@ -211,7 +218,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(BLOCK_MANIFEST) $
 	check "reset X" "tools/reset_x.sh --out $(OWN_CHECKS_DIR)/reset_x --netlist $(FINAL_NETLIST)"; \
 	check "reset random" "tools/reset_x.sh --inputs random --seed 2 --out $(OWN_CHECKS_DIR)/reset_random --netlist $(FINAL_NETLIST)"; \
 	check "floorplan" "python3 scripts/check_floorplan.py $(FINAL_DEF)"; \
-	check "Vt share" "python3 scripts/check_vt.py $(FINAL_NETLIST)"; \
+	check "Vt share" "python3 scripts/check_vt.py --max-slvt $(MAX_SLVT_CELLS) $(FINAL_NETLIST)"; \
 	check "clock trees" "$(MAKE) --no-print-directory $(CLOCK_REPORT) && python3 scripts/check_clocks.py $(CLOCK_REPORT)"; \
 	check "IR map" "python3 scripts/ir_map.py --run $(BUILD)/signoff/$(TOP) --png doc/ir_map.png"; \
 	check "timing models" "$(MAKE) --no-print-directory check-views"; \

@@ -31,7 +31,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -max_slew $clock_slew_aim \
+  -max_sink_slew $clock_sink_slew_limit -max_skew $clock_max_skew
 
 foreach {iterm net} $macro_clocks {
   $iterm connect $net
@@ -45,7 +46,7 @@ foreach {iterm net} $macro_clocks {
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer} {
+  if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
@@ -110,6 +111,10 @@ foreach inst [$block getInsts] {
   [$inst findITerm CLK] connect [lindex $best 1]
 }
 
+# Scan links join flops of one leaf where they can, so that hold sees the
+# common clock path and not the derate of two branches.
+source $flow_dir/scan_order.tcl
+
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -152,7 +157,7 @@ while {$removed} {
   set buffers {}
   dict for {name pin} $macro_gates {
     set driver [net_driver [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]]
-    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $clock_buffer} {
+    if {$driver ne "" && [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] >= 0} {
       dict lappend buffers [[$driver getInst] getName] $name
     }
   }

@@ -67,26 +67,46 @@ proc instance_masters {} {
 }
 
 # Register clock pins more than the window ahead of the latest register of
-# their tree at the slow corner, macros left out
+# their tree at either corner, macros left out. A pin qualifies only if a
+# skew buffer's delay at the other corner keeps it inside that corner's
+# latest, because cells differ in their ratio of SS to FF delay and a pin
+# early at one corner can be late at the other.
 proc early_clock_pins {window} {
-  global macro_masters
+  global macro_masters skew_buffer_delay
   set early {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set times {}
+    set pins {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] >= 0} {
-        continue
-      }
-      set time [clock_arrival $name slow $pin]
-      if {$time ne ""} {
-        lappend times [list [get_full_name $pin] $time]
+      if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] < 0} {
+        lappend pins $pin
       }
     }
-    set latest [tcl::mathfunc::max {*}[lmap entry $times {lindex $entry 1}]]
-    foreach entry $times {
-      if {[lindex $entry 1] < $latest - $window} {
-        lappend early [list {*}$entry $latest]
+    set times [dict create]
+    foreach corner {slow fast} {
+      set latest ""
+      foreach pin $pins {
+        set time [clock_arrival $name $corner $pin]
+        if {$time ne ""} {
+          dict set times $corner [get_full_name $pin] $time
+          if {$latest eq "" || $time > $latest} {
+            set latest $time
+          }
+        }
+      }
+      dict set times latest_$corner $latest
+    }
+    dict for {pin slow_time} [dict get $times slow] {
+      if {![dict exists $times fast $pin]} {
+        continue
+      }
+      set fast_time [dict get $times fast $pin]
+      set slow_room [expr {[dict get $times latest_slow] - $slow_time}]
+      set fast_room [expr {[dict get $times latest_fast] - $fast_time}]
+      set early_slow [expr {$slow_room > $window && $fast_room >= [dict get $skew_buffer_delay fast]}]
+      set early_fast [expr {$fast_room > $window && $slow_room >= [dict get $skew_buffer_delay slow]}]
+      if {$early_slow || $early_fast} {
+        lappend early [list $pin $slow_time [dict get $times latest_slow] $fast_time [dict get $times latest_fast]]
       }
     }
   }
@@ -103,7 +123,7 @@ set skew_window [expr {$clock_max_skew - $skew_margin}]
 set early [early_clock_pins $skew_window]
 note "[llength $early] register clock pins more than $skew_window ps ahead of the latest of their tree"
 foreach pin $early {
-  note [format "  early: %s at %.1f ps, latest %.1f ps" {*}$pin]
+  note [format "  early: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}$pin]
 }
 
 if {[llength $before] == 0 && [llength $early] == 0} {
@@ -125,21 +145,58 @@ if {[llength $before] == 0 && [llength $early] == 0} {
 set old_masters [instance_masters]
 global_route -start_incremental
 
-# Routing can leave a few registers ahead of the rest of their tree, beyond
-# the specification's skew. Each early register gets a buffer of its own in
-# front of its clock pin. One buffer with a single load delays it by about
-# 12 ps at SS, less than the window it is early by, where a buffer shared by
-# a leaf's registers would add 35 to 40 ps and overshoot the latest.
-set index 0
+# Routing can leave registers ahead of the rest of their tree, beyond the
+# specification's skew at either corner. Where every load of a leaf buffer is
+# such a register, one buffer goes in front of the leaf buffer's input and
+# delays the whole leaf. Any other early register gets a buffer of its own in
+# front of its clock pin. Either buffer drives a single input and adds about
+# 12 ps at SS and 7 ps at FF, less than the window the registers are early
+# by, where a buffer that drove a leaf's registers itself would add 35 to
+# 40 ps and overshoot the latest.
+set block [ord::get_db_block]
+# The timer's pin names carry no escapes, the database's names do.
+set early_pins [dict create]
 foreach entry $early {
-  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins [lindex $entry 0]] \
+  dict set early_pins [string map {\\ ""} [lindex $entry 0]] 1
+}
+set leaf_pins [dict create]
+set single_pins {}
+foreach entry $early {
+  set pin [lindex $entry 0]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set net [[$inst findITerm CLK] getNet]
+  set driver ""
+  set whole 1
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![dict exists $early_pins $name]} {
+      set whole 0
+    }
+  }
+  if {$whole && $driver ne "" && [lsearch -exact $clock_buffers [[$driver getMaster] getName]] >= 0} {
+    dict lappend leaf_pins [$driver getName] $pin
+  } else {
+    lappend single_pins $pin
+  }
+}
+set index 0
+dict for {leaf pins} $leaf_pins {
+  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $leaf/A] \
     -buffer_name eco_skew_$index -net_name eco_skew_$index
-  note "  skew buffer eco_skew_$index for [lindex $entry 0]"
+  note "  skew buffer eco_skew_$index ahead of $leaf for its [llength $pins] registers"
+  incr index
+}
+foreach pin $single_pins {
+  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $pin] \
+    -buffer_name eco_skew_$index -net_name eco_skew_$index
+  note "  skew buffer eco_skew_$index for $pin"
   incr index
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
 
 set new_masters [instance_masters]
@@ -204,7 +261,7 @@ foreach miss $after {
 set early [early_clock_pins $skew_window]
 note "[llength $early] register clock pins more than $skew_window ps ahead of the latest after the ECO"
 foreach pin $early {
-  note [format "  early after: %s at %.1f ps, latest %.1f ps" {*}$pin]
+  note [format "  early after: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}$pin]
 }
 foreach scene $scenes {
   foreach delay {max min} {

@@ -103,19 +103,31 @@ set scan_balance_limit 0.05
 # Cells are LVT like the flops, so that the tree follows the data across the
 # corners. The skew limit is the specification's 30 ps, which keeps the port
 # registers well inside sign-off's window of 5 % of the period about the mean.
+# The root is a BUFx12f, and the tree builder sizes every other buffer from
+# the list by its load. Its slew aim of 50 ps at SS is about 33 ps at the
+# typical corner, where the flops' clock-pin energy is within 2 % of its value
+# at 20 ps, while leaves sized for 15 ps cost more than that in buffer power.
 set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_aim 50
+set clock_sink_slew_limit 62
 set clock_max_skew 30
 set clock_wire_layer M5
 # the macros' clock gates, which drive a 25 fF clock pin each
 set macro_gate_cell ICGx8DC_ASAP7_75t_L
 set setup_margin 0
 # The ECO stage delays registers that routing left more than the skew limit
-# less this margin ahead of their tree's latest, with one LVT buffer each.
+# less this margin ahead of their tree's latest, at either corner, with one
+# LVT buffer each.
 set skew_margin 2
 set skew_buffer BUFx2_ASAP7_75t_L
-# Hold fell by 3.7 ps from the global routes to the extracted ones, so the
-# tree stage pads hold by 10 ps.
-set hold_margin 10
+set skew_buffer_delay {slow 12 fast 7}
+# Hold fell by 3.7 ps from the global routes to the extracted ones in 2.0, so
+# the tree and route stages pad hold by 4 ps. The ECO stage keeps 1.5 ps for
+# the gap between the flow's timer and sign-off's (0.3 ps in 2.0).
+set hold_margin 4
+set eco_hold_margin 1.5
+
 # fast corner: the same libraries at FF, with the macros' typical views again
 set fast_libs {}
 foreach lib $slow_libs {
@@ -130,11 +142,27 @@ set slew_margin 10
 # global and detailed routing
 # The crowded gcells lie above the bank row and carry horizontal wires, while
 # the vertical layers have a third more tracks, so the horizontal layers keep
-# more of their capacity.
-set routing_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
+# more of their capacity. With the sized clock tree of 2.1 the global route
+# overflowed by one track on gcell edges east and west of PV0, all of them
+# horizontal, so M2, M4 and M6 keep 5 points more than in 2.0. Detailed
+# routing then ended with no marker in about a minute.
+set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
 # Detailed routing starts only above this setup slack after the repair on
 # global routes (2 % of the period).
 set route_start_slack -19
+
+# power recovery
+# The flow's timer reads setup about 12 ps worse than sign-off's (+15.7
+# against +27.6 ps in 2.0), so 0 ps here is about +12 ps at sign-off, over the
+# specification's +10 ps. The floor is 4 ps, because the new routes of the
+# moved cells took up to 4 ps back in a trial on 2.0's routed database.
+# Smaller cells keep their output slew under 250 ps at SS, inside the
+# repairs' 10 % margin on Liberty's 320 ps.
+set recover_setup_floor 4
+set recover_slew_limit 250
+set recover_size_passes 2
+# moves go in batches of cells with more slack than each step, in ps
+set recover_slack_steps {100 60 40 25 15 8}
 
 # finishing
 # Fillers come in every Vt of the rows, since a gap takes the implant of its
