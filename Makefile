@@ -390,3 +390,52 @@ gating: $(GATING_REPORT)
 
 # the gating margins are reported with every sign-off
 signoff: $(GATING_REPORT)
+
+# Clock drivers by tree level with their clock-pin slews at the typical
+# corner, and the picture of the tree in doc/. CLOCK_TREE_DB can name another
+# database, such as the tree stage's, which is timed on placement estimates
+# where no SPEF lies beside it.
+.PHONY: clock-tree clock-tree-fault
+CLOCK_TREE_DB ?= $(LAYOUT_DIR)/finish.odb
+CLOCK_TREE := $(LAYOUT_DIR)/reports/clock_tree.tsv
+CLOCK_TREE_LEVELS := $(LAYOUT_DIR)/reports/clock_tree_levels.txt
+CLOCK_TREE_LEVELS_RUN = python3 scripts/clock_tree_levels.py
+
+$(CLOCK_TREE): $(CLOCK_TREE_DB) $(wildcard $(basename $(CLOCK_TREE_DB)).spef) flow/clock_tree.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) INPUT=$< CLOCK_TREE=$@ $(LAYOUT) -log $(LAYOUT_DIR)/clock_tree.log flow/clock_tree.tcl
+
+clock-tree: $(CLOCK_TREE) scripts/clock_tree_levels.py
+	$(CLOCK_TREE_LEVELS_RUN) $(CLOCK_TREE) --png doc/clock_tree.png | tee $(CLOCK_TREE_LEVELS).new
+	mv $(CLOCK_TREE_LEVELS).new $(CLOCK_TREE_LEVELS)
+
+# The table on the small cases of tests/cases/clock_tree. good.tsv must pass
+# and be drawn. Each other case must fail with its own message, and a case
+# with a bad last row must pass without it.
+CLOCK_TREE_CASES := tests/cases/clock_tree
+CLOCK_TREE_FAULT_DIR = $(BUILD)/reports/clock_tree_fault
+
+clock-tree-fault: scripts/clock_tree_levels.py
+	@mkdir -p $(CLOCK_TREE_FAULT_DIR)
+	@$(CLOCK_TREE_LEVELS_RUN) $(CLOCK_TREE_CASES)/good.tsv --png $(CLOCK_TREE_FAULT_DIR)/good.png \
+	  > $(CLOCK_TREE_FAULT_DIR)/good.txt || \
+	  { cat $(CLOCK_TREE_FAULT_DIR)/good.txt; echo "clock-tree-fault: good.tsv fails"; exit 1; }
+	@fault() { \
+	  if [ "$$3" = row ]; then \
+	    head -n -1 $(CLOCK_TREE_CASES)/$$1.tsv > $(CLOCK_TREE_FAULT_DIR)/$$1_clean.tsv; \
+	    if ! $(CLOCK_TREE_LEVELS_RUN) $(CLOCK_TREE_FAULT_DIR)/$$1_clean.tsv > $(CLOCK_TREE_FAULT_DIR)/$$1_clean.txt; then \
+	      cat $(CLOCK_TREE_FAULT_DIR)/$$1_clean.txt; echo "clock-tree-fault: $$1 fails without its last row"; return 1; \
+	    fi; \
+	  fi; \
+	  if $(CLOCK_TREE_LEVELS_RUN) $(CLOCK_TREE_CASES)/$$1.tsv > $(CLOCK_TREE_FAULT_DIR)/$$1.log; then \
+	    echo "clock-tree-fault: the table passed $$1"; return 1; \
+	  fi; \
+	  cat $(CLOCK_TREE_FAULT_DIR)/$$1.log; \
+	  grep -q "$$2" $(CLOCK_TREE_FAULT_DIR)/$$1.log || \
+	    { echo "clock-tree-fault: the table failed on $$1, but not where it must"; return 1; }; \
+	  echo "clock-tree-fault: the table failed on $$1, as it must"; \
+	}; \
+	fault short_row 'FAIL .*line 27: 11 fields where 12 are expected' row && \
+	fault bad_number "FAIL .*line 27: x_um '162,000' is not a number" row && \
+	fault unknown_master 'FAIL .*line 27: clkinv_3_1_0_clk (INVx2_ASAP7_75t_L) is neither a port, a buffer nor a clock gate' row && \
+	fault missing_column 'FAIL .*line 12: the header has no column slew_mean_ps' header
