@@ -39,8 +39,9 @@ step credit_clear_mutants tests/credit_clear/mutants/run.sh
 step survivor_4 python3 tests/survivors/kill.py 4 --out build/survivors
 step survivor_24 python3 tests/survivors/kill.py 24 --out build/survivors
 
-# the power table script on tables that it must refuse
+# the power table and the clock tree table on tables that they must refuse
 step power_report_fault make power-report-fault
+step clock_tree_fault make clock-tree-fault
 
 # four-state reset simulation of the RTL
 step reset_x tools/reset_x.sh --seed 1
