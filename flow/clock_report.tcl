@@ -16,16 +16,35 @@ set report [open $report_path w]
 puts $report "# Clock arrivals of $top_module in ps, written by flow/clock_report.tcl"
 puts $report "# from [stage_file input] and its SPEF: arrival CLOCK CORNER KIND PIN EARLY LATE"
 
+# Macro clock pins come from the database, because the timer's register
+# clock pins leave out the register files' wclk.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[regexp {^[rw]?clk$} $pin_name] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins [get_pins [$inst getName]/$pin_name]
+    }
+  }
+}
+
 # pins of each clock
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set registers {}
-  set macros {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] >= 0} {
-      lappend macros $pin
-    } else {
+    if {[lsearch -exact $macro_masters [get_property [$pin instance] ref_name]] < 0} {
       lappend registers $pin
+    }
+  }
+  set macros {}
+  foreach pin $macro_clock_pins {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp "\\($name \\^\\)" $text]} {
+      lappend macros $pin
     }
   }
 
