@@ -37,7 +37,7 @@ LIBERTY := $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(SS_LVT) $(SS_SLVT)) \
   $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 export PLATFORM_DIR LIBERTY
 
-.PHONY: all synth floorplan place cts route recover eco finish views macro-views copies signoff ci equivalence equivalence-synth early model pictures clean FORCE
+.PHONY: all synth floorplan place cts route recover eco eco2 finish views macro-views copies signoff ci equivalence equivalence-synth early model pictures clean FORCE
 
 all: finish
 
@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 # Each stage runs flow/STAGE.tcl on the database named by INPUT and writes
 # the one named by OUTPUT, with a DEF beside it.
 LAYOUT_DIR := $(BUILD)/layout
-STAGES := floorplan place cts route recover eco finish
+STAGES := floorplan place cts route recover eco eco2 finish
 # the settings and the scripts that the stages source
 FLOW_SHARED := $(addprefix flow/,$(addsuffix .tcl,settings macros pins pdn scan_swap scan_stitch spares))
 
@@ -78,7 +78,8 @@ stage_input.cts := $(LAYOUT_DIR)/place.odb
 stage_input.route := $(LAYOUT_DIR)/cts.odb
 stage_input.recover := $(LAYOUT_DIR)/route.odb
 stage_input.eco := $(LAYOUT_DIR)/recover.odb
-stage_input.finish := $(LAYOUT_DIR)/eco.odb
+stage_input.eco2 := $(LAYOUT_DIR)/eco.odb
+stage_input.finish := $(LAYOUT_DIR)/eco2.odb
 
 LAYOUT_ENV = SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(LAYOUT_DIR)
 
@@ -95,6 +96,9 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # placement fences each unit to its region
 $(STAMPS)/place.hash: flow/regions.tcl
+
+# the second ECO round runs the first one's script
+$(STAMPS)/eco2.hash: flow/eco.tcl
 
 # the tree stage reorders the chains by leaf
 $(STAMPS)/cts.hash: flow/scan_order.tcl

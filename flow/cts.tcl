@@ -1,5 +1,7 @@
 # Clock trees, timing and hold repair at both corners, legalization
 
+# no RVT cell exists before the power-recovery stage
+set rvt_timed 0
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit_corners

@@ -26,7 +26,8 @@ set scenes {slow fast shift_slow shift_fast}
 
 set reports $layout_dir/reports
 file mkdir $reports
-set report [open $reports/eco.rpt w]
+set stage_name [file rootname [file tail [stage_file output]]]
+set report [open $reports/$stage_name.rpt w]
 proc note {text} {
   global report
   puts "eco: $text"
@@ -34,9 +35,9 @@ proc note {text} {
 }
 
 # Misses: every pin over a slew, load or fanout limit, and every endpoint
-# under zero setup or hold slack, of each scene
+# under the setup margin or under zero hold slack, of each scene
 proc misses {} {
-  global scenes
+  global scenes eco_setup_margin
   set found {}
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   foreach line [split $text \n] {
@@ -45,11 +46,12 @@ proc misses {} {
     }
   }
   foreach scene $scenes {
-    foreach {kind delay} {setup max hold min} {
-      with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -slack_max 0.0 \
+    foreach {kind delay margin} [list setup max $eco_setup_margin hold min 0.0] {
+      with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -slack_max $margin \
         -group_path_count 10000 -endpoint_path_count 1 -format end]
       foreach line [split $text \n] {
-        if {[regexp {^\s*(\S+)\s+.*\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+        if {[regexp {^\s*(\S+)\s+.*\s([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin slack]
+            && $slack < $margin} {
           lappend found [list $kind/$scene $pin $slack]
         }
       }
@@ -106,7 +108,7 @@ proc early_clock_pins {window} {
       set early_slow [expr {$slow_room > $window && $fast_room >= [dict get $skew_buffer_delay fast]}]
       set early_fast [expr {$fast_room > $window && $slow_room >= [dict get $skew_buffer_delay slow]}]
       if {$early_slow || $early_fast} {
-        lappend early [list $pin $slow_time [dict get $times latest_slow] $fast_time [dict get $times latest_fast]]
+        lappend early [list $pin $slow_time [dict get $times latest_slow] $fast_time [dict get $times latest_fast] $name]
       }
     }
   }
@@ -123,7 +125,7 @@ set skew_window [expr {$clock_max_skew - $skew_margin}]
 set early [early_clock_pins $skew_window]
 note "[llength $early] register clock pins more than $skew_window ps ahead of the latest of their tree"
 foreach pin $early {
-  note [format "  early: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}$pin]
+  note [format "  early: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}[lrange $pin 0 4]]
 }
 
 if {[llength $before] == 0 && [llength $early] == 0} {
@@ -147,36 +149,69 @@ global_route -start_incremental
 
 # Routing can leave registers ahead of the rest of their tree, beyond the
 # specification's skew at either corner. Where every load of a leaf buffer is
-# such a register, one buffer goes in front of the leaf buffer's input and
-# delays the whole leaf. Any other early register gets a buffer of its own in
-# front of its clock pin. Either buffer drives a single input and adds about
-# 12 ps at SS and 7 ps at FF, less than the window the registers are early
-# by, where a buffer that drove a leaf's registers itself would add 35 to
-# 40 ps and overshoot the latest.
+# such a register, and its latest register stays inside the tree's latest at
+# both corners with a buffer's delay added, one buffer goes in front of the
+# leaf buffer's input and delays the whole leaf. Any other early register
+# gets a buffer of its own in front of its clock pin. Either buffer drives a
+# single input and adds about 12 ps at SS and 7 ps at FF, less than the
+# window the registers are early by, where a buffer that drove a leaf's
+# registers itself would add 35 to 40 ps and overshoot the latest. A leaf
+# with some registers that are not early keeps them undelayed, because
+# their paths need not have the setup slack to give. The skew buffers are
+# marked dont_touch, since the setup repair below took them out again in a
+# trial.
 set block [ord::get_db_block]
-# The timer's pin names carry no escapes, the database's names do.
 set early_pins [dict create]
 foreach entry $early {
-  dict set early_pins [string map {\\ ""} [lindex $entry 0]] 1
+  dict set early_pins [lindex $entry 0] 1
 }
 set leaf_pins [dict create]
+set leaf_fits [dict create]
 set single_pins {}
 foreach entry $early {
-  set pin [lindex $entry 0]
+  lassign $entry pin slow_time latest_slow fast_time latest_fast clock
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   set net [[$inst findITerm CLK] getNet]
   set driver ""
-  set whole 1
+  set loads {}
+  set registers_only 1
   foreach iterm [$net getITerms] {
-    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {![dict exists $early_pins $name]} {
-      set whole 0
+      continue
     }
+    # The timer's pin names carry no escapes, the database's names do.
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![dict exists $early_pins $name]} {
+      set registers_only 0
+    }
+    lappend loads $name
   }
-  if {$whole && $driver ne "" && [lsearch -exact $clock_buffers [[$driver getMaster] getName]] >= 0} {
-    dict lappend leaf_pins [$driver getName] $pin
+  set fits 0
+  if {$registers_only && $driver ne "" && [lsearch -exact $clock_buffers [[$driver getMaster] getName]] >= 0} {
+    set leaf [$driver getName]
+    if {![dict exists $leaf_fits $leaf]} {
+      set room 1
+      foreach corner {slow fast} latest [list $latest_slow $latest_fast] {
+        set last ""
+        foreach load $loads {
+          set time [clock_arrival $clock $corner [get_pins $load]]
+          if {$time eq ""} {
+            set room 0
+          } elseif {$last eq "" || $time > $last} {
+            set last $time
+          }
+        }
+        if {$last eq "" || $last + [dict get $skew_buffer_delay $corner] + $skew_margin > $latest} {
+          set room 0
+        }
+      }
+      dict set leaf_fits $leaf $room
+    }
+    set fits [dict get $leaf_fits $leaf]
+  }
+  if {$fits} {
+    dict lappend leaf_pins $leaf $pin
   } else {
     lappend single_pins $pin
   }
@@ -185,19 +220,21 @@ set index 0
 dict for {leaf pins} $leaf_pins {
   insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $leaf/A] \
     -buffer_name eco_skew_$index -net_name eco_skew_$index
+  set_dont_touch [get_cells eco_skew_$index]
   note "  skew buffer eco_skew_$index ahead of $leaf for its [llength $pins] registers"
   incr index
 }
 foreach pin $single_pins {
   insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $pin] \
     -buffer_name eco_skew_$index -net_name eco_skew_$index
+  set_dont_touch [get_cells eco_skew_$index]
   note "  skew buffer eco_skew_$index for $pin"
   incr index
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 
 set new_masters [instance_masters]
 set changed {}
@@ -248,7 +285,7 @@ foreach net $touched {
 }
 note "[llength $changed] cells changed, [llength $touched] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/${stage_name}_drc.rpt
 global_connect
 save_stage output
 
@@ -261,7 +298,7 @@ foreach miss $after {
 set early [early_clock_pins $skew_window]
 note "[llength $early] register clock pins more than $skew_window ps ahead of the latest after the ECO"
 foreach pin $early {
-  note [format "  early after: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}$pin]
+  note [format "  early after: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}[lrange $pin 0 4]]
 }
 foreach scene $scenes {
   foreach delay {max min} {

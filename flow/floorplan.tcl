@@ -1,5 +1,7 @@
 # Floorplan: the die of release 1.0, macros, pins, taps, scan flops, power grid
 
+# no RVT cell exists before the power-recovery stage
+set rvt_timed 0
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit

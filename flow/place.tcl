@@ -1,5 +1,7 @@
 # Placement: first global placement, scan stitching, timing-driven placement, repair, legalization
 
+# no RVT cell exists before the power-recovery stage
+set rvt_timed 0
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit

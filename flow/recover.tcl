@@ -1,6 +1,6 @@
-# Power recovery on the routed database: cells sized down, buffers taken out
-# and SLVT cells moved to LVT where setup keeps the floor, in both modes at
-# both corners
+# Power recovery on the routed database: cells sized down, SLVT cells moved
+# to LVT, and flops and logic moved to RVT where setup keeps the floor, in
+# both modes at both corners
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -43,19 +43,20 @@ proc worst_slacks {label} {
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 worst_slacks "before"
 
-# Spare cells stay as placed for later metal changes, the clock tree stays as
-# built, and hold buffers stay, since hold repair would only put them back.
+# Spare cells stay as placed for later metal changes, and the clock tree
+# stays as built. Hold buffers may become smaller or slower, which only adds
+# to their delay, but none is taken out.
 set recover_kept {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match spare_* $name] || [string match hold* $name] || [string match clkbuf_* $name]
+  if {[string match spare_* $name] || [string match clkbuf_* $name]
       || [string match eco_skew_* $name] || [string match ICG* $master]} {
     lappend recover_kept $name
   }
 }
 set recover_kept [lsort $recover_kept]
-puts "recover: [llength $recover_kept] spare, hold and clock cells kept as they are"
+puts "recover: [llength $recover_kept] spare and clock cells kept as they are"
 
 set old_masters [instance_masters]
 set old_nets [dict create]
@@ -70,11 +71,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# Worst setup slack of every path through a cell, at its output
+# Worst setup slack of every path through a cell, at its signal pins. The
+# inputs count for flops, whose setup time changes with their Vt.
 proc cell_slack {inst} {
   set worst ""
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {!([$iterm isOutputSignal] || [$iterm isInputSignal]) || [$iterm getNet] eq "NULL"
+        || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
       continue
     }
     set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
@@ -264,24 +267,56 @@ foreach entry [candidates {_ASAP7_75t_SL$}] {
   }
 }
 puts "recover: [apply_moves $moves] of [llength $moves] SLVT cells moved to LVT"
-worst_slacks "after Vt"
+worst_slacks "after SLVT"
+
+# Flops, then logic, from LVT to RVT. A flop's clock pin draws less in RVT,
+# which is most of the gain. The reset synchronizers stay as they are.
+proc rvt_moves {pattern} {
+  set moves {}
+  foreach entry [candidates $pattern] {
+    lassign $entry inst slack
+    set twin [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
+    if {$twin ne "NULL"} {
+      lappend moves [list $inst $slack $twin]
+    }
+  }
+  return $moves
+}
+set moves [rvt_moves {^SDFH.*_ASAP7_75t_L$}]
+puts "recover: [apply_moves $moves] of [llength $moves] flops moved to RVT"
+# The kit's RVT XOR2 and XNOR2 at FF carry an arc from A to Y that their SS
+# views lack, and the timer passes it by, so they stay where they are.
+set moves [rvt_moves {^(?!SDF|DFF|ICG|DECAP|FILL|TAP|XOR2|XNOR2).*_ASAP7_75t_L$}]
+puts "recover: [apply_moves $moves] of [llength $moves] logic cells moved to RVT"
+worst_slacks "after RVT"
 
 # Hold lost by smaller cells is repaired at once, with the ECO stage's margin.
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# A cell that only changed its Vt keeps its footprint and pin shapes, so it
+# stays where it is and keeps its wires. The clock leaves of flops moved to
+# RVT are therefore not routed again. Resized and added cells are placed and
+# routed again.
 set new_masters [instance_masters]
 set changed {}
 set resized 0
+set vt_only 0
 set added 0
 dict for {name master} $new_masters {
   if {![dict exists $old_masters $name]} {
     lappend changed $name
     incr added
   } elseif {[dict get $old_masters $name] ne $master} {
-    lappend changed $name
-    incr resized
+    set old_base [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $old_masters $name] ""]
+    if {$old_base eq [regsub {_ASAP7_75t_(R|L|SL)$} $master ""]} {
+      incr vt_only
+    } else {
+      lappend changed $name
+      incr resized
+    }
   }
 }
+puts "recover: $vt_only cells changed their Vt only"
 set removed {}
 dict for {name master} $old_masters {
   if {![dict exists $new_masters $name]} {

@@ -1,5 +1,7 @@
 # Routing: global route, repair on its wires, antennas, detailed route
 
+# no RVT cell exists before the power-recovery stage
+set rvt_timed 0
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit_corners

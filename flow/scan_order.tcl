@@ -13,7 +13,10 @@ proc scan_reach {net} {
   set cells {}
   set pending [list $net]
   set seen [dict create]
-  while {[llength $pending] > 0 && [dict size $seen] < 64} {
+  while {[llength $pending] > 0} {
+    if {[dict size $seen] > 20000} {
+      error "scan order: no end to the buffers behind net [$net getName]"
+    }
     set pending [lassign $pending net]
     if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
       continue

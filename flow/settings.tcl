@@ -35,6 +35,21 @@ if {$slow_libs eq ""} {
     lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
   }
 }
+# RVT comes in ahead of the macros at both corners from the power-recovery
+# stage on, which is where RVT cells first appear, so that every later stage
+# and report times them. The stages up to routing set rvt_timed to 0 before
+# they read these settings: loaded there, RVT moved the timing-driven
+# placement although no repair may pick it (dont_use below).
+set rvt_libs {}
+foreach group {AO INVBUF OA SIMPLE} {
+  lappend rvt_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib*]
+}
+lappend rvt_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set first_macro [lsearch -glob $slow_libs *fake*]
+set rvt_loaded [expr {![info exists rvt_timed] || $rvt_timed}]
+if {$rvt_loaded} {
+  set slow_libs [linsert $slow_libs [expr {$first_macro < 0 ? "end" : $first_macro}] {*}$rvt_libs]
+}
 
 # floorplan
 # the die of release 1.0, 2:1, which gave 50% start utilization for its netlist
@@ -93,6 +108,9 @@ set place_density 0.62
 set channel_mouth_depth 10.0
 set channel_mouth_density 40
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+if {$rvt_loaded} {
+  lappend dont_use_cells *_ASAP7_75t_R
+}
 set port_buffer BUFx2_ASAP7_75t_L
 set case_port_buffer BUFx4f_ASAP7_75t_L
 set scan_chains 56
@@ -127,6 +145,11 @@ set skew_buffer_delay {slow 12 fast 7}
 # the gap between the flow's timer and sign-off's (0.3 ps in 2.0).
 set hold_margin 4
 set eco_hold_margin 1.5
+# The ECO stage repairs setup up to the recovery stage's floor. That stage
+# checks each move on the paths through the cell and its drivers, but a flop
+# moved to RVT also changes the load of its clock leaf, and with it the
+# clock of every other register there.
+set eco_setup_margin 6
 
 # fast corner: the same libraries at FF, with the macros' typical views again
 set fast_libs {}
@@ -152,13 +175,13 @@ set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
 set route_start_slack -19
 
 # power recovery
-# The flow's timer reads setup about 12 ps worse than sign-off's (+15.7
-# against +27.6 ps in 2.0), so 0 ps here is about +12 ps at sign-off, over the
-# specification's +10 ps. The floor is 4 ps, because the new routes of the
-# moved cells took up to 4 ps back in a trial on 2.0's routed database.
-# Smaller cells keep their output slew under 250 ps at SS, inside the
-# repairs' 10 % margin on Liberty's 320 ps.
-set recover_setup_floor 4
+# The sign-off must keep +10 ps of setup at SS. On the first 2.1 layout the
+# flow's timer read the worst path (the partition's CRC-32C) 6 ps worse than
+# sign-off's, +4.05 against +10.01 ps after the ECO, with a floor of 4 ps
+# here. The floor is 6 ps, which keeps about 2 ps in hand. Smaller cells
+# keep their output slew under 250 ps at SS, inside the repairs' 10 % margin
+# on Liberty's 320 ps.
+set recover_setup_floor 6
 set recover_slew_limit 250
 set recover_size_passes 2
 # moves go in batches of cells with more slack than each step, in ps
