@@ -10,7 +10,9 @@ in the same way. That change makes CREDIT_ERROR write one to clear, in metal
 on the 1.0 layout. Rows G1 to G5 come from working release 2.0 through in
 the same way before its first layout. That release is the 1.15 GHz grade
 (869 ps) in the pins and outline of 1.0. Rows G1 to G5 are covered by the
-whole 2.0 sign-off, run 032, which passed.
+whole 2.0 sign-off, run 032, which passed. Rows H1 to H5 come from working
+release 2.1 through before its first layout. That release is a new layout
+of 2.0 whose only aim is to bring the virus power back to 74.8 mW.
 
 Findings
 --------
@@ -291,3 +293,66 @@ Findings
      - the sign-off's crossing and timing checks with the 869 ps
        constraints (run 032, where the crossing paths keep over 600 ps of
        their 869 ps bound)
+   * - H1
+     - A tree sized for power was bounded only by skew and insertion at SS.
+       An ICGx2 or BUFx2 on 40 SDFHx1 clock pins (about 25 fF) gives about
+       96 ps of clock-pin slew at TT, over the sign-off's 60 ps, and the
+       flops' clock-pin energy rises about 10% at 80 ps against 20 ps. Cells
+       differ in their SS to FF delay ratio (1.7 for BUFx12f, 2.0 for
+       ICGx2), so a stage balanced at SS comes about 8 ps early at FF, while
+       the ECO stage's skew repair looked at SS only. A weaker leaf level
+       also moves the models' mean arrival by about +20 ps at SS.
+     - high
+     - The tree builder sizes leaves to their load at a slew aim of 50 ps at
+       SS (about 33 ps at TT). Skew is held to 30 ps at SS and at FF, and the
+       ECO stage's skew repair checks both corners. The flops, tree and
+       gates are judged together, and the mean arrival stays within 10 ps of
+       2.0's or the integration notes give the shift.
+     - the sign-off's clock slew, the clock check at both corners
+       (scripts/check_clocks.py), the clock tree table (``make clock-tree``),
+       the power table by class and the timing models' header (runs 035 and
+       037)
+   * - H2
+     - The 10 ps hold margin of the tree and route stages absorbs about
+       3.7 ps lost from global to extracted wires, and in 2.0 the ECO stage
+       added only 20 hold buffers. With the margin at zero, most of the 3,259
+       buffered hold paths sit at the repair point, lose up to 3.7 ps after
+       routing and move into the ECO stage of a routed block. The flow reads
+       hold at FF 0.3 ps more kindly than the sign-off.
+     - high
+     - The tree and route stages keep 4 ps, the ECO stage 1.5 ps. Scan links
+       join flops of one leaf, so that most of the hold paths lose the
+       derate of two branches.
+     - hold at FF in the sign-off and the hold buffers of each stage in the
+       run records (runs 035 and 037)
+   * - H3
+     - The plan moved cells to RVT, but the flow loaded LVT and SLVT only,
+       so a cell moved to RVT would have had no arcs in the recovery and ECO
+       stages. Moving every SLVT cell to LVT saves only about 0.25 mW at TT,
+       and slower spare cells would hurt a later ECO.
+     - medium
+     - The RVT libraries are loaded at both corners in every stage from the
+       recovery stage on, which is where RVT cells first appear, and no
+       repair may pick them. Spare cells stay as placed.
+     - the sign-off's timing of every moved cell and the power table by
+       class (run 037)
+   * - H4
+     - 2.0 has 13,095 SLVT cells of 85,237 (15.36%). Removing about 2,300
+       LVT buffers gives 15.79% with no SLVT cell added, so a bar of "share
+       not above 2.0's" would fail and force SLVT cells back at a setup
+       cost.
+     - medium
+     - The bar is an SLVT cell count of at most 13,095 and SLVT leakage at
+       SS 100 C not above 2.0's 1.028 mW, with the 28% share limit kept.
+     - the Vt check with ``--max-slvt`` in ``make signoff``
+       (scripts/check_vt.py) and the power table's SLVT leakage (run 037)
+   * - H5
+     - The 74.8 mW goal and the activity floors stand in the project's
+       configuration, which the lock does not compare, so the target could
+       be relaxed unseen.
+     - medium, not adopted
+     - The locked limits are the requirements' and do not change for this
+       release. The target stands in the specification and as goals in
+       signoff/biskra_cpe.toml, and the run record and the README give the
+       figure beside it.
+     - the goals check of the sign-off (run 037)

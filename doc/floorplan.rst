@@ -21,7 +21,8 @@ and a DEF to build/layout/.
 This document describes the layout of releases 1.0 and 1.1. Release 2.0
 keeps its die, pins, bank row, grid and bumps, and places the units again
 along the data flow, as the specification gives in its section Release 2.0.
-The section Release 2.0 at the end gives what its flow does differently.
+The section Release 2.0 at the end gives what its flow does differently,
+and the section Release 2.1 what the power recovery of 2.1 adds.
 
 Die
 ---
@@ -187,6 +188,16 @@ Each chain ends in a buffer on its ``scan_out`` port. The port buffer that
 synthesis put there, and its tie cell, are removed, so the new buffer is
 the only driver. ``scan_en`` gets its buffer tree from the repair step.
 ``build/layout/scan_chains.rpt`` lists the domain and flops of every chain.
+
+Once the clock tree is built, the chains are cut again by leaf
+(flow/scan_order.tcl): the leaves of each domain are taken in the same
+stripes and serpentine by the centroid of their flops, the flops of a leaf
+follow each other from the end of the leaf before, and the chains are cut
+from that sequence at their placement lengths, each keeping its end flop
+beside its ``scan_out`` pin. A scan link between two flops of one leaf shares
+their whole clock path, so its hold check carries no derate between
+branches. The link buffers that the placement's repair had put on the old
+links and that drive nothing are removed, and the report is written again.
 
 Spare cells
 -----------
@@ -381,3 +392,44 @@ detailed route markers                  0
 core_clk register skew, insertion, SS   26.5 ps, 226.6 to 274.4 ps
 chain ends from their ``scan_out``      5.6 um median, 22.2 um at most
 ======================================= ==================================
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the die, pins, macros, grid, regions and placement
+settings of 2.0, and the placement comes out as 2.0's. The flow changes from
+the clock tree on, for power (Biskra-CPE specification, section Release
+2.1).
+
+The tree builder takes a BUFx12f for the root and sizes every other buffer
+from BUFx4f, BUFx6f, BUFx8 and BUFx12f by its load, at a slew aim of 50 ps
+at SS (``clock_slew_aim``), and the chains are then cut again by leaf (see
+Scan above). The tree and route stages pad hold by 4 ps and the ECO stage by
+1.5 ps. With the sized tree the global route overflowed by one track on
+horizontal gcell edges east and west of PV0, where 2.0 had routed clean, so
+M2, M4 and M6 keep 5 points more of their capacity (``routing_adjustments``)
+and routing again ends with no overflow and no marker (run 035).
+
+A power-recovery stage (flow/recover.tcl) sits between routing and the ECO
+stage. It extracts the routed block and times both modes at both corners,
+then sizes logic, repair and hold buffers one drive down in two passes,
+moves SLVT cells to LVT, and moves flops and then logic from LVT to RVT. The
+moves go in batches from the cells with the most slack down, and after each
+batch a move is undone where the paths through the cell, or through the
+drivers of its inputs, fall under ``recover_setup_floor`` (6 ps by the
+flow's timer) or its output slew rises over 250 ps. Spare cells, the tree
+and the clock gates keep their cells, and no hold buffer is taken out. A
+cell that changed only its Vt keeps its place and wires, because the Vt
+flavours of an ASAP7 cell share their footprint and pin shapes. Resized and
+new cells are legalized with every other cell locked, and their nets are
+routed again. The RVT libraries are read at both corners from this stage
+on, and every repair is kept off them.
+
+The ECO stage repairs setup up to ``eco_setup_margin`` (6 ps), because a flop
+moved to RVT also changes the load of its clock leaf, which no check of one
+move sees. Its skew repair looks at both corners. A leaf whose registers are
+all early and which has room under the latest register at both corners is
+delayed by one buffer ahead of its own, and any other early register gets a
+buffer of its own. Such a buffer takes load off its leaf, whose other
+registers then come a few ps earlier, so a second ECO round (flow/eco2.tcl,
+the same script on the first round's database) repairs what that leaves.

@@ -68,6 +68,14 @@ buffers and inverters come in pairs again, so chains 2, 4, 5, 22 and 39,
 which have an odd length, are the inverting ones. A tester program written
 for the 1.0 map must take this one.
 
+Release 2.1 keeps the ports, domains, lengths and end flops of 2.0's chains
+on a new layout, but cuts the chains again once the clock tree is built, so
+that a scan link mostly joins two flops of one clock leaf (11,294 of 11,775
+links, against 7,382 as stitched at placement). ``doc/scan_chains.csv`` is
+now the 2.1 map, and the flush patterns and the diagnosis follow it. The
+inverting chains are still 2, 4, 5, 22 and 39. A tester program written for
+the 2.0 map must take this one.
+
 Flush patterns
 --------------
 

@@ -17,7 +17,8 @@ clocking, the memories and the floorplan, with the budgets derived from the
 targets. The sections up to ECO1 describe release 1.0 and revision 1.1, a
 metal-only change of 1.0 that the section ECO1 gives. Release 2.0, the
 1.15 GHz grade, keeps their function and pins, and the section Release 2.0
-gives what it changes.
+gives what it changes. Release 2.1 is a new layout of 2.0 at lower power,
+given in the section Release 2.1.
 
 Operation
 ---------
@@ -540,6 +541,8 @@ Revision Base                             Change                                
 1.0      commit 28340ac, tag ``v1.0``     first release                         run 021
 1.1      the layout of 1.0, metal only    ECO1, CREDIT_ERROR write one to clear run 026
 2.0      the RTL of 1.1, a new layout     1.15 GHz grade, core clock 869 ps     run 032
+2.1      the RTL and pins of 2.0, a new   power recovery, virus power at most   run 037
+         layout                           74.8 mW at 869 ps
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -818,3 +821,122 @@ margin came out 86 ps better than derived. The parts of the path were not
 compared with those of 1.0. The worst output was ``scan_out[35]`` in 1.1,
 whose chain now ends beside its pin, and the worst output of the 2.0 model is
 ``line_valid``.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of release 2.0 that brings the power-virus power
+back to that of 1.0 at 2.0's period of 869 ps. The chip's package and supply
+were sized for four blocks at 1.0's 74.8 mW, and 2.0 draws 78.6 mW. The RTL,
+the pins and their order, the outline, the power grid and the bump landings
+are those of 2.0, the LEF abstract is equal to 1.0's, and every target of 2.0
+stays.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off counts power at the typical corner from a zero-delay simulation
+of the layout netlist over the virus run's steady window. The project's power
+table (``make power-report``) sorts the cells of that instance table by class.
+For 2.0 (run 033, runs/power_2_0.csv) it gives:
+
+===================== ======== ========= =============================================
+Class                 Cells    Power     Note
+===================== ======== ========= =============================================
+flops                 11,839   19.06 mW  mostly clock-pin internal power
+logic                 60,197   12.86 mW
+clock tree buffers    744      9.96 mW   740 BUFx12f on every level, 4 skew buffers
+repair buffers        5,012    3.65 mW   placement and routing repair
+hold buffers          5,042    1.65 mW   about 2,760 on scan links
+clock gates           160      0.74 mW
+port buffers          843      0.44 mW   50 of them on scan and test ports
+spare cells           1,400    0.14 mW   100 spare flops among them
+macros                10       30.11 mW  3 mW each by the specification, and their pins
+===================== ======== ========= =============================================
+
+Under the virus every clock gate is open, so gating saves nothing there, and
+the flops' power falls only with their clock-pin slew. The power has to come
+from the clock tree, the added buffers and the sizing.
+
+Targets
+~~~~~~~
+
+The virus power must be at most 74.8 mW, the sign-off's figure on the same
+steady window, which is 3.8 mW or 8% of the cells' power. The bench's virus
+figures (lane busy, bank write and read shares, window length) must not fall
+below 2.0's, so that the saving is not a lighter load. Both stand as goals in
+the sign-off configuration.
+
+=============================================== =================== ==========================================
+Target                                          Limit               Reason
+=============================================== =================== ==========================================
+virus power                                     at most 74.8 mW     1.0's power, which the package assumes
+virus lane busy, bank write, bank read, window  97.61%, 97.62%,     2.0's figures in run 033
+                                                100%, 2,051 cycles
+SLVT cells                                      at most 13,095      2.0's count
+SLVT leakage at SS 100 C                        at most 1.028 mW    2.0's, from the power table
+setup at SS, by the sign-off                    at least +10 ps     room for a later metal ECO
+clock-pin slew of leaves and direct-drive gates about 35 ps at TT   flops' clock-pin energy, see below
+skew at SS and at FF                            at most 30 ps       as 2.0
+insertion at SS                                 at most 300 ps      as 2.0
+mean core_clk arrival of the timing models      within 10 ps of     the chip's balance of its four blocks
+                                                236.8 ps (SS) and
+                                                141.3 ps (FF)
+=============================================== =================== ==========================================
+
+The SLVT bars are a count and a leakage rather than a share. Taking out
+buffers, which are all LVT, raises the share with no SLVT cell added, and the
+specification's 28% share limit stays as well. Every other bar of 2.0 also
+stays: the IR limit, the chains, the port and gate-enable margins and both
+modes.
+
+The slew aim comes from the flops' clock pin. An SDFHx1's internal energy per
+clock edge rises about 3% at 40 ps of input slew and 10% at 80 ps, against
+20 ps, while the buffers that hold the leaves at 20 ps cost more than that.
+Sign-off allows 60 ps. The flow's tree builder works at SS, where its aim of
+50 ps is about 33 ps at TT.
+
+Budget
+~~~~~~
+
+The levers, estimated from 2.0's table and the kit's Liberty before the
+first layout, were the clock tree (2.3 to 2.6 mW, leaf buffers sized to
+their load less the flops' slew cost), the hold buffers (0.6 to 0.9 mW),
+sizing of repair buffers and logic (0.3 to 1.0 mW) and Vt (0.3 mW or less at
+the typical corner). That is 3.2 to 4.7 mW in all, so the target rests on
+the clock tree, which was built and measured first.
+
+How the layout differs from 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock tree
+  The tree builder takes BUFx12f for the root and sizes every other buffer
+  from BUFx4f, BUFx6f, BUFx8 and BUFx12f by its load, with a slew aim of
+  50 ps at SS. The ECO stage's skew repair checks both corners and delays a
+  register only where the other corner has room for the buffer.
+
+Scan order
+  Once the tree is built, the chains are cut again from the same ends in the
+  same lengths, leaf by leaf along the stitching's stripes, so that a scan
+  link mostly joins two flops of one leaf. Their common clock path then takes
+  the derate out of the link's hold check.
+
+Hold margin
+  The tree and route stages pad hold by 4 ps, the loss measured in 2.0 from
+  global to extracted wires, where 2.0 padded 10 ps. The ECO stage keeps
+  1.5 ps for the gap between the flow's timer and the sign-off's.
+
+Power recovery
+  A stage between routing and the ECO stage sizes logic, repair and hold
+  buffers one drive down (twice), moves SLVT cells to LVT, and then moves
+  flops and logic from LVT to RVT, wherever setup stays at or above a floor
+  of 6 ps by the flow's timer. Moves go in batches from the cells with the
+  most slack down, and a move is undone where the paths through the cell or
+  through the drivers of its inputs fall under the floor. Spare cells, the
+  clock tree and the clock gates stay as they are, and no hold buffer is
+  taken out. The RVT libraries are loaded at both corners from this stage
+  on, where RVT cells first appear. A cell that changed only its Vt keeps
+  its place and its wires, and the nets of resized cells are routed again.
+  The ECO stage then repairs setup up to the same 6 ps, since a flop moved
+  to RVT also changes the load of its clock leaf, which no check of a
+  single move sees.
