@@ -241,7 +241,7 @@ needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
 [[fault]]
 name = "slvt_buffers"
 build = "python3 tests/faults/damage.py slvt-buffers build/layout/finish.v"
-command = "python3 scripts/check_vt.py build/layout/finish.v"
+command = "python3 scripts/check_vt.py --max-slvt 13095 build/layout/finish.v"
 says = "check_vt: FAIL SLVT share"
 needs = ["build/layout/finish.v"]
 

@@ -120,12 +120,15 @@ def hold_output_flop(args):
 
 
 def slvt_buffers(args):
+    # LVT and RVT buffers and inverters alone no longer reach the share limit
+    # once the power recovery has moved most buffers to RVT, so every LVT and
+    # RVT logic cell moves to SLVT.
     text = read(args.netlist)
-    text, count = re.subn(r"^([ \t]*(?:BUF|HB|INV)\w*_ASAP7_75t)_L\b", r"\1_SL", text, flags=re.M)
+    text, count = re.subn(r"^([ \t]*(?!FILLER|DECAP|TAPCELL)\w+_ASAP7_75t)_(?:L|R)\b", r"\1_SL", text, flags=re.M)
     if count == 0:
-        raise DamageError(f"no LVT buffers or inverters in {args.netlist}")
+        raise DamageError(f"no LVT or RVT cells in {args.netlist}")
     replace_file(args.netlist, text)
-    print(f"damage: {count} LVT buffers and inverters moved to SLVT")
+    print(f"damage: {count} LVT and RVT cells moved to SLVT")
 
 
 # DEF
@@ -221,7 +224,7 @@ def main():
     command.add_argument("--port", required=True)
     command.set_defaults(run=hold_output_flop)
 
-    command = commands.add_parser("slvt-buffers", help="move every LVT buffer and inverter to SLVT")
+    command = commands.add_parser("slvt-buffers", help="move every LVT and RVT logic cell to SLVT")
     command.add_argument("netlist")
     command.set_defaults(run=slvt_buffers)
 
