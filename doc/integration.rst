@@ -4,7 +4,7 @@ Biskra-CPE integration notes
 The chip carries four ``biskra_cpe`` blocks, one for each 32-core cluster.
 Each is a flat hard block of 241.92 x 120.96 um in ASAP7 with ten SRAM macros
 inside. It has two asynchronous clocks (``clk`` at 1.06 GHz in releases
-1.0 and 1.1 and at 1.15 GHz in release 2.0, ``pclk`` at 100 MHz), an APB
+1.0 and 1.1 and at 1.15 GHz in releases 2.0 and 2.1, ``pclk`` at 100 MHz), an APB
 target for the cluster's cores, an AXI4 read master toward the fabric, and a
 line stream with a credit return toward the cores' ring buffers. The four instances are identical, so everything below applies to
 each of them.
@@ -16,7 +16,9 @@ read from run 020's build. Run 020 ended SIGNOFF PASS with 29 checks
 passed and none failed, and the project's own checks after it all passed.
 Release 2.0 keeps the pins, abstract, grid and bumps of 1.0, and the section
 Release 2.0 gives what changes for it, with the figures of its sign-off run
-032. The open items are listed at the end.
+032. Release 2.1 is a new layout of 2.0 at lower power in the same pins,
+and the section Release 2.1 gives what changes for it, with the figures of
+run 037. The open items are listed at the end.
 
 Placement
 ---------
@@ -609,6 +611,87 @@ grid on M8 and M9 and the bump landings, the shift-mode interface SDC, and
 the register map of 1.1. The chip's floorplan and grid for 1.0 serve 2.0
 unchanged. The README gives the size and SHA-256 of every 2.0 view from the
 release run.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of release 2.0 at lower power. It has the RTL,
+function and register map of 2.0, the same pins, abstract, grid and bumps,
+and the same period of 869 ps, and it drops into the chip where 2.0 stands.
+Only the layout under the pins changes: a clock tree sized by load, chains
+cut again by clock leaf, less hold padding, and a power-recovery stage that
+sizes cells down and moves flops and logic to slower Vt where setup allows
+(Biskra-CPE specification, section Release 2.1). The figures of this
+section come from run 037, the whole sign-off with ``--record`` from a clean
+checkout, and from the views that its build wrote.
+
+What changes for the chip:
+
+================================ ================================================================
+View or item                     Change in 2.1
+================================ ================================================================
+virus power                      74.8 mW (74.775) in place of 78.6 mW, at the same period
+``biskra_cpe_slow.lib``,         rebuilt from the 2.1 database, with new arcs and new header
+``biskra_cpe_fast.lib``          means (below)
+``biskra_cpe.v``                 the synthesis of 2.0 in the new layout: 83,661 cells, 33,543
+                                 RVT, 39,522 LVT and 10,596 SLVT, with the same ports
+``biskra_cpe.gds``               new cells, places and wires on M1 to M7, fixed header time
+``biskra_cpe_*.spef``            rebuilt from the 2.1 layout
+scan chains                      the same 56 chains, ends and lengths, in a new order (below)
+spare cells                      the same 1,400 cells and clocks; 284 of them moved by up to
+                                 2.8 um in legalization (doc/spare_cells.csv)
+================================ ================================================================
+
+The mean clock arrival at the registers moves a little earlier on ``clk``
+and later on ``pclk``. Both stay within 10 ps of 2.0's, so a chip balanced
+to 2.0's means needs no change of its tree:
+
+======== ====== ============ ============ ============ ======================
+Clock    Corner Mean in 2.0  Mean in 2.1  Shift        Source
+======== ====== ============ ============ ============ ======================
+core_clk SS     236.8 ps     230.9 ps     -5.9 ps      timing model (run 037)
+core_clk FF     141.3 ps     137.2 ps     -4.1 ps      timing model (run 037)
+apb_clk  SS     168.2 ps     174.6 ps     +6.4 ps      timing model (run 037)
+apb_clk  FF     100.4 ps     103.8 ps     +3.4 ps      timing model (run 037)
+======== ====== ============ ============ ============ ======================
+
+The registers of 2.1 arrive within 28.0 ps of each other on ``clk`` at
+SS and 22.2 ps at FF, and the 18 macro clock pins, the register files'
+write clocks now included, at 260.2 to 276.5 ps at SS (clock report, run 037).
+The model check of 2.1 passes with the worst margins at SS on ``m_axi_arready`` (+26.1 ps)
+and ``line_valid`` (+76.1 ps).
+
+Power and IR drop at virus activity, on the grid and bump landings of 1.0:
+
+==================== ================ ================ ========================
+Figure               2.0              2.1              Source
+==================== ================ ================ ========================
+virus power, TT      78.6 mW          74.8 mW          sign-off power (run 037)
+of it in the cells   48.6 mW          44.8 mW          power table (run 037)
+leakage, TT          0.23 mW          0.16 mW          power table (run 037)
+VDD drop             8.44 mV (1.21%)  8.25 mV (1.18%)  IR run (run 037)
+VSS drop             11.44 mV (1.63%) 11.28 mV (1.61%) IR run (run 037)
+==================== ================ ================ ========================
+
+Most of the 3.8 mW saved is in the cells the chip never sees: the clock
+tree (-2.09 mW), the hold buffers (-0.64 mW), the flops (-0.59 mW), the
+logic (-0.34 mW) and the repair buffers (-0.20 mW), from ``make
+power-report`` on run 037's instance table (runs/037_signoff_2_1.rst). The
+macros still count an assumed 3 mW each. The drop is lower on both rails,
+so the chip's share grows a little, to 5.52 mV on VSS.
+
+The 56 scan ports, domains, lengths and end flops are those of 2.0, and
+chains 2, 4, 5, 22 and 39 still invert. The chains are cut again once the
+tree is built, so that most scan links join two flops of one clock leaf, and
+the order inside each chain is new. The chain map, flush patterns and
+diagnosis of doc/scan_test.rst are those of 2.1, and a tester program for
+2.0 must take the new map.
+
+What does not change: the pins, their places, layers and order, the outline,
+the LEF abstract (equal to 1.0's byte for byte), the two interface SDCs, the
+power grid on M8 and M9 and the bump landings, the register map and the
+period. The README gives the size and
+SHA-256 of every 2.1 view from the release run.
 
 Estimates and sampled checks
 ----------------------------

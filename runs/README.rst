@@ -4,9 +4,11 @@ Layout runs
 One row per run of the layout flow or of the whole sign-off. Slacks are the
 worst over both corners. runs/signoff.csv holds the figures of the last
 recorded sign-off run of each design, written with ``SIGNOFF_FLAGS=--record``
-by ``make signoff`` (``biskra_cpe``, run 032 for release 2.0; run 020 wrote
-those of 1.0) and by the retired ``make signoff-eco1`` of release 1.1
-(``biskra_cpe_eco1``, run 026). Runs 029 on are at the 2.0 period of 869 ps.
+by ``make signoff`` (``biskra_cpe``, run 037 for release 2.1; run 032 wrote
+those of 2.0 and run 020 those of 1.0) and by the retired ``make signoff-eco1`` of release 1.1
+(``biskra_cpe_eco1``, run 026). Runs 029 on are at the 2.0 period of 869 ps,
+and runs 035 on are layouts of release 2.1. Run 036 gives the flow's slacks,
+since only the power group of the sign-off ran on it.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -45,4 +47,7 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 032   dffb713  sign-off      +27.6 ps   0       +8.6 ps    0          0         15,414 um2
 033   362dfdc  release       +27.6 ps   0       +8.6 ps    0          0         15,414 um2
 034   362dfdc  DRC draws     n/a        n/a     n/a        n/a        0         15,414 um2
+035   8d149b2  sign-off      +10.0 ps   0       +6.6 ps    0          0         15,161 um2
+036   a40c7e0  power only    +7.2 ps    0       +6.9 ps    0          0         15,135 um2
+037   a6019f4  sign-off      +15.6 ps   0       +6.5 ps    0          0         15,135 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
