@@ -940,3 +940,36 @@ Power recovery
   The ECO stage then repairs setup up to the same 6 ps, since a flop moved
   to RVT also changes the load of its clock leaf, which no check of a
   single move sees.
+
+Results of 2.1
+~~~~~~~~~~~~~~
+
+The whole sign-off of 2.1 (run 037) passed every check of the design, and
+the release run 038 the whole sign-off. The RTL of 2.0 is unchanged: under
+the virus every clock gate is open, and the power table showed no register
+or logic class that switches without use.
+
+=============================================== ===================== ================
+Figure                                          Target                Run 037
+=============================================== ===================== ================
+virus power                                     at most 74.8 mW       74.775 mW
+virus lane busy, bank write, bank read, window  2.0's figures         97.61%, 97.62%,
+                                                                      100%, 2,051
+SLVT cells                                      at most 13,095        10,596
+SLVT leakage at SS 100 C                        at most 1.028 mW      0.805 mW
+setup at SS                                     at least +10 ps       +15.6 ps
+skew at SS / FF                                 at most 30 ps         28.0 / 22.2 ps
+insertion at SS                                 at most 300 ps        276.5 ps
+leaf clock-pin slew at TT, mean / worst         about 35 ps           25.8 / 46.8 ps
+mean core_clk arrival, SS / FF                  within 10 ps of       230.9 / 137.2 ps
+                                                236.8 / 141.3 ps
+IR drop, worst rail                             at most 2.4%          1.61% (VSS)
+=============================================== ===================== ================
+
+Against the budget, the clock tree gave 2.09 mW where 2.3 to 2.6 mW were
+planned, and the flops took 0.09 mW of it back in run 035, before any of
+them moved to RVT, since their mean clock-pin slew at TT rose from about 17
+to 26 ps. The hold buffers gave 0.64 mW against 0.6 to 0.9 mW. Sizing and Vt
+gave the rest, 1.17 mW in the flops, logic, repair and port buffers where
+0.3 to 1.3 mW were planned, more than half of it from moving 9,831 flops to
+RVT, which the plan had counted at no more than 0.3 mW for all Vt moves.
