@@ -50,4 +50,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 035   8d149b2  sign-off      +10.0 ps   0       +6.6 ps    0          0         15,161 um2
 036   a40c7e0  power only    +7.2 ps    0       +6.9 ps    0          0         15,135 um2
 037   a6019f4  sign-off      +15.6 ps   0       +6.5 ps    0          0         15,135 um2
+038   c1f4ec0  release       +15.6 ps   0       +6.5 ps    0          0         15,135 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

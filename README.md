@@ -9,21 +9,128 @@ stream toward each core's ring buffer, under per-ring credits. It takes eight
 rows a cycle, with ten SRAM macros in ASAP7, and is implemented flat as the
 block `biskra_cpe`. The chip carries four of them.
 
-The head of this tree is release 2.0, the 1.15 GHz grade: the core clock runs
-at 869 ps, with the function of release 1.1 (CREDIT_ERROR is write one to
-clear) and the pins, outline, power grid and bumps of release 1.0, laid out
-again on a floorplan that follows the data flow. Releases 1.0 and 1.1 run the
-core clock at 1.06 GHz (943 ps) and are rebuilt from their own commits
+The head of this tree is release 2.1: the 1.15 GHz grade of release 2.0
+(core clock 869 ps), laid out again for power, with a virus power of
+74.775 mW against 2.0's 78.6 mW and the 74.8 mW that the chip's package
+assumes for each block. It has the RTL, pins, outline, power grid and bumps
+of 2.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits
 (Building).
 
-![Release 2.0 placement, coloured by unit](doc/layout_units.png)
+![Release 2.0 and 2.1 placement, coloured by unit](doc/layout_units.png)
 
-The picture is the 2.0 placement coloured by unit, with the data entering
-in the south-west and leaving in the south-east. It was drawn from the build
-of run 030, whose layout runs 032 and 033 rebuilt with the same GDS
-checksum. doc/layout.png shows the routed block, and
+The picture is the placement coloured by unit, with the data entering in
+the south-west and leaving in the south-east. Release 2.1 places the cells
+exactly as 2.0 did; it was drawn from the build of run 036, whose layout run
+037 rebuilt with the same DEF checksum. doc/layout.png shows the routed
+block, doc/clock_tree.png the 2.1 clock tree by level, and
 doc/layout_units_1_0.png the placement of 1.0, where the emitter filled the
 south-west.
+
+## Release 2.1
+
+Release 2.1 is commit c1f4ec0, and it is signed off. The whole sign-off run 037, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit a6019f4 with an empty
+build folder, passed every check of the design, the power goal among them,
+and every own check, but ended SIGNOFF FAIL on one fault entry of the
+project's own configuration: the fault that should make the Vt check fail
+no longer did so after the power recovery (runs/037_signoff_2_1.rst). The
+fault was fixed (commit ded3973), and the figures of run 037 are the
+`biskra_cpe` rows of runs/signoff.csv. The release run 038, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of c1f4ec0 with an empty build
+folder, ended SIGNOFF PASS with 31 checks passed, the record check finding
+every figure of run 037 (23 of 23), the fixed fault passing, and every own
+check passing, in 81 minutes (runs/038_release_2_1.rst). Later commits
+change documents only. The commits between a6019f4 and c1f4ec0 changed
+no input of the layout. Runs 035 and 036 are the two layouts before it
+(runs/035_first_layout_2_1.rst, runs/036_rvt_recovery.rst).
+
+The virus power by class, from the sign-off's instance table of run 037
+(`make power-report`) against release 2.0's (runs/power_2_0.csv):
+
+| Class | Cells, 2.0 | Cells, 2.1 | Power, 2.0 | Power, 2.1 | Change |
+|---|---|---|---|---|---|
+| flops | 11,839 | 11,839 | 19.06 mW | 18.48 mW | -0.59 |
+| logic | 60,197 | 60,613 | 12.86 mW | 12.52 mW | -0.34 |
+| clock tree buffers | 744 | 750 | 9.96 mW | 7.87 mW | -2.09 |
+| clock gates | 160 | 160 | 0.74 mW | 0.80 mW | +0.06 |
+| repair buffers | 5,012 | 5,101 | 3.65 mW | 3.45 mW | -0.20 |
+| hold buffers | 5,042 | 2,955 | 1.65 mW | 1.01 mW | -0.64 |
+| port buffers | 843 | 843 | 0.44 mW | 0.40 mW | -0.04 |
+| spare cells | 1,400 | 1,400 | 0.14 mW | 0.14 mW | +0.00 |
+| macros (3 mW each, and their pins) | 10 | 10 | 30.11 mW | 30.11 mW | +0.00 |
+| block | | | 78.62 mW | 74.78 mW | -3.84 |
+
+Where it came from: the clock tree sized by load (566 buffers of four sizes
+and 184 skew buffers of the ECO rounds, in place of 740 BUFx12f and 4), 2,955 hold buffers in place of 5,042 (chains cut by
+clock leaf, 4 ps of hold padding in place of 10), and a power-recovery stage
+on the routed block that sized 7,125 cells one drive down and moved 703 SLVT
+cells to LVT and 9,831 flops and 23,724 logic cells to RVT where setup kept
+6 ps by the flow's timer. Leakage at SS 100 C fell from 2.108 to
+1.440 mW, 0.805 mW of it in 10,596 SLVT cells (2.0: 1.028 mW in
+13,095).
+
+| Figure | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) |
+|---|---|---|
+| Virus power | 78.6 mW | 74.775 mW (goal at most 74.8 mW) |
+| Setup slack, SS | +27.6 ps | +15.6 ps (at least +10 ps) |
+| Hold slack, FF | +8.6 ps | +6.5 ps |
+| Mean core_clk arrival of the timing models, SS / FF | 236.8 / 141.3 ps | 230.9 / 137.2 ps (within 10 ps) |
+| core_clk register skew, SS / FF | 26.5 / 18.8 ps | 28.0 / 22.2 ps |
+| Clock-pin slew at TT, worst / mean of the leaves | not recorded | 45.3 ps / 25.8 ps (aim about 35 ps, limit 60 ps) |
+| SLVT cells | 13,095 (15.36%) | 10,596 (12.67%) |
+| Hold buffers | 5,042 | 2,955 |
+| IR drop, VDD / VSS | 1.21% / 1.63% | 1.18% / 1.61% |
+
+The chip sees less virus power, new timing models whose means stay within
+10 ps of 2.0's, and a new netlist, SPEF, GDS and chain map. The pins, the
+LEF abstract (byte for byte that of 1.0), the two interface SDCs, the grid
+and the bump landings do not change (doc/integration.rst, section Release
+2.1).
+
+The views of release 2.1 are built by `make views` into
+`build/views/biskra_cpe/`. Bytes and SHA-256 from the release run 038, each
+equal to run 037's:
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| biskra_cpe_slow.lib (SS, committed in views/) | 2,282,702 | 054806480e71a54a1890661edda858e446f4fb135db9e8d60fc31caeb3bf30bd |
+| biskra_cpe_fast.lib (FF, committed in views/) | 2,304,419 | 9a049f5cefa2fd5f556638cd67d9359f62ca8ad90c68e2a6d9f1f89f265f130d |
+| biskra_cpe.lef (committed in views/, equal to 1.0's) | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
+| biskra_cpe_func.sdc (committed in views/, equal to 2.0's) | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| biskra_cpe_shift.sdc (committed in views/, equal to 1.0's) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe.gds | 147,754,330 | b72e00668a31e62d32214d0e08fe89d6cdf95d3c9969b7b753a1a625e02c596b |
+| biskra_cpe.v (netlist with scan) | 17,912,097 | c2636eec391f04023e9d971392804da1aca9806e76ffe831f8b1d300cc515bb7 |
+| biskra_cpe_slow.spef and biskra_cpe_fast.spef | 117,099,418 each | d57ed1dded63ec271b68861d623a9a61c43da323f3cdf0761a38307a2aec463b |
+
+What stays open for 2.1, with the items of 2.0 under Status:
+
+* The whole --record run 037 ended SIGNOFF FAIL on one fault entry of the
+  project's own configuration (every design check passed). The entry was
+  fixed and passed on run 037's build and in the release run 038, but no
+  --record run was repeated with it.
+* The power goal is met by 25 uW. The layout is the same at every build of
+  the same inputs at eight threads (the DEF of run 037 equals that of run
+  036), so the figure repeats, but any change to the flow or the netlist
+  must be set against the goal again.
+* The recovery stage sizes cells down and changes their Vt, but takes no
+  buffer out. Removing a buffer on the routed block would join its nets and
+  route them again, and the goal was met without it.
+* The recovery stage's own checks leave setup a little under its floor
+  (+3.5 ps after the RVT moves against 6 ps), because a flop moved to RVT
+  changes the load of its clock leaf. The ECO stage repairs setup up to the
+  same 6 ps afterwards (5 endpoints in run 037's build).
+* The RVT libraries are read from the recovery stage on, where RVT cells
+  first appear, and not in the stages before it: loaded there, they moved
+  the timing-driven placement although no repair could pick them.
+* XOR2 and XNOR2 cells stay out of the RVT moves, because the kit's RVT FF
+  view of them has an arc from A to Y that their SS view lacks.
+* Five leaf buffers are above the 35 ps aim for the clock-pin slew at TT
+  (worst 46.8 ps, a leaf of the scatter window that spans bank 0), and none
+  above the sign-off's 60 ps.
+* Release 2.0 was rebuilt from 362dfdc in a worktree beside this tree with
+  `make views` (10 minutes), and every view came out with the SHA-256 of
+  the Release 2.0 table below, the GDS's included. Its sign-off was not run
+  again in this work.
 
 ## Release 2.0
 
@@ -36,7 +143,8 @@ signoff SIGNOFF_FLAGS=--release` in a fresh clone of 362dfdc with an empty
 build folder, ended SIGNOFF PASS with 31 checks passed, the record check
 finding every figure of run 032 (23 of 23), and every own check passing, in
 51 minutes (runs/033_release_2_0.rst). The commits between the two changed
-no input of the layout. Later commits change documents only.
+no input of the layout. The `biskra_cpe` rows of runs/signoff.csv at
+362dfdc are run 032's; at the head of this tree they are 2.1's.
 
 | Figure | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) |
 |---|---|---|
@@ -82,42 +190,53 @@ Release 1.0 is the layout built by the flow, signed off in its release run
 021. Release 1.1 is that layout with one metal-only change, ECO1, signed off
 in run 026 (`make signoff-eco1 SIGNOFF_FLAGS=--record` of commit a6bc00b) and
 again in its release run 027. Release 2.0 is a new layout at 869 ps, signed
-off in run 032 and again in its release run 033. Each column names its run.
+off in run 032 and again in its release run 033. Release 2.1 is a new layout
+of 2.0 at lower power, recorded in run 037 and signed off in its release run
+038. Each column names its run.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Source |
-|---|---|---|---|---|---|
-| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | sign-off |
-| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | sign-off |
-| APB clock and scan shift | 10 ns | met | met | met | sign-off |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | sign-off |
-| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `make gating` |
-| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | sign-off |
-| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
-| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | bench run `test=latency` |
-| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | sign-off (estimate) |
-| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
-| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | scripts/check_vt.py |
-| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | scripts/check_floorplan.py |
-| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
-| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | sign-off goal and scripts/check_floorplan.py |
-| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | scripts/check_floorplan.py |
-| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | scripts/check_floorplan.py |
-| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | scripts/check_clocks.py |
-| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | sign-off frozen and goals |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | sign-off |
-| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | sign-off |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | sign-off; tests/credit_clear |
-| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | sign-off |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | sign-off |
+| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | sign-off |
+| APB clock and scan shift | 10 ns | met | met | met | met | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | sign-off |
+| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `make gating` |
+| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | sign-off |
+| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
+| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | bench run `test=latency` |
+| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | sign-off (estimate) |
+| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
+| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | scripts/check_vt.py |
+| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | scripts/check_floorplan.py |
+| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | tools/scan_flush.sh and `make scan-diagnosis` |
+| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | sign-off goal and scripts/check_floorplan.py |
+| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | scripts/check_floorplan.py |
+| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | scripts/check_floorplan.py |
+| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst | scripts/check_clocks.py |
+| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | sign-off frozen and goals |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | sign-off |
+| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
+| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | sign-off |
 
 ## Status
 
-Release 2.0 is signed off by run 032 and its release run 033, and CI (`make
-ci`, 12 passed in 13.6 minutes) passes on its commit 362dfdc.
-Releases 1.0 and 1.1 stay signed off by their runs 021, 026 and 027.
+Release 2.1 is signed off by its release run 038 (SIGNOFF PASS). The
+whole --record run 037 failed only on the fault entry that was then fixed,
+and was not repeated with the fix. CI (`make ci` through `.ci/run` with an empty
+HOME, 14 passed in 16.6 minutes) passes on commit a6019f4, whose RTL, flow
+and tests are those of c1f4ec0 but for the fault entry of ded3973, which CI
+does not run. Release 2.0 stays signed off by run 032 and its release run
+033, and CI passed on its commit 362dfdc. Releases 1.0 and 1.1 stay signed
+off by their runs 021, 026 and 027. The figures of this README come from the
+runs that each names, and its text from the commit that holds it.
+
+The open items of 2.1 stand in its section above. Those below are those of
+2.0, and hold for 2.1 too.
 
 Open or weak, each with its reason:
 
@@ -141,7 +260,7 @@ Open or weak, each with its reason:
   rules that stock blocks break too were not judged. Twenty-five more draws
   on the 2.0 layout (run 034) all passed and reached, by our own count, 290
   of the 325 windows; most of the 35 left lie over the macros. No run has
-  checked every window.
+  checked every window, and the further draws were not repeated on 2.1.
 * The macros have typical timing only (10% derate) and count 3 mW each, so
   power, IR drop and paths through them are estimates.
 * The chip-side gaps that doc/integration.rst lists under Open items (no
@@ -258,34 +377,43 @@ items that 1.0 already had.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/model.rst | the reference model and the rate estimate |
 | doc/pin_order.csv, doc/scan_chains.csv, doc/spare_cells.csv | pin order, chain map and spare cells, generated |
-| doc/ir_map.png, doc/ir_map_1_0.png | the power-virus IR map of both rails, of 2.0 and of 1.0 |
+| doc/ir_map.png, doc/ir_map_1_0.png | the power-virus IR map of both rails, of 2.1 and of 1.0 |
+| doc/clock_tree.png | the 2.1 clock tree by level, from `make clock-tree` |
+| runs/power_2_0.csv | release 2.0's power table by class and unit, the baseline of `make power-report` |
 | tests/credit_clear/ | the cases and mutants of the CREDIT_ERROR clear (ECO1 of release 1.1, now in rtl/) |
 | doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
 | views/README.rst | the hand-off views and their check |
 | runs/README.rst | one row per layout and sign-off run, with records of the runs that decided something |
-| tb/pending | open sign-off items (empty for 2.0) |
+| tb/pending | open sign-off items (empty for 2.0 and 2.1) |
 | tools/README.rst | the tools, their versions and which one runs each step |
 
 ## Building
 
 `make` rebuilds every result from the committed files: `make synth`,
-`floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views` (under
+`floorplan`, `place`, `cts`, `route`, `recover`, `eco`, `eco2`, `finish`, `views` (under
 `build/views/biskra_cpe/`), `copies` (refreshes the committed views, chain
 map, spare list and IR sources from the build), `pictures`, `chain-map`,
 `scan-patterns`, `scan-diagnosis`, `check-views`, `gating` (the margins of
-every clock-gate enable and both ready inputs) and `signoff` (the whole
-sign-off run and the project's own checks, 47 minutes from an empty build
-folder in run 032). Stages are redone when the content of their inputs
-changes. The build folder is `build/`. Release 2.0 is rebuilt and signed off
-at the head of this tree with `make signoff SIGNOFF_FLAGS=--release`.
+every clock-gate enable and both ready inputs), `power-report` (the power
+table by class and unit of the last sign-off run, against 2.0's),
+`clock-tree` (the clock tree by level and doc/clock_tree.png) and `signoff`
+(the whole sign-off run and the project's own checks, 83 minutes from
+an empty build folder in run 037). Stages are redone when the content of
+their inputs changes. The build folder is `build/`. Release 2.1 is rebuilt
+and signed off at the head of this tree with `make signoff
+SIGNOFF_FLAGS=--release`.
 
-Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1 and,
-362dfdc for 2.0. The repository carries no tags,
+Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1,
+362dfdc for 2.0 and c1f4ec0 for 2.1. The repository carries no tags,
 and a tag on one of these commits would only be an addition.
 
-Releases 1.0 and 1.1 are rebuilt from their release commits, in a worktree
-placed away from this tree's locked limits of 2.0, each with its own sign-off
-target:
+Releases 1.0, 1.1 and 2.0 are rebuilt from their release commits in a
+worktree, each with its own sign-off target. Releases 2.0 and 2.1 share
+the locked limits of 869 ps, so the worktree of 2.0 is placed beside this
+tree, and those of 1.0 and 1.1 away from it:
+
+    git worktree add ../biskra-2.0 362dfdc
+    cd ../biskra-2.0 && make signoff SIGNOFF_FLAGS=--release
 
     git worktree add /tmp/biskra-1.0 28340ac
     cd /tmp/biskra-1.0 && make signoff SIGNOFF_FLAGS=--release
@@ -293,15 +421,18 @@ target:
     git worktree add /tmp/biskra-1.1 e078249
     cd /tmp/biskra-1.1 && make signoff-eco1 SIGNOFF_FLAGS=--release
 
-Placed there, the sign-off's lock check of those runs finds no lock to
-compare and reports itself not applicable, since the locked limits of 1.0
-and 1.1 are not kept beside this tree.
+Placed away from this tree, the sign-off's lock check of the 1.0 and 1.1
+runs finds no lock to compare and reports itself not applicable, since the
+locked limits of 1.0 and 1.1 are not kept beside this tree. The 2.0 run
+checks its figures against the runs/signoff.csv of its own commit.
 
-The test command is `make ci` (13.6 minutes on commit 362dfdc). It runs the reference
-model's and the chain diagnosis's tests, the testbench with coverage and
-mutants, the mutants of the CREDIT_ERROR clear, the directed cases that
-kill mutants 4 (of 1.0's list) and 24 (of 2.0's list), the four-state reset
-simulation with unknown and random inputs,
+The test command is `make ci` (14 passed in 16.6 minutes, with `.ci/run`
+and an empty HOME, on commit a6019f4, whose flow and RTL are those of 2.1).
+It runs the reference model's and the chain diagnosis's tests, the
+testbench with coverage and mutants, the mutants of the CREDIT_ERROR clear,
+the directed cases that kill mutants 4 (of 1.0's list) and 24 (of 2.0's
+list), the fault cases of the power table and of the clock tree table, the
+four-state reset simulation with unknown and random inputs,
 synthesis and placement, the equivalence check of the placed netlist, the
 early sign-off of the placed block and the floorplan check, and ends with a
 pass count.
