@@ -8,7 +8,16 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := biskra_cpe
-CONFIG := signoff/$(TOP).toml
+
+# Layouts
+# The module biskra_cpe has two layouts: the 2:1 block of release 2.1, and
+# with VARIANT=sq the square derivative biskra_cpe_sq of release 3.0. Each has
+# its settings in flow/layout/, its sign-off configuration, and its own build,
+# views and documents folders. Synthesis and the macro views are shared.
+VARIANT ?=
+LEVEL := $(TOP)$(if $(VARIANT),_$(VARIANT))
+CONFIG := signoff/$(LEVEL).toml
+LAYOUT_SETTINGS := flow/layout/$(LEVEL).tcl
 
 # build/ is a link to a cache in a working tree and may be missing in a fresh
 # checkout, where it becomes a plain folder.
@@ -18,6 +27,11 @@ endif
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
+VARIANT_BUILD := $(BUILD)$(if $(VARIANT),/$(VARIANT))
+STAGE_STAMP := $(STAMPS)/$(if $(VARIANT),$(VARIANT)_)
+DOC_OUT := doc$(if $(VARIANT),/$(VARIANT))
+VIEWS_OUT := views$(if $(VARIANT),/$(VARIANT))
+POWER_SOURCES_COPY := signoff/power_sources$(if $(VARIANT),_$(VARIANT)).toml
 
 # Sources
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -40,6 +54,19 @@ export PLATFORM_DIR LIBERTY
 .PHONY: all synth floorplan place cts route recover eco eco2 finish views macro-views copies signoff ci equivalence equivalence-synth early model pictures clean FORCE
 
 all: finish
+
+# the derivative's main targets
+.PHONY: layout layout-sq views-sq signoff-sq pin-order
+layout: finish
+
+layout-sq views-sq signoff-sq:
+	$(MAKE) VARIANT=sq $(@:-sq=)
+
+# The pin-order table of a layout, written from its floorplan. Release 2.1's
+# table in doc/ stays as it was; the derivative's goes to doc/sq/.
+pin-order: $(LAYOUT_DIR)/floorplan.odb scripts/pin_order.py
+	@mkdir -p $(DOC_OUT)
+	python3 scripts/pin_order.py $(LAYOUT_DIR)/floorplan.def -o $(DOC_OUT)/pin_order.csv
 
 # Content stamps
 # A stamp holds the hash of its inputs' content and is rewritten only when
@@ -67,10 +94,11 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 # Layout
 # Each stage runs flow/STAGE.tcl on the database named by INPUT and writes
 # the one named by OUTPUT, with a DEF beside it.
-LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_DIR := $(VARIANT_BUILD)/layout
 STAGES := floorplan place cts route recover eco eco2 finish
 # the settings and the scripts that the stages source
-FLOW_SHARED := $(addprefix flow/,$(addsuffix .tcl,settings macros pins pdn scan_swap scan_stitch spares))
+FLOW_SHARED := $(addprefix flow/,$(addsuffix .tcl,settings macros pins pdn scan_swap scan_stitch spares)) \
+  $(LAYOUT_SETTINGS)
 
 stage_input.floorplan := $(SYNTH_NETLIST)
 stage_input.place := $(LAYOUT_DIR)/floorplan.odb
@@ -81,31 +109,28 @@ stage_input.eco := $(LAYOUT_DIR)/recover.odb
 stage_input.eco2 := $(LAYOUT_DIR)/eco.odb
 stage_input.finish := $(LAYOUT_DIR)/eco2.odb
 
-LAYOUT_ENV = SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(LAYOUT_DIR)
+LAYOUT_ENV = SDC_FILE=constraints/func.sdc LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NAME=$(LEVEL)
 
 define layout_stage
-$(STAMPS)/$(1).hash: $(stage_input.$(1)) flow/$(1).tcl $$(FLOW_SHARED) $(SDC) $(TOOL_INPUTS)
+$(STAGE_STAMP)$(1).hash: $(stage_input.$(1)) flow/$(1).tcl $$(FLOW_SHARED) $(SDC) $(TOOL_INPUTS)
 
 $(1): $(LAYOUT_DIR)/$(1).odb
 
-$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).hash
+$(LAYOUT_DIR)/$(1).odb: $(STAGE_STAMP)$(1).hash
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) INPUT=$(stage_input.$(1)) OUTPUT=$$@ $(LAYOUT) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# placement fences each unit to its region
-$(STAMPS)/place.hash: flow/regions.tcl
-
 # the second ECO round runs the first one's script
-$(STAMPS)/eco2.hash: flow/eco.tcl
+$(STAGE_STAMP)eco2.hash: flow/eco.tcl
 
 # the tree stage reorders the chains by leaf
-$(STAMPS)/cts.hash: flow/scan_order.tcl
+$(STAGE_STAMP)cts.hash: flow/scan_order.tcl
 
 # finish also writes the DEF and the GDS that sign-off reads, merged in
 # KLayout, the netlist and SPEF of the block, and the list of spare cells
-$(STAMPS)/finish.hash: scripts/merge_gds.py
+$(STAGE_STAMP)finish.hash: scripts/merge_gds.py
 FINAL_DEF := $(LAYOUT_DIR)/finish.def
 FINAL_GDS := $(LAYOUT_DIR)/finish.gds
 SPARE_LIST := $(LAYOUT_DIR)/spare_cells.csv
@@ -124,7 +149,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/,$(addsuffix .lib,$(MACROS)))
 # SPEF of each corner, with a manifest of sizes and checksums. The kit has one
 # set of extraction rules, so the slow (max RC) and fast (min RC) SPEF are the
 # same extraction.
-BLOCK_VIEWS_DIR := $(VIEWS_DIR)/$(TOP)
+BLOCK_VIEWS_DIR := $(VARIANT_BUILD)/views/$(TOP)
 BLOCK_LIBS := $(foreach corner,slow fast,$(BLOCK_VIEWS_DIR)/$(TOP)_$(corner).lib)
 BLOCK_LEF := $(BLOCK_VIEWS_DIR)/$(TOP).lef
 BLOCK_SDC := $(foreach mode,func shift,$(BLOCK_VIEWS_DIR)/$(TOP)_$(mode).sdc)
@@ -140,16 +165,16 @@ macro-views: $(VIEWS)
 $(LAYOUT_DIR)/finish.v $(LAYOUT_DIR)/finish.spef: $(LAYOUT_DIR)/finish.odb
 $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/floorplan.odb
 
-$(BLOCK_VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/finish.spef flow/views.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
+$(BLOCK_VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/finish.spef flow/views.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(SDC) $(TOOL_INPUTS)
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(@D) $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl
 
-$(BLOCK_LEF): $(FINAL_DEF) $(LAYOUT_DIR)/power_sources.toml doc/pin_order.csv scripts/write_lef.py
+$(BLOCK_LEF): $(FINAL_DEF) $(LAYOUT_DIR)/power_sources.toml $(DOC_OUT)/pin_order.csv scripts/write_lef.py
 	@mkdir -p $(@D)
-	python3 scripts/write_lef.py --def $(FINAL_DEF) --pin-order doc/pin_order.csv \
+	python3 scripts/write_lef.py --def $(FINAL_DEF) --pin-order $(DOC_OUT)/pin_order.csv \
 	  --bumps $(LAYOUT_DIR)/power_sources.toml --tech-lef $(TECH_LEF) --out $@
 
-$(BLOCK_VIEWS_DIR)/$(TOP)_%.sdc: $(BLOCK_VIEWS_DIR)/$(TOP)_slow.lib $(CONFIG) signoff/$(TOP).limits.toml $(SDC) \
+$(BLOCK_VIEWS_DIR)/$(TOP)_%.sdc: $(BLOCK_VIEWS_DIR)/$(TOP)_slow.lib $(CONFIG) signoff/$(LEVEL).limits.toml $(SDC) \
   scripts/interface_sdc.py scripts/interface.py scripts/liberty.py
 	python3 scripts/interface_sdc.py --config $(CONFIG) --model $< --constraints constraints --mode $* --out $@
 
@@ -199,7 +224,7 @@ $(VIEWS_DIR)/%.lib: $(LIB_DIR)/%.lib Makefile
 # earlier one failed, and the target fails if any of them did.
 FINAL_NETLIST := $(LAYOUT_DIR)/finish.v
 CLOCK_REPORT := $(LAYOUT_DIR)/reports/clock_arrivals.rpt
-OWN_CHECKS_DIR := $(BUILD)/signoff/own
+OWN_CHECKS_DIR := $(VARIANT_BUILD)/signoff/own
 
 $(CLOCK_REPORT): $(LAYOUT_DIR)/finish.odb flow/clock_report.tcl flow/settings.tcl $(SDC) $(TOOL_INPUTS)
 	@mkdir -p $(@D)
@@ -221,18 +246,23 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(BLOCK_MANIFEST) $
 	check "scan flush" "tools/scan_flush.sh --out $(OWN_CHECKS_DIR)/scan_flush $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.rpt"; \
 	check "reset X" "tools/reset_x.sh --out $(OWN_CHECKS_DIR)/reset_x --netlist $(FINAL_NETLIST)"; \
 	check "reset random" "tools/reset_x.sh --inputs random --seed 2 --out $(OWN_CHECKS_DIR)/reset_random --netlist $(FINAL_NETLIST)"; \
-	check "floorplan" "python3 scripts/check_floorplan.py $(FINAL_DEF)"; \
+	check "floorplan" "$(FLOORPLAN_CHECK) $(FINAL_DEF)"; \
 	check "Vt share" "python3 scripts/check_vt.py --max-slvt $(MAX_SLVT_CELLS) $(FINAL_NETLIST)"; \
 	check "clock trees" "$(MAKE) --no-print-directory $(CLOCK_REPORT) && python3 scripts/check_clocks.py $(CLOCK_REPORT)"; \
-	check "IR map" "python3 scripts/ir_map.py --run $(BUILD)/signoff/$(TOP) --png doc/ir_map.png"; \
+	check "IR map" "python3 scripts/ir_map.py --run $(BUILD)/signoff/$(LEVEL) --def $(FINAL_DEF) --png $(DOC_OUT)/ir_map.png"; \
 	check "timing models" "$(MAKE) --no-print-directory check-views"; \
 	check "scan patterns and diagnosis" "$(MAKE) --no-print-directory scan-diagnosis"; \
 	echo "signoff: own checks after the sign-off run:"; \
 	printf 'signoff:   %s\n' "$${results[@]}"; \
 	exit $$status
 
+# the floorplan check of this layout; the derivative's pins are also held to
+# the order of release 2.1's table, edge by edge
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(if $(VARIANT),--layout $(LEVEL) \
+  --pin-order $(DOC_OUT)/pin_order.csv --reference-order doc/pin_order.csv)
+
 early: $(LAYOUT_DIR)/place.odb $(VIEWS)
-	signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early$(if $(VARIANT),_$(VARIANT))
 
 # Setup endpoints of a stage below a margin in ps at the slow corner, by unit
 # and cause. The target reads the database as it stands and never rebuilds it.
@@ -257,15 +287,15 @@ endpoints: flow/endpoint_report.tcl scripts/endpoint_classes.py
 # change from release 2.0 once runs/power_2_0.csv is there. The target reads
 # the build as it stands and never rebuilds a stage.
 .PHONY: power-report power-report-fault
-POWER_TABLE = $(BUILD)/signoff/$(TOP)/power/instances.tsv
-POWER_OUT = $(BUILD)/reports/power_table
-POWER_BASELINE := runs/power_2_0.csv
+POWER_TABLE = $(BUILD)/signoff/$(LEVEL)/power/instances.tsv
+POWER_OUT = $(VARIANT_BUILD)/reports/power_table
+POWER_BASELINE := runs/power_$(if $(VARIANT),2_1,2_0).csv
 POWER_REPORT = python3 scripts/power_report.py --liberty-dir $(LIB_DIR)
 
 power-report: scripts/power_report.py
 	@mkdir -p $(dir $(POWER_OUT))
 	$(POWER_REPORT) --table $(POWER_TABLE) --netlist $(LAYOUT_DIR)/finish.v \
-	  --report $(BUILD)/signoff/$(TOP)/report.json --csv $(POWER_OUT).csv.new \
+	  --report $(BUILD)/signoff/$(LEVEL)/report.json --csv $(POWER_OUT).csv.new \
 	  $(if $(wildcard $(POWER_BASELINE)),--baseline $(POWER_BASELINE)) | tee $(POWER_OUT).txt.new
 	mv $(POWER_OUT).csv.new $(POWER_OUT).csv
 	mv $(POWER_OUT).txt.new $(POWER_OUT).txt
@@ -299,22 +329,22 @@ power-report-fault: scripts/power_report.py
 # The placed database is the last netlist that CI builds, with scan flops in
 # place, so that is the one proved. equivalence-synth proves synthesis alone.
 equivalence: $(LAYOUT_DIR)/place.odb
-	$(EQUIVALENCE) $(BUILD)/equivalence $(LAYOUT_DIR)/place.odb $(SYNTH_DIR)/stages $(TOP) $(RTL)
+	$(EQUIVALENCE) $(VARIANT_BUILD)/equivalence $(LAYOUT_DIR)/place.odb $(SYNTH_DIR)/stages $(TOP) $(RTL)
 
 equivalence-synth: $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(BUILD)/equivalence_synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL)
 
 # Layout pictures of the placed and the finished block, drawn in openroad and
 # reduced to 16 colours so that they stay small in the repository
-PICTURE_DIR := $(BUILD)/pictures
+PICTURE_DIR := $(VARIANT_BUILD)/pictures
 
 pictures: $(LAYOUT_DIR)/place.odb $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE=$(PICTURE_DIR)/placed.png openroad -no_splash -exit flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(PICTURE_DIR)/finished.png openroad -no_splash -exit flow/picture.tcl
-	convert $(PICTURE_DIR)/placed.png -colors 16 PNG8:doc/layout_placed.png
-	convert $(PICTURE_DIR)/finished.png -colors 16 PNG8:doc/layout.png
-	python3 scripts/unit_picture.py $(LAYOUT_DIR)/place.def -o doc/layout_units.png
+	convert $(PICTURE_DIR)/placed.png -colors 16 PNG8:$(DOC_OUT)/layout_placed.png
+	convert $(PICTURE_DIR)/finished.png -colors 16 PNG8:$(DOC_OUT)/layout.png
+	python3 scripts/unit_picture.py $(LAYOUT_DIR)/place.def -o $(DOC_OUT)/layout_units.png
 
 # Reference model: the functional run and the uniform-key rate estimate
 model:
@@ -326,14 +356,14 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/stamps $(BUILD)/sq
 
 # Scan test data
 # The chain map is traced in the final database and checked against the
 # stitching report, and chain-map copies it into doc/ for the repository. The
 # flush patterns and the expected scan_out of every chain come from the map,
 # and the final netlist is shifted through them in the simulator.
-SCAN_TEST_DIR := $(BUILD)/scan_test
+SCAN_TEST_DIR := $(VARIANT_BUILD)/scan_test
 CHAIN_MAP := $(SCAN_TEST_DIR)/scan_chains.csv
 CHAIN_PATTERNS := $(SCAN_TEST_DIR)/patterns.txt
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -342,11 +372,11 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 $(CHAIN_MAP): $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/scan_chains.rpt flow/chain_map.tcl flow/settings.tcl scripts/chain_map.py $(TOOL_INPUTS)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(LAYOUT_DIR) INPUT=$< CHAIN_TRACE=$(SCAN_TEST_DIR)/chain_trace.txt $(LAYOUT) -log $(SCAN_TEST_DIR)/chain_map.log flow/chain_map.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NAME=$(LEVEL) INPUT=$< CHAIN_TRACE=$(SCAN_TEST_DIR)/chain_trace.txt $(LAYOUT) -log $(SCAN_TEST_DIR)/chain_map.log flow/chain_map.tcl
 	python3 scripts/chain_map.py --trace $(SCAN_TEST_DIR)/chain_trace.txt --report $(LAYOUT_DIR)/scan_chains.rpt --source finish.odb --out $@
 
 chain-map: $(CHAIN_MAP)
-	cp $(CHAIN_MAP) doc/scan_chains.csv
+	cp $(CHAIN_MAP) $(DOC_OUT)/scan_chains.csv
 
 $(CHAIN_PATTERNS): $(CHAIN_MAP) scripts/chain_patterns.py
 	python3 scripts/chain_patterns.py write --map $< --source scan_chains.csv --out $@
@@ -366,10 +396,11 @@ scan-diagnosis: scan-patterns
 # built: the timing models, LEF abstract and interface constraints, the scan
 # chain map, the spare cells and the IR sources
 copies: $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) $(CHAIN_MAP) $(SPARE_LIST) $(LAYOUT_DIR)/power_sources.toml
-	cp $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) views/
-	cp $(CHAIN_MAP) doc/scan_chains.csv
-	cp $(SPARE_LIST) doc/spare_cells.csv
-	cp $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml
+	@mkdir -p $(VIEWS_OUT) $(DOC_OUT)
+	cp $(BLOCK_LIBS) $(BLOCK_LEF) $(BLOCK_SDC) $(VIEWS_OUT)/
+	cp $(CHAIN_MAP) $(DOC_OUT)/scan_chains.csv
+	cp $(SPARE_LIST) $(DOC_OUT)/spare_cells.csv
+	cp $(LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES_COPY)
 
 # sign-off compares the committed chain map with the one just traced, and its
 # faults read the flush patterns
@@ -410,7 +441,7 @@ $(CLOCK_TREE): $(CLOCK_TREE_DB) $(wildcard $(basename $(CLOCK_TREE_DB)).spef) fl
 	$(LAYOUT_ENV) INPUT=$< CLOCK_TREE=$@ $(LAYOUT) -log $(LAYOUT_DIR)/clock_tree.log flow/clock_tree.tcl
 
 clock-tree: $(CLOCK_TREE) scripts/clock_tree_levels.py
-	$(CLOCK_TREE_LEVELS_RUN) $(CLOCK_TREE) --png doc/clock_tree.png | tee $(CLOCK_TREE_LEVELS).new
+	$(CLOCK_TREE_LEVELS_RUN) $(CLOCK_TREE) --png $(DOC_OUT)/clock_tree.png | tee $(CLOCK_TREE_LEVELS).new
 	mv $(CLOCK_TREE_LEVELS).new $(CLOCK_TREE_LEVELS)
 
 # The table on the small cases of tests/cases/clock_tree. good.tsv must pass

@@ -48,7 +48,7 @@ read_spef $final.spef
 
 # spare cells with their places, for metal-only changes
 set spares [open $layout_dir/spare_cells.csv w]
-puts $spares "# spare cells of biskra_cpe, written by flow/finish.tcl from the finished database"
+puts $spares "# spare cells of $layout_name, written by flow/finish.tcl from the finished database"
 puts $spares "instance,cell,x_um,y_um,orientation,clock"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
   if {![string match spare_* [$inst getName]]} {

@@ -112,7 +112,7 @@ for {set y $y_first} {$y + $half <= $die_y1} {set y [expr {$y + $bump_pitch}]} {
 }
 
 set toml [open $layout_dir/power_sources.toml w]
-puts $toml "# IR sources of biskra_cpe, written by flow/pdn.tcl from the power grid"
+puts $toml "# IR sources of $layout_name, written by flow/pdn.tcl from the power grid"
 puts $toml "# bumps at [format %.1f $bump_pitch] um, [format %.1f $bump_landing] um landing squares on M9"
 foreach bump $bumps {
   puts $toml [format "#   %s bump at %.3f %.3f" {*}$bump]

@@ -14,8 +14,38 @@ set_dont_use $dont_use_cells
 # The cells of each fenced unit form a group fenced to its region for both
 # global placements. The fences are taken off again before repair and
 # legalization, so that new buffers and the legalizer can use every row.
-source $flow_dir/regions.tcl
 set block [ord::get_db_block]
+
+# A layout may give its regions in terms of the core, the die's middle, the
+# bank row and the PV pair, which are read here from the floorplan.
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set die_middle [expr {([microns [[$block getDieArea] xMin]] + [microns [[$block getDieArea] xMax]]) / 2.0}]
+foreach {kind pattern} {bank *bank* pv *pv*} {
+  set boxes [lmap inst [macro_instances] {
+    if {![string match $pattern [$inst getName]]} continue
+    $inst getBBox
+  }]
+  set ${kind}_x0 [microns [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]]
+  set ${kind}_y0 [microns [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
+  set ${kind}_x1 [microns [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]]
+  set ${kind}_y1 [microns [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+set unit_regions [lmap row [subst $unit_regions] {
+  lassign $row name hold patterns boxes
+  list $name $hold $patterns [lmap box $boxes {lmap value $box {format %.3f $value}}]
+}]
+set table [open $layout_dir/regions.tcl w]
+puts $table "# unit regions of $layout_name as the placement stage used them, in um of the die"
+puts $table "set unit_regions \{"
+foreach row $unit_regions {
+  puts $table "  \{$row\}"
+}
+puts $table "\}"
+close $table
 set unit_groups {}
 foreach row $unit_regions {
   lassign $row name hold patterns boxes

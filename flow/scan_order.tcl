@@ -307,7 +307,7 @@ puts "scan order: $removed buffers and inverters of the old links removed"
 
 # report, as the stitching writes it
 set report [open $layout_dir/scan_chains.rpt w]
-puts $report "# scan chains of biskra_cpe, written by flow/scan_order.tcl"
+puts $report "# scan chains of $layout_name, written by flow/scan_order.tcl"
 puts $report "# scan order: $ordered_within of $links links within one leaf"
 puts $report "# chain  domain    flops  first  last"
 for {set index 0} {$index < $scan_chains} {incr index} {

@@ -148,7 +148,11 @@ proc place_beside {inst pin} {
     }
   }
   set x0 [expr {([lindex $pin 0] - $width / 2) / $site * $site}]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+  set steps {0}
+  for {set step 1} {$step <= 30} {incr step} {
+    lappend steps $step [expr {-$step}]
+  }
+  foreach step $steps {
     set x [expr {$x0 + $step * 4 * $site}]
     set clear 1
     foreach other [$block getInsts] {
@@ -290,7 +294,7 @@ proc output_net {inst} {
 
 set buffer_master [$db findMaster $scan_out_buffer]
 set report [open $layout_dir/scan_chains.rpt w]
-puts $report "# scan chains of biskra_cpe, written by flow/scan_stitch.tcl"
+puts $report "# scan chains of $layout_name, written by flow/scan_stitch.tcl"
 puts $report "# chain  domain    flops  first  last"
 set index 0
 foreach entry $chains {

@@ -13,6 +13,8 @@ set layout_dir   [env_or LAYOUT_DIR $project_dir/build/layout]
 set stage_input  [env_or INPUT ""]
 set stage_output [env_or OUTPUT ""]
 set top_module   biskra_cpe
+# the layout: biskra_cpe (2:1) or the square derivative biskra_cpe_sq
+set layout_name  [env_or LAYOUT_NAME biskra_cpe]
 file mkdir $layout_dir
 
 # kit
@@ -52,11 +54,8 @@ if {$rvt_loaded} {
 }
 
 # floorplan
-# the die of release 1.0, 2:1, which gave 50% start utilization for its netlist
-set die_size {241.92 120.96}
-# start utilization and aspect that the floorplan check holds it to
+# start utilization that the floorplan check holds the die to
 set target_utilization 0.50
-set die_aspect 2.0
 # 1.35 um is 25 sites and 5 rows, so a 2:1 die keeps the core on the site grid
 set core_margin 1.35
 set tap_master_pattern TAPCELL_ASAP7_75t_L
@@ -68,7 +67,6 @@ set min_row_beside_macro 14.0
 # pins
 set pin_layers_south {M5 M3}
 set pin_layers_north {M5 M3}
-set pin_corner_keepout 4.0
 
 # routing
 set signal_layers M2-M7
@@ -104,9 +102,6 @@ set bump_landing 20.0
 
 # placement
 set place_density 0.62
-# the strip north of each bank channel, where its wires enter
-set channel_mouth_depth 10.0
-set channel_mouth_density 40
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 if {$rvt_loaded} {
   lappend dont_use_cells *_ASAP7_75t_R
@@ -163,13 +158,6 @@ foreach lib $slow_libs {
 set slew_margin 10
 
 # global and detailed routing
-# The crowded gcells lie above the bank row and carry horizontal wires, while
-# the vertical layers have a third more tracks, so the horizontal layers keep
-# more of their capacity. With the sized clock tree of 2.1 the global route
-# overflowed by one track on gcell edges east and west of PV0, all of them
-# horizontal, so M2, M4 and M6 keep 5 points more than in 2.0. Detailed
-# routing then ended with no marker in about a minute.
-set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
 # Detailed routing starts only above this setup slack after the repair on
 # global routes (2 % of the period).
 set route_start_slack -19
@@ -199,6 +187,9 @@ foreach vt $vt_tags {
 set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]
+
+# die, regions, channel mouths and routing adjustments of the layout
+source $flow_dir/layout/$layout_name.tcl
 
 # shared steps
 proc read_kit {} {
