@@ -71,11 +71,12 @@ pin-order: $(LAYOUT_DIR)/floorplan.odb scripts/pin_order.py
 # Content stamps
 # A stamp holds the hash of its inputs' content and is rewritten only when
 # that hash changes, so a stage is redone on new content and never on a new
-# date alone.
+# date alone. Each make writes its own temporary, so that the two layouts can
+# be built side by side.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(filter-out FORCE,$^) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 

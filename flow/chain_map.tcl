@@ -22,7 +22,7 @@ proc pin_um {bterm} {
 }
 
 proc is_path_cell {master} {
-  return [regexp {^(BUF|HB|INV)\w*x} $master]
+  return [regexp {^(BUF|HB|INV|CKINV)\w*x} $master]
 }
 
 # Search forward from a net through buffers and inverters for scan inputs and
@@ -98,7 +98,7 @@ proc path_text {path} {
   set buffers 0
   set inverters 0
   foreach inst $path {
-    if {[string match INV* [[$inst getMaster] getName]]} {
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
       incr inverters
     } else {
       incr buffers

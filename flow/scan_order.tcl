@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set domain_of_port {clk core_clk pclk apb_clk}
 
 proc scan_path_cell {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Scan inputs reached from a net through buffers and inverters, and the cells passed

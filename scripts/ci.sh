@@ -29,6 +29,9 @@ step views make macro-views
 # reference model and the chain diagnosis
 step model python3 -m pytest -q tests/test_model.py tests/scan/test_chain_diagnose.py
 
+# the derivative's configuration reads
+step config_sq signoff validate signoff/biskra_cpe_sq.toml
+
 # testbench, coverage and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
@@ -47,17 +50,33 @@ step clock_tree_fault make clock-tree-fault
 step reset_x tools/reset_x.sh --seed 1
 step reset_x_random tools/reset_x.sh --inputs random --seed 2
 
-# synthesis and placement, with the stage's own checks
+# synthesis and placement of both layouts, with the stages' own checks
 step placement make place
+step placement_sq make VARIANT=sq place
 
 # equivalence of the placed netlist and the RTL
 step equivalence make equivalence
 
-# constraints and taps of the placed block in every mode and corner
-step early make early
+# constraints and taps of each placed layout in every mode and corner, the
+# two side by side
+early_both() {
+  make early > build/early.log 2>&1 &
+  local first=$!
+  make VARIANT=sq early > build/early_sq.log 2>&1 &
+  local second=$!
+  local status=0
+  wait $first || status=1
+  wait $second || status=1
+  tail -n 5 build/early.log build/early_sq.log
+  return $status
+}
+step early early_both
 
-# floorplan and scan targets of the placed block
+# floorplan and scan targets of each placed layout; the derivative's pins are
+# also held to release 2.1's order
 step floorplan python3 scripts/check_floorplan.py build/layout/place.def
+step floorplan_sq python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv \
+  --reference-order doc/pin_order.csv build/sq/layout/place.def
 
 if [ $failed -gt 0 ]; then
   echo "missed: ${missed[*]}"
