@@ -18,7 +18,8 @@ targets. The sections up to ECO1 describe release 1.0 and revision 1.1, a
 metal-only change of 1.0 that the section ECO1 gives. Release 2.0, the
 1.15 GHz grade, keeps their function and pins, and the section Release 2.0
 gives what it changes. Release 2.1 is a new layout of 2.0 at lower power,
-given in the section Release 2.1.
+given in the section Release 2.1. Release 3.0 is a second layout of 2.1 in
+a square die, given in the section Release 3.0: the square derivative.
 
 Operation
 ---------
@@ -973,3 +974,127 @@ to 26 ps. The hold buffers gave 0.64 mW against 0.6 to 0.9 mW. Sizing and Vt
 gave the rest, 1.17 mW in the flops, logic, repair and port buffers where
 0.3 to 1.3 mW were planned, more than half of it from moving 9,831 flops to
 RVT, which the plan had counted at no more than 0.3 mW for all Vt moves.
+
+Release 3.0: the square derivative
+----------------------------------
+
+Release 2.1 stays the block of the four-cluster chip, and ``biskra_cpe``
+keeps every requirement, the 2:1 outline among them. Release 3.0 adds a
+second layout of the same module, ``biskra_cpe_sq``, for a chip that offers
+the engine a square slot of the same area. The AXI fabric and the cores'
+rings still meet it on its south edge, and APB, scan and the clocks on its
+north edge. It is a physical derivative only. The RTL is that of 2.1, and
+only what lies under the pins is laid out again.
+
+The derivative keeps the RTL with ``LANES`` = 8, the function and the
+register map, the locked testbench and its figures, the ports and their
+directions, the neighbours' pin order on each edge, the pin layers, and the
+clocks and port budgets at 869 ps in both modes (section Release 2.0,
+Budgets at 869 ps). It also keeps the ten macros, the grid's layers, straps
+and pitches, the 50 um bump pitch, and the flow from the clock tree on: the
+tree sized by load, the chains cut again by leaf, the hold padding, the
+power-recovery stage and both ECO rounds (section Release 2.1).
+
+Outline
+~~~~~~~
+
+The outline is the derivative's own requirement, stated here. It differs
+from the requirements' outline in the aspect alone, and every other
+requirement holds for the derivative unchanged. The die must be square
+within 1%, its area must lie in the window of 2.1 (28,970 to 29,560 um2,
+which is 1.0's 29,263 um2 within 1%), and the core must start at 50%
+utilization. A square of 1.0's area has a side of 171.06 um. We take
+171.18 um, which is 634 rows and 3,170 sites, so that the die and the core
+inside its 1.35 um margin stay on the row and site grid. The die is then
+29,302.6 um2.
+
+Everything placed by coordinate is derived again for the square by the
+layout scripts, from the die, the pins and the macros: the pin places, the
+macro places, the unit regions, the channel mouths, the bump landings, the
+strap ends, the spare cells and the chain ends (Biskra-CPE floorplan and
+power grid, section Release 3.0). The south edge carries the same 617 pins
+in the same order on 171.18 um of edge instead of 241.92 um. The
+derivative's pin-order table is written from its own DEF and must equal
+2.1's order edge by edge. The 56 chains are cut by clock leaf as in 2.1,
+and each still ends beside its ``scan_out`` pin on the north edge.
+
+The timing models, LEF, netlist, SPEF, GDS, chain map, spare list and IR
+map are the derivative's own. A chip that takes it balances its tree to the
+derivative's mean clock arrival, so that mean is measured and stated rather
+than held to 2.1's 230.9 ps (SS) and 137.2 ps (FF).
+
+Targets
+~~~~~~~
+
+=============================================== ======================= ======================================
+Target                                          Limit                   Reason
+=============================================== ======================= ======================================
+sign-off in func and shift, own checks included SIGNOFF PASS            as 2.1
+setup at SS, by the sign-off                    at least +10 ps         room for a later metal ECO
+hold at FF, by the sign-off                     at least 0 ps           as 2.1
+skew at SS and at FF                            at most 30 ps           as 2.1
+insertion at SS                                 at most 300 ps          as 2.1
+clock-pin slew of leaves and direct-drive gates about 35 ps at TT       flops' clock-pin energy (Release 2.1)
+virus power                                     at most 74.8 mW         the supply budget of one block
+virus lane busy, bank write, bank read, window  97.61%, 97.62%, 100%,   2.0's figures, so that the load is
+                                                2,051 cycles            not lighter
+SLVT cells                                      at most 13,095 and 28%  2.0's count, the requirements' share
+IR drop per rail at virus power                 at most 2.4%            3% at 1.25 times the virus power
+scan chains, each ending beside its pin         250 flops, within 5%    as 2.1
+gate-enable and ready-input margins at SS       0 ps or more            as 2.0 (``make gating``)
+mean core_clk arrival of the timing models      measured and stated     the chip balances its tree to it
+core_clk arrival of the port registers          within 10 ps of that    the port budgets count from the mean
+                                                mean at SS and FF
+=============================================== ======================= ======================================
+
+A port register that arrives away from the mean gains or loses that
+difference in its port's budget. Where the tree cannot hold the port
+registers within 10 ps, the spread at each corner is given with the check
+of the timing models, so that the chip can take it up. The power goal and
+the activity floors stand as goals in the derivative's sign-off
+configuration, as they do for 2.1. They are targets of this release, not
+limits of the requirements, so the lock does not hold them.
+
+Power
+~~~~~
+
+We aim at 0.5 mW under the goal, 74.3 mW. Release 2.1 met 74.8 mW by
+25 uW, about 900 um of wire switching with random data, and a later metal
+change needs more room than that. The derivative moves every wire and
+builds its tree again, so its power is read by class against 2.1's table at
+the first routed database, before the tree is tuned. The levers are named
+beforehand. The line table is kept against the bank row's channel mouths,
+so that the wires between the banks and the table stay short (the 100 or so
+bits that cross each cycle would cost about 0.16 mW for 55 um more). No
+clock leaf spans a macro, so that the tree is balanced at its own stage and
+the ECO rounds add few skew buffers, where 2.1 added 184 behind two scatter
+window leaves that span bank 0. The power-recovery stage runs as in 2.1.
+
+Names
+~~~~~
+
+=================================== ==============================================================
+Item                                Name
+=================================== ==============================================================
+level                               ``biskra_cpe_sq``
+configuration                       signoff/biskra_cpe_sq.toml, which includes the locked
+                                    signoff/biskra_cpe_sq.limits.toml
+layout settings and build           flow/layout/biskra_cpe_sq.tcl, ``make VARIANT=sq`` into build/sq
+module, LEF macro and GDS top cell  ``biskra_cpe``, as the locked testbench and the design
+                                    description bind it
+views                               views/sq, with checksums of their own
+documents                           doc/sq (pin-order table, chain map, spare list, IR map,
+                                    pictures)
+IR sources                          signoff/power_sources_sq.toml
+modes, clocks, port prefixes        as 2.1
+record                              ``biskra_cpe_sq`` rows in runs/signoff.csv
+=================================== ==============================================================
+
+Both layouts carry the cell name ``biskra_cpe``, so a chip library holds one
+of the two, never both.
+
+The head still builds release 2.1, with every view equal to the checksums
+of the README's Release 2.1 table, so a flow change that would move 2.1's
+layout goes into the derivative's settings only. The lock now holds the
+derivative's limits as well, so 2.0 and 2.1 are rebuilt from their commits
+in a folder away from the lock, as 1.0 and 1.1 are.
