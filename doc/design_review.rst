@@ -12,7 +12,9 @@ the same way before its first layout. That release is the 1.15 GHz grade
 (869 ps) in the pins and outline of 1.0. Rows G1 to G5 are covered by the
 whole 2.0 sign-off, run 032, which passed. Rows H1 to H5 come from working
 release 2.1 through before its first layout. That release is a new layout
-of 2.0 whose only aim is to bring the virus power back to 74.8 mW.
+of 2.0 whose only aim is to bring the virus power back to 74.8 mW. Rows J1
+to J4, in the section Release 3.0, come from release 3.0, the square
+derivative.
 
 Findings
 --------
@@ -356,3 +358,82 @@ Findings
        signoff/biskra_cpe.toml, and the run record and the README give the
        figure beside it.
      - the goals check of the sign-off (run 037)
+
+Release 3.0
+-----------
+
+Release 3.0 is a second layout of 2.1, ``biskra_cpe_sq``, in a square die
+of the same area, while ``biskra_cpe`` stays the block of the four-cluster
+chip. Its plan was worked through against the requirements and the released
+2.1 block before its first layout. The first of the four faults found is
+kept by decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - J1
+     - The requirements give the block a 2:1 rectangle with the AXI,
+       line-stream and credit pins on its long south edge. The derivative's
+       die is 171.18 um square and its locked goal asks an aspect of 0.99
+       to 1.01, so no die meets both, and a square stated as a limit with
+       nothing behind it would read as a relaxed target.
+     - high, kept by decision
+     - ``biskra_cpe`` keeps every requirement, the 2:1 outline among them.
+       The derivative's outline is its own requirement, stated in the
+       specification's section Release 3.0 and in the README, and differs
+       from the requirements' outline in the aspect alone.
+     - the derivative's locked goals on area and aspect, and its floorplan
+       check (pin sides, pin order and start utilization)
+   * - J2
+     - 2.1 meets 74.8 mW by 25 uW, about 0.18 pF switched with random data,
+       or roughly 900 um of its 643,842 um of wire. The derivative moves
+       every wire, and about 100 bits a cycle over 55 um more to a line
+       table further north would cost about 0.16 mW. The recovery stage
+       already takes every class down to its floor.
+     - high
+     - Power is read by class against 2.1's table at the first routed
+       database, before the tree is tuned. The levers are named beforehand,
+       and the aim is 0.5 mW under the goal. A miss after three
+       well-founded attempts is listed with its best figure.
+     - the sign-off's power figure against the derivative's goal, and the
+       power table by class against 2.1's
+   * - J3
+     - 2.1's floorplan check holds every pin within 1 nm of the committed
+       pin-order table. Written again from the square, ``line_valid`` moves
+       from x = 122.172 to 86.748 um, and the check fails on every south pin
+       of 2.1 at the head.
+     - medium
+     - The derivative's pin-order table, chain map, spare list, views, IR
+       map and pictures are files of its own. The two pin-order tables are
+       compared by edge and order only.
+     - CI's floorplan check of 2.1 at the head, and the derivative's
+       floorplan check against 2.1's order
+   * - J4
+     - The lock check needs an equal copy of every locked file. Commits
+       362dfdc (2.0) and c1f4ec0 (2.1) have no copy of the derivative's
+       limits, so their release runs beside the lock end SIGNOFF FAIL.
+     - medium
+     - Older releases are rebuilt in a folder away from the lock, as 1.0
+       and 1.1 are, and the README's rebuild commands say so.
+     - the rebuild of 2.1's views at the head with every checksum equal,
+       recorded in runs/
+
+Notes for the designers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The review found these sound: 634 rows and 3,170 sites (29,302.6 um2,
+inside the area window) at about 50.3% start utilization, a west column of
+40.88 um beside the bank row, the PV pair on the 48 nm M4 grid at the north
+edge, the pin order kept on the square with the closest neighbours 3 M5 and
+7 M3 tracks apart, the west column's units at about 42%, twelve bumps inside
+the die, and the farthest register about 257 um from ``clk`` (246 um in
+2.1). It expected the last VSS strap on M7 to end short of the east core
+edge. The first floorplan shows that band on VDD instead (last strap at
+x = 159.95 um, about 9.6 um short), as 2.1 shows it on VSS (10.1 um). The
+IR map is read there.
