@@ -22,7 +22,8 @@ This document describes the layout of releases 1.0 and 1.1. Release 2.0
 keeps its die, pins, bank row, grid and bumps, and places the units again
 along the data flow, as the specification gives in its section Release 2.0.
 The section Release 2.0 at the end gives what its flow does differently,
-and the section Release 2.1 what the power recovery of 2.1 adds.
+the section Release 2.1 what the power recovery of 2.1 adds, and the
+section Release 3.0 the floorplan of the square derivative.
 
 Die
 ---
@@ -433,3 +434,78 @@ delayed by one buffer ahead of its own, and any other early register gets a
 buffer of its own. Such a buffer takes load off its leaf, whose other
 registers then come a few ps earlier, so a second ECO round (flow/eco2.tcl,
 the same script on the first round's database) repairs what that leaves.
+
+Release 3.0: the square derivative
+----------------------------------
+
+The derivative ``biskra_cpe_sq`` lays out the netlist of 2.1 in a square
+die of the same area (Biskra-CPE specification, section Release 3.0: the
+square derivative). ``make VARIANT=sq`` builds it into build/sq from
+flow/layout/biskra_cpe_sq.tcl. The die is 171.18 um square and the core
+168.48 um square. The first floorplan counts 10,857.6 um2 of standard cells
+at scan size, 3,277.1 um2 of macros and 122.6 um2 of taps, so the core
+starts at 50.23%. Data still enter in the south-west and leave in the
+south-east, but in the square they turn north through a west column, cross
+under the PV pair and come down into the banks in the east.
+
+The pins keep the sides, order and layers of 2.1. The south edge holds the
+331 AXI pins in the west half at about 0.243 um a pin and the 286
+line-stream and credit pins in the east half at about 0.282 um. They
+alternate M5 and M3, and each M5 pin is moved off the M5 straps, so the
+closest neighbours on one layer stand 3 M5 tracks (0.144 um) and 7 M3
+tracks (0.252 um) apart. The north edge holds 204 pins at about 0.8 um,
+with ``clk`` at x = 76.38 um. The derivative's pin order is written to
+doc/sq/pin_order.csv (``make VARIANT=sq pin-order``).
+
+The bank row is that of 2.1, four mirrored pairs facing channels of
+15.12 um, flush east from x = 42.23 to 169.83 um at y = 15.936 um, above the
+south strip. It overhangs the west half of the south edge by about 43 um
+and leaves a west column of 40.88 um. The PV pair is centred at the north
+edge, from x = 61.29 to 109.87 um at y = 127.680 um, 83.74 um above the
+banks. The settings give each region in terms of the core, the bank row and
+the PV pair, and the placement stage resolves them into
+build/sq/layout/regions.tcl. The first placement used these boxes:
+
+=========== ===== ======================================= ======= ======= ======= =======
+Region      Kind  Cells                                   x0 um   y0 um   x1 um   y1 um
+=========== ===== ======================================= ======= ======= ======= =======
+axi_read    fence ``u_axi_read``                          1.350   1.350   85.590  10.800
+line_output fence ``u_emitter.u_output``                  85.590  1.350   169.830 15.396
+unpacker    fence ``u_unpacker``                          1.350   10.800  41.688  85.590
+front       fence APB registers, descriptor unit, queues  1.350   85.590  41.688  169.830
+partition   guide ``u_partition``                         42.228  43.936  129.870 169.830
+scatter     guide ``u_scatter``                           42.228  15.936  149.830 127.680
+crossbar    guide ``u_crossbar``                          42.228  15.936  169.830 71.936
+line_table  guide ``u_emitter.u_line_table``              42.228  43.936  169.830 83.936
+emitter     guide the rest of ``u_emitter``               109.870 43.936  169.830 169.830
+=========== ===== ======================================= ======= ======= ======= =======
+
+The R input and AR registers take 35 rows along the AXI pins (about 55%
+dense, 49% in 2.1), and the line output stage the strip under the bank row.
+The west column is split at half height, with the unpacker below, where the
+read data turn north, and the APB side above, under its pins. The partition
+settles under the PV pair, the scatter between it and the bank row, and the
+crossbar over the bank row. The line table is held within 40 um of the bank
+row, against the channel mouths, so that the wires between banks and table
+stay short, and the arbiter and credit counters take the east side beside
+the PV pair. The four mouths, 10 um deep above the bank row's halo, lie at
+x = 50.59 to 65.72, 82.50 to 97.63, 114.42 to 129.55 and 146.33 to
+161.46 um, and are held to 40% density in both global placements.
+
+The grid keeps the straps and pitches of 2.1. Twelve bumps stand at 50 um
+in a checkerboard, four columns centred on the die (x = 10.59 to 160.59 um)
+and three rows from the bank row's centre line (y = 29.936 to 129.936 um),
+every landing square inside the die. The IR sources are 73 points for VDD
+and 84 for VSS. The last VDD strap on M7 lies at x = 159.95 um, the next
+would fall beyond the core, and so a band of about 9.6 um along the east
+core edge, beside bank 7, has M7 straps of VSS only. In 2.1 the same band
+lacks VSS (10.1 um from x = 230.15 um), and the worst VSS drop of run 020
+lay on ``u_bank7``. The IR map of the derivative must be read there.
+
+The alternative floorplan puts the bank row as two rows of two pairs above
+the line pins, with a horizontal channel between them sized for the mouths
+of both rows. We try it if the west column congests or the R path fails.
+The first placement and global route are read for those risks and for the
+south strip, the mouths facing a smaller crossbar region and a tree sized
+on the 2:1 die, before the tree is built. The results are in the run
+records.
