@@ -18,7 +18,9 @@ Release 2.0 keeps the pins, abstract, grid and bumps of 1.0, and the section
 Release 2.0 gives what changes for it, with the figures of its sign-off run
 032. Release 2.1 is a new layout of 2.0 at lower power in the same pins,
 and the section Release 2.1 gives what changes for it, with the figures of
-run 037. The open items are listed at the end.
+run 037. The open items follow the release sections. The last section,
+Release 3.0, gives what differs for a chip that takes the square
+derivative of 2.1 instead.
 
 Placement
 ---------
@@ -749,3 +751,74 @@ which stay open for the chip team:
   fabric, and no ring depth beyond the credit rules.
 * The GDS holds the ten macros as empty cells, since the kit has no layout
   for them.
+
+Release 3.0: the square derivative
+----------------------------------
+
+Release 3.0 is a second layout of release 2.1, ``biskra_cpe_sq``, for a
+chip that has a square slot for the engine. It has the RTL, function and
+register map of 2.1 in a die of 171.18 x 171.18 um (Biskra-CPE
+specification, section Release 3.0: the square derivative). Both layouts
+carry the cell name ``biskra_cpe``, as module, LEF macro and GDS top cell,
+so a chip library holds one of the two, never both.
+
+What does not change: the function and register map, the ports and their
+directions, the port budgets, the clocks and their periods in both modes,
+the resets and the conditions on them, the APB, AXI, line-stream and credit
+protocols, the pin order on each edge, the pin layers, and the supply of
+VDD and VSS on bumps at a 50 um pitch. The rules of the abstract under
+Placement also hold, so every instance is placed R0 and the chip keeps its
+own M8 and M9 off the block.
+
+======================== ===============================================================
+View or item             In the derivative
+======================== ===============================================================
+outline                  171.18 x 171.18 um (29,302.6 um2), core 1.35 um in from each edge
+pin places               the same order on new places (below), doc/sq/pin_order.csv
+timing models            views/sq/biskra_cpe_slow.lib and biskra_cpe_fast.lib, with new
+                         arcs and new header means
+interface SDCs           views/sq/biskra_cpe_func.sdc and biskra_cpe_shift.sdc, with the
+                         clocks and budgets of 2.1
+LEF                      views/sq/biskra_cpe.lef, new size, pins and landing squares
+netlist, GDS, SPEF       new, built by ``make VARIANT=sq views`` into
+                         build/sq/views/biskra_cpe with their manifest
+scan chains              the same 56 ports and domains, a new chain map
+                         (doc/sq/scan_chains.csv) and new flush patterns
+spare cells              placed by the same rules, doc/sq/spare_cells.csv
+IR map, bump landings    doc/sq/ir_map.png, and the bumps below
+IR sources               signoff/power_sources_sq.toml
+power                    measured on the derivative against the same 74.8 mW
+======================== ===============================================================
+
+The pins of the first floorplan of the derivative, from its DEF:
+
+============================= ===== ============ ============ =========
+Group                         Pins  First pin    Last pin     Pitch
+============================= ===== ============ ============ =========
+south, AXI read port          331   4.284 um     84.492 um    0.243 um
+south, line stream, credits   286   86.748 um    167.049 um   0.282 um
+north, APB, test, clocks      204   4.380 um     166.797 um   0.800 um
+============================= ===== ============ ============ =========
+
+The chip's neighbours must reach these places, at about 0.24 um a pin in
+the AXI half where 2.1 has 0.35 um. The bumps form a checkerboard of four
+columns and three rows, with the lowest row on the bank row's centre line:
+
+============ ============ ============ ============ ============
+Bump row     x 10.590     x 60.590     x 110.590    x 160.590
+============ ============ ============ ============ ============
+y 129.936    VDD          VSS          VDD          VSS
+y 79.936     VSS          VDD          VSS          VDD
+y 29.936     VDD          VSS          VDD          VSS
+============ ============ ============ ============ ============
+
+On a chip-wide 50 um checkerboard, each instance is placed so that its
+point (10.590, 29.936) um falls on a VDD bump. The next row north of the
+block would land its square 1.24 um inside it and is clipped at the
+outline.
+
+The chip balances its ``clk`` tree to the mean clock arrivals in the headers
+of the derivative's timing models, not to the 230.9 ps (SS) and 137.2 ps
+(FF) of 2.1. Those means, the spread of the port registers about them, the
+virus power and the IR drop of the derivative come from its sign-off run
+and are given in its run record.
