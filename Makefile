@@ -62,12 +62,6 @@ layout: finish
 layout-sq views-sq signoff-sq:
 	$(MAKE) VARIANT=sq $(@:-sq=)
 
-# The pin-order table of a layout, written from its floorplan. Release 2.1's
-# table in doc/ stays as it was; the derivative's goes to doc/sq/.
-pin-order: $(LAYOUT_DIR)/floorplan.odb scripts/pin_order.py
-	@mkdir -p $(DOC_OUT)
-	python3 scripts/pin_order.py $(LAYOUT_DIR)/floorplan.def -o $(DOC_OUT)/pin_order.csv
-
 # Content stamps
 # A stamp holds the hash of its inputs' content and is rewritten only when
 # that hash changes, so a stage is redone on new content and never on a new
@@ -136,6 +130,12 @@ FINAL_DEF := $(LAYOUT_DIR)/finish.def
 FINAL_GDS := $(LAYOUT_DIR)/finish.gds
 SPARE_LIST := $(LAYOUT_DIR)/spare_cells.csv
 $(FINAL_DEF) $(FINAL_GDS) $(SPARE_LIST): $(LAYOUT_DIR)/finish.odb
+
+# The pin-order table of a layout, written from its floorplan. Release 2.1's
+# table in doc/ stays as it was; the derivative's goes to doc/sq/.
+pin-order: $(LAYOUT_DIR)/floorplan.odb scripts/pin_order.py
+	@mkdir -p $(DOC_OUT)
+	python3 scripts/pin_order.py $(LAYOUT_DIR)/floorplan.def -o $(DOC_OUT)/pin_order.csv
 
 # Macro views for sign-off
 # Copies of the kit's Liberty without internal and leakage power, because

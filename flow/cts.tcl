@@ -40,6 +40,149 @@ foreach {iterm net} $macro_clocks {
   $iterm connect $net
 }
 
+# Leaves across a macro
+# A leaf whose wires must go round a macro to reach some of its registers
+# brings them late, and the ECO stage then delays the rest of the tree to
+# match. Where a layout asks for it, the registers that lie across a macro
+# from their leaf buffer (the straight line between them crosses the macro)
+# are moved to a new buffer of the same kind, driven from the leaf's own
+# input and placed at their centre, so that no leaf spans a macro. Groups of
+# fewer than split_group_min registers stay and are counted.
+if {$split_macro_leaves} {
+  set block [ord::get_db_block]
+  set macro_boxes [lmap inst [macro_instances] {$inst getBBox}]
+  proc crosses_box {ax ay bx by box} {
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set t0 0.0
+    set t1 1.0
+    foreach {p q} [list [expr {$ax - $bx}] [expr {$ax - $x0}] [expr {$bx - $ax}] [expr {$x1 - $ax}] \
+                       [expr {$ay - $by}] [expr {$ay - $y0}] [expr {$by - $ay}] [expr {$y1 - $ay}]] {
+      if {$p == 0} {
+        if {$q < 0} {
+          return 0
+        }
+        continue
+      }
+      set t [expr {double($q) / $p}]
+      if {$p < 0} {
+        set t0 [expr {max($t0, $t)}]
+      } else {
+        set t1 [expr {min($t1, $t)}]
+      }
+      if {$t0 > $t1} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set spanning 0
+  set split 0
+  set left 0
+  set split_pairs {}
+  set leaf_drivers [lmap inst [$block getInsts] {
+    expr {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0 ? $inst : [continue]}
+  }]
+  foreach driver $leaf_drivers {
+    set output [[$driver findITerm Y] getNet]
+    set dx [[$driver getBBox] xCenter]
+    set dy [[$driver getBBox] yCenter]
+    set groups [dict create]
+    foreach iterm [$output getITerms] {
+      set sink [$iterm getInst]
+      if {![is_scan_flop [[$sink getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set sx [[$sink getBBox] xCenter]
+      set sy [[$sink getBBox] yCenter]
+      foreach box $macro_boxes {
+        if {[crosses_box $dx $dy $sx $sy $box]} {
+          dict lappend groups $box $iterm
+          break
+        }
+      }
+    }
+    if {[dict size $groups] == 0} {
+      continue
+    }
+    incr spanning
+    dict for {box pins} $groups {
+      if {[llength $pins] < $split_group_min} {
+        incr left [llength $pins]
+        continue
+      }
+      set name [$driver getName]_split_$split
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      set xs {}
+      set ys {}
+      foreach iterm $pins {
+        lappend xs [[[$iterm getInst] getBBox] xCenter]
+        lappend ys [[[$iterm getInst] getBBox] yCenter]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setPlacementStatus PLACED
+      lappend split_pairs $buffer $driver
+      incr split
+    }
+  }
+  detailed_placement
+  global_connect
+
+  # Each new buffer takes the size whose registers come nearest, at SS, to
+  # the mean arrival of the registers left on its leaf, which the tree
+  # builder balanced.
+  proc leaf_mean_arrival {driver} {
+    set times {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      foreach clock {core_clk apb_clk} {
+        set time [clock_arrival $clock slow $pin]
+        if {$time ne ""} {
+          lappend times $time
+          break
+        }
+      }
+    }
+    if {$times eq {}} {
+      return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set db [ord::get_db]
+  foreach {buffer driver} $split_pairs {
+    estimate_parasitics -placement
+    set target [leaf_mean_arrival $driver]
+    set best ""
+    foreach master_name $clock_buffers {
+      $buffer swapMaster [$db findMaster $master_name]
+      estimate_parasitics -placement
+      set time [leaf_mean_arrival $buffer]
+      if {$target ne "" && $time ne "" && ($best eq "" || abs($time - $target) < [lindex $best 0])} {
+        set best [list [expr {abs($time - $target)}] $master_name $time]
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no arrival at the registers of [$buffer getName] or of its leaf"
+    }
+    $buffer swapMaster [$db findMaster [lindex $best 1]]
+    puts [format "cts: %s is a %s, its registers at %.1f ps against %.1f ps on its leaf" \
+      [$buffer getName] [lindex $best 1] [lindex $best 2] $target]
+  }
+  detailed_placement
+  puts "cts: $spanning leaves spanned a macro, $split groups moved to buffers of their own, $left registers left on their leaf"
+}
+
 # Spare flops join the nearest leaf net of their domain's tree. Most leaves
 # sit behind a clock gate, and the few free-running ones lie too far from
 # most spares (up to 600 ps of insertion on long wires), so a change that

@@ -96,7 +96,7 @@ foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
   lassign $left -> left_x1 top
   set right_x0 [lindex $right 0]
   if {$right_x0 - $left_x1 > $min_row_beside_macro} {
-    set mouth [odb::dbBlockage_create $block [dbu $left_x1] [dbu [expr {$top + $macro_halo}]] \
+    set mouth [odb::dbBlockage_create $block [dbu $left_x1] [dbu [expr {$top + $macro_halo - $channel_mouth_inside}]] \
       [dbu $right_x0] [dbu [expr {$top + $macro_halo + $channel_mouth_depth}]]]
     $mouth setMaxDensity $channel_mouth_density
     lappend mouths $mouth

@@ -37,6 +37,7 @@ set unit_regions {
 
 # the strip north of each bank channel, where its wires enter
 set channel_mouth_depth 10.0
+set channel_mouth_inside 0.0
 set channel_mouth_density 40
 
 # Global routing
@@ -47,3 +48,6 @@ set channel_mouth_density 40
 # horizontal, so M2, M4 and M6 keep 5 points more than in 2.0. Detailed
 # routing then ended with no marker in about a minute.
 set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
+
+# Clock tree: leaves stay as the tree builder made them
+set split_macro_leaves 0

@@ -49,9 +49,26 @@ set unit_regions [string map [list @axi_top $axi_top @column_east $column_east @
   {emitter     guide {u_emitter.*}                       {{$pv_x1 $bank_y1 $core_x1 $core_y1}}}
 }]
 
-# the strip north of each bank channel, where its wires enter
+# The strip north of each bank channel, where its wires enter, and here
+# also the channel's top 10 um. The first two global routes of the square
+# overflowed by one track on two to four gcell edges inside the top of the
+# channel between banks 2 and 3, beside bank 2's pins, where scatter-window
+# cells filled the channel up to the mouth.
 set channel_mouth_depth 10.0
+set channel_mouth_inside 10.0
 set channel_mouth_density 40
 
-# Global routing: release 2.1's adjustments to start with
-set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
+# Clock tree
+# No leaf spans a macro: registers across a macro from their leaf buffer get
+# a buffer of their own where they are four or more (flow/cts.tcl). In 2.1,
+# two scatter-window leaves that spanned bank 0 arrived about 10 ps late, and
+# the ECO rounds added 184 skew buffers behind them.
+set split_macro_leaves 1
+set split_group_min 4
+
+# Global routing
+# Release 2.1's adjustments, but M3 keeps 5 points less. The first global
+# route of the square overflowed on one vertical gcell edge, by one track, at
+# the mouth of the channel between banks 2 and 3, where the scatter window's
+# wires come down to the crossbar.
+set routing_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
