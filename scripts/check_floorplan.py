@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and placement check of biskra_cpe: reads the placed DEF, the floorplan DEF,
-the macro LEFs, flow/settings.tcl, flow/regions.tcl, the pin order, the block's abstract
-and the scan chain report."""
+"""Floorplan and placement check of a layout of biskra_cpe."""
 
 import argparse
 import csv
@@ -10,8 +8,10 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TOP = "biskra_cpe"
 
 SOUTH_GROUPS = {
     "axi": ["m_axi_arvalid", "m_axi_arready", "m_axi_araddr", "m_axi_arlen", "m_axi_arsize",
@@ -28,6 +28,10 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SIGNAL_LAYER = "M7"
 REGION_SHARES = {"fence": 0.90, "guide": 0.60}
 PIN_TOLERANCE = 0.001
+EDGES = ("south", "north", "west", "east")
+BUFFER_PREFIXES = ("BUF", "INV", "HB", "CKINVDC")
+# a layout whose limits set no aspect goal is held to 0.1 % of its die_aspect
+ASPECT_TOLERANCE = 0.001
 # x' = a x + b y, y' = c x + d y for (a, b, c, d), as the DEF orientations turn a shape
 ORIENT_MATRIX = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
                  "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
@@ -140,7 +144,8 @@ def macro_pin_rows(platform_dir):
     return pins
 
 
-def read_settings(path):
+def read_tcl_settings(path):
+    """Plain `set name value` lines, and `set name {a b}` pairs as tuples."""
     if not os.path.exists(path):
         raise CheckError(f"missing settings {path}")
     settings = {}
@@ -149,11 +154,21 @@ def read_settings(path):
             found = re.match(r"^set (\w+) (\S+)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)
+            pair = re.match(r"^set (\w+) \{([^\s{}]+) ([^\s{}]+)\}\s*$", line)
+            if pair:
+                settings[pair.group(1)] = (pair.group(2), pair.group(3))
+    return settings
+
+
+# The layout's file comes second, as flow/settings.tcl sources it last.
+def read_settings(path, layout_path):
+    settings = read_tcl_settings(path)
+    settings.update(read_tcl_settings(layout_path))
     for key in ("target_utilization", "die_aspect", "macro_halo", "min_row_beside_macro",
                 "signal_layers", "clock_layers", "scan_chains", "scan_chain_limit",
                 "scan_balance_limit", "site_width", "row_height"):
         if key not in settings:
-            raise CheckError(f"{path}: no setting {key}")
+            raise CheckError(f"no setting {key} in {path} or {layout_path}")
     return settings
 
 
@@ -189,8 +204,8 @@ def core_box(design):
     return x0, y0, x1, y1
 
 
-# The floorplan keeps the die of release 1.0 rather than sizing it, so this
-# measures the start utilization that the die gives.
+# The floorplan takes the layout's die_size rather than sizing the die, so
+# this measures the start utilization that the die gives.
 def check_utilization(floorplan, settings, platform_dir):
     masters = {master for master, _ in floorplan["components"].values()}
     areas = cell_areas(platform_dir, masters)
@@ -202,11 +217,33 @@ def check_utilization(floorplan, settings, platform_dir):
     return ok, f"{100 * utilization:.2f} % of the core at the floorplan, target {100 * target:.0f} +- 1"
 
 
-def check_outline(design, settings):
+def aspect_bounds(limits_path, aspect):
+    if not os.path.exists(limits_path):
+        raise CheckError(f"missing limits {limits_path}")
+    with open(limits_path, "rb") as handle:
+        try:
+            limits = tomllib.load(handle)
+        except tomllib.TOMLDecodeError as error:
+            raise CheckError(f"{limits_path}: {error}")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_aspect"]
+    if not goals:
+        return aspect - ASPECT_TOLERANCE * aspect, aspect + ASPECT_TOLERANCE * aspect
+    if len(goals) > 1 or not isinstance(goals[0].get("min"), (int, float)) \
+            or not isinstance(goals[0].get("max"), (int, float)):
+        raise CheckError(f"{limits_path}: the die_aspect goal needs exactly one min and max")
+    low, high = goals[0]["min"], goals[0]["max"]
+    if not low <= aspect <= high:
+        raise CheckError(f"die_aspect {aspect} lies outside the goal of {limits_path}, {low} to {high}")
+    return low, high
+
+
+def check_outline(design, bounds):
     x0, y0, x1, y1 = design["die"]
     ratio = (x1 - x0) / (y1 - y0)
-    aspect = float(settings["die_aspect"])
-    return abs(ratio - aspect) <= 0.001 * aspect, f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, ratio {ratio:.4f}"
+    low, high = bounds
+    ok = low - 1e-12 <= ratio <= high + 1e-12
+    detail = f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, ratio {ratio:.4f}"
+    return ok, detail if ok else f"{detail}, outside {low:.4g} to {high:.4g}"
 
 
 def bus_key(name):
@@ -299,6 +336,109 @@ def check_pin_places(design, order):
     return results
 
 
+def read_reference_order(path):
+    if not os.path.exists(path):
+        raise CheckError(f"missing reference order {path}")
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if not reader.fieldnames or not {"edge", "position", "port", "layer"} <= set(reader.fieldnames):
+        raise CheckError(f"{path}: no edge, position, port and layer columns")
+    order = {}
+    for row in reader:
+        if row["edge"] not in EDGES or not row["port"] or not row["layer"] or row["port"] in order:
+            raise CheckError(f"{path}: bad edge, or empty or repeated port, in row {row}")
+        try:
+            order[row["port"]] = (row["edge"], int(row["position"]), row["layer"])
+        except (TypeError, ValueError):
+            raise CheckError(f"{path}: cannot read row {row}")
+    if not order:
+        raise CheckError(f"{path}: no pins")
+    for edge in EDGES:
+        positions = sorted(position for side, position, _ in order.values() if side == edge)
+        if positions != list(range(1, len(positions) + 1)):
+            raise CheckError(f"{path}: the {edge} edge is not numbered 1 to {len(positions)}")
+    return order
+
+
+def pin_edge(die, x, y):
+    x0, y0, x1, y1 = die
+    for edge, distance in zip(EDGES, (y - y0, y1 - y, x - x0, x1 - x)):
+        if abs(distance) < 1.0:
+            return edge
+    return None
+
+
+def out_of_order(sequence):
+    """Indices outside one longest increasing run of the sequence, which are the fewest to take out."""
+    tails = []
+    parents = [None] * len(sequence)
+    for index, value in enumerate(sequence):
+        low, high = 0, len(tails)
+        while low < high:
+            middle = (low + high) // 2
+            if sequence[tails[middle]] < value:
+                low = middle + 1
+            else:
+                high = middle
+        parents[index] = tails[low - 1] if low else None
+        if low == len(tails):
+            tails.append(index)
+        else:
+            tails[low] = index
+    kept = set()
+    index = tails[-1] if tails else None
+    while index is not None:
+        kept.add(index)
+        index = parents[index]
+    return [index for index in range(len(sequence)) if index not in kept]
+
+
+# Only the edge, the sequence along it and the layer are compared, never the
+# place, since the reference may come from a die of another size.
+def check_reference_order(design, reference, label):
+    placed = {}
+    for name, (layer, x, y) in design["pins"].items():
+        edge = pin_edge(design["die"], x, y)
+        placed[name] = (edge, x if edge in ("south", "north") else y, layer)
+    results = []
+    loose = sorted(name for name, (side, _, _) in placed.items() if side is None and name not in reference)
+    if loose:
+        results.append((False, f"{loose[0]} on no edge and not in {label} ({len(loose)} such pins)"))
+    for edge in EDGES:
+        here = sorted((along, name) for name, (side, along, _) in placed.items() if side == edge)
+        wanted = {name for name, (side, _, _) in reference.items() if side == edge}
+        moved = [name for _, name in here if name not in wanted]
+        moved += sorted(wanted - {name for _, name in here}, key=lambda name: reference[name][1])
+        if moved:
+            name = moved[0]
+            have = placed[name][0] if name in placed else None
+            want = reference[name][0] if name in reference else None
+            results.append((False, f"{edge} edge: {name} {'on the ' + have + ' edge' if have else 'on no edge'} "
+                                   f"where {label} has it {'on the ' + want + ' edge' if want else 'nowhere'} "
+                                   f"(pins that differ here: {len(moved)})"))
+        common = [name for _, name in here if name in wanted]
+        ranks = {name: rank for rank, name in enumerate(sorted(common, key=lambda name: reference[name][1]), 1)}
+        stray = out_of_order([ranks[name] for name in common])
+        if stray:
+            name = common[stray[0]]
+            start = "west" if edge in ("south", "north") else "south"
+            position = [name for _, name in here].index(name) + 1
+            results.append((False, f"{edge} edge: {name} out of the order of {label}, at {position} from the "
+                                   f"{start} where {label} has it at {reference[name][1]} "
+                                   f"({len(stray)} of {len(common)} pins out of order)"))
+        relayered = [name for name in common if placed[name][2] != reference[name][2]]
+        if relayered:
+            name = relayered[0]
+            results.append((False, f"{edge} edge: {name} on {placed[name][2]} where {label} has {reference[name][2]} "
+                                   f"({len(relayered)} of {len(common)} pins off its layers)"))
+    if not results:
+        counts = ", ".join(f"{sum(1 for side, _, _ in placed.values() if side == edge)} {edge}"
+                           for edge in EDGES if any(side == edge for side, _, _ in placed.values()))
+        results.append((True, f"{len(placed)} pins in the order of {label} edge by edge ({counts}), on its layers"))
+    return results
+
+
 def abstract_size(path):
     if not os.path.exists(path):
         raise CheckError(f"missing abstract {path}")
@@ -309,12 +449,22 @@ def abstract_size(path):
     return float(found.group(1)), float(found.group(2))
 
 
-def check_die(design, size):
+def layout_die_size(settings, layout):
+    size = settings.get("die_size")
+    if not isinstance(size, tuple):
+        raise CheckError(f"no die_size pair in the settings of {layout}")
+    try:
+        return float(size[0]), float(size[1])
+    except ValueError:
+        raise CheckError(f"die_size of {layout} is {size}")
+
+
+def check_die(design, size, source):
     x0, y0, x1, y1 = design["die"]
     width, height = size
     ok = all(abs(have - want) < 0.0005 for have, want in zip((x0, y0, x1, y1), (0.0, 0.0, width, height)))
     detail = f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um, "
-    detail += "the size of the release 1.0 abstract" if ok else f"the release 1.0 abstract is {width:.3f} x {height:.3f} um"
+    detail += f"the size of {source}" if ok else f"{source} is {width:.3f} x {height:.3f} um"
     return ok, detail
 
 
@@ -562,6 +712,8 @@ def trace_chains(design, count):
     loads = {}
     for net, connections in design["nets"].items():
         loads[net] = connections
+    # Repair may size a heavily loaded inverter on a scan link up to a
+    # CKINVDC, as it did on the square die, so those count as inverters too.
     def through_buffers(net):
         """The net and every net that buffers or inverters drive from it (repair adds inverter pairs)."""
         found = [net]
@@ -569,7 +721,7 @@ def trace_chains(design, count):
             if len(found) > 64:
                 break
             for owner, pin in loads[current]:
-                if owner != "PIN" and pin == "A" and design["components"][owner][0].startswith(("BUF", "INV", "HB")) \
+                if owner != "PIN" and pin == "A" and design["components"][owner][0].startswith(BUFFER_PREFIXES) \
                         and (owner, "Y") in pins_on_net:
                     found.append(pins_on_net[(owner, "Y")])
         return found
@@ -645,21 +797,36 @@ def check_chains(design, settings, report_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the floorplan and placement of biskra_cpe.")
-    parser.add_argument("placed", nargs="?", default=os.path.join(ROOT, "build/layout/place.def"))
+    parser = argparse.ArgumentParser(description="Checks the floorplan and placement of a layout of biskra_cpe.")
+    parser.add_argument("placed", nargs="?", help="placed or finished DEF, default place.def of the layout's build")
+    parser.add_argument("--layout", default="biskra_cpe", help="layout whose settings stand in flow/layout/LAYOUT.tcl")
     parser.add_argument("--floorplan", help="floorplan DEF, default floorplan.def beside the placed DEF")
     parser.add_argument("--chains", help="chain report, default scan_chains.rpt beside the placed DEF")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow/settings.tcl"))
-    parser.add_argument("--regions", default=os.path.join(ROOT, "flow/regions.tcl"))
-    parser.add_argument("--pin-order", default=os.path.join(ROOT, "doc/pin_order.csv"))
-    parser.add_argument("--abstract", default=os.path.join(ROOT, "views/biskra_cpe.lef"),
-                        help="LEF abstract of release 1.0, whose size the die keeps")
+    parser.add_argument("--limits", help="sign-off limits with the aspect goal, default signoff/LAYOUT.limits.toml")
+    parser.add_argument("--regions", help="region table of the placement, default regions.tcl beside the placed DEF")
+    parser.add_argument("--pin-order", default=os.path.join(ROOT, "doc/pin_order.csv"),
+                        help="the layout's own pin table, which holds every pin within 1 nm")
+    parser.add_argument("--reference-order",
+                        help="pin table of another layout, whose order and layers the pins keep edge by edge")
+    parser.add_argument("--abstract", help="LEF abstract whose size the die keeps, "
+                        "default release 1.0's for biskra_cpe and the layout's die_size for the others")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     args = parser.parse_args()
-    folder = os.path.dirname(os.path.abspath(args.placed))
+
+    # biskra_cpe_sq is built by make VARIANT=sq into build/sq
+    variant = args.layout[len(TOP) + 1:] if args.layout.startswith(TOP + "_") else ""
+    placed_path = args.placed or os.path.join(ROOT, "build", variant, "layout/place.def")
+    folder = os.path.dirname(os.path.abspath(placed_path))
     floorplan_path = args.floorplan or os.path.join(folder, "floorplan.def")
     chains_path = args.chains or os.path.join(folder, "scan_chains.rpt")
+    regions_path = args.regions or os.path.join(folder, "regions.tcl")
+    layout_path = os.path.join(ROOT, "flow/layout", f"{args.layout}.tcl")
+    limits_path = args.limits or os.path.join(ROOT, "signoff", f"{args.layout}.limits.toml")
+    abstract_path = args.abstract
+    if abstract_path is None and args.layout == TOP:
+        abstract_path = os.path.join(ROOT, "views/biskra_cpe.lef")
 
     passed = 0
     failed = 0
@@ -681,20 +848,33 @@ def main():
 
     def placed():
         if "placed" not in cache:
-            cache["placed"] = parse_def(args.placed)
+            cache["placed"] = parse_def(placed_path)
         return cache["placed"]
 
     def settings():
         if "settings" not in cache:
-            cache["settings"] = read_settings(args.settings)
+            cache["settings"] = read_settings(args.settings, layout_path)
         return cache["settings"]
 
+    def die_size():
+        if abstract_path:
+            label = "the release 1.0 abstract" if args.layout == TOP else f"the abstract {abstract_path}"
+            return abstract_size(abstract_path), label
+        return layout_die_size(settings(), args.layout), f"the die in flow/layout/{args.layout}.tcl"
+
+    def outline():
+        bounds = aspect_bounds(limits_path, float(settings()["die_aspect"]))
+        return check_outline(placed(), bounds)
+
     run("utilization", lambda: check_utilization(parse_def(floorplan_path), settings(), args.platform))
-    run("outline", lambda: check_outline(placed(), settings()))
-    run("die", lambda: check_die(placed(), abstract_size(args.abstract)))
+    run("outline", outline)
+    run("die", lambda: check_die(placed(), *die_size()))
     run("pins", lambda: check_pins(placed()))
     run("pins", lambda: check_pin_places(placed(), read_pin_order(args.pin_order)))
-    run("region", lambda: check_regions(placed(), read_regions(args.regions), args.platform))
+    if args.reference_order:
+        run("pins", lambda: check_reference_order(placed(), read_reference_order(args.reference_order),
+                                                  args.reference_order))
+    run("region", lambda: check_regions(placed(), read_regions(regions_path), args.platform))
     run("macros", lambda: check_macros(placed(), settings(), args.platform))
     run("layers", lambda: check_layers(settings()))
     run("scan chains", lambda: check_chains(placed(), settings(), chains_path))

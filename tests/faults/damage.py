@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate damage to a copy of a built netlist or DEF, for the fault entries of signoff/biskra_cpe.toml."""
+"""Deliberate damage to a copy of a built netlist or DEF, for the fault entries of the sign-off configurations."""
 
 import argparse
 import fnmatch
@@ -208,6 +208,21 @@ def move_pin(args):
     print(f"damage: pin {args.name} moved by ({args.dx}, {args.dy}) um")
 
 
+def stretch_die(args):
+    text = read(args.def_path)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        raise DamageError(f"{args.def_path} has no DIEAREA of two corners")
+    if args.x_factor <= 0 or args.y_factor <= 0:
+        raise DamageError("the factors must be positive")
+    scale = def_scale(text, args.def_path)
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    x1 = x0 + round((x1 - x0) * args.x_factor)
+    y1 = y0 + round((y1 - y0) * args.y_factor)
+    replace_file(args.def_path, f"{text[:die.start()]}DIEAREA ( {x0} {y0} ) ( {x1} {y1} ) ;{text[die.end():]}")
+    print(f"damage: die stretched by {args.x_factor} x {args.y_factor} to {(x1 - x0) / scale:.3f} x {(y1 - y0) / scale:.3f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -247,6 +262,12 @@ def main():
     command.add_argument("dx", type=float, help="um")
     command.add_argument("dy", type=float, help="um")
     command.set_defaults(run=move_pin)
+
+    command = commands.add_parser("stretch-die", help="scale the DIEAREA from its lower left corner")
+    command.add_argument("def_path")
+    command.add_argument("x_factor", type=float)
+    command.add_argument("y_factor", type=float)
+    command.set_defaults(run=stretch_die)
 
     args = parser.parse_args()
     try:
