@@ -251,3 +251,38 @@ patch = "tests/faults/diagnosis_classes.patch"
 command = "python3 tests/scan/diagnosis_demo.py --map build/sq/scan_test/scan_chains.csv --patterns build/sq/scan_test/patterns.txt --netlist build/sq/layout/finish.v --models $FLOW_HOME/platforms/asap7/verilog/stdcell --out build/sq/faults/diagnosis"
 says = "diagnosis_demo: FAIL"
 needs = ["build/sq/scan_test/scan_chains.csv", "build/sq/scan_test/patterns.txt", "build/sq/layout/finish.v"]
+
+[[fault]]
+name = "pin_bits_crossed"
+build = "python3 tests/faults/damage.py swap-pins build/sq/layout/finish.def 'm_axi_rdata[10]' 'm_axi_rdata[11]'"
+command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
+says = "FAIL pins: south edge: m_axi_rdata[11] out of the order of doc/pin_order.csv"
+needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
+
+[[fault]]
+name = "pin_off_order"
+build = "python3 tests/faults/damage.py move-pin build/sq/layout/finish.def line_ready 2 0"
+command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
+says = "FAIL pins: south edge: line_ready out of the order of doc/pin_order.csv"
+needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
+
+[[fault]]
+name = "line_table_west"
+build = "python3 tests/faults/damage.py move-unit build/sq/layout/finish.def 'u_emitter.u_line_table.*' -100 0"
+command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
+says = "FAIL region: line_table guide"
+needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
+
+[[fault]]
+name = "unpacker_east"
+build = "python3 tests/faults/damage.py move-unit build/sq/layout/finish.def 'u_unpacker.*' 60 0"
+command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
+says = "FAIL region: unpacker fence"
+needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
+
+[[fault]]
+name = "die_off_square"
+build = "python3 tests/faults/damage.py stretch-die build/sq/layout/finish.def 1.05 1"
+command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
+says = "FAIL outline: die 179.739 x 171.180 um, ratio 1.0500, outside 0.99 to 1.01"
+needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
