@@ -118,10 +118,11 @@ if {$spread > $scan_balance_limit} {
 # Chain ends
 # Each chain ends on the flop of its domain nearest to its scan_out pin, so that
 # the output path in the functional mode stays inside the port budget. Where
-# that flop is further than end_reach from the pin (the APB domain lies in the
-# north-west, its scan_out pins in the north-east), it is moved beside the pin
-# and fixed there. Its functional paths run on the 100 MHz clock. Synchronizer
-# stages and Gray pointers are never taken, so that crossing paths stay short.
+# that flop is further than scan_end_reach from the pin (the APB domain lies in
+# the north-west, its scan_out pins in the north-east), it is moved beside the
+# pin and fixed there. Its functional paths run on the 100 MHz clock.
+# Synchronizer stages and Gray pointers are never taken, so that crossing paths
+# stay short.
 proc pin_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -174,7 +175,7 @@ proc place_beside {inst pin} {
   }
   error "no free spot beside the scan_out pin for [$inst getName]"
 }
-set end_reach [dbu 60.0]
+set end_reach [dbu $scan_end_reach]
 set chain_ends [dict create]
 set end_flops [dict create]
 set index 0

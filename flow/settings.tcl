@@ -111,6 +111,10 @@ set case_port_buffer BUFx4f_ASAP7_75t_L
 set scan_chains 56
 set scan_chain_limit 250
 set scan_balance_limit 0.05
+# An end flop further than this from its scan_out pin, in um, is moved
+# beside the pin at stitching, and the floorplan check holds every chain end
+# within it.
+set scan_end_reach 60.0
 
 # clock tree
 # Cells are LVT like the flops, so that the tree follows the data across the
