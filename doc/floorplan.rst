@@ -336,8 +336,11 @@ and bit order, macro orientation, pairing, grid and keep-outs, the routing
 layers of the settings (M1 to M7), and the chains traced through the DEF
 (count, length of at most 250, lengths within 5 %, domains from the report,
 no chain ending on a synchronizer). Macros must lie on the site grid in x
-and have every signal pin on its layer's tracks in y. It exits with 1 on any
-miss.
+and have every signal pin on its layer's tracks in y. The last flop of every
+chain must lie within ``scan_end_reach`` (60 um in flow/settings.tcl) of its
+``scan_out`` pin, centre to centre in Manhattan distance. The stitching
+moves an end flop beside its pin only when it lies further away than that.
+It exits with 1 on any miss.
 
 From release 2.0 it also holds the layout to the die and pins of 1.0 and to
 the unit regions. The die must equal the size of the abstract

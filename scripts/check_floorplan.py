@@ -166,7 +166,7 @@ def read_settings(path, layout_path):
     settings.update(read_tcl_settings(layout_path))
     for key in ("target_utilization", "die_aspect", "macro_halo", "min_row_beside_macro",
                 "signal_layers", "clock_layers", "scan_chains", "scan_chain_limit",
-                "scan_balance_limit", "site_width", "row_height"):
+                "scan_balance_limit", "scan_end_reach", "site_width", "row_height"):
         if key not in settings:
             raise CheckError(f"no setting {key} in {path} or {layout_path}")
     return settings
@@ -755,11 +755,9 @@ def trace_chains(design, count):
     return chains
 
 
-def check_chains(design, settings, report_path):
-    count = int(settings["scan_chains"])
+def check_chains(design, settings, traced, report_path):
     limit = int(settings["scan_chain_limit"])
     balance = float(settings["scan_balance_limit"])
-    traced = trace_chains(design, count)
     reported = read_chain_report(report_path)
     problems = []
     # Spare flops wait unconnected for a metal-only change, so they stay off the chains.
@@ -794,6 +792,54 @@ def check_chains(design, settings, report_path):
     detail = (f"{len(traced)} chains, {shortest} to {longest} flops, "
               + ", ".join(f"{number} {domain}" for domain, number in sorted(domains.items())))
     return not problems, detail if not problems else "; ".join(problems[:6])
+
+
+# Centres as the stitching measures them, flop by its placed box and pin by
+# its first shape, so a chain end that the stitching left in place passes here.
+def check_chain_ends(design, settings, traced, platform_dir):
+    try:
+        reach = float(settings["scan_end_reach"])
+    except ValueError:
+        raise CheckError(f"scan_end_reach is {settings['scan_end_reach']}, not a length in um")
+    results = []
+    ends = {}
+    for index, flops in sorted(traced.items()):
+        port = f"scan_out[{index}]"
+        if not flops:
+            results.append((False, f"chain {index} has no flop before {port}"))
+        elif port not in design["pin_shapes"]:
+            results.append((False, f"{port} has no pin shape"))
+        elif design["components"][flops[-1]][1] is None:
+            results.append((False, f"chain {index} ends on {plain_name(flops[-1])}, which is unplaced"))
+        else:
+            ends[index] = flops[-1]
+    sizes = cell_sizes(platform_dir, {design["components"][flop][0] for flop in ends.values()})
+
+    distances = {}
+    for index, flop in ends.items():
+        master, (x, y, orient) = design["components"][flop]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        port = f"scan_out[{index}]"
+        _, pin_x, pin_y, _ = design["pin_shapes"][port]
+        distance = abs(x + width / 2 - pin_x) + abs(y + height / 2 - pin_y)
+        distances[index] = distance
+        # 1 nm for the stitching's rounding of centres to database units
+        if distance > reach + 0.001:
+            results.append((False, f"chain {index} ends on {plain_name(flop)} {distance:.1f} um from {port}, "
+                                   f"beyond the {reach:g} um of scan_end_reach"))
+    if not distances and not results:
+        raise CheckError("no chains to measure")
+    if not results:
+        worst = max(distances, key=distances.get)
+        results.append((True, f"{len(distances)} chains end within {distances[worst]:.1f} um of their scan_out "
+                              f"pins, worst chain {worst}, limit {reach:g} um"))
+    return results
+
+
+def plain_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def main():
@@ -856,6 +902,11 @@ def main():
             cache["settings"] = read_settings(args.settings, layout_path)
         return cache["settings"]
 
+    def traced():
+        if "traced" not in cache:
+            cache["traced"] = trace_chains(placed(), int(settings()["scan_chains"]))
+        return cache["traced"]
+
     def die_size():
         if abstract_path:
             label = "the release 1.0 abstract" if args.layout == TOP else f"the abstract {abstract_path}"
@@ -877,7 +928,8 @@ def main():
     run("region", lambda: check_regions(placed(), read_regions(regions_path), args.platform))
     run("macros", lambda: check_macros(placed(), settings(), args.platform))
     run("layers", lambda: check_layers(settings()))
-    run("scan chains", lambda: check_chains(placed(), settings(), chains_path))
+    run("scan chains", lambda: check_chains(placed(), settings(), traced(), chains_path))
+    run("chain ends", lambda: check_chain_ends(placed(), settings(), traced(), args.platform))
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

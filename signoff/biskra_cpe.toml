@@ -239,6 +239,13 @@ says = "FAIL pins: line_ready"
 needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
 
 [[fault]]
+name = "chain_end_far"
+build = "python3 tests/faults/damage.py move-inst build/layout/finish.def 'u_apb.apb_prdata[29]' 0 -80"
+command = "python3 scripts/check_floorplan.py build/layout/finish.def"
+says = "FAIL chain ends: chain 0 ends on u_apb.apb_prdata[29]"
+needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
+
+[[fault]]
 name = "slvt_buffers"
 build = "python3 tests/faults/damage.py slvt-buffers build/layout/finish.v"
 command = "python3 scripts/check_vt.py --max-slvt 13095 build/layout/finish.v"

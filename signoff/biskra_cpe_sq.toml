@@ -286,3 +286,10 @@ build = "python3 tests/faults/damage.py stretch-die build/sq/layout/finish.def 1
 command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
 says = "FAIL outline: die 179.739 x 171.180 um, ratio 1.0500, outside 0.99 to 1.01"
 needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
+
+[[fault]]
+name = "chain_end_far"
+build = "python3 tests/faults/damage.py move-inst build/sq/layout/finish.def 'u_apb.apb_prdata[29]' 0 -80"
+command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
+says = "FAIL chain ends: chain 0 ends on u_apb.apb_prdata[29]"
+needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]

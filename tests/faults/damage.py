@@ -187,6 +187,35 @@ def move_unit(args):
     print(f"damage: {moved} components matching {args.pattern} moved by ({args.dx}, {args.dy}) um")
 
 
+def move_instance(args):
+    text = read(args.def_path)
+    section = re.search(r"^COMPONENTS \d+ ;.*?^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise DamageError(f"{args.def_path} has no COMPONENTS section")
+    scale = def_scale(text, args.def_path)
+    wanted = args.name.replace("\\", "")
+    moved = []
+
+    # Synthesis tags a register's name with its cell kind after a '$'
+    # (apb_prdata[29]$_SDFFE_PP0P_). The name may leave that tag out, which
+    # keeps a '$' out of the fault entries' commands.
+    def shift(match):
+        plain = re.sub(r"\\(.)", r"\1", match.group(2))
+        if wanted not in (plain, plain.split("$", 1)[0]):
+            return match.group()
+        moved.append(plain)
+        x = int(match.group(3)) + round(args.dx * scale)
+        y = int(match.group(4)) + round(args.dy * scale)
+        return f"{match.group(1)}( {x} {y} )"
+
+    body = re.sub(r"^(\s*- (\S+) [^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) )\( (-?\d+) (-?\d+) \)",
+                  shift, section.group(), flags=re.M)
+    if len(moved) != 1:
+        raise DamageError(f"{len(moved)} placed components of {args.def_path} are named {args.name}, not one")
+    replace_file(args.def_path, text[:section.start()] + body + text[section.end():])
+    print(f"damage: {moved[0]} moved by ({args.dx}, {args.dy}) um")
+
+
 def move_pin(args):
     text = read(args.def_path)
     section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.M | re.S)
@@ -255,6 +284,13 @@ def main():
     command.add_argument("dx", type=float, help="um")
     command.add_argument("dy", type=float, help="um")
     command.set_defaults(run=move_unit)
+
+    command = commands.add_parser("move-inst", help="move one component, named as in the chain report")
+    command.add_argument("def_path")
+    command.add_argument("name")
+    command.add_argument("dx", type=float, help="um")
+    command.add_argument("dy", type=float, help="um")
+    command.set_defaults(run=move_instance)
 
     command = commands.add_parser("move-pin", help="move the place of one pin")
     command.add_argument("def_path")
