@@ -341,6 +341,28 @@ while {$removed} {
       }
     }
     if {$shared} {
+      # Where a layout asks for it, the buffer moves up one level instead:
+      # it joins the net before the tree buffer that feeds it, beside that
+      # buffer, so that its gates gain that buffer's delay while the
+      # register branches see only one more buffer input. A clock gate is
+      # never passed.
+      set upper [net_driver $input]
+      if {!$hoist_macro_gate_buffers || $upper eq ""
+          || [lsearch -exact $clock_buffers [[[$upper getInst] getMaster] getName]] < 0} {
+        continue
+      }
+      set upper [$upper getInst]
+      set upper_stage [expr {[clock_arrival core_clk slow [get_pins [$upper getName]/Y]]
+        - [clock_arrival core_clk slow [get_pins [$upper getName]/A]]}]
+      if {$offset < $upper_stage / 2.0} {
+        continue
+      }
+      set buffer_input [$buffer findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect [[$upper findITerm A] getNet]
+      puts [format "cts: %s drove macro gates alone, %.1f ps after the register mean, and now takes the input of %s" \
+        $buffer_name $offset [$upper getName]]
+      set removed 1
       continue
     }
     foreach gate $gates {

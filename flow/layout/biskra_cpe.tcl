@@ -49,5 +49,8 @@ set channel_mouth_density 40
 # routing then ended with no marker in about a minute.
 set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
 
-# Clock tree: leaves stay as the tree builder made them
+# Clock tree: leaves stay as the tree builder made them, and a buffer that
+# feeds macro gates alone is taken out only where the net before it feeds
+# nothing else
 set split_macro_leaves 0
+set hoist_macro_gate_buffers 0

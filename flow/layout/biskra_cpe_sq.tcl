@@ -30,10 +30,14 @@ set pin_corner_keepout 4.0
 # 34% of their fences, as in 2.1.
 #
 # The partition unit settles under the PV pair, the scatter between it and
-# the bank row, and the crossbar over the bank row. The line table is kept
-# against the banks' channel mouths, so that the wires between the banks and
-# the table stay short; the rest of the emitter (arbiter, credits) takes the
-# east side beside the PV pair.
+# the bank row, and the crossbar over the bank row. The line table sits in
+# the east half between the bank row and the PV pair's foot, between the
+# scatter's allocator and the arbiter: it takes about 300 bits a cycle from
+# the allocator and gives about 500 to the arbiter, against 64 bits of bank
+# write notices from the crossbar. (A guide against the banks' channel
+# mouths, 40 um deep, held a quarter of its cells on the first square
+# layout.) The rest of the emitter (arbiter, credits) takes the east side
+# beside the PV pair.
 set axi_top {[expr {$core_y0 + 35 * 0.27}]}
 set column_east {[expr {$bank_x0 - 0.54}]}
 set column_split {[expr {($core_y0 + $core_y1) / 2.0}]}
@@ -45,7 +49,7 @@ set unit_regions [string map [list @axi_top $axi_top @column_east $column_east @
   {partition   guide {u_partition.*}                     {{$bank_x0 $bank_y1 [expr {$pv_x1 + 20.0}] $core_y1}}}
   {scatter     guide {u_scatter.*}                       {{$bank_x0 $bank_y0 [expr {$core_x1 - 20.0}] $pv_y0}}}
   {crossbar    guide {u_crossbar.*}                      {{$bank_x0 $bank_y0 $core_x1 [expr {$bank_y1 + 28.0}]}}}
-  {line_table  guide {u_emitter.u_line_table.*}          {{$bank_x0 $bank_y1 $core_x1 [expr {$bank_y1 + 40.0}]}}}
+  {line_table  guide {u_emitter.u_line_table.*}          {{$die_middle $bank_y1 $core_x1 $pv_y0}}}
   {emitter     guide {u_emitter.*}                       {{$pv_x1 $bank_y1 $core_x1 $core_y1}}}
 }]
 
@@ -65,6 +69,13 @@ set channel_mouth_density 40
 # the ECO rounds added 184 skew buffers behind them.
 set split_macro_leaves 1
 set split_group_min 4
+# The banks' clock gates hang on leaf buffers of their own, but here the net
+# before each of them also feeds register branches, so the buffer cannot be
+# taken out as in 2.1. On the first square layout the bank clock pins then
+# came 67 to 90 ps after the register mean at SS, up to 329 ps, over the
+# 300 ps insertion limit. Such a buffer moves up one level instead
+# (flow/cts.tcl).
+set hoist_macro_gate_buffers 1
 
 # Global routing
 # Release 2.1's adjustments, but M3 keeps 5 points less. The first global
