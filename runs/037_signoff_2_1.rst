@@ -53,7 +53,7 @@ core_clk register skew, SS / FF                 26.5 / 18.8 ps   28.0 / 22.2 ps
 insertion at SS, worst (a macro pin)            274.4 ps         276.5 ps
 mean core_clk arrival of the models, SS / FF    236.8 / 141.3 ps 230.9 / 137.2 ps
 mean apb_clk arrival of the models, SS / FF     168.2 / 100.4 ps 174.6 / 103.8 ps
-clock-pin slew at TT, worst                     not recorded     45.3 ps
+clock-pin slew at TT, worst (sign-off)          not recorded     45.3 ps
 port registers from the mean, worst             9.2 ps           20.9 ps
 IR drop, VDD / VSS                              1.21% / 1.63%    1.18% / 1.61%
 SLVT cells / share                              13,095 / 15.36%  10,596 / 12.67%
@@ -65,7 +65,8 @@ wire length                                     629,009 um       643,842 um
 The clock report with the register files' write clocks gives 18 macro clock
 pins at 260.2 to 276.5 ps at SS. The clock tree table (``make clock-tree``)
 gives 584 leaf drivers of 11,797 register pins at 25.8 ps mean and 46.8 ps
-worst clock-pin slew at TT, five of them over the 35 ps aim and none over
+worst clock-pin slew at TT (the sign-off's figure ``clock_slew_ps`` of
+45.3 ps in the table above comes from its own clock check), five of them over the 35 ps aim and none over
 60 ps. The timing models' check passes with the worst margins at SS on
 ``m_axi_arready`` (+26.1 ps) and ``line_valid`` (+76.1 ps). ``make gating``
 gives ``line_ready`` +30.0 ps (+80.9 ps to a gate enable), ``m_axi_arready``

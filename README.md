@@ -76,7 +76,7 @@ cells to LVT and 9,831 flops and 23,724 logic cells to RVT where setup kept
 | Hold slack, FF | +8.6 ps | +6.5 ps |
 | Mean core_clk arrival of the timing models, SS / FF | 236.8 / 141.3 ps | 230.9 / 137.2 ps (within 10 ps) |
 | core_clk register skew, SS / FF | 26.5 / 18.8 ps | 28.0 / 22.2 ps |
-| Clock-pin slew at TT, worst / mean of the leaves | not recorded | 45.3 ps / 25.8 ps (aim about 35 ps, limit 60 ps) |
+| Clock-pin slew at TT | not recorded | 45.3 ps worst by the sign-off's clock check; 46.8 ps worst and 25.8 ps mean at the leaf drivers by the clock tree table (aim about 35 ps, limit 60 ps) |
 | SLVT cells | 13,095 (15.36%) | 10,596 (12.67%) |
 | Hold buffers | 5,042 | 2,955 |
 | IR drop, VDD / VSS | 1.21% / 1.63% | 1.18% / 1.61% |
@@ -215,7 +215,7 @@ Figures that rest on the macros' typical-only timing or on their assumed
 | Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | scripts/check_floorplan.py |
 | Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | scripts/check_floorplan.py |
 | Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst | scripts/check_clocks.py |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
 | Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | sign-off frozen and goals |
 | DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | sign-off |
 | Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | sign-off |
