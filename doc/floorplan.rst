@@ -467,7 +467,7 @@ and leaves a west column of 40.88 um. The PV pair is centred at the north
 edge, from x = 61.29 to 109.87 um at y = 127.680 um, 83.74 um above the
 banks. The settings give each region in terms of the core, the bank row and
 the PV pair, and the placement stage resolves them into
-build/sq/layout/regions.tcl. The first placement used these boxes:
+build/sq/layout/regions.tcl. The released layout uses these boxes:
 
 =========== ===== ======================================= ======= ======= ======= =======
 Region      Kind  Cells                                   x0 um   y0 um   x1 um   y1 um
@@ -479,7 +479,7 @@ front       fence APB registers, descriptor unit, queues  1.350   85.590  41.688
 partition   guide ``u_partition``                         42.228  43.936  129.870 169.830
 scatter     guide ``u_scatter``                           42.228  15.936  149.830 127.680
 crossbar    guide ``u_crossbar``                          42.228  15.936  169.830 71.936
-line_table  guide ``u_emitter.u_line_table``              42.228  43.936  169.830 83.936
+line_table  guide ``u_emitter.u_line_table``              85.590  43.936  169.830 127.680
 emitter     guide the rest of ``u_emitter``               109.870 43.936  169.830 169.830
 =========== ===== ======================================= ======= ======= ======= =======
 
@@ -488,12 +488,27 @@ dense, 49% in 2.1), and the line output stage the strip under the bank row.
 The west column is split at half height, with the unpacker below, where the
 read data turn north, and the APB side above, under its pins. The partition
 settles under the PV pair, the scatter between it and the bank row, and the
-crossbar over the bank row. The line table is held within 40 um of the bank
-row, against the channel mouths, so that the wires between banks and table
-stay short, and the arbiter and credit counters take the east side beside
-the PV pair. The four mouths, 10 um deep above the bank row's halo, lie at
-x = 50.59 to 65.72, 82.50 to 97.63, 114.42 to 129.55 and 146.33 to
-161.46 um, and are held to 40% density in both global placements.
+crossbar over the bank row. The line table sits in the east half between
+the bank row and the PV pair's foot, between the scatter's allocator, which
+sends it about 300 bits a cycle, and the arbiter, which takes about 500. A
+first guide held it within 40 um of the bank row, against the channel
+mouths, as a lever for power, but the placer kept only a quarter of its
+cells there, since the bank write notices are only 64 bits (run 039). The
+arbiter and credit counters take the east side beside the PV pair. The
+four mouths lie at x = 50.59 to 65.72, 82.50 to 97.63, 114.42 to 129.55 and
+146.33 to 161.46 um. Each is held to 40% density in both global placements
+from 10 um inside the channel to 10 um above the bank row's halo, because
+the first global routes overflowed by one track inside the top of the
+channel between banks 2 and 3, where scatter-window cells had filled it.
+
+Two changes of the clock tree stage apply to the derivative alone, through
+its settings. Registers that lie across a macro from their leaf buffer move
+to a buffer of their own where they are four or more, sized to the arrival
+of the rest of the leaf, so that no leaf spans a macro. A tree buffer that
+feeds the banks' clock gates alone, and cannot be taken out because the net
+before it also feeds registers, moves up one level to that net. Without it
+the bank clock pins came up to 329 ps at SS, over the 300 ps insertion
+limit (run 039).
 
 The grid keeps the straps and pitches of 2.1. Twelve bumps stand at 50 um
 in a checkerboard, four columns centred on the die (x = 10.59 to 160.59 um)
