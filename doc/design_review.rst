@@ -389,7 +389,8 @@ kept by decision.
        specification's section Release 3.0 and in the README, and differs
        from the requirements' outline in the aspect alone.
      - the derivative's locked goals on area and aspect, and its floorplan
-       check (pin sides, pin order and start utilization)
+       check (pin sides, pin order and start utilization), in runs 040 and
+       041
    * - J2
      - 2.1 meets 74.8 mW by 25 uW, about 0.18 pF switched with random data,
        or roughly 900 um of its 643,842 um of wire. The derivative moves
@@ -402,7 +403,8 @@ kept by decision.
        and the aim is 0.5 mW under the goal. A miss after three
        well-founded attempts is listed with its best figure.
      - the sign-off's power figure against the derivative's goal, and the
-       power table by class against 2.1's
+       power table by class against 2.1's (run 039: 74.581 mW at the first
+       routed database; run 040: 74.045 mW)
    * - J3
      - 2.1's floorplan check holds every pin within 1 nm of the committed
        pin-order table. Written again from the square, ``line_valid`` moves
@@ -413,7 +415,8 @@ kept by decision.
        map and pictures are files of its own. The two pin-order tables are
        compared by edge and order only.
      - CI's floorplan check of 2.1 at the head, and the derivative's
-       floorplan check against 2.1's order
+       floorplan check against 2.1's order (CI on commit 0caa245, runs 040
+       and 041)
    * - J4
      - The lock check needs an equal copy of every locked file. Commits
        362dfdc (2.0) and c1f4ec0 (2.1) have no copy of the derivative's
@@ -421,8 +424,8 @@ kept by decision.
      - medium
      - Older releases are rebuilt in a folder away from the lock, as 1.0
        and 1.1 are, and the README's rebuild commands say so.
-     - the rebuild of 2.1's views at the head with every checksum equal,
-       recorded in runs/
+     - the rebuild of 2.1's views at the head with every checksum equal
+       (run 042), and the README's rebuild commands
 
 Notes for the designers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -819,6 +819,39 @@ outline.
 
 The chip balances its ``clk`` tree to the mean clock arrivals in the headers
 of the derivative's timing models, not to the 230.9 ps (SS) and 137.2 ps
-(FF) of 2.1. Those means, the spread of the port registers about them, the
-virus power and the IR drop of the derivative come from its sign-off run
-and are given in its run record.
+(FF) of 2.1:
+
+======== ====== ============ ============ ============ ======================
+Clock    Corner Mean in 2.1  Mean in 3.0  Shift        Source
+======== ====== ============ ============ ============ ======================
+core_clk SS     230.9 ps     240.1 ps     +9.2 ps      timing model (run 040)
+core_clk FF     137.2 ps     144.0 ps     +6.8 ps      timing model (run 040)
+apb_clk  SS     174.6 ps     172.9 ps     -1.7 ps      timing model (run 040)
+apb_clk  FF     103.8 ps     101.6 ps     -2.2 ps      timing model (run 040)
+======== ====== ============ ============ ============ ======================
+
+The port registers lie up to 11.5 ps from the mean at SS (the sign-off's
+port skew), and the arcs of the models carry that spread. Their check
+against the port budgets passes with the worst margins at SS on
+``m_axi_rvalid`` (+28.1 ps) and ``credit_ready`` (+25.9 ps). The registers
+arrive within 26.7 ps of each other on ``clk`` at SS and 17.6 ps at FF, and
+the 18 macro clock pins at 220.6 to 279.2 ps at SS (clock report, run 040).
+
+==================== ================ ================ ========================
+Figure               2.1              3.0              Source
+==================== ================ ================ ========================
+virus power, TT      74.8 mW          74.0 mW          sign-off power (run 040)
+of it in the cells   44.8 mW          44.0 mW          power table (run 040)
+VDD drop             8.25 mV (1.18%)  10.46 mV (1.49%) IR run (run 040)
+VSS drop             11.28 mV (1.61%) 8.04 mV (1.15%)  IR run (run 040)
+==================== ================ ================ ========================
+
+The worst VDD region lies in the east band beside bank 7, where the
+block's last VDD strap on M7 ends 9.6 um short of the core edge, so the
+chip's share of the drop is 6.34 mV on VDD and 8.76 mV on VSS. The 56 scan
+ports, domains and lengths are those of 2.1 (5 chains on ``pclk``, 51 on
+``clk``, 204 to 212 flops), each chain ends within 13.4 um of its
+``scan_out`` pin, and the chain map, flush patterns and diagnosis are the
+derivative's own (doc/sq/scan_chains.csv, ``make VARIANT=sq
+scan-diagnosis``). The README gives the size and SHA-256 of every view of
+the derivative.

@@ -1098,3 +1098,47 @@ of the README's Release 2.1 table, so a flow change that would move 2.1's
 layout goes into the derivative's settings only. The lock now holds the
 derivative's limits as well, so 2.0 and 2.1 are rebuilt from their commits
 in a folder away from the lock, as 1.0 and 1.1 are.
+
+Results of 3.0
+~~~~~~~~~~~~~~
+
+The record run 040 of the derivative, from a clean checkout, passed the
+whole sign-off and every own check, and the release run 041 repeated it.
+The first floorplan met its risks at placement (setup +29.5 ps with ideal
+clocks, 0.6% of the die over the routing capacity against 3.5% for 2.1), so
+the alternative with two rows of bank pairs was not laid out.
+
+=============================================== ===================== ================
+Figure                                          Target                Run 040
+=============================================== ===================== ================
+die                                             square within 1%      171.18 um square
+virus power                                     at most 74.8 mW,      74.045 mW
+                                                aim 74.3 mW
+virus lane busy, bank write, bank read, window  2.0's figures         97.61%, 97.62%,
+                                                                      100%, 2,051
+SLVT cells                                      at most 13,095, 28%   11,318, 13.76%
+setup at SS                                     at least +10 ps       +11.0 ps
+hold at FF                                      at least 0 ps         +9.4 ps
+skew at SS / FF                                 at most 30 ps         26.7 / 17.6 ps
+insertion at SS                                 at most 300 ps        279.2 ps
+leaf clock-pin slew at TT, mean / worst         about 35 ps           26.4 / 37.4 ps
+mean core_clk arrival of the models, SS / FF    measured              240.1 / 144.0 ps
+port registers from the mean                    within 10 ps          11.5 ps
+IR drop, worst rail                             at most 2.4%          1.49% (VDD)
+gate-enable and ready-input margins             0 ps or more          +6.5 ps
+=============================================== ===================== ================
+
+The port registers miss the 10 ps aim by 1.5 ps. The timing models carry
+that spread in their arcs, and their check against the port budgets passes
+with at least +25.9 ps at SS, so the chip's interface timing stands with it.
+
+Of the named power levers, two served. Registers across a macro from their
+leaf buffer get a buffer of their own, and a tree buffer that feeds the bank
+gates alone moves up a level where it cannot be taken out, so the ECO
+rounds added no skew buffer (2.1: 184) and the bank clocks arrive with the
+registers. That took the hold buffers from 2,955 in 2.1 to 2,221. The
+shorter wires of the square took 0.37 mW off the logic. The third lever,
+the line table against the banks' channel mouths, was not taken: the
+table's wires run mostly to the allocator and the arbiter, and the placer
+kept only a quarter of its cells in such a guide. The recovery stage ran as
+in 2.1.
