@@ -76,6 +76,13 @@ now the 2.1 map, and the flush patterns and the diagnosis follow it. The
 inverting chains are still 2, 4, 5, 22 and 39. A tester program written for
 the 2.0 map must take this one.
 
+The square derivative of release 3.0 has the same ports, domains and
+lengths (204 to 212 flops), cut by clock leaf in the same way on its own
+layout, so its map is a file of its own, doc/sq/scan_chains.csv (run 040).
+Its flush patterns and diagnosis come from that map with ``make VARIANT=sq
+scan-diagnosis``. A tester program takes the map of the layout on its
+chip, never the other's.
+
 Flush patterns
 --------------
 
