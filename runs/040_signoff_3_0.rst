@@ -143,6 +143,11 @@ less than the 6 ps on which the recovery floor was set.
 Not checked
 -----------
 
+Seven leaves had registers across a macro from their leaf buffer. One
+group of them moved to a buffer of its own, and 12 registers in groups of
+fewer than four stayed on their leaves, so the tree is not wholly free of
+leaves that span a macro. Neither ECO round needed a skew buffer.
+
 The alternative floorplan was not laid out. DRC ran on the sign-off's
 sample of windows, as in every run. The run does not repeat the sign-off of
 2.1, whose views run 042 rebuilt at the head.
