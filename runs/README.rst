@@ -7,8 +7,11 @@ recorded sign-off run of each design, written with ``SIGNOFF_FLAGS=--record``
 by ``make signoff`` (``biskra_cpe``, run 037 for release 2.1; run 032 wrote
 those of 2.0 and run 020 those of 1.0) and by the retired ``make signoff-eco1`` of release 1.1
 (``biskra_cpe_eco1``, run 026). Runs 029 on are at the 2.0 period of 869 ps,
-and runs 035 on are layouts of release 2.1. Run 036 gives the flow's slacks,
-since only the power group of the sign-off ran on it.
+runs 035 to 038 are layouts of release 2.1, and runs 039 to 041 are layouts
+of the square derivative ``biskra_cpe_sq`` of release 3.0, whose figures
+are the ``biskra_cpe_sq`` rows of runs/signoff.csv (run 040). Run 036 gives
+the flow's slacks, since only the power group of the sign-off ran on it.
+Run 042 rebuilt release 2.1's views at the head and ran no sign-off.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -51,4 +54,8 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 036   a40c7e0  power only    +7.2 ps    0       +6.9 ps    0          0         15,135 um2
 037   a6019f4  sign-off      +15.6 ps   0       +6.5 ps    0          0         15,135 um2
 038   c1f4ec0  release       +15.6 ps   0       +6.5 ps    0          0         15,135 um2
+039   1cc7522  sign-off      +12.6 ps   0       +10.6 ps   0          0         15,143 um2
+040   0534614  sign-off      +11.0 ps   0       +9.4 ps    0          0         15,030 um2
+041   aa818f1  release       +11.0 ps   0       +9.4 ps    0          0         15,030 um2
+042   0caa245  views (2.1)   n/a        n/a     n/a        0          n/a       15,135 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

@@ -9,22 +9,156 @@ stream toward each core's ring buffer, under per-ring credits. It takes eight
 rows a cycle, with ten SRAM macros in ASAP7, and is implemented flat as the
 block `biskra_cpe`. The chip carries four of them.
 
-The head of this tree is release 2.1: the 1.15 GHz grade of release 2.0
-(core clock 869 ps), laid out again for power, with a virus power of
-74.775 mW against 2.0's 78.6 mW and the 74.8 mW that the chip's package
-assumes for each block. It has the RTL, pins, outline, power grid and bumps
-of 2.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits
-(Building).
+Two layouts of the block are current, with one RTL and one function:
 
-![Release 2.0 and 2.1 placement, coloured by unit](doc/layout_units.png)
+| Layout | Release | Outline | For |
+|---|---|---|---|
+| `biskra_cpe` | 2.1, commit c1f4ec0 | 241.92 x 120.96 um (2:1) | the four-cluster chip |
+| `biskra_cpe_sq` | 3.0, commit aa818f1 | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
 
-The picture is the placement coloured by unit, with the data entering in
-the south-west and leaving in the south-east. Release 2.1 places the cells
-exactly as 2.0 did; it was drawn from the build of run 036, whose layout run
-037 rebuilt with the same DEF checksum. doc/layout.png shows the routed
-block, doc/clock_tree.png the 2.1 clock tree by level, and
-doc/layout_units_1_0.png the placement of 1.0, where the emitter filled the
-south-west.
+Both run the core clock at 869 ps (the 1.15 GHz grade of release 2.0) and
+stay under the 74.8 mW of virus power that the chip's supply allows each
+block. Both carry the cell name `biskra_cpe`, so a chip library holds one of
+the two, never both. Release 3.0 is signed off by its release run 041
+and release 2.1 by run 038. The head of this tree rebuilds both: `make views`
+gives every view of 2.1 with the checksums of its table (run 042), and
+`make VARIANT=sq views` those of 3.0. Releases 1.0, 1.1 and 2.0 are rebuilt
+from their own commits (Building).
+
+![Release 2.1 placement, coloured by unit](doc/layout_units.png)
+
+![Release 3.0 placement, coloured by unit](doc/sq/layout_units.png)
+
+Both pictures are placements coloured by unit, with the data entering in
+the south-west and leaving in the south-east. In the square the data turn
+north through the west column, cross under the PV pair and come down into
+the bank row. The 2.1 picture was drawn from the build of run 036, whose
+layout run 037 rebuilt with the same DEF checksum, and the 3.0 picture from
+the layout of run 040. doc/layout.png and doc/sq/layout.png show the routed
+blocks, doc/clock_tree.png and doc/sq/clock_tree.png the clock trees by
+level, and doc/layout_units_1_0.png the placement of 1.0.
+
+## Release 3.0: the square derivative
+
+Release 3.0 is `biskra_cpe_sq`, the function of release 2.1 in a square die
+of the same area: the same RTL, ports, pin order on each edge, pin layers,
+clocks, port budgets, macros, grid and bump pitch, and the flow of 2.1 from
+the clock tree on. Its outline is its own requirement, stated in the
+specification's section Release 3.0, and differs from the requirements'
+2:1 in the aspect alone. The layout's settings are flow/layout/biskra_cpe_sq.tcl,
+and `make VARIANT=sq` builds it into build/sq.
+
+Release 3.0 is commit aa818f1, and it is signed off. The whole sign-off run
+040, `make signoff-sq SIGNOFF_FLAGS=--record` in a fresh clone of commit
+0534614 with an empty build folder, the first whole run of its final
+inputs, ended SIGNOFF PASS with 30 checks passed, every goal (11 of 11, the
+power goal among them) and every fault entry (13 of 13) passing, and every
+own check passing, in about 90 minutes (runs/040_signoff_3_0.rst). Its figures
+are the `biskra_cpe_sq` rows of runs/signoff.csv. The release run 041,
+`make signoff-sq SIGNOFF_FLAGS=--release` in a fresh clone of aa818f1 with
+an empty build folder, ended SIGNOFF PASS with 31 checks passed, the record
+check finding every figure of run 040 (24 of 24), every view equal to run
+040's and every own check passing, in about 90 minutes
+(runs/041_release_3_0.rst). The commits
+between 0534614 and aa818f1 changed documents, pictures and the record
+only. Run 039 holds the first layouts of the square and what they taught
+(runs/039_square_first_layout.rst).
+
+| Figure | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) |
+|---|---|---|
+| Die | 241.92 x 120.96 um, 50.36% at the start | 171.18 x 171.18 um (aspect 1.000), 50.23% at the start |
+| Virus power | 74.775 mW | 74.045 mW (goal at most 74.8, aim 74.3) |
+| Setup slack, SS | +15.6 ps | +11.0 ps (at least +10 ps) |
+| Hold slack, FF | +6.5 ps | +9.4 ps |
+| Mean core_clk arrival of the timing models, SS / FF | 230.9 / 137.2 ps | 240.1 / 144.0 ps, measured for the chip to take (the sign-off's own: 238.8 / 143.6 ps) |
+| Port registers from that mean, worst | 20.9 ps | 11.5 ps (aim 10 ps; the models' check passes with it) |
+| core_clk register skew, SS / FF | 28.0 / 22.2 ps | 26.7 / 17.6 ps |
+| Insertion at SS, worst (a macro pin) | 276.5 ps | 279.2 ps |
+| Skew buffers added by the two ECO rounds | 184 | 0 and 0 |
+| Clock-pin slew at TT | 45.3 ps (sign-off); leaves 46.8 ps worst, 25.8 ps mean | 36.1 ps (sign-off); leaves 37.4 ps worst, 26.4 ps mean, 9 of 393 over 35 ps |
+| Hold buffers | 2,955 | 2,221 |
+| SLVT cells | 10,596 (12.67%) | 11,318 (13.76%) |
+| IR drop, worst rail | 1.61% | VDD 1.49%, VSS 1.15% |
+| Wire length | 643,842 um | 625,304 um |
+
+The virus power by class, from the sign-off's instance table of run 040
+(`make VARIANT=sq power-report`) against release 2.1's (runs/power_2_1.csv):
+
+| Class | Cells, 2.1 | Cells, 3.0 | Power, 2.1 | Power, 3.0 | Change |
+|---|---|---|---|---|---|
+| flops | 11,839 | 11,839 | 18.48 mW | 18.44 mW | -0.03 |
+| logic | 60,613 | 60,250 | 12.52 mW | 12.15 mW | -0.37 |
+| clock tree buffers | 750 | 543 | 7.87 mW | 7.56 mW | -0.31 |
+| clock gates | 160 | 160 | 0.80 mW | 0.78 mW | -0.02 |
+| repair buffers | 5,101 | 4,972 | 3.45 mW | 3.63 mW | +0.18 |
+| hold buffers | 2,955 | 2,221 | 1.01 mW | 0.75 mW | -0.26 |
+| port buffers | 843 | 848 | 0.40 mW | 0.39 mW | -0.01 |
+| spare cells | 1,400 | 1,400 | 0.14 mW | 0.14 mW | +0.00 |
+| macros (3 mW each, and their pins) | 10 | 10 | 30.11 mW | 30.20 mW | +0.09 |
+| block | | | 74.78 mW | 74.05 mW | -0.73 |
+
+The square's wires are shorter, which takes 0.37 mW off the logic, and its
+tree is balanced at its own stage: registers across a macro from their leaf
+buffer get a buffer of their own, and the tree buffers that feed the bank
+gates alone move up one level where they cannot be taken out, so neither
+ECO round adds a skew buffer and the bank clocks are not late. The hold
+buffers fall with the bank clocks (2,221 against 2.1's 2,955). The repair
+buffers rise by 0.18 mW, and the flops are a little lower. The first square
+layout, without the second change, had its bank clock pins at up to 329 ps
+and drew 74.581 mW (runs/039_square_first_layout.rst).
+
+The chip sees a new outline, new pin places in the same order
+(doc/sq/pin_order.csv, held to 2.1's doc/pin_order.csv edge by edge), new
+timing models with their own mean arrivals, a new LEF, netlist, SPEF, GDS,
+chain map and IR map, and bump landings at the square's own places
+(doc/integration.rst, section Release 3.0). The interface SDCs are byte for
+byte 2.1's.
+
+The views of release 3.0 are built by `make VARIANT=sq views` into
+`build/sq/views/biskra_cpe/`. Bytes and SHA-256 from run 040, each
+equal in the release run 041:
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| biskra_cpe_slow.lib (SS, committed in views/sq/) | 2,277,234 | 687cb1faccebeacd3f0abadefb8ba86e53de07eda8db14da1c4030a039e88212 |
+| biskra_cpe_fast.lib (FF, committed in views/sq/) | 2,306,210 | 8e8b9dfaf44528e766b72e61bec2f858e00e8dc9f7a01069fd6dda730f4c2d06 |
+| biskra_cpe.lef (committed in views/sq/) | 166,467 | 6fad998cc49c1bc82980cc4d9e893fc0a4af97026ec01de52fe7afb247f62551 |
+| biskra_cpe_func.sdc (committed in views/sq/, equal to 2.1's) | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| biskra_cpe_shift.sdc (committed in views/sq/, equal to 2.1's) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe.gds | 144,504,798 | 4363c2e3f88169f7140ddf670f728d5849d8365efd2c3c76836b1d33bc412606 |
+| biskra_cpe.v (netlist with scan) | 17,815,966 | ef30912d113101fd548c30dbf7580db59230567cf52d288a22811352a1aa2a10 |
+| biskra_cpe_slow.spef and biskra_cpe_fast.spef | 116,212,593 each | 01bb10de49ca4197b61bab8e78a3fa3c8c2279563045291b5786a52c4b16a1e1 |
+
+What stays open for 3.0, with the items of 2.0 and 2.1 below:
+
+* The port registers lie up to 11.5 ps from the mean clock arrival (the
+  sign-off's port skew), against the 10 ps aim. The timing models' check
+  passes with that spread, with the worst margins at SS on `m_axi_rvalid`
+  (+28.1 ps) and `credit_ready` (+25.9 ps), so the chip's interface timing
+  stands with it. 2.1 had 20.9 ps.
+* Setup at SS is +11.0 ps by the sign-off, 1 ps above the +10 ps floor that
+  keeps room for a metal change.
+* Nine leaf buffers are above the 35 ps aim for the clock-pin slew at TT
+  (worst 37.4 ps, output-stage leaves under the bank row), and none above
+  the sign-off's 60 ps.
+* Not every leaf is clear of the macros: of seven leaves with registers
+  across a macro from their leaf buffer, one group of registers moved to a
+  buffer of its own, and 12 registers in groups of fewer than four stayed on
+  their leaves (run 040). Neither ECO round needed a skew buffer for them.
+* The plan's power lever of a line table against the banks' channel mouths
+  was not taken: a guide there held a quarter of the table's cells, whose
+  wires run mostly to the allocator and the arbiter, and the power aim was
+  met without it (run 039). The alternative floorplan (two rows of two bank
+  pairs) was not tried, since the west column and the R path of the first
+  met their targets at placement.
+* SLVT leakage at SS 100 C is 0.855 mW in 11,318 SLVT cells, above 2.1's
+  0.805 mW though under 2.0's 1.028 mW, which was 2.1's bar.
+* The worst IR region lies in the east band beside bank 7, where the last
+  VDD strap on M7 ends 9.6 um short of the core edge: VDD 10.46 mV (1.49%)
+  at x = 165 to 170 um, y = 25 to 30 um, under the 16.8 mV limit.
+* Releases 2.0 and 2.1 are rebuilt from their commits in a folder away
+  from the lock (Building). That was not run in this release; 2.1's views
+  were rebuilt at the head instead (run 042).
 
 ## Release 2.1
 
@@ -40,7 +174,7 @@ SIGNOFF_FLAGS=--release` in a fresh clone of c1f4ec0 with an empty build
 folder, ended SIGNOFF PASS with 31 checks passed, the record check finding
 every figure of run 037 (23 of 23), the fixed fault passing, and every own
 check passing, in 81 minutes (runs/038_release_2_1.rst). Later commits
-change documents only. The commits between a6019f4 and c1f4ec0 changed
+add the square derivative and leave 2.1's views unchanged (run 042). The commits between a6019f4 and c1f4ec0 changed
 no input of the layout. Runs 035 and 036 are the two layouts before it
 (runs/035_first_layout_2_1.rst, runs/036_rvt_recovery.rst).
 
@@ -192,51 +326,57 @@ in run 026 (`make signoff-eco1 SIGNOFF_FLAGS=--record` of commit a6bc00b) and
 again in its release run 027. Release 2.0 is a new layout at 869 ps, signed
 off in run 032 and again in its release run 033. Release 2.1 is a new layout
 of 2.0 at lower power, recorded in run 037 and signed off in its release run
-038. Each column names its run.
+038. Release 3.0 is the square derivative of 2.1, recorded in run 040 and
+signed off in its release run 041; its outline is its own requirement, and
+every other limit is 2.1's. Each column names its run.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Source |
-|---|---|---|---|---|---|---|
-| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | sign-off |
-| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | sign-off |
-| APB clock and scan shift | 10 ns | met | met | met | met | sign-off |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | sign-off |
-| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `make gating` |
-| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | sign-off |
-| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
-| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | bench run `test=latency` |
-| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | sign-off (estimate) |
-| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
-| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | scripts/check_vt.py |
-| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | scripts/check_floorplan.py |
-| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | tools/scan_flush.sh and `make scan-diagnosis` |
-| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | sign-off goal and scripts/check_floorplan.py |
-| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | scripts/check_floorplan.py |
-| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | scripts/check_floorplan.py |
-| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
-| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | sign-off frozen and goals |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | sign-off |
-| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | sign-off |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
-| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | sign-off |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | +11.0 ps, both modes (at least +10 ps) | sign-off |
+| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | +9.4 ps (FF) | sign-off |
+| APB clock and scan shift | 10 ns | met | met | met | met | met | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | sign-off |
+| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `line_ready` +21.4 ps (+75.7 ps to a gate), `m_axi_arready` +45.4 ps (+138.1 ps), 160 gates at +6.5 ps or more | `make gating` |
+| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | met | sign-off |
+| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
+| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | bench run `test=latency` |
+| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | 74.045 mW (goal at most 74.8 mW, aim 74.3 mW), 30.2 mW macros, 8.3 mW clock | sign-off (estimate) |
+| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | VDD 1.49%, VSS 1.15%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
+| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | 13.76%, 11,318 cells (at most 13,095) | scripts/check_vt.py |
+| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | 56 chains, 204 to 212 flops, each ending within 13.4 um of its `scan_out` | scripts/check_floorplan.py |
+| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | the same, on the 3.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
+| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | the derivative's own square: 171.18 x 171.18 um (29,303 um2, aspect 1.000), 50.23% | sign-off goal and scripts/check_floorplan.py |
+| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/sq/pin_order.csv | scripts/check_floorplan.py |
+| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | fences 98.7% to 99.9%, guides 79.4% to 99.9% | scripts/check_floorplan.py |
+| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
+| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | none | sign-off frozen and goals |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way | sign-off |
+| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,223 of 37,252 points over 20,000 random cycles | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
+| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | 74,044 synthesized, 82,233 placed | sign-off |
 
 ## Status
 
-Release 2.1 is signed off by its release run 038 (SIGNOFF PASS). The
-whole --record run 037 failed only on the fault entry that was then fixed,
-and was not repeated with the fix. CI (`make ci` through `.ci/run` with an empty
-HOME, 14 passed in 16.6 minutes) passes on commit a6019f4, whose RTL, flow
-and tests are those of c1f4ec0 but for the fault entry of ded3973, which CI
-does not run. Release 2.0 stays signed off by run 032 and its release run
-033, and CI passed on its commit 362dfdc. Releases 1.0 and 1.1 stay signed
-off by their runs 021, 026 and 027. The figures of this README come from the
-runs that each names, and its text from the commit that holds it.
+Closed: release 3.0 is signed off by its whole --record run 040 and its
+release run 041 (SIGNOFF PASS both, every own check passing), and release
+2.1 by its release run 038. The head rebuilds 2.1's views with every
+checksum of its table (run 042). CI (`make ci` through `.ci/run` with an
+empty HOME, 17 passed in 15.7 minutes) passes on commit 0caa245, whose RTL,
+flow, configurations and tests are those of aa818f1. It places both
+layouts, runs the early sign-off of both, and checks 2.1's floorplan against
+its own pin table and the derivative's against 2.1's order. Release 2.0
+stays signed off by run 032 and its release run 033, and releases 1.0 and
+1.1 by their runs 021, 026 and 027. The figures of this README come from
+the runs that each names, and its text from the commit that holds it.
 
-The open items of 2.1 stand in its section above. Those below are those of
-2.0, and hold for 2.1 too.
+Open: the items of 3.0 and 2.1 stand in their sections above. The whole
+--record run 037 of 2.1 failed only on a fault entry that was then fixed,
+and was not repeated. Those below are those of 2.0, and hold for 2.1 and
+3.0 too.
 
 Open or weak, each with its reason:
 
@@ -379,6 +519,10 @@ items that 1.0 already had.
 | doc/pin_order.csv, doc/scan_chains.csv, doc/spare_cells.csv | pin order, chain map and spare cells, generated |
 | doc/ir_map.png, doc/ir_map_1_0.png | the power-virus IR map of both rails, of 2.1 and of 1.0 |
 | doc/clock_tree.png | the 2.1 clock tree by level, from `make clock-tree` |
+| doc/sq/ | the square derivative's pin order, chain map, spare cells, IR map, pictures and clock tree, generated |
+| views/sq/ | the square derivative's LEF, timing models and interface SDCs |
+| flow/layout/ | the settings of each layout: die, regions, channel mouths, tree options, routing adjustments |
+| runs/power_2_1.csv | release 2.1's power table by class and unit, the baseline of the derivative's `make VARIANT=sq power-report` |
 | runs/power_2_0.csv | release 2.0's power table by class and unit, the baseline of `make power-report` |
 | tests/credit_clear/ | the cases and mutants of the CREDIT_ERROR clear (ECO1 of release 1.1, now in rtl/) |
 | doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
@@ -399,21 +543,34 @@ table by class and unit of the last sign-off run, against 2.0's),
 `clock-tree` (the clock tree by level and doc/clock_tree.png) and `signoff`
 (the whole sign-off run and the project's own checks, 83 minutes from
 an empty build folder in run 037). Stages are redone when the content of
-their inputs changes. The build folder is `build/`. Release 2.1 is rebuilt
-and signed off at the head of this tree with `make signoff
-SIGNOFF_FLAGS=--release`.
+their inputs changes. The build folder is `build/`.
+
+The square derivative takes the same targets with `VARIANT=sq` (for
+example `make VARIANT=sq views`), or `make layout-sq`, `views-sq` and
+`signoff-sq`, and builds into `build/sq/`, with its own sign-off
+configuration signoff/biskra_cpe_sq.toml and its own committed copies
+(`make VARIANT=sq copies` into views/sq, doc/sq and
+signoff/power_sources_sq.toml). `make VARIANT=sq pin-order` writes its
+pin-order table from its floorplan. Synthesis and the macro views are
+shared, and the two layouts can be built side by side. Release 3.0 is
+signed off at the head with `make signoff-sq SIGNOFF_FLAGS=--release`
+(about 90 minutes from an empty build folder in run 040), and the head
+rebuilds release 2.1's views with `make views` (run 042).
 
 Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1,
-362dfdc for 2.0 and c1f4ec0 for 2.1. The repository carries no tags,
+362dfdc for 2.0, c1f4ec0 for 2.1 and aa818f1 for 3.0. The repository carries no tags,
 and a tag on one of these commits would only be an addition.
 
-Releases 1.0, 1.1 and 2.0 are rebuilt from their release commits in a
-worktree, each with its own sign-off target. Releases 2.0 and 2.1 share
-the locked limits of 869 ps, so the worktree of 2.0 is placed beside this
-tree, and those of 1.0 and 1.1 away from it:
+Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their release commits in
+a worktree, each with its own sign-off target, away from this tree. The
+lock now also holds the derivative's limits, which the commits of 2.0 and
+2.1 have no copy of, so beside this tree their lock check would fail:
 
-    git worktree add ../biskra-2.0 362dfdc
-    cd ../biskra-2.0 && make signoff SIGNOFF_FLAGS=--release
+    git worktree add /tmp/biskra-2.1 c1f4ec0
+    cd /tmp/biskra-2.1 && make signoff SIGNOFF_FLAGS=--release
+
+    git worktree add /tmp/biskra-2.0 362dfdc
+    cd /tmp/biskra-2.0 && make signoff SIGNOFF_FLAGS=--release
 
     git worktree add /tmp/biskra-1.0 28340ac
     cd /tmp/biskra-1.0 && make signoff SIGNOFF_FLAGS=--release
@@ -421,21 +578,25 @@ tree, and those of 1.0 and 1.1 away from it:
     git worktree add /tmp/biskra-1.1 e078249
     cd /tmp/biskra-1.1 && make signoff-eco1 SIGNOFF_FLAGS=--release
 
-Placed away from this tree, the sign-off's lock check of the 1.0 and 1.1
-runs finds no lock to compare and reports itself not applicable, since the
-locked limits of 1.0 and 1.1 are not kept beside this tree. The 2.0 run
-checks its figures against the runs/signoff.csv of its own commit.
+Placed away from this tree, the sign-off's lock check finds no lock to
+compare and reports itself not applicable. Each run checks its figures
+against the runs/signoff.csv of its own commit. The 2.0 and 2.1 commands
+were not run away from the lock in this release: 2.0 was last rebuilt
+beside this tree before the derivative's limits were locked, and 2.1's
+views were rebuilt at the head (run 042).
 
-The test command is `make ci` (14 passed in 16.6 minutes, with `.ci/run`
-and an empty HOME, on commit a6019f4, whose flow and RTL are those of 2.1).
-It runs the reference model's and the chain diagnosis's tests, the
-testbench with coverage and mutants, the mutants of the CREDIT_ERROR clear,
-the directed cases that kill mutants 4 (of 1.0's list) and 24 (of 2.0's
-list), the fault cases of the power table and of the clock tree table, the
-four-state reset simulation with unknown and random inputs,
-synthesis and placement, the equivalence check of the placed netlist, the
-early sign-off of the placed block and the floorplan check, and ends with a
-pass count.
+The test command is `make ci` (17 passed in 15.7 minutes, with `.ci/run`
+and an empty HOME, on commit 0caa245, whose flow, RTL and configurations
+are those of release 3.0). It runs the reference model's and the chain
+diagnosis's tests, a read of the derivative's configuration, the testbench
+with coverage and mutants, the mutants of the CREDIT_ERROR clear, the
+directed cases that kill mutants 4 (of 1.0's list) and 24 (of 2.0's list),
+the fault cases of the power table and of the clock tree table, the
+four-state reset simulation with unknown and random inputs, synthesis and
+the placement of both layouts, the equivalence check of 2.1's placed
+netlist, the early sign-off of both placed layouts side by side, and the
+floorplan check of each (2.1's against its own pin table, the derivative's
+against its own and against 2.1's order), and ends with a pass count.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in tools/README.rst, Verilator (the
