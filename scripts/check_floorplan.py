@@ -29,6 +29,9 @@ TOP_SIGNAL_LAYER = "M7"
 REGION_SHARES = {"fence": 0.90, "guide": 0.60}
 PIN_TOLERANCE = 0.001
 EDGES = ("south", "north", "west", "east")
+BUMP_NETS = ("VDD", "VSS")
+BUMP_LINE = re.compile(r"^#\s+(\S+) bump at (-?\d+\.\d+) (-?\d+\.\d+)\s*$")
+BUMP_HEADING = re.compile(r"^# bumps at (\d+\.\d+) um, (\d+\.\d+) um landing squares on (M\d)\s*$")
 BUFFER_PREFIXES = ("BUF", "INV", "HB", "CKINVDC")
 # a layout whose limits set no aspect goal is held to 0.1 % of its die_aspect
 ASPECT_TOLERANCE = 0.001
@@ -217,14 +220,18 @@ def check_utilization(floorplan, settings, platform_dir):
     return ok, f"{100 * utilization:.2f} % of the core at the floorplan, target {100 * target:.0f} +- 1"
 
 
-def aspect_bounds(limits_path, aspect):
-    if not os.path.exists(limits_path):
-        raise CheckError(f"missing limits {limits_path}")
-    with open(limits_path, "rb") as handle:
+def read_limits(path):
+    if not os.path.exists(path):
+        raise CheckError(f"missing limits {path}")
+    with open(path, "rb") as handle:
         try:
-            limits = tomllib.load(handle)
+            return tomllib.load(handle)
         except tomllib.TOMLDecodeError as error:
-            raise CheckError(f"{limits_path}: {error}")
+            raise CheckError(f"{path}: {error}")
+
+
+def aspect_bounds(limits_path, aspect):
+    limits = read_limits(limits_path)
     goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_aspect"]
     if not goals:
         return aspect - ASPECT_TOLERANCE * aspect, aspect + ASPECT_TOLERANCE * aspect
@@ -244,6 +251,142 @@ def check_outline(design, bounds):
     ok = low - 1e-12 <= ratio <= high + 1e-12
     detail = f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, ratio {ratio:.4f}"
     return ok, detail if ok else f"{detail}, outside {low:.4g} to {high:.4g}"
+
+
+# Every layout's limits hold a die_area_um2 goal, so one that is missing is
+# an error here and never a pass.
+def area_bounds(limits_path):
+    goals = [goal for goal in read_limits(limits_path).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        raise CheckError(f"{limits_path}: no die_area_um2 goal")
+    low, high = goals[0].get("min"), goals[0].get("max")
+    numbers = all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in (low, high))
+    if len(goals) > 1 or not numbers or not 0 < low <= high:
+        raise CheckError(f"{limits_path}: the die_area_um2 goal needs exactly one min and max, 0 < min <= max")
+    return low, high
+
+
+def check_area(design, bounds):
+    x0, y0, x1, y1 = design["die"]
+    area = (x1 - x0) * (y1 - y0)
+    low, high = bounds
+    ok = low <= area <= high
+    verdict = "goal" if ok else "outside the goal of"
+    return ok, f"die {area:.1f} um2, {verdict} {low:g} to {high:g} um2"
+
+
+def read_bumps(path):
+    """Landing size and (net, x, y) of every bump, from the comment lines of the bump list."""
+    if not os.path.exists(path):
+        raise CheckError(f"missing bump list {path}")
+    with open(path) as handle:
+        text = handle.read()
+    try:
+        tomllib.loads(text)
+    except tomllib.TOMLDecodeError as error:
+        raise CheckError(f"{path}: {error}")
+    landing = None
+    bumps = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.startswith("#") or "bump" not in line:
+            continue
+        bump = BUMP_LINE.match(line)
+        heading = BUMP_HEADING.match(line)
+        if bump and bump.group(1) in BUMP_NETS:
+            bumps.append((bump.group(1), float(bump.group(2)), float(bump.group(3))))
+        elif heading and landing is None:
+            landing = float(heading.group(2))
+        else:
+            raise CheckError(f"{path}: cannot read line {number}: {line.strip()}")
+    if landing is None or not bumps:
+        raise CheckError(f"{path}: no line of bump pitch and landing, or no bumps")
+    return landing, bumps
+
+
+def bump_grid(settings):
+    """bump_columns and bump_rows of the settings, or None when neither is set."""
+    wanted = [settings.get(key) for key in ("bump_columns", "bump_rows")]
+    if wanted == [None, None]:
+        return None
+    try:
+        columns, rows = (int(value) for value in wanted)
+    except (TypeError, ValueError):
+        columns, rows = ("unset" if value is None else value for value in wanted)
+        raise CheckError(f"bump_columns and bump_rows are {columns} and {rows}, not two counts")
+    if columns < 1 or rows < 1:
+        raise CheckError(f"bump_columns and bump_rows are {columns} and {rows}")
+    return columns, rows
+
+
+def check_bumps(design, settings, bump_list):
+    listed_landing, bumps = bump_list
+    try:
+        landing = float(settings["bump_landing"])
+    except KeyError:
+        raise CheckError("no setting bump_landing")
+    except (TypeError, ValueError):
+        raise CheckError(f"bump_landing is {settings['bump_landing']}, not a length in um")
+    grid = bump_grid(settings)
+    x0, y0, x1, y1 = design["die"]
+    half = landing / 2
+    problems = []
+
+    # The list rounds to 1 nm and its heading to 0.1 um.
+    if abs(listed_landing - landing) > 0.05:
+        problems.append(f"the bump list has {listed_landing:g} um landings, bump_landing is {landing:g} um")
+
+    # landing squares inside the die
+    def inside(x, y):
+        return (x0 - 0.0005 <= x - half and x + half <= x1 + 0.0005
+                and y0 - 0.0005 <= y - half and y + half <= y1 + 0.0005)
+
+    outside = [bump for bump in bumps if not inside(bump[1], bump[2])]
+    if outside:
+        net, x, y = outside[0]
+        problems.append(f"{len(outside)} of {len(bumps)} landings leave the die, first {net} at ({x:.3f}, {y:.3f}) "
+                        f"covering ({x - half:.3f}, {y - half:.3f}) to ({x + half:.3f}, {y + half:.3f}) um")
+    places = {}
+    repeated = []
+    for net, x, y in bumps:
+        place = (round(x, 3), round(y, 3))
+        if place in places:
+            repeated.append(place)
+        places[place] = net
+    if repeated:
+        problems.append(f"{len(repeated)} landings repeat a place, first ({repeated[0][0]:.3f}, {repeated[0][1]:.3f})")
+
+    # columns and rows of the landings that fit
+    landed = {place: net for place, net in places.items() if inside(*place)}
+    columns = sorted({x for x, _ in landed})
+    rows = sorted({y for _, y in landed})
+    for net in BUMP_NETS:
+        if net not in landed.values():
+            problems.append(f"no {net} landing inside the die")
+    if grid:
+        if len(columns) < grid[0] or len(rows) < grid[1]:
+            problems.append(f"{len(columns)} columns and {len(rows)} rows inside the die, "
+                            f"bump_columns {grid[0]} and bump_rows {grid[1]}")
+        missing = [(x, y) for y in rows for x in columns if (x, y) not in landed]
+        if missing:
+            problems.append(f"{len(missing)} of {len(columns) * len(rows)} places of the grid have no landing, "
+                            f"first ({missing[0][0]:.3f}, {missing[0][1]:.3f})")
+
+        # either net may take the south-west corner
+        def misplaced(corner_net):
+            return [(net, x, y) for (x, y), net in sorted(landed.items(), key=lambda item: (item[0][1], item[0][0]))
+                    if (net == corner_net) != ((columns.index(x) + rows.index(y)) % 2 == 0)]
+
+        broken = min((misplaced(net) for net in BUMP_NETS), key=len)
+        if broken:
+            net, x, y = broken[0]
+            problems.append(f"{len(broken)} of {len(landed)} landings break the checkerboard, "
+                            f"first {net} at ({x:.3f}, {y:.3f})")
+    detail = f"{len(bumps)} landings in {len(columns)} columns and {len(rows)} rows, inside the die, "
+    if grid:
+        detail += "checkerboard"
+    else:
+        detail += " and ".join(f"{sum(1 for net in landed.values() if net == name)} {name}" for name in BUMP_NETS)
+    return not problems, detail if not problems else "; ".join(problems)
 
 
 def bus_key(name):
@@ -849,8 +992,10 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, default floorplan.def beside the placed DEF")
     parser.add_argument("--chains", help="chain report, default scan_chains.rpt beside the placed DEF")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow/settings.tcl"))
-    parser.add_argument("--limits", help="sign-off limits with the aspect goal, default signoff/LAYOUT.limits.toml")
+    parser.add_argument("--limits",
+                        help="sign-off limits with the aspect and area goals, default signoff/LAYOUT.limits.toml")
     parser.add_argument("--regions", help="region table of the placement, default regions.tcl beside the placed DEF")
+    parser.add_argument("--bumps", help="bump list of the floorplan, default power_sources.toml beside the placed DEF")
     parser.add_argument("--pin-order", default=os.path.join(ROOT, "doc/pin_order.csv"),
                         help="the layout's own pin table, which holds every pin within 1 nm")
     parser.add_argument("--reference-order",
@@ -868,6 +1013,7 @@ def main():
     floorplan_path = args.floorplan or os.path.join(folder, "floorplan.def")
     chains_path = args.chains or os.path.join(folder, "scan_chains.rpt")
     regions_path = args.regions or os.path.join(folder, "regions.tcl")
+    bumps_path = args.bumps or os.path.join(folder, "power_sources.toml")
     layout_path = os.path.join(ROOT, "flow/layout", f"{args.layout}.tcl")
     limits_path = args.limits or os.path.join(ROOT, "signoff", f"{args.layout}.limits.toml")
     abstract_path = args.abstract
@@ -919,7 +1065,9 @@ def main():
 
     run("utilization", lambda: check_utilization(parse_def(floorplan_path), settings(), args.platform))
     run("outline", outline)
+    run("area", lambda: check_area(placed(), area_bounds(limits_path)))
     run("die", lambda: check_die(placed(), *die_size()))
+    run("bumps", lambda: check_bumps(placed(), settings(), read_bumps(bumps_path)))
     run("pins", lambda: check_pins(placed()))
     run("pins", lambda: check_pin_places(placed(), read_pin_order(args.pin_order)))
     if args.reference_order:

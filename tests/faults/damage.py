@@ -252,6 +252,23 @@ def stretch_die(args):
     print(f"damage: die stretched by {args.x_factor} x {args.y_factor} to {(x1 - x0) / scale:.3f} x {(y1 - y0) / scale:.3f} um")
 
 
+# Bump list
+
+def drop_bump(args):
+    lines = read(args.bump_path).splitlines(keepends=True)
+    found = []
+    for index, line in enumerate(lines):
+        bump = re.match(r"^#\s+(\S+) bump at (-?\d+(?:\.\d+)?) (-?\d+(?:\.\d+)?)\s*$", line)
+        if bump and bump.group(1) == args.net and abs(float(bump.group(2)) - args.x) < 0.0005 \
+                and abs(float(bump.group(3)) - args.y) < 0.0005:
+            found.append(index)
+    if len(found) != 1:
+        raise DamageError(f"{len(found)} {args.net} bumps at {args.x} {args.y} in {args.bump_path}, not one")
+    del lines[found[0]]
+    replace_file(args.bump_path, "".join(lines))
+    print(f"damage: {args.net} bump at {args.x:.3f} {args.y:.3f} taken out of the bump list")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -304,6 +321,13 @@ def main():
     command.add_argument("x_factor", type=float)
     command.add_argument("y_factor", type=float)
     command.set_defaults(run=stretch_die)
+
+    command = commands.add_parser("drop-bump", help="take one bump out of the bump list of the floorplan")
+    command.add_argument("bump_path")
+    command.add_argument("net")
+    command.add_argument("x", type=float, help="um")
+    command.add_argument("y", type=float, help="um")
+    command.set_defaults(run=drop_bump)
 
     args = parser.parse_args()
     try:
