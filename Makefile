@@ -10,10 +10,11 @@ SHELL := /bin/bash
 TOP := biskra_cpe
 
 # Layouts
-# The module biskra_cpe has two layouts: the 2:1 block of release 2.1, and
-# with VARIANT=sq the square derivative biskra_cpe_sq of release 3.0. Each has
-# its settings in flow/layout/, its sign-off configuration, and its own build,
-# views and documents folders. Synthesis and the macro views are shared.
+# The module biskra_cpe has three layouts: the 2:1 block of release 2.1, with
+# VARIANT=sq the square derivative biskra_cpe_sq of release 3.0, and with
+# VARIANT=dense the compact derivative biskra_cpe_dense of release 4.0. Each
+# has its settings in flow/layout/, its sign-off configuration, and its own
+# build, views and documents folders. Synthesis and the macro views are shared.
 VARIANT ?=
 LEVEL := $(TOP)$(if $(VARIANT),_$(VARIANT))
 CONFIG := signoff/$(LEVEL).toml
@@ -55,12 +56,15 @@ export PLATFORM_DIR LIBERTY
 
 all: finish
 
-# the derivative's main targets
-.PHONY: layout layout-sq views-sq signoff-sq pin-order
+# the derivatives' main targets
+.PHONY: layout layout-sq views-sq signoff-sq layout-dense views-dense signoff-dense pin-order
 layout: finish
 
 layout-sq views-sq signoff-sq:
 	$(MAKE) VARIANT=sq $(@:-sq=)
+
+layout-dense views-dense signoff-dense:
+	$(MAKE) VARIANT=dense $(@:-dense=)
 
 # Content stamps
 # A stamp holds the hash of its inputs' content and is rewritten only when
@@ -284,6 +288,25 @@ endpoints: flow/endpoint_report.tcl scripts/endpoint_classes.py
 	mv $(ENDPOINT_CLASSES).new $(ENDPOINT_CLASSES)
 	@sed -n '/^Endpoints by unit/,/^$$/p' $(ENDPOINT_CLASSES)
 
+# Placed density inside the core and inside each unit region, at every stage
+# of the layout that is built, into reports/density.txt. The target reads the
+# build as it stands and never rebuilds a stage.
+.PHONY: density
+DENSITY_STAGES := place cts route recover eco eco2 finish
+DENSITY_REPORT = $(LAYOUT_DIR)/reports/density.txt
+
+density: scripts/region_density.py
+	@mkdir -p $(dir $(DENSITY_REPORT))
+	@found=0; rm -f $(DENSITY_REPORT).new; \
+	for stage in $(DENSITY_STAGES); do \
+	  [ -f $(LAYOUT_DIR)/$$stage.def ] || continue; found=1; \
+	  python3 scripts/region_density.py --stage $$stage --regions $(LAYOUT_DIR)/regions.tcl \
+	    --csv $(LAYOUT_DIR)/reports/density_$$stage.csv $(LAYOUT_DIR)/$$stage.def >> $(DENSITY_REPORT).new || exit 1; \
+	  echo >> $(DENSITY_REPORT).new; \
+	done; \
+	[ $$found = 1 ] || { echo "density: no stage DEF in $(LAYOUT_DIR)"; exit 1; }; \
+	mv $(DENSITY_REPORT).new $(DENSITY_REPORT); cat $(DENSITY_REPORT)
+
 # Power by cell class and unit from the sign-off's instance table, with the
 # change from release 2.0 once runs/power_2_0.csv is there. The target reads
 # the build as it stands and never rebuilds a stage.
@@ -357,7 +380,7 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/stamps $(BUILD)/sq
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/stamps $(BUILD)/sq $(BUILD)/dense
 
 # Scan test data
 # The chain map is traced in the final database and checked against the

@@ -297,6 +297,7 @@ estimate_parasitics -placement
 set register_mean [mean_register_arrival [get_clocks core_clk] slow]
 
 set removed 1
+set hoisted {}
 while {$removed} {
   set removed 0
   set buffers {}
@@ -360,6 +361,7 @@ while {$removed} {
       set buffer_input [$buffer findITerm A]
       $buffer_input disconnect
       $buffer_input connect [[$upper findITerm A] getNet]
+      lappend hoisted $buffer_name
       puts [format "cts: %s drove macro gates alone, %.1f ps after the register mean, and now takes the input of %s" \
         $buffer_name $offset [$upper getName]]
       set removed 1
@@ -375,6 +377,31 @@ while {$removed} {
     puts [format "cts: %s drove macro gates alone, %.1f ps after the register mean, and is removed" $buffer_name $offset]
     set removed 1
   }
+  estimate_parasitics -placement
+}
+# The tree builder sized each buffer for its own loads, before any buffer
+# was hoisted onto its net. Where a layout asks for it, a tree buffer whose
+# net took hoisted buffers becomes the root's kind, so that the register
+# branches beside them do not come late.
+if {$size_hoist_drivers} {
+  set sized {}
+  foreach name [lsort -unique $hoisted] {
+    set buffer [[ord::get_db_block] findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    if {$driver eq "" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+      continue
+    }
+    set upper [$driver getInst]
+    if {[[$upper getMaster] getName] ne $clock_buffer && [lsearch -exact $sized [$upper getName]] < 0} {
+      puts "cts: [$upper getName] ([[$upper getMaster] getName]) drives hoisted buffers and becomes a $clock_buffer"
+      $upper swapMaster [$db findMaster $clock_buffer]
+      lappend sized [$upper getName]
+    }
+  }
+  detailed_placement
   estimate_parasitics -placement
 }
 dict for {name pin} $macro_gates {

@@ -75,6 +75,9 @@ proc macro_by_index {pattern} {
 # Channels between facing pin edges keep 14 um of rows after the halo on both sides,
 # so that every row piece gets its taps.
 set channel [snap_up [expr {$min_row_beside_macro + 2 * $macro_halo}] $site_width]
+if {$bank_channel_width ne ""} {
+  set channel [snap_up $bank_channel_width $site_width]
+}
 set strip [snap_up [expr {$min_row_beside_macro + $macro_halo}] $row_height]
 
 # staging banks, pairs of MY and R0 facing a shared channel, flush with the east core edge
@@ -117,7 +120,7 @@ foreach entry $banks {
 set bank_y [expr {$bank_y + [microns $bank_shift]}]
 set bank_row_y_center [expr {$bank_y + $bank_h / 2.0}]
 
-# partition vectors, flush with the north core edge, centred on the core
+# partition vectors, flush with the north core edge
 set vectors [macro_by_index {pv([0-9]+)}]
 if {[llength $vectors] != 2} {
   error "expected 2 partition vector macros, found [llength $vectors]"
@@ -125,12 +128,19 @@ if {[llength $vectors] != 2} {
 set pv_master [[lindex $vectors 0 1] getMaster]
 set pv_w [snap_up [microns [$pv_master getWidth]] $site_width]
 set pv_h [microns [$pv_master getHeight]]
-set pv_pair_w [expr {2 * $pv_w + $channel}]
-set x [expr {$core_x0 + [snap_up [expr {($core_x1 - $core_x0 - $pv_pair_w) / 2.0}] $site_width]}]
+set pv_channel [snap_up [expr {$min_row_beside_macro + 2 * $macro_halo}] $site_width]
+set pv_pair_w [expr {2 * $pv_w + $pv_channel}]
+if {$pv_pair_place eq "west_of_banks"} {
+  set x [expr {$bank_row_x0 - $pv_pair_w}]
+} elseif {$pv_pair_place eq "centre"} {
+  set x [expr {$core_x0 + [snap_up [expr {($core_x1 - $core_x0 - $pv_pair_w) / 2.0}] $site_width]}]
+} else {
+  error "pv_pair_place is $pv_pair_place, not centre or west_of_banks"
+}
 set pv_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $pv_h) / $row_height + 1e-6) * $row_height}]
 lassign [lindex $vectors 0] index inst
 place_macro -macro_name [$inst getName] -location [list $x $pv_y] -orientation MY -exact
-set x [expr {$x + $pv_w + $channel}]
+set x [expr {$x + $pv_w + $pv_channel}]
 lassign [lindex $vectors 1] index inst
 place_macro -macro_name [$inst getName] -location [list $x $pv_y] -orientation R0 -exact
 

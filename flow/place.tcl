@@ -62,6 +62,7 @@ foreach row $unit_regions {
   lappend unit_groups [list $name $group $patterns]
 }
 set fenced [dict create]
+set unit_area [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue
@@ -70,6 +71,7 @@ foreach inst [$block getInsts] {
   foreach entry $unit_groups {
     lassign $entry name group patterns
     if {[lsearch -exact [lmap pattern $patterns {string match $pattern $inst_name}] 1] >= 0} {
+      dict incr unit_area $name [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
       if {$group ne ""} {
         $group addInst $inst
         dict incr fenced $name
@@ -80,6 +82,42 @@ foreach inst [$block getInsts] {
 }
 dict for {name count} $fenced {
   puts "place: $count cells fenced to region $name"
+}
+
+# Planned density of each region: its unit's cells as synthesized, grown by
+# what the flow added to that unit in an earlier layout (unit_growth), over
+# the free rows inside the region's boxes. A layout that sets
+# region_planned_max stops here when a region is planned above it.
+if {$region_planned_max ne ""} {
+  set rows [lmap row [$block getRows] {$row getBBox}]
+  set overfull {}
+  foreach row $unit_regions {
+    lassign $row name hold patterns boxes
+    set free 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach row_box $rows {
+        set width [expr {min($x1, [microns [$row_box xMax]]) - max($x0, [microns [$row_box xMin]])}]
+        set height [expr {min($y1, [microns [$row_box yMax]]) - max($y0, [microns [$row_box yMin]])}]
+        if {$width > 0 && $height > $row_height - 1e-6} {
+          set free [expr {$free + $width * $row_height}]
+        }
+      }
+    }
+    if {![dict exists $unit_growth $name]} {
+      error "unit_growth has no factor for region $name"
+    }
+    set area [expr {([dict exists $unit_area $name] ? [dict get $unit_area $name] : 0) / double([$block getDbUnitsPerMicron]) ** 2}]
+    set planned [expr {$free > 0 ? $area * [dict get $unit_growth $name] / $free : 1e9}]
+    puts [format "place: region %s planned at %.1f %% (%.1f um2 grown by %.3f in %.1f um2 of rows)" \
+      $name [expr {100.0 * $planned}] $area [dict get $unit_growth $name] $free]
+    if {$planned > $region_planned_max} {
+      lappend overfull $name
+    }
+  }
+  if {$overfull ne ""} {
+    error "regions planned above [expr {100.0 * $region_planned_max}] % density: $overfull"
+  }
 }
 
 # Bank channel mouths

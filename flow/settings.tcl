@@ -63,6 +63,11 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 0.54
 set min_row_beside_macro 14.0
+# bank channels take the least width that keeps 14 um of rows unless a layout
+# sets one, and the PV pair stands centred on the core unless a layout puts it
+# west of the bank row
+set bank_channel_width {}
+set pv_pair_place centre
 
 # pins
 set pin_layers_south {M5 M3}
@@ -102,6 +107,9 @@ set bump_landing 20.0
 
 # placement
 set place_density 0.62
+# a layout may hold each unit region's planned density (flow/place.tcl)
+set region_planned_max {}
+set unit_growth {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 if {$rvt_loaded} {
   lappend dont_use_cells *_ASAP7_75t_R
@@ -132,6 +140,8 @@ set clock_max_skew 30
 set clock_wire_layer M5
 # the macros' clock gates, which drive a 25 fF clock pin each
 set macro_gate_cell ICGx8DC_ASAP7_75t_L
+# a layout may size up the tree buffers whose nets take hoisted buffers (flow/cts.tcl)
+set size_hoist_drivers 0
 set setup_margin 0
 # The ECO stage delays registers that routing left more than the skew limit
 # less this margin ahead of their tree's latest, at either corner, with one

@@ -1,0 +1,90 @@
+# Layout of biskra_cpe_dense, release 4.0: the compact derivative of release 2.1
+
+# die
+# 2:1 at 60% start utilization of release 2.1's netlist: 221.40 x 110.70 um
+# is 4,100 sites and 410 rows, 24,509 um2. Five columns of bump landings at
+# the 50 um pitch need 220 um, so the die keeps release 2.1's ten landings.
+set die_size {221.40 110.70}
+set die_aspect 2.0
+set target_utilization 0.60
+
+# pins
+set pin_corner_keepout 4.0
+
+# macros
+# The bank row stands flush east as in 2.1. The PV pair moves west of it, so
+# that the scatter, crossbar and emitter keep 2.1's free area above the banks.
+set pv_pair_place west_of_banks
+
+# Unit regions
+#
+# Rows as in release 2.1's table: name, fence or guide, instance patterns,
+# boxes, given in terms of the core edges (core_x0 to core_y1), the die's
+# middle (die_middle), the bank row (bank_x0 to bank_y1) and the PV pair
+# (pv_x0 to pv_y1), which the placement stage reads from the floorplan.
+#
+# Read data enter in the south-west. The R input and AR registers take rows
+# along the AXI pins, and under the bank row the strip up to the banks, and
+# the line output stage that strip east of the die's middle. (Left open, the
+# strip under bank 0 took 665 scatter-window cells on the first layout, and
+# the global route overflowed there.) The unpacker takes the rows above the AXI strip
+# as far as the bank row and the lower part of the column west of the PV
+# pair, and the APB side the upper part, about 50 um, at 55% of its cells'
+# area from synthesis. The partition unit settles under the PV pair, the
+# scatter between it and the bank row, the crossbar over the banks, and the
+# emitter east above them.
+set axi_top {[expr {$core_y0 + 30 * 0.27}]}
+set unpacker_top {[expr {$core_y0 + 70 * 0.27}]}
+set column_east {[expr {$pv_x0 - 0.54}]}
+set column_split {[expr {$pv_y0 - 28 * 0.27}]}
+set unit_regions [string map [list @axi_top $axi_top @unpacker_top $unpacker_top @column_east $column_east @column_split $column_split] {
+  {axi_read    fence {u_axi_read.*}                      {{$core_x0 $core_y0 $die_middle @axi_top} {$bank_x0 @axi_top $die_middle [expr {$bank_y0 - 0.54}]}}}
+  {line_output fence {u_emitter.u_output.*}              {{$die_middle $core_y0 $core_x1 [expr {$bank_y0 - 0.54}]}}}
+  {unpacker    fence {u_unpacker.*}                      {{$core_x0 @axi_top @column_east @column_split} {@column_east @axi_top [expr {$bank_x0 - 0.54}] @unpacker_top}}}
+  {front       fence {u_apb.* u_descriptor.* u_descriptor_queue.* u_completion_queue.*} {{$core_x0 @column_split @column_east $core_y1}}}
+  {partition   guide {u_partition.*}                     {{[expr {$pv_x0 - 10.0}] @unpacker_top [expr {$bank_x0 + 10.0}] $core_y1}}}
+  {scatter     guide {u_scatter.*}                       {{[expr {$pv_x0 + 10.0}] $bank_y0 [expr {$core_x1 - 40.0}] $core_y1}}}
+  {crossbar    guide {u_crossbar.*}                      {{$bank_x0 $bank_y0 $core_x1 [expr {$bank_y1 + 24.0}]}}}
+  {emitter     guide {u_emitter.*}                       {{[expr {$bank_x0 + 20.0}] $bank_y1 $core_x1 $core_y1}}}
+}]
+
+# Planned density
+# Each unit's cells as synthesized, grown by what release 2.1's flow added to
+# that unit from its floorplan to its finished layout (run 043): repair, hold,
+# tree and port buffers, each counted with the unit whose cells share its
+# nets, and 1.4% more for the spare cells spread over the die. The placement
+# stage stops on a region planned above 62%, the placement density.
+set region_planned_max 0.62
+set unit_growth {
+  axi_read    1.246
+  line_output 1.089
+  unpacker    1.040
+  front       1.077
+  partition   1.093
+  scatter     1.080
+  crossbar    1.143
+  emitter     1.070
+}
+
+# the strip north of each bank channel, where its wires enter
+set channel_mouth_depth 10.0
+set channel_mouth_inside 0.0
+set channel_mouth_density 40
+
+# Clock tree, as release 3.0
+set split_macro_leaves 1
+set split_group_min 4
+set hoist_macro_gate_buffers 1
+# The hoisted bank-gate buffers landed on a net that the tree builder drove
+# with a BUFx4f, and the crossbar's and line table's gated branches beside
+# them came 25 to 29 ps after the register mean at SS on the first layout.
+set size_hoist_drivers 1
+
+# Global routing, release 2.1's adjustments
+set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
+
+# Setup margins of the recovery and ECO stages
+# 8 ps until the gap between the flow's timer and the sign-off's is measured
+# on the first extracted database of this die
+set recover_setup_floor 8
+set eco_setup_margin 8
