@@ -19,7 +19,9 @@ metal-only change of 1.0 that the section ECO1 gives. Release 2.0, the
 1.15 GHz grade, keeps their function and pins, and the section Release 2.0
 gives what it changes. Release 2.1 is a new layout of 2.0 at lower power,
 given in the section Release 2.1. Release 3.0 is a second layout of 2.1 in
-a square die, given in the section Release 3.0: the square derivative.
+a square die, given in the section Release 3.0: the square derivative, and
+release 4.0 a third in a smaller 2:1 die, given in the section Release 4.0:
+the compact derivative.
 
 Operation
 ---------
@@ -544,6 +546,10 @@ Revision Base                             Change                                
 2.0      the RTL of 1.1, a new layout     1.15 GHz grade, core clock 869 ps     run 032
 2.1      the RTL and pins of 2.0, a new   power recovery, virus power at most   run 037
          layout                           74.8 mW at 869 ps
+3.0      the RTL and pin order of 2.1, a  square derivative ``biskra_cpe_sq``   run 040
+         new layout
+4.0      the RTL and pin order of 2.1, a  compact derivative                    run 04x
+         new layout                       ``biskra_cpe_dense``, 60% start
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -1142,3 +1148,141 @@ the line table against the banks' channel mouths, was not taken: the
 table's wires run mostly to the allocator and the arbiter, and the placer
 kept only a quarter of its cells in such a guide. The recovery stage ran as
 in 2.1.
+
+Release 4.0: the compact derivative
+-----------------------------------
+
+Release 4.0 is a third layout of release 2.1's function, ``biskra_cpe_dense``,
+for a chip whose floorplan gives each engine a smaller slot of the same
+shape. The chip carries four engines, so area saved in one comes back four
+times at the top level. The die is 2:1 as 2.1's, but 16% smaller, which is
+60% starting utilization of 2.1's netlist instead of 50%. Like 3.0 it is a
+physical derivative only, and ``biskra_cpe`` (2.1) and ``biskra_cpe_sq``
+(3.0) keep their outlines.
+
+The derivative keeps the RTL with ``LANES`` = 8, the function, the locked
+testbench and its figures, the ports, the neighbours' pin order and the pin
+layers on each edge, the clocks and port budgets at 869 ps in both modes,
+the ten macros, the grid's layers, straps and pitches, the 50 um bump pitch,
+and the flow from the clock tree on with 3.0's changes at the tree stage
+(registers across a macro from their leaf buffer get a buffer of their own,
+and a buffer that feeds only macro clock gates moves up a level).
+
+Outline
+~~~~~~~
+
+The outline is the derivative's own requirement, stated here. It differs
+from the requirements' outline in the starting utilization alone. The die
+must be 2:1 within 1%, and its area must lie between 24,310 and 24,810 um2,
+which is 1.0's 29,263 um2 times 50.36 / 60 within 1%. We take 221.40 x
+110.70 um, which is 4,100 sites and 410 rows, 24,509 um2 at an aspect of
+exactly 2. The width matters for the supply. Five columns of 20 um bump
+landings at the 50 um pitch need 220 um, so this die keeps the ten landings
+of 2.1 in five columns and two rows, where a die at the narrow end of the
+window (219.4 um) would hold only four columns and eight landings, each
+carrying a quarter more current.
+
+As for 3.0, everything placed by coordinate is derived again by the layout
+scripts from the die, the pins and the macros (Biskra-CPE floorplan and
+power grid, section Release 4.0). The south edge carries the same 617 pins
+in the same order and layers on 218.7 um of core edge instead of 239.2 um,
+and the derivative's pin-order table must equal 2.1's order edge by edge.
+
+Targets
+~~~~~~~
+
+Every target of 3.0 stands (section Release 3.0: the square derivative,
+Targets), with the outline above in place of the square. In short:
+
+=============================================== ======================= ======================================
+Target                                          Limit                   Reason
+=============================================== ======================= ======================================
+die                                             2:1 within 1%,          the derivative's outline
+                                                24,310 to 24,810 um2
+sign-off in func and shift, own checks included SIGNOFF PASS            as 2.1 and 3.0
+setup at SS, by the sign-off                    at least +10 ps         room for a later metal ECO
+hold at FF, by the sign-off                     at least 0 ps           as 2.1
+skew at SS and at FF                            at most 30 ps           as 2.1
+insertion at SS                                 at most 300 ps          as 2.1
+clock-pin slew of leaves and direct-drive gates about 35 ps at TT       flops' clock-pin energy (Release 2.1)
+virus power                                     at most 74.8 mW         the supply budget of one block
+virus lane busy, bank write, bank read, window  97.61%, 97.62%, 100%,   2.0's figures, so that the load is
+                                                2,051 cycles            not lighter
+SLVT cells                                      at most 13,095 and 28%  2.0's count, the requirements' share
+IR drop per rail at virus power                 at most 2.4%            3% at 1.25 times the virus power
+scan chains, each ending beside its pin         250 flops, within 5%    as 2.1
+gate-enable and ready-input margins at SS       0 ps or more            as 2.0 (``make gating``)
+mean core_clk arrival of the timing models      measured and stated     the chip balances its tree to it
+core_clk arrival of the port registers          aim: within 10 ps of    the port budgets count from the mean
+                                                that mean at SS and FF
+=============================================== ======================= ======================================
+
+The port-register spread has been an aim since 2.1 (20.9 ps there, 11.5 ps
+in 3.0). The bar is the check of the timing models against the chip's port
+budgets, which carries the spread in the arcs, and the spread at each corner
+is given beside it.
+
+Margins of the flow
+~~~~~~~~~~~~~~~~~~~
+
+The +10 ps setup floor is the sign-off's, but the recovery stage spends
+slack and the ECO stage repairs by the flow's own timer. On 2.1 the flow
+read the worst path 6 ps worse than the sign-off, on 3.0 4 to 5 ps, and
+denser routing can narrow that gap. The derivative therefore starts both
+margins at 8 ps, and once the gap is measured on its first extracted
+database, sets them to 12 ps less that gap, so that 2 ps stay in hand.
+
+Area and density
+~~~~~~~~~~~~~~~~
+
+The die must hold, beyond the synthesized netlist, what the flow adds: the
+repair buffers (5,101 in 2.1), hold buffers (2,955 in 2.1, 2,221 in 3.0),
+tree buffers (750 and 543), port buffers and 1,400 spare cells. In 2.1 these
+took the standard cells from about 10,960 um2 at the floorplan to
+11,745 um2. The derivative has 19,990 um2 of free rows, so the cells end
+near 59% of them. The loss of height falls between the fixed macros in the
+east, so the PV pair moves west of the bank row, which leaves the scatter,
+crossbar and emitter 2.1's free area above the banks. Each unit region is
+sized from its unit's cell area, grown by what 2.1's flow added to that
+unit, and the placement stage stops on a region planned above 62%. The
+project's own figure of placed density, inside the core and inside each
+region, is reported at every stage from placement to finish
+(``make density``).
+
+Power and IR
+~~~~~~~~~~~~
+
+The shorter wires lower the logic's switching power, while a denser die can
+raise the repair buffers, so the power is read by class against 2.1's and
+3.0's tables at the first routed database. The same power in 16% less area
+raises the current density, so the IR map is read at the first routed
+database as well. Where it nears 2.4%, M7 straps are added where the global
+route shows spare tracks. M8 has no room for more straps, and a weaker load
+is no remedy.
+
+Names
+~~~~~
+
+=================================== ==============================================================
+Item                                Name
+=================================== ==============================================================
+level                               ``biskra_cpe_dense``
+configuration                       signoff/biskra_cpe_dense.toml, which includes the locked
+                                    signoff/biskra_cpe_dense.limits.toml
+layout settings and build           flow/layout/biskra_cpe_dense.tcl, ``make VARIANT=dense`` into
+                                    build/dense
+module, LEF macro and GDS top cell  ``biskra_cpe``, as the locked testbench and the design
+                                    description bind it
+views                               views/dense, with checksums of their own
+documents                           doc/dense (pin-order table, chain map, spare list, IR map,
+                                    pictures)
+IR sources                          signoff/power_sources_dense.toml
+modes, clocks, port prefixes        as 2.1
+record                              ``biskra_cpe_dense`` rows in runs/signoff.csv
+=================================== ==============================================================
+
+All three layouts carry the cell name ``biskra_cpe``, so a chip library
+holds one of them. The head still builds 2.1 and 3.0, with every view equal
+to the checksums of the README's tables. The lock now holds the
+derivative's limits too, so 3.0 is rebuilt from its commit away from the
+lock, as 2.0 and 2.1 are.
