@@ -58,4 +58,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 040   0534614  sign-off      +11.0 ps   0       +9.4 ps    0          0         15,030 um2
 041   aa818f1  release       +11.0 ps   0       +9.4 ps    0          0         15,030 um2
 042   0caa245  views (2.1)   n/a        n/a     n/a        0          n/a       15,135 um2
+043   c1f4ec0  release (2.1) +15.6 ps   0       +6.5 ps    0          0         15,135 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

@@ -561,10 +561,14 @@ Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1,
 362dfdc for 2.0, c1f4ec0 for 2.1 and aa818f1 for 3.0. The repository carries no tags,
 and a tag on one of these commits would only be an addition.
 
-Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their release commits in
-a worktree, each with its own sign-off target, away from this tree. The
-lock now also holds the derivative's limits, which the commits of 2.0 and
-2.1 have no copy of, so beside this tree their lock check would fail:
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their release
+commits in a worktree, each with its own sign-off target, away from this
+tree. The lock now also holds the limits of both derivatives, which the
+commits of 2.0, 2.1 and 3.0 have no copy of, so beside this tree their lock
+check would fail:
+
+    git worktree add /tmp/biskra-3.0 aa818f1
+    cd /tmp/biskra-3.0 && make signoff-sq SIGNOFF_FLAGS=--release
 
     git worktree add /tmp/biskra-2.1 c1f4ec0
     cd /tmp/biskra-2.1 && make signoff SIGNOFF_FLAGS=--release
@@ -580,10 +584,11 @@ lock now also holds the derivative's limits, which the commits of 2.0 and
 
 Placed away from this tree, the sign-off's lock check finds no lock to
 compare and reports itself not applicable. Each run checks its figures
-against the runs/signoff.csv of its own commit. The 2.0 and 2.1 commands
-were not run away from the lock in this release: 2.0 was last rebuilt
-beside this tree before the derivative's limits were locked, and 2.1's
-views were rebuilt at the head (run 042).
+against the runs/signoff.csv of its own commit. The 2.1 command passed in
+run 043 (SIGNOFF PASS, record 23 of 23, every view checksum of the Release
+2.1 table). The 3.0 and 2.0 commands were not run away from the lock: 3.0's
+views are rebuilt at the head instead, and 2.0 was last rebuilt beside this
+tree before the derivatives' limits were locked.
 
 The test command is `make ci` (17 passed in 15.7 minutes, with `.ci/run`
 and an empty HOME, on commit 0caa245, whose flow, RTL and configurations
