@@ -404,6 +404,74 @@ if {$size_hoist_drivers} {
   detailed_placement
   estimate_parasitics -placement
 }
+# Gated branches that come late
+# The tree builder balances a gated branch only coarsely, and a gate that it
+# hangs a level deeper than the rest brings its registers late. The ECO stage
+# can answer that only by delaying every early register of the tree (389
+# skew buffers on the first compact layout, behind the crossbar's bank 7 row
+# gate at 16 ps after the register mean). Where a layout asks for it, a
+# register gate whose registers come more than late_gate_limit after the
+# register mean at SS takes the stronger gate cell that brings them nearest
+# to the mean.
+proc gated_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] ne "NULL" && [lsearch -exact $::clock_buffers $master] >= 0} {
+      lappend pins {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } elseif {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+proc branch_mean {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival core_clk slow $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {$times eq {}} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+if {$late_gate_limit ne ""} {
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival [get_clocks core_clk] slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $macro_gates [$inst getName]]} {
+      continue
+    }
+    set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+    set mean [branch_mean $pins]
+    if {$mean eq "" || $mean - $register_mean <= $late_gate_limit} {
+      continue
+    }
+    set first [[$inst getMaster] getName]
+    set best [list [expr {abs($mean - $register_mean)}] $first $mean]
+    foreach master_name [lrange $late_gate_cells [expr {[lsearch -exact $late_gate_cells $first] + 1}] end] {
+      $inst swapMaster [$db findMaster $master_name]
+      estimate_parasitics -placement
+      set time [branch_mean $pins]
+      if {abs($time - $register_mean) < [lindex $best 0]} {
+        set best [list [expr {abs($time - $register_mean)}] $master_name $time]
+      }
+    }
+    $inst swapMaster [$db findMaster [lindex $best 1]]
+    puts [format "cts: %s, %.1f ps after the register mean with %d registers, %s %s at %.1f ps" \
+      [$inst getName] [expr {$mean - $register_mean}] [llength $pins] \
+      [expr {[lindex $best 1] eq $first ? "stays" : "becomes"}] [lindex $best 1] [expr {[lindex $best 2] - $register_mean}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 dict for {name pin} $macro_gates {
   puts [format "cts: %s reaches %s at %.1f ps, register mean %.1f ps" $name $pin \
     [clock_arrival core_clk slow [get_pins $pin]] $register_mean]

@@ -140,8 +140,11 @@ set clock_max_skew 30
 set clock_wire_layer M5
 # the macros' clock gates, which drive a 25 fF clock pin each
 set macro_gate_cell ICGx8DC_ASAP7_75t_L
-# a layout may size up the tree buffers whose nets take hoisted buffers (flow/cts.tcl)
+# a layout may size up the tree buffers whose nets take hoisted buffers, and
+# the clock gates whose registers come late (flow/cts.tcl)
 set size_hoist_drivers 0
+set late_gate_limit {}
+set late_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set setup_margin 0
 # The ECO stage delays registers that routing left more than the skew limit
 # less this margin ahead of their tree's latest, at either corner, with one

@@ -66,6 +66,11 @@ set unit_growth {
   emitter     1.070
 }
 
+# bumps
+# the floorplan check requires the five columns and two rows of 2.1
+set bump_columns 5
+set bump_rows 2
+
 # the strip north of each bank channel, where its wires enter
 set channel_mouth_depth 10.0
 set channel_mouth_inside 0.0
@@ -79,12 +84,24 @@ set hoist_macro_gate_buffers 1
 # with a BUFx4f, and the crossbar's and line table's gated branches beside
 # them came 25 to 29 ps after the register mean at SS on the first layout.
 set size_hoist_drivers 1
+# The crossbar's bank 7 row gate hung a level deeper than the other gates,
+# and its 42 registers came 16 ps after the register mean, the credit port
+# gate's 11 registers 15 ps after (flow/cts.tcl).
+set late_gate_limit 10
 
-# Global routing, release 2.1's adjustments
-set routing_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
+# Global routing
+# Release 2.1's adjustments, but the horizontal M4 and M6 keep no reserve.
+# The global routes of the first compact layouts overflowed by one track on
+# three to five edges of M4 and M6 at the west end of the bank row (x = 94
+# um, y = 3 to 18 um), where the scatter's wires pass between its cells west
+# of bank 0 and those in the first bank channel. The edges still had free
+# tracks, and with no reserve on M4 and M6 the same tree routed with none.
+set routing_adjustments {M2 0.15 M3 0.20 M4 0.00 M5 0.15 M6 0.00 M7 0.10}
 
 # Setup margins of the recovery and ECO stages
-# 8 ps until the gap between the flow's timer and the sign-off's is measured
-# on the first extracted database of this die
-set recover_setup_floor 8
-set eco_setup_margin 8
+# 12 ps less the gap between the flow's timer and the sign-off's, so that
+# the sign-off keeps +10 ps with 2 ps in hand. On the first extracted
+# database of this die the flow read its worst path (a line-table gate
+# enable) at -1.6 ps and the sign-off at +6.6 ps, a gap of 8.2 ps (run 044).
+set recover_setup_floor 3.8
+set eco_setup_margin 3.8
