@@ -34,6 +34,11 @@ foreach {kind pattern} {bank *bank* pv *pv*} {
   set ${kind}_x1 [microns [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]]
   set ${kind}_y1 [microns [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
+# the east edge of the westmost bank
+set first_bank_x1 [microns [tcl::mathfunc::min {*}[lmap inst [macro_instances] {
+  if {![string match *bank* [$inst getName]]} continue
+  [$inst getBBox] xMax
+}]]]
 set unit_regions [lmap row [subst $unit_regions] {
   lassign $row name hold patterns boxes
   list $name $hold $patterns [lmap box $boxes {lmap value $box {format %.3f $value}}]
@@ -141,6 +146,13 @@ foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
   }
 }
 puts "place: [llength $mouths] channel mouths held to $channel_mouth_density % density"
+
+# Keep-outs of the layout, where no cell may stand in any stage
+foreach box [subst $placement_keepouts] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  puts [format "place: no cell from (%.3f, %.3f) to (%.3f, %.3f)" $x0 $y0 $x1 $y1]
+}
 
 # first placement, for the chain order only
 global_placement -density $place_density -skip_io

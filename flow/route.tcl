@@ -92,6 +92,16 @@ global_connect
 set overflow [overflow_edges $reports/route_congestion_repaired.rpt]
 puts "route: $overflow gcell edges over capacity, beside the macros' edges left out"
 
+# The incremental route moves only the nets near the congestion. Where it
+# leaves an edge over capacity, every net is routed once more from scratch.
+if {$overflow > 0} {
+  file delete $reports/route_congestion_repaired.rpt
+  global_route -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file $reports/route_congestion_repaired.rpt
+  set overflow [overflow_edges $reports/route_congestion_repaired.rpt]
+  puts "route: $overflow gcell edges over capacity after a global route from scratch"
+}
+
 # ASAP7's LEF has no antenna rules, so this is expected to find nothing.
 set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 if {$antennas > 0} {

@@ -107,9 +107,11 @@ set bump_landing 20.0
 
 # placement
 set place_density 0.62
-# a layout may hold each unit region's planned density (flow/place.tcl)
+# a layout may hold each unit region's planned density, and keep cells out
+# of boxes (flow/place.tcl)
 set region_planned_max {}
 set unit_growth {}
+set placement_keepouts {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 if {$rvt_loaded} {
   lappend dont_use_cells *_ASAP7_75t_R

@@ -24,10 +24,10 @@ set pv_pair_place west_of_banks
 # (pv_x0 to pv_y1), which the placement stage reads from the floorplan.
 #
 # Read data enter in the south-west. The R input and AR registers take rows
-# along the AXI pins, and under the bank row the strip up to the banks, and
-# the line output stage that strip east of the die's middle. (Left open, the
-# strip under bank 0 took 665 scatter-window cells on the first layout, and
-# the global route overflowed there.) The unpacker takes the rows above the AXI strip
+# along the AXI pins, and under the bank row east of bank 0 the strip up to
+# the banks, and the line output stage that strip east of the die's middle.
+# (Left open, the strip under the bank row's west end took 665 scatter-window
+# cells on the first layout, and the global route overflowed there.) The unpacker takes the rows above the AXI strip
 # as far as the bank row and the lower part of the column west of the PV
 # pair, and the APB side the upper part, about 50 um, at 55% of its cells'
 # area from synthesis. The partition unit settles under the PV pair, the
@@ -38,7 +38,7 @@ set unpacker_top {[expr {$core_y0 + 70 * 0.27}]}
 set column_east {[expr {$pv_x0 - 0.54}]}
 set column_split {[expr {$pv_y0 - 28 * 0.27}]}
 set unit_regions [string map [list @axi_top $axi_top @unpacker_top $unpacker_top @column_east $column_east @column_split $column_split] {
-  {axi_read    fence {u_axi_read.*}                      {{$core_x0 $core_y0 $die_middle @axi_top} {$bank_x0 @axi_top $die_middle [expr {$bank_y0 - 0.54}]}}}
+  {axi_read    fence {u_axi_read.*}                      {{$core_x0 $core_y0 $die_middle @axi_top} {$first_bank_x1 @axi_top $die_middle [expr {$bank_y0 - 0.54}]}}}
   {line_output fence {u_emitter.u_output.*}              {{$die_middle $core_y0 $core_x1 [expr {$bank_y0 - 0.54}]}}}
   {unpacker    fence {u_unpacker.*}                      {{$core_x0 @axi_top @column_east @column_split} {@column_east @axi_top [expr {$bank_x0 - 0.54}] @unpacker_top}}}
   {front       fence {u_apb.* u_descriptor.* u_descriptor_queue.* u_completion_queue.*} {{$core_x0 @column_split @column_east $core_y1}}}
@@ -47,6 +47,13 @@ set unit_regions [string map [list @axi_top $axi_top @unpacker_top $unpacker_top
   {crossbar    guide {u_crossbar.*}                      {{$bank_x0 $bank_y0 $core_x1 [expr {$bank_y1 + 24.0}]}}}
   {emitter     guide {u_emitter.*}                       {{[expr {$bank_x0 + 20.0}] $bank_y1 $core_x1 $core_y1}}}
 }]
+
+# No cell stands in the strip under bank 0. Its horizontal tracks carry the
+# scatter's wires between its cells west of bank 0 and those in the first
+# bank channel, and with R input registers there M2 overflowed by one track
+# at x = 94 um in the global route after repair.
+set placement_keepouts {{$bank_x0 @axi_top $first_bank_x1 [expr {$bank_y0 - 0.54}]}}
+set placement_keepouts [string map [list @axi_top $axi_top] $placement_keepouts]
 
 # Planned density
 # Each unit's cells as synthesized, grown by what release 2.1's flow added to
@@ -90,18 +97,13 @@ set size_hoist_drivers 1
 set late_gate_limit 10
 
 # Global routing
-# Release 2.1's adjustments, but the horizontal M4 and M6 keep no reserve.
-# The global routes of the first compact layouts overflowed by one track on
-# three to five edges of M4 and M6 at the west end of the bank row (x = 94
-# um, y = 3 to 18 um), where the scatter's wires pass between its cells west
-# of bank 0 and those in the first bank channel. The edges still had free
-# tracks, and with no reserve on M4 and M6 the same tree routed with none.
-set routing_adjustments {M2 0.15 M3 0.20 M4 0.00 M5 0.15 M6 0.00 M7 0.10}
-
-# Setup margins of the recovery and ECO stages
-# 12 ps less the gap between the flow's timer and the sign-off's, so that
-# the sign-off keeps +10 ps with 2 ps in hand. On the first extracted
-# database of this die the flow read its worst path (a line-table gate
-# enable) at -1.6 ps and the sign-off at +6.6 ps, a gap of 8.2 ps (run 044).
-set recover_setup_floor 3.8
-set eco_setup_margin 3.8
+# Release 2.1 keeps a reserve of 5 to 20 points on each layer. On the
+# compact die the global routes after repair overflowed by one track on one
+# to five edges, first on M4 and M6 at the west end of the bank row, where
+# the scatter's wires pass between its cells west of bank 0 and those in the
+# first bank channel, then, with those layers at no reserve, on M2 there and
+# on M2 and M3 beside the PV pair's south-east corner. Each edge still had
+# free tracks. With 5 points less on M2, M3 and M5 and none on M4 and M6 the
+# same tree routed globally with no overflow, and the detailed route ended
+# with no marker in a minute.
+set routing_adjustments {M2 0.10 M3 0.15 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
