@@ -115,7 +115,36 @@ proc early_clock_pins {window} {
   return $early
 }
 
+# Input ports whose net reaches anything but buffers. The placement stage
+# buffers every input, but a repair of a later stage can take such a buffer
+# out and leave the port on logic, which the sign-off refuses (presetn on
+# the first compact layout, after the tree stage's repair).
+proc bare_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+set bare [bare_inputs]
+note "[llength $bare] input ports on logic without a buffer[expr {$bare eq {} ? {} : ": $bare"}]"
 set before [misses]
 note "[llength $before] misses on the routed database"
 foreach miss $before {
@@ -128,7 +157,7 @@ foreach pin $early {
   note [format "  early: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}[lrange $pin 0 4]]
 }
 
-if {[llength $before] == 0 && [llength $early] == 0} {
+if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0} {
   # A clean database passes through unchanged.
   close $report
   # The copies take the time of now, so that make sees the stage as done.
@@ -230,6 +259,13 @@ foreach pin $single_pins {
   set_dont_touch [get_cells eco_skew_$index]
   note "  skew buffer eco_skew_$index for $pin"
   incr index
+}
+
+foreach name $bare {
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+    -buffer_name ${name}_eco_port_buffer -net_name ${name}_eco_buffered]
+  set_dont_touch $buffer
+  note "  port buffer ${name}_eco_port_buffer after $name"
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
