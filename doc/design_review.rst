@@ -14,7 +14,8 @@ whole 2.0 sign-off, run 032, which passed. Rows H1 to H5 come from working
 release 2.1 through before its first layout. That release is a new layout
 of 2.0 whose only aim is to bring the virus power back to 74.8 mW. Rows J1
 to J4, in the section Release 3.0, come from release 3.0, the square
-derivative.
+derivative, and rows K1 to K10, in the section Release 4.0, from release
+4.0, the compact derivative.
 
 Findings
 --------
@@ -440,3 +441,137 @@ the die, and the farthest register about 257 um from ``clk`` (246 um in
 edge. The first floorplan shows that band on VDD instead (last strap at
 x = 159.95 um, about 9.6 um short), as 2.1 shows it on VSS (10.1 um). The
 IR map is read there.
+
+Release 4.0
+-----------
+
+Release 4.0 is a third layout of 2.1, ``biskra_cpe_dense``, in a 2:1 die
+16% smaller, at 60% starting utilization. Its plan was worked against the
+requirements, the locked limits and the measured figures of 2.1 and 3.0
+(K1 to K4), then read once more against the budgets (K2 corrected, K5 to
+K8). K9 and K10 were found at the first placements and global routes of
+the derivative and are added here with their fixes. The first row is kept
+by decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - K1
+     - The requirements give the block 50% starting utilization. The
+       derivative's locked area window, 24,310 to 24,810 um2, gives about
+       60% on 2.1's netlist, so no die meets both.
+     - high, kept by decision
+     - As for J1, ``biskra_cpe`` and ``biskra_cpe_sq`` keep their outlines.
+       The derivative's outline is its own requirement, stated in the
+       specification's section Release 4.0 and in the README, and differs
+       from the requirements' outline in the starting utilization alone.
+     - the derivative's locked goals on area and aspect and its floorplan
+       check (area, aspect, 60.27% start utilization), in runs 044 and 045
+   * - K2
+     - Five columns of 20 um landings at 50 um pitch need 220 um. A die at
+       the narrow end of the window (219.4 um) holds four: eight landings
+       at about 27 mA instead of ten at about 21 mA, with bank 7 about
+       30 um from a column. M8 has no room for more straps.
+     - high
+     - The die is 221.40 x 110.70 um (4,100 sites, 410 rows, 24,509 um2,
+       aspect 2.000), which keeps 2.1's ten landings. The floorplan check
+       requires five columns and two rows of landings inside the die, in a
+       full checkerboard. M7 straps may be added only where the global route
+       shows room, and M8 is no lever.
+     - the floorplan check's bump line, which fails on the die narrowed to
+       219.4 um and on a list with one landing removed (faults
+       ``die_too_narrow`` and ``bump_missing``), and the sign-off's IR check
+       with the project's IR map (run 044: 1.25% and 1.27% at the first
+       routed database, no strap added)
+   * - K3
+     - 3.0's commit aa818f1 has no copy of the new limits file, so its
+       release run beside the lock ends on the lock check, as J4 found for
+       2.0 and 2.1.
+     - medium
+     - The README's away-from-lock commands cover 3.0, and 2.1's command is
+       run once and recorded.
+     - run 043 (2.1 away from the lock, SIGNOFF PASS, every view checksum
+       equal) and the rebuilds of 2.1's and 3.0's views at the head (run
+       047)
+   * - K4
+     - 3.0 closes at +11.0 ps at SS, 1 ps over the floor, on the unpacker to
+       partition and line table to pick paths. A denser die lengthens
+       detours and gives repair less room.
+     - medium
+     - Those paths are read first at placement and global route, with the
+       placed density of each region, before the tree.
+     - run 044 (the CRC-32C into the partition is the worst placed path at
+       +29.6 ps with ideal clocks; the line table's picks stand above
+       +60 ps) and the sign-off's setup slack against +10 ps in run 045
+   * - K5
+     - The die loses about 10 um of height while the south strip, bank row
+       and PV pair keep theirs, so the east half would hold about 6,300 um2
+       of cells in about 8,500 um2 of rows, 74% against 2.1's 58%.
+     - high
+     - Regions are sized from each unit's cells grown by what 2.1's flow
+       added to that unit (run 043's layout), the PV pair stands west of
+       the bank row (x = 43.85 to 92.45 um), and the placement stage stops
+       on a region planned above 62%.
+     - the planned densities that the placement stage prints (49.5% to
+       59.1% for the fences), the placed density per region of
+       ``make density`` in runs 044 and 045, and the floorplan check's
+       regions
+   * - K6
+     - Recovery spends slack down to its floor and the ECO repairs to its
+       margin by the flow's timer, so the sign-off's slack is that margin
+       plus the gap between the timers, 6 ps on 2.1 and 4 to 5 ps on 3.0. A
+       smaller gap on denser routing fails the floor.
+     - high
+     - Both margins are 8 ps until the gap is measured on the first
+       extracted database of the derivative, then 12 ps less that gap.
+     - run 044 (gap 8.2 ps on the worst path, a line-table gate enable:
+       -1.6 ps in the flow, +6.6 ps in the sign-off; margins 3.8 ps) and
+       the sign-off's setup slack in run 045
+   * - K7
+     - The port-register spread of 10 ps was measured at 20.9 ps on 2.1 and
+       11.5 ps on 3.0, and the ECO's skew repair only delays registers more
+       than 28 ps early, so the dense layout can miss it again.
+     - medium
+     - The 10 ps is an aim. The bar is the timing models' check against the
+       chip's port budgets, which carries the spread in the arcs, with the
+       spread given at each corner. A step that balances the port
+       registers' leaves was not tried.
+     - the timing models' check in ``make signoff`` and the spread in the
+       record of run 045
+   * - K8
+     - With 17 um channels the row is 135.1 um, wider than the east half,
+       so flush east it starts at x of about 84.9 um and narrows the west
+       region by 7.5 um.
+     - medium
+     - The fallback is the 135.1 um row flush east, with the west units'
+       densities read at its placement.
+     - run 044 (the fallback placed the APB side's fence at 69.5% and
+       lost 24 ps of placed setup, so the first floorplan was kept)
+   * - K9
+     - The column west of the PV pair is 42 um wide. Split between the
+       unpacker and the APB side, as in 3.0, it holds both at about 57% of
+       their cells as synthesized, and 61% with 2.1's growth, at the 62%
+       bar.
+     - medium
+     - The unpacker's fence also takes 40 rows above the AXI strip, east
+       to the bank row, where the read data enter, and the APB side keeps
+       the top 50 um of the column.
+     - the planned densities of the placement stage (unpacker 49.7%, APB
+       side 59.1%) and ``make density`` in run 045
+   * - K10
+     - The strip under the bank row's west end, between the AXI strip and
+       the banks, lies in no fence. On the first compact layout it took
+       665 scatter-window cells, and the global route overflowed there,
+       where the scatter's wires pass round bank 0.
+     - medium
+     - The R input registers' fence takes that strip east of bank 0, no cell
+       may stand under bank 0, and the global route keeps less reserve on
+       the horizontal layers.
+     - the global routes of run 044 (no overflow on the sixth attempt) and
+       the route stage's check in run 045

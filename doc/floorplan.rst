@@ -527,3 +527,111 @@ The first placement and global route are read for those risks and for the
 south strip, the mouths facing a smaller crossbar region and a tree sized
 on the 2:1 die, before the tree is built. The results are in the run
 records.
+
+Release 4.0: the compact derivative
+-----------------------------------
+
+The derivative ``biskra_cpe_dense`` lays out the netlist of 2.1 in a 2:1
+die 16% smaller (Biskra-CPE specification, section Release 4.0: the compact
+derivative). ``make VARIANT=dense`` builds it into build/dense from
+flow/layout/biskra_cpe_dense.tcl. The die is 221.40 x 110.70 um and the core
+218.70 x 108.00 um. The first floorplan counts 10,857.6 um2 of standard
+cells at scan size, 3,277.1 um2 of macros and 101.8 um2 of taps, so the
+core starts at 60.27%, and the standard cells take 54.8% of the 19,990.6
+um2 of free rows. Data enter in the south-west and leave in the south-east
+as in 2.1.
+
+The pins keep the sides, order and layers of 2.1. The south edge holds the
+331 AXI pins in the west half at about 0.319 um a pin and the 286
+line-stream and credit pins in the east half at about 0.370 um, alternating
+M5 and M3, with the closest neighbours on one layer 7 M5 tracks (0.336 um)
+and 15 M3 tracks (0.54 um) apart. The north edge holds 204 pins at about
+1.05 um, with ``pclk`` at x = 4.52 um and ``clk`` at x = 98.65 um. The
+derivative's pin order is written to doc/dense/pin_order.csv (``make
+VARIANT=dense pin-order``), and the floorplan check holds it to 2.1's order
+edge by edge.
+
+The bank row is that of 2.1, four mirrored pairs facing channels of
+15.12 um, flush east from x = 92.45 to 220.05 um at y = 15.936 um, above a
+south strip of 14.58 um of rows. The die is about 10 um lower than 2.1's,
+and that height would be lost between the fixed macros in the east, so the
+PV pair moves from the die's middle to the west of the bank row, from
+x = 43.85 to 92.45 um at y = 67.200 um. That leaves the scatter, crossbar
+and emitter about 8,250 um2 of rows above the banks, as in 2.1. A row with
+channels of 17 um, the plan's fallback, would start at x = 84.89 um and
+narrow the column west of the PV pair by 7.6 um.
+
+The placement stage resolves each region from the core, the bank row and
+the PV pair into build/dense/layout/regions.tcl:
+
+=========== ===== ======================================= ======= ======= ======= =======
+Region      Kind  Cells                                   x0 um   y0 um   x1 um   y1 um
+=========== ===== ======================================= ======= ======= ======= =======
+axi_read    fence ``u_axi_read``                          1.350   1.350   110.700 9.450
+                                                          100.808 9.450   110.700 15.396
+line_output fence ``u_emitter.u_output``                  110.700 1.350   220.050 15.396
+unpacker    fence ``u_unpacker``                          1.350   9.450   43.308  59.640
+                                                          43.308  9.450   91.908  20.250
+front       fence APB registers, descriptor unit, queues  1.350   59.640  43.308  109.350
+partition   guide ``u_partition``                         33.848  20.250  102.448 109.350
+scatter     guide ``u_scatter``                           53.848  15.936  180.050 109.350
+crossbar    guide ``u_crossbar``                          92.448  15.936  220.050 67.936
+emitter     guide ``u_emitter``                           112.448 43.936  220.050 109.350
+=========== ===== ======================================= ======= ======= ======= =======
+
+The R input and AR registers take 30 rows along the AXI pins and, east of
+bank 0, the strip under the bank row up to the banks. The line output stage
+takes that strip east of the die's middle. No cell may stand under bank 0
+itself (x = 92.45 to 100.81 um, y = 9.45 to 15.40 um), where the scatter's
+wires pass between its cells west of bank 0 and those in the first bank
+channel. The column west of the PV pair is 42 um wide: the unpacker takes
+its lower part and 40 rows above the AXI strip as far as the bank row,
+where the read data enter, and the APB side its top 50 um, under its pins.
+The partition settles under the PV pair, the scatter between it and the
+bank row, the crossbar over the banks and the emitter, line table included,
+east above them. The four channel mouths lie at x = 100.82 to 115.94,
+132.73 to 147.85, 164.65 to 179.77 and 196.56 to 211.68 um, each held to
+40% density for 10 um above the bank row's halo in both global placements.
+
+Each region is sized from its unit's cells as synthesized, grown by what
+2.1's flow added to that unit from its floorplan to its finished layout:
+repair, hold, tree and port buffers, each counted with the unit whose cells
+share its nets, and 1.4% for the spare cells. The growth ranges from 1.04
+(unpacker) to 1.25 (R input registers, which take the port and hold
+buffers of the AXI inputs). The placement stage prints the planned density
+of each region and stops on one above 62%, the placement density:
+
+=========== ============= ========= ===========
+Region      Cells (synth) Growth    Planned
+=========== ============= ========= ===========
+axi_read    439.8 um2     1.246     55.1%
+line_output 698.3 um2     1.089     49.5%
+unpacker    1,251.6 um2   1.040     49.7%
+front       1,144.7 um2   1.077     59.1%
+partition   630.3 um2     1.093     15.8%
+scatter     2,836.3 um2   1.080     32.7%
+crossbar    250.1 um2     1.143     6.3%
+emitter     3,589.6 um2   1.070     54.9%
+=========== ============= ========= ===========
+
+A guide's planned density counts only its own unit, while the guides
+overlap, so the placed density of ``make density`` (every cell whose centre
+lies in a region, over the free rows inside it) is the figure to read.
+
+Three changes of the flow apply to the derivative alone, through its
+settings. A tree buffer whose net takes the hoisted bank-gate buffers
+becomes a BUFx12f, and a clock gate whose registers come more than 10 ps
+after the register mean at the tree stage takes the stronger gate cell that
+brings them nearest to it (run 044). The global route keeps 10% of M2,
+15% of M3, 10% of M5 and M7 in reserve and none of M4 and M6, where 2.1
+keeps 5 points more on M2, M3 and M5 and 5 on M4 and M6. The recovery
+and ECO stages keep 3.8 ps of setup, 12 ps less the gap of 8.2 ps measured
+between the flow's timer and the sign-off's.
+
+The grid keeps the straps and pitches of 2.1. Ten bumps stand at 50 um in
+a checkerboard, five columns centred on the die (x = 10.7 to 210.7 um) and
+two rows from the bank row's centre line (y = 29.936 and 79.936 um), every
+landing square inside the die, with 64 source points for VDD and 68 for
+VSS. The last VSS strap on M7 stands at x = 213.95 um, so a band of about
+6 um along the east core edge, beside bank 7, has M7 straps of VDD only.
+The floorplan check requires the five columns and two rows.

@@ -80,8 +80,10 @@ The square derivative of release 3.0 has the same ports, domains and
 lengths (204 to 212 flops), cut by clock leaf in the same way on its own
 layout, so its map is a file of its own, doc/sq/scan_chains.csv (run 040).
 Its flush patterns and diagnosis come from that map with ``make VARIANT=sq
-scan-diagnosis``. A tester program takes the map of the layout on its
-chip, never the other's.
+scan-diagnosis``. The compact derivative of release 4.0 does the same on
+its own layout, with doc/dense/scan_chains.csv and ``make VARIANT=dense
+scan-diagnosis`` (run 045). A tester program takes the map of the layout
+on its chip, never another's.
 
 Flush patterns
 --------------
