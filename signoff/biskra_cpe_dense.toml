@@ -6,6 +6,11 @@
 # copy (make VARIANT=dense copies).
 include = ["signoff/biskra_cpe_dense.limits.toml", "signoff/power_sources_dense.toml"]
 design = "design.json"
+# The timing audit of the functional mode at SS took about 50 minutes on the
+# square layout, and on this one it passed the 60 minute time-out of the
+# sign-off's timer with other runs on the machine (run 045), so every
+# time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/synth/biskra_cpe.v"
