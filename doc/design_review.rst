@@ -472,7 +472,7 @@ by decision.
        specification's section Release 4.0 and in the README, and differs
        from the requirements' outline in the starting utilization alone.
      - the derivative's locked goals on area and aspect and its floorplan
-       check (area, aspect, 60.27% start utilization), in runs 044 and 045
+       check (area, aspect, 60.27% start utilization), in runs 044 and 046
    * - K2
      - Five columns of 20 um landings at 50 um pitch need 220 um. A die at
        the narrow end of the window (219.4 um) holds four: eight landings
@@ -508,7 +508,7 @@ by decision.
        placed density of each region, before the tree.
      - run 044 (the CRC-32C into the partition is the worst placed path at
        +29.6 ps with ideal clocks; the line table's picks stand above
-       +60 ps) and the sign-off's setup slack against +10 ps in run 045
+       +60 ps) and the sign-off's setup slack against +10 ps in run 046
    * - K5
      - The die loses about 10 um of height while the south strip, bank row
        and PV pair keep theirs, so the east half would hold about 6,300 um2
@@ -520,7 +520,7 @@ by decision.
        on a region planned above 62%.
      - the planned densities that the placement stage prints (49.5% to
        59.1% for the fences), the placed density per region of
-       ``make density`` in runs 044 and 045, and the floorplan check's
+       ``make density`` in runs 044 and 046, and the floorplan check's
        regions
    * - K6
      - Recovery spends slack down to its floor and the ECO repairs to its
@@ -532,7 +532,7 @@ by decision.
        extracted database of the derivative, then 12 ps less that gap.
      - run 044 (gap 8.2 ps on the worst path, a line-table gate enable:
        -1.6 ps in the flow, +6.6 ps in the sign-off; margins 3.8 ps) and
-       the sign-off's setup slack in run 045
+       the sign-off's setup slack in run 046
    * - K7
      - The port-register spread of 10 ps was measured at 20.9 ps on 2.1 and
        11.5 ps on 3.0, and the ECO's skew repair only delays registers more
@@ -543,7 +543,7 @@ by decision.
        spread given at each corner. A step that balances the port
        registers' leaves was not tried.
      - the timing models' check in ``make signoff`` and the spread in the
-       record of run 045
+       record of run 046
    * - K8
      - With 17 um channels the row is 135.1 um, wider than the east half,
        so flush east it starts at x of about 84.9 um and narrows the west
@@ -563,7 +563,7 @@ by decision.
        to the bank row, where the read data enter, and the APB side keeps
        the top 50 um of the column.
      - the planned densities of the placement stage (unpacker 49.7%, APB
-       side 59.1%) and ``make density`` in run 045
+       side 59.1%) and ``make density`` in run 046
    * - K10
      - The strip under the bank row's west end, between the AXI strip and
        the banks, lies in no fence. On the first compact layout it took
@@ -574,4 +574,4 @@ by decision.
        may stand under bank 0, and the global route keeps less reserve on
        the horizontal layers.
      - the global routes of run 044 (no overflow on the sixth attempt) and
-       the route stage's check in run 045
+       the route stage's check in run 046

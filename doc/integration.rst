@@ -18,9 +18,9 @@ Release 2.0 keeps the pins, abstract, grid and bumps of 1.0, and the section
 Release 2.0 gives what changes for it, with the figures of its sign-off run
 032. Release 2.1 is a new layout of 2.0 at lower power in the same pins,
 and the section Release 2.1 gives what changes for it, with the figures of
-run 037. The open items follow the release sections. The last section,
-Release 3.0, gives what differs for a chip that takes the square
-derivative of 2.1 instead.
+run 037. The open items follow the release sections. The last two
+sections, Release 3.0 and Release 4.0, give what differs for a chip that
+takes the square derivative or the compact derivative of 2.1 instead.
 
 Placement
 ---------
@@ -855,3 +855,106 @@ ports, domains and lengths are those of 2.1 (5 chains on ``pclk``, 51 on
 derivative's own (doc/sq/scan_chains.csv, ``make VARIANT=sq
 scan-diagnosis``). The README gives the size and SHA-256 of every view of
 the derivative.
+
+Release 4.0: the compact derivative
+-----------------------------------
+
+Release 4.0 is a third layout of release 2.1, ``biskra_cpe_dense``, for a
+chip whose floorplan gives the engine a 2:1 slot 16% smaller than 2.1's. It
+has the RTL, function and register map of 2.1 in a die of 221.40 x 110.70 um
+(Biskra-CPE specification, section Release 4.0: the compact derivative).
+All three layouts carry the cell name ``biskra_cpe``, as module, LEF macro
+and GDS top cell, so a chip library holds one of them, never two. The
+figures of this section come from the record run 045 and the views that its
+build wrote.
+
+What does not change: everything that section Release 3.0 lists as
+unchanged, and the rules of the abstract under Placement, so every instance
+is placed R0 and the chip keeps its own M8 and M9 off the block.
+
+======================== ===============================================================
+View or item             In the derivative
+======================== ===============================================================
+outline                  221.40 x 110.70 um (24,509 um2), core 1.35 um in from each edge
+pin places               the same order on new places (below), doc/dense/pin_order.csv
+timing models            views/dense/biskra_cpe_slow.lib and biskra_cpe_fast.lib, with
+                         new arcs and new header means
+interface SDCs           views/dense/biskra_cpe_func.sdc and biskra_cpe_shift.sdc,
+                         byte for byte 2.1's
+LEF                      views/dense/biskra_cpe.lef, new size, pins and landing squares
+netlist, GDS, SPEF       new, built by ``make VARIANT=dense views`` into
+                         build/dense/views/biskra_cpe with their manifest
+scan chains              the same 56 ports and domains, a new chain map
+                         (doc/dense/scan_chains.csv) and new flush patterns
+spare cells              placed by the same rules, doc/dense/spare_cells.csv
+IR map, bump landings    doc/dense/ir_map.png, and the bumps below
+IR sources               signoff/power_sources_dense.toml
+power                    measured on the derivative against the same 74.8 mW
+======================== ===============================================================
+
+The pins of the derivative, from its DEF:
+
+============================= ===== ============ ============ =========
+Group                         Pins  First pin    Last pin     Pitch
+============================= ===== ============ ============ =========
+south, AXI read port          331   4.284 um     109.500 um   0.319 um
+south, line stream, credits   286   111.660 um   217.233 um   0.370 um
+north, APB, test, clocks      204   4.524 um     216.873 um   1.046 um
+============================= ===== ============ ============ =========
+
+``pclk`` sits at x = 4.524 um and ``clk`` at 98.652 um on the north edge.
+The ten bumps keep 2.1's count, five columns and two rows, with the lower
+row on the bank row's centre line:
+
+=========== ========== ========== ========== ========== ==========
+Bump row    x 10.700   x 60.700   x 110.700  x 160.700  x 210.700
+=========== ========== ========== ========== ========== ==========
+y 79.936    VSS        VDD        VSS        VDD        VSS
+y 29.936    VDD        VSS        VDD        VSS        VDD
+=========== ========== ========== ========== ========== ==========
+
+On a chip-wide 50 um checkerboard, each instance is placed so that its
+point (10.700, 29.936) um falls on a VDD bump. No landing of the
+neighbouring rows and columns reaches into the block.
+
+The chip balances its ``clk`` tree to the mean clock arrivals in the headers
+of the derivative's timing models:
+
+======== ====== ============ ============ ============ ======================
+Clock    Corner Mean in 2.1  Mean in 4.0  Shift        Source
+======== ====== ============ ============ ============ ======================
+core_clk SS     230.9 ps     237.9 ps     +7.0 ps      timing model (run 045)
+core_clk FF     137.2 ps     141.6 ps     +4.4 ps      timing model (run 045)
+apb_clk  SS     174.6 ps     156.9 ps     -17.7 ps     timing model (run 045)
+apb_clk  FF     103.8 ps     89.2 ps      -14.6 ps     timing model (run 045)
+======== ====== ============ ============ ============ ======================
+
+The registers arrive within 27.9 ps of each other on ``clk`` at SS and
+15.0 ps at FF, and the 18 macro clock pins at 234.7 to 276.8 ps at SS
+(clock report, run 045). The sign-off's measure of the port registers'
+spread about the mean did not end in run 045. The arcs of the models carry
+the spread, and their check against the port budgets passes with the worst
+margins at SS on ``line_ready`` (+13.5 ps) and ``line_data[158]``
+(+72.2 ps), and at FF +205.6 ps and +235.0 ps.
+
+==================== ================ ================ ========================
+Figure               2.1              4.0              Source
+==================== ================ ================ ========================
+virus power, TT      74.8 mW          74.7 mW          sign-off power (run 045)
+of it in the cells   44.8 mW          44.7 mW          power table (run 045)
+VDD drop             8.25 mV (1.18%)  8.60 mV (1.23%)  IR run (run 045)
+VSS drop             11.28 mV (1.61%) 8.64 mV (1.23%)  IR run (run 045)
+==================== ================ ================ ========================
+
+The same power in 16% less area raises the current density, but the ten
+landings of 2.1 stay, each carrying about 21 mA at virus power. The worst
+VDD region lies at x = 150 to 155 um, y = 25 to 30 um, beside banks 3 and
+4, and the worst VSS region in the east band beside bank 7, where the last
+VSS strap on M7 stands about 6 um short of the core edge, so the chip's
+share of the drop is 8.2 mV on each rail. The 56 scan ports, domains and
+lengths are those of 2.1 (5 chains on ``pclk``, 51 on ``clk``, 204 to 212
+flops), each chain ends within 11.8 um of its ``scan_out`` pin, and the
+chain map, flush patterns and diagnosis are the derivative's own
+(doc/dense/scan_chains.csv, ``make VARIANT=dense scan-diagnosis``). Release
+4.0 is not yet signed off (Biskra-CPE README, section Release 4.0), and the
+README gives the size and SHA-256 of its views once it is.

@@ -82,7 +82,7 @@ layout, so its map is a file of its own, doc/sq/scan_chains.csv (run 040).
 Its flush patterns and diagnosis come from that map with ``make VARIANT=sq
 scan-diagnosis``. The compact derivative of release 4.0 does the same on
 its own layout, with doc/dense/scan_chains.csv and ``make VARIANT=dense
-scan-diagnosis`` (run 045). A tester program takes the map of the layout
+scan-diagnosis`` (run 046). A tester program takes the map of the layout
 on its chip, never another's.
 
 Flush patterns

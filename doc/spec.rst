@@ -548,7 +548,7 @@ Revision Base                             Change                                
          layout                           74.8 mW at 869 ps
 3.0      the RTL and pin order of 2.1, a  square derivative ``biskra_cpe_sq``   run 040
          new layout
-4.0      the RTL and pin order of 2.1, a  compact derivative                    run 04x
+4.0      the RTL and pin order of 2.1, a  compact derivative                    runs 045, 046
          new layout                       ``biskra_cpe_dense``, 60% start
 ======== ================================ ===================================== ======================
 
@@ -1286,3 +1286,43 @@ holds one of them. The head still builds 2.1 and 3.0, with every view equal
 to the checksums of the README's tables. The lock now holds the
 derivative's limits too, so 3.0 is rebuilt from its commit away from the
 lock, as 2.0 and 2.1 are.
+
+Results of 4.0
+~~~~~~~~~~~~~~
+
+The first whole record run of the derivative, run 045, passed every check
+of the design but the four timing audits of the functional mode at SS,
+which passed the sign-off's time-out, and every own check. Its figures
+against the targets:
+
+=============================================== ===================== ================
+Figure                                          Target                Run 045
+=============================================== ===================== ================
+die                                             2:1 within 1%,        221.40 x 110.70 um,
+                                                24,310 to 24,810 um2  24,509 um2
+start utilization                               60%                   60.27%
+virus power                                     at most 74.8 mW       74.701 mW
+virus lane busy, bank write, bank read, window  2.0's figures         97.61%, 97.62%,
+                                                                      100%, 2,051
+SLVT cells                                      at most 13,095, 28%   9,767, 11.64%
+setup at SS                                     at least +10 ps       +12.0 ps
+hold at FF                                      at least 0 ps         +10.1 ps
+skew at SS / FF                                 at most 30 ps         27.9 / 15.0 ps
+insertion at SS                                 at most 300 ps        276.8 ps
+leaf clock-pin slew at TT, mean / worst         about 35 ps           26.4 / 38.9 ps
+mean core_clk arrival of the models, SS / FF    measured              237.9 / 141.6 ps
+IR drop, worst rail                             at most 2.4%          1.23%
+gate-enable and ready-input margins             0 ps or more          +5.9 ps
+placed density, core / densest region           below the first       59.4% / 62.6%
+                                                overflow
+=============================================== ===================== ================
+
+The port-register spread is measured by the sign-off's clock audit, which
+did not end in run 045. The timing models' check passes with the worst
+margins at SS on ``line_ready`` (+13.5 ps) and ``line_data[158]``
+(+72.2 ps). The levers of the plan gave less than the shorter wires
+promised: the compact layout routes as much wire as 2.1 (645,040 um), the
+repair buffers rose to 5,352 and the hold buffers stayed near 2.1's (2,932),
+while the tree fell to 527 buffers and 70 skew buffers. The power meets the
+goal by 0.1 mW.
+

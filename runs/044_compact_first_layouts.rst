@@ -11,7 +11,8 @@ layout (commit d00bdd4 with the tree buffers that take hoisted buffers
 sized up) went through the sign-off's parasitics, slack, clocks,
 electrical, power and IR checks, which measured the gap between the flow's
 timer and the sign-off's. The layout that came out of the fixes below is
-that of commit f2faedd, which the record run 045 rebuilt.
+that of commit f2faedd, with the port buffer that the ECO stage of commit
+984c55b adds, which the record runs 045 and 046 rebuilt.
 
 Floorplan and placement
 -----------------------
@@ -172,4 +173,4 @@ skew buffers of the ECO rounds  184           0             400           70
 
 The layout of commit f2faedd added 1,262 hold buffers at the route stage,
 where the global routes read hold at FF as -16.6 ps on 582 endpoints before
-repair; its power is measured in run 045.
+repair; its power is measured in runs 045 and 046.

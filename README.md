@@ -9,34 +9,158 @@ stream toward each core's ring buffer, under per-ring credits. It takes eight
 rows a cycle, with ten SRAM macros in ASAP7, and is implemented flat as the
 block `biskra_cpe`. The chip carries four of them.
 
-Two layouts of the block are current, with one RTL and one function:
+Three layouts of the block are current, with one RTL and one function:
 
 | Layout | Release | Outline | For |
 |---|---|---|---|
 | `biskra_cpe` | 2.1, commit c1f4ec0 | 241.92 x 120.96 um (2:1) | the four-cluster chip |
 | `biskra_cpe_sq` | 3.0, commit aa818f1 | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
+| `biskra_cpe_dense` | 4.0, not yet released (below) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
-Both run the core clock at 869 ps (the 1.15 GHz grade of release 2.0) and
-stay under the 74.8 mW of virus power that the chip's supply allows each
-block. Both carry the cell name `biskra_cpe`, so a chip library holds one of
-the two, never both. Release 3.0 is signed off by its release run 041
-and release 2.1 by run 038. The head of this tree rebuilds both: `make views`
-gives every view of 2.1 with the checksums of its table (run 042), and
-`make VARIANT=sq views` those of 3.0. Releases 1.0, 1.1 and 2.0 are rebuilt
-from their own commits (Building).
+All three run the core clock at 869 ps (the 1.15 GHz grade of release 2.0)
+and stay under the 74.8 mW of virus power that the chip's supply allows each
+block. All carry the cell name `biskra_cpe`, so a chip library holds one of
+them, never two. Release 3.0 is signed off by its release run 041 and
+release 2.1 by run 038 (and again away from the lock by run 043). The head of
+this tree rebuilds both: `make views` gives every view of 2.1 and `make
+VARIANT=sq views` every view of 3.0 with the checksums of their tables (run
+047). Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their own commits
+(Building).
 
 ![Release 2.1 placement, coloured by unit](doc/layout_units.png)
 
 ![Release 3.0 placement, coloured by unit](doc/sq/layout_units.png)
 
-Both pictures are placements coloured by unit, with the data entering in
+![Release 4.0 placement, coloured by unit](doc/dense/layout_units.png)
+
+The pictures are placements coloured by unit, with the data entering in
 the south-west and leaving in the south-east. In the square the data turn
 north through the west column, cross under the PV pair and come down into
-the bank row. The 2.1 picture was drawn from the build of run 036, whose
-layout run 037 rebuilt with the same DEF checksum, and the 3.0 picture from
-the layout of run 040. doc/layout.png and doc/sq/layout.png show the routed
-blocks, doc/clock_tree.png and doc/sq/clock_tree.png the clock trees by
-level, and doc/layout_units_1_0.png the placement of 1.0.
+the bank row. In the compact die the PV pair stands west of the bank row,
+over the partition, and the APB side and the unpacker share the column
+beside it. The 2.1 picture was drawn from the build of run 036, whose
+layout run 037 rebuilt with the same DEF checksum, the 3.0 picture from the
+layout of run 040, and the 4.0 picture from the working build of run 044's
+last attempt, whose DEF run 045 rebuilt unchanged. doc/layout.png,
+doc/sq/layout.png and doc/dense/layout.png show the routed blocks, the
+clock_tree.png beside each the clock trees by level, and
+doc/layout_units_1_0.png the placement of 1.0.
+
+## Release 4.0: the compact derivative
+
+Release 4.0 is `biskra_cpe_dense`, the function of release 2.1 in a 2:1 die
+at 60% starting utilization of 2.1's netlist instead of 50%: 221.40 x
+110.70 um, 24,509 um2, 16% less than 2.1's. It keeps the RTL, ports, pin
+order and layers on each edge, clocks, port budgets, macros, grid and bump
+pitch, and the flow of 2.1 and 3.0 from the clock tree on. Its outline is
+its own requirement, stated in the specification's section Release 4.0, and
+differs from the requirements' outline in the starting utilization alone.
+The layout's settings are flow/layout/biskra_cpe_dense.tcl, and `make
+VARIANT=dense` builds it into build/dense.
+
+Release 4.0 is not yet signed off. Its first whole record run 045, `make
+signoff-dense SIGNOFF_FLAGS=--record` in a fresh clone of commit c70f62a
+with an empty build folder, passed every check of the design but four:
+the audits of the functional mode at SS (clocks, sdc, constrained,
+exceptions), whose timer session passed the sign-off's 60 minute time-out
+with other runs on the machine. Every goal (11 of 11, the power goal among
+them), every fault entry (15 of 15) and every own check passed
+(runs/045_signoff_4_0_timeout.rst). The configuration now doubles the
+time-outs (`patience = 2`), and the whole record run is repeated as run 046
+from a fresh clone of commit 14edf19; its result and the release run are
+the next steps. Run 044 holds the first layouts and what they taught
+(runs/044_compact_first_layouts.rst).
+
+| Figure | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (run 045) |
+|---|---|---|---|
+| Die | 241.92 x 120.96 um, 29,263 um2, 50.36% at the start | 171.18 x 171.18 um, 29,303 um2, 50.23% | 221.40 x 110.70 um, 24,509 um2 (aspect 2.000), 60.27% |
+| Placed density, core / densest region | not measured | not measured | 59.4% / 62.6% (emitter guide), at finish |
+| Virus power | 74.775 mW | 74.045 mW | 74.701 mW (goal at most 74.8) |
+| Setup slack, SS | +15.6 ps | +11.0 ps | +12.0 ps (at least +10 ps) |
+| Hold slack, FF | +6.5 ps | +9.4 ps | +10.1 ps |
+| Mean core_clk arrival of the timing models, SS / FF | 230.9 / 137.2 ps | 240.1 / 144.0 ps | 237.9 / 141.6 ps |
+| core_clk register skew, SS / FF | 28.0 / 22.2 ps | 26.7 / 17.6 ps | 27.9 / 15.0 ps |
+| Insertion at SS, worst (a macro pin) | 276.5 ps | 279.2 ps | 276.8 ps |
+| Skew buffers of the two ECO rounds | 184 | 0 and 0 | 68 and 2 |
+| Hold buffers | 2,955 | 2,221 | 2,932 |
+| Repair buffers | 5,101 | 4,972 | 5,352 |
+| SLVT cells | 10,596 (12.67%) | 11,318 (13.76%) | 9,767 (11.64%) |
+| IR drop, worst rail | 1.61% | 1.49% | 1.23% (VDD and VSS) |
+| Wire length | 643,842 um | 625,304 um | 645,040 um |
+
+The virus power by class, from the sign-off's instance table of run 045
+(`make VARIANT=dense power-report`) against 2.1's (runs/power_2_1.csv),
+with 3.0's of run 040:
+
+| Class | Cells, 4.0 | Power, 2.1 | Power, 3.0 | Power, 4.0 | Change from 2.1 |
+|---|---|---|---|---|---|
+| flops | 11,839 | 18.48 mW | 18.44 mW | 18.54 mW | +0.06 |
+| logic | 60,780 | 12.52 mW | 12.15 mW | 12.67 mW | +0.15 |
+| clock tree buffers | 597 | 7.87 mW | 7.56 mW | 7.47 mW | -0.40 |
+| clock gates | 160 | 0.80 mW | 0.78 mW | 0.83 mW | +0.03 |
+| repair buffers | 5,352 | 3.45 mW | 3.63 mW | 3.52 mW | +0.07 |
+| hold buffers | 2,932 | 1.01 mW | 0.75 mW | 0.98 mW | -0.03 |
+| port buffers | 851 | 0.40 mW | 0.39 mW | 0.43 mW | +0.03 |
+| spare cells | 1,400 | 0.14 mW | 0.14 mW | 0.14 mW | +0.00 |
+| macros (3 mW each, and their pins) | 10 | 30.11 mW | 30.20 mW | 30.12 mW | +0.01 |
+| block | | 74.78 mW | 74.05 mW | 74.70 mW | -0.08 |
+
+The smaller die did not shorten the wires: the global route of the compact
+layout is as long as 2.1's, since the units are packed to about 60% and the
+scatter straddles bank 0, and the recovery stage found less slack to spend,
+so the logic draws 0.15 mW more than 2.1's. The tree is smaller (527 tree
+buffers and 70 skew buffers against 566 and 184), and its SLVT leakage at
+SS is 0.785 mW, below 2.1's 0.805 mW. The first routed database, before the
+tree was tuned, drew 74.850 mW with 400 skew buffers behind one late gated
+branch (run 044).
+
+What was changed for the smaller die, each for a cause read at placement
+or global route (runs/044_compact_first_layouts.rst): the PV pair stands
+west of the bank row, so that the east units keep 2.1's free rows above the
+banks; each region is sized from its unit's cells grown by what 2.1's flow
+added to it, and the placement stage stops on a region planned above 62%;
+the strip under the bank row's west end is fenced to the R input registers
+and no cell stands under bank 0; the global route keeps 5 points less
+reserve on M2, M3 and M5 and none on M4 and M6; a clock gate whose
+registers come more than 10 ps late takes a stronger cell; and the recovery
+and ECO stages keep 3.8 ps of setup, 12 ps less the 8.2 ps gap measured
+between the flow's timer and the sign-off's. The plan's fallback, channels
+of 17 um, was placed and not kept (APB side at 69.5% density, 24 ps less
+placed setup).
+
+The chip sees a new outline, new pin places in the same order
+(doc/dense/pin_order.csv, held to 2.1's doc/pin_order.csv edge by edge),
+2.1's ten bump landings in five columns and two rows at the derivative's own
+places, new timing models with their own mean arrivals, a new LEF, netlist,
+SPEF, GDS, chain map and IR map (doc/integration.rst, section Release 4.0).
+The interface SDCs are byte for byte 2.1's. The committed views are in
+views/dense; the build writes all of them with their manifest into
+`build/dense/views/biskra_cpe/`, and their checksums are given here once
+the record run passes.
+
+What stays open for 4.0:
+
+* The record run 045 failed on the time-out of four timing audits, and its
+  repetition 046 and the release run have not yet ended at this commit, so
+  4.0 is not signed off and has no release commit.
+* The port-register spread and the sign-off's clock-pin slew come from the
+  clocks audit, which did not end in run 045. The timing models' check
+  passes, with the worst margins at SS on `line_ready` (+13.5 ps) and
+  `line_data[158]` (+72.2 ps).
+* Virus power is 74.701 mW, 0.1 mW under the goal, where 3.0 kept 0.75 mW.
+* Nine leaf buffers are above the 35 ps aim for the clock-pin slew at TT
+  (worst 38.9 ps, scatter-window leaves), none above the sign-off's 60 ps.
+* The route stage added 1,332 hold buffers (2.1: 882), where the global
+  routes read hold at FF at -16.6 ps on 582 endpoints before repair; the
+  cause was not read.
+* The two partition valid gates, one register each, stay 11.5 ps after the
+  register mean at the tree stage, since a stronger gate cell does not move
+  them.
+* The timer's gap of 8.2 ps was measured on one path of the first routed
+  database; on the final layout the flow read +6.1 ps and the sign-off
+  +12.0 ps, a gap of 5.9 ps.
+* The alternative placements were judged at placement and global route
+  only. The figures of run 044's first layouts come from a working build.
 
 ## Release 3.0: the square derivative
 
@@ -157,8 +281,8 @@ What stays open for 3.0, with the items of 2.0 and 2.1 below:
   VDD strap on M7 ends 9.6 um short of the core edge: VDD 10.46 mV (1.49%)
   at x = 165 to 170 um, y = 25 to 30 um, under the 16.8 mV limit.
 * Releases 2.0 and 2.1 are rebuilt from their commits in a folder away
-  from the lock (Building). That was not run in this release; 2.1's views
-  were rebuilt at the head instead (run 042).
+  from the lock (Building). 2.1's command passed in run 043 of release 4.0;
+  2.0's was not run.
 
 ## Release 2.1
 
@@ -328,52 +452,62 @@ off in run 032 and again in its release run 033. Release 2.1 is a new layout
 of 2.0 at lower power, recorded in run 037 and signed off in its release run
 038. Release 3.0 is the square derivative of 2.1, recorded in run 040 and
 signed off in its release run 041; its outline is its own requirement, and
-every other limit is 2.1's. Each column names its run.
+every other limit is 2.1's. Release 4.0 is the compact derivative of 2.1,
+whose column gives run 045, the whole record run that failed only on the
+time-out of four timing audits; it is not signed off. Each column names its
+run.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | +11.0 ps, both modes (at least +10 ps) | sign-off |
-| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | +9.4 ps (FF) | sign-off |
-| APB clock and scan shift | 10 ns | met | met | met | met | met | sign-off |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | sign-off |
-| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `line_ready` +21.4 ps (+75.7 ps to a gate), `m_axi_arready` +45.4 ps (+138.1 ps), 160 gates at +6.5 ps or more | `make gating` |
-| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | met | sign-off |
-| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
-| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | bench run `test=latency` |
-| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | 74.045 mW (goal at most 74.8 mW, aim 74.3 mW), 30.2 mW macros, 8.3 mW clock | sign-off (estimate) |
-| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | VDD 1.49%, VSS 1.15%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
-| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | 13.76%, 11,318 cells (at most 13,095) | scripts/check_vt.py |
-| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | 56 chains, 204 to 212 flops, each ending within 13.4 um of its `scan_out` | scripts/check_floorplan.py |
-| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | the same, on the 3.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
-| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | the derivative's own square: 171.18 x 171.18 um (29,303 um2, aspect 1.000), 50.23% | sign-off goal and scripts/check_floorplan.py |
-| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/sq/pin_order.csv | scripts/check_floorplan.py |
-| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | fences 98.7% to 99.9%, guides 79.4% to 99.9% | scripts/check_floorplan.py |
-| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
-| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | none | sign-off frozen and goals |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way | sign-off |
-| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,223 of 37,252 points over 20,000 random cycles | sign-off |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
-| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | 74,044 synthesized, 82,233 placed | sign-off |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (run 045) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | +11.0 ps, both modes (at least +10 ps) | +12.0 ps, both modes (at least +10 ps) | sign-off |
+| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | +9.4 ps (FF) | +10.1 ps (FF) | sign-off |
+| APB clock and scan shift | 10 ns | met | met | met | met | met | met | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | met by the slack check; port-register spread not measured (clocks audit timed out); models' check +13.5 ps worst | sign-off |
+| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `line_ready` +21.4 ps (+75.7 ps to a gate), `m_axi_arready` +45.4 ps (+138.1 ps), 160 gates at +6.5 ps or more | `line_ready` +14.4 ps (+40.2 ps to a gate), `m_axi_arready` +79.2 ps (+194.4 ps), 160 gates at +5.9 ps or more | `make gating` |
+| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | met | met | sign-off |
+| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
+| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench run `test=latency` |
+| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | 74.045 mW (goal at most 74.8 mW, aim 74.3 mW), 30.2 mW macros, 8.3 mW clock | 74.701 mW (goal at most 74.8 mW), 30.1 mW macros, 8.3 mW clock | sign-off (estimate) |
+| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | VDD 1.49%, VSS 1.15%, no 5 um region over | VDD 1.23%, VSS 1.23%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
+| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | 13.76%, 11,318 cells (at most 13,095) | 11.64%, 9,767 cells (at most 13,095) | scripts/check_vt.py |
+| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | 56 chains, 204 to 212 flops, each ending within 13.4 um of its `scan_out` | 56 chains, 204 to 212 flops, each ending within 11.8 um of its `scan_out` | scripts/check_floorplan.py |
+| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | the same, on the 3.0 chains | the same, on the 4.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
+| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | the derivative's own square: 171.18 x 171.18 um (29,303 um2, aspect 1.000), 50.23% | the derivative's own 2:1 at 60%: 221.40 x 110.70 um (24,509 um2, aspect 2.000), 60.27%, ten bumps in five columns and two rows | sign-off goal and scripts/check_floorplan.py |
+| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/sq/pin_order.csv | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/dense/pin_order.csv | scripts/check_floorplan.py |
+| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | fences 98.7% to 99.9%, guides 79.4% to 99.9% | fences 99.2% to 99.8%, guides 81.5% to 100%; placed density 49.4% to 62.6% | scripts/check_floorplan.py |
+| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | core_clk skew 27.9 ps (SS), 15.0 ps (FF); insertion 276.8 ps, macros 234.7 to 276.8 ps; 38.9 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
+| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | none | none | sign-off frozen and goals |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way | pass, sampled the same way (56 of 276 windows) | sign-off |
+| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,223 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,229 of 37,252 points over 20,000 random cycles | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
+| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | 74,044 synthesized, 82,233 placed | 74,044 synthesized, 83,911 placed | sign-off |
 
 ## Status
 
 Closed: release 3.0 is signed off by its whole --record run 040 and its
 release run 041 (SIGNOFF PASS both, every own check passing), and release
-2.1 by its release run 038. The head rebuilds 2.1's views with every
-checksum of its table (run 042). CI (`make ci` through `.ci/run` with an
-empty HOME, 17 passed in 15.7 minutes) passes on commit 0caa245, whose RTL,
-flow, configurations and tests are those of aa818f1. It places both
-layouts, runs the early sign-off of both, and checks 2.1's floorplan against
-its own pin table and the derivative's against 2.1's order. Release 2.0
+2.1 by its release run 038 and again away from the lock by run 043. The
+head rebuilds the views of 2.1 and 3.0 with every checksum of their tables
+(run 047). CI (`make ci` through `.ci/run` with an empty HOME, 19 passed in
+20.0 minutes) passes on commit 3ccab80, whose RTL and flow are those of the
+compact derivative's record runs. It places all three layouts, runs the
+early sign-off of each, and checks 2.1's floorplan against its own pin table
+and each derivative's against its own and against 2.1's order.
+
+Open: release 4.0, the compact derivative, is not signed off. Its whole
+record run 045 passed every check but the four timing audits of the
+functional mode at SS, which timed out, and every own check; the repeated
+record run 046 and the release run have not ended at this commit (section
+Release 4.0). Release 2.0
 stays signed off by run 032 and its release run 033, and releases 1.0 and
 1.1 by their runs 021, 026 and 027. The figures of this README come from
 the runs that each names, and its text from the commit that holds it.
 
-Open: the items of 3.0 and 2.1 stand in their sections above. The whole
+The items of 4.0, 3.0 and 2.1 stand in their sections above. The whole
 --record run 037 of 2.1 failed only on a fault entry that was then fixed,
 and was not repeated. Those below are those of 2.0, and hold for 2.1 and
 3.0 too.
@@ -521,8 +655,10 @@ items that 1.0 already had.
 | doc/clock_tree.png | the 2.1 clock tree by level, from `make clock-tree` |
 | doc/sq/ | the square derivative's pin order, chain map, spare cells, IR map, pictures and clock tree, generated |
 | views/sq/ | the square derivative's LEF, timing models and interface SDCs |
+| doc/dense/ | the compact derivative's pin order, chain map, spare cells, IR map, pictures and clock tree, generated |
+| views/dense/ | the compact derivative's LEF, timing models and interface SDCs |
 | flow/layout/ | the settings of each layout: die, regions, channel mouths, tree options, routing adjustments |
-| runs/power_2_1.csv | release 2.1's power table by class and unit, the baseline of the derivative's `make VARIANT=sq power-report` |
+| runs/power_2_1.csv | release 2.1's power table by class and unit, the baseline of the derivatives' `make VARIANT=sq power-report` and `make VARIANT=dense power-report` |
 | runs/power_2_0.csv | release 2.0's power table by class and unit, the baseline of `make power-report` |
 | tests/credit_clear/ | the cases and mutants of the CREDIT_ERROR clear (ECO1 of release 1.1, now in rtl/) |
 | doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
@@ -555,7 +691,15 @@ pin-order table from its floorplan. Synthesis and the macro views are
 shared, and the two layouts can be built side by side. Release 3.0 is
 signed off at the head with `make signoff-sq SIGNOFF_FLAGS=--release`
 (about 90 minutes from an empty build folder in run 040), and the head
-rebuilds release 2.1's views with `make views` (run 042).
+rebuilds release 2.1's views with `make views` (runs 042 and 047).
+
+The compact derivative takes the same targets with `VARIANT=dense`, or
+`make layout-dense`, `views-dense` and `signoff-dense`, and builds into
+`build/dense/`, with its configuration signoff/biskra_cpe_dense.toml and
+its committed copies in views/dense, doc/dense and
+signoff/power_sources_dense.toml. `make VARIANT=dense density` reports the
+placed density inside the core and inside each unit region at every stage
+that is built. The three layouts can be built side by side.
 
 Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1,
 362dfdc for 2.0, c1f4ec0 for 2.1 and aa818f1 for 3.0. The repository carries no tags,
@@ -590,18 +734,19 @@ run 043 (SIGNOFF PASS, record 23 of 23, every view checksum of the Release
 views are rebuilt at the head instead, and 2.0 was last rebuilt beside this
 tree before the derivatives' limits were locked.
 
-The test command is `make ci` (17 passed in 15.7 minutes, with `.ci/run`
-and an empty HOME, on commit 0caa245, whose flow, RTL and configurations
-are those of release 3.0). It runs the reference model's and the chain
-diagnosis's tests, a read of the derivative's configuration, the testbench
+The test command is `make ci` (19 passed in 20.0 minutes, with `.ci/run`
+and an empty HOME, on commit 3ccab80). It runs the reference model's and
+the chain diagnosis's tests, a read of both derivatives' configurations,
+the testbench
 with coverage and mutants, the mutants of the CREDIT_ERROR clear, the
 directed cases that kill mutants 4 (of 1.0's list) and 24 (of 2.0's list),
 the fault cases of the power table and of the clock tree table, the
 four-state reset simulation with unknown and random inputs, synthesis and
-the placement of both layouts, the equivalence check of 2.1's placed
-netlist, the early sign-off of both placed layouts side by side, and the
-floorplan check of each (2.1's against its own pin table, the derivative's
-against its own and against 2.1's order), and ends with a pass count.
+the placement of the three layouts (the derivatives side by side), the
+equivalence check of 2.1's placed netlist, the early sign-off of the three
+placed layouts side by side, and the floorplan check of each (2.1's against
+its own pin table, each derivative's against its own and against 2.1's
+order), and ends with a pass count.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in tools/README.rst, Verilator (the
