@@ -543,7 +543,8 @@ by decision.
        spread given at each corner. A step that balances the port
        registers' leaves was not tried.
      - the timing models' check in ``make signoff`` and the spread in the
-       record of run 046
+       record of run 046 (11.5 ps at SS, 6.6 ps at FF, the models' check
+       passing with +13.5 ps at SS)
    * - K8
      - With 17 um channels the row is 135.1 um, wider than the east half,
        so flush east it starts at x of about 84.9 um and narrows the west

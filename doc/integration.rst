@@ -931,9 +931,9 @@ apb_clk  FF     103.8 ps     89.2 ps      -14.6 ps     timing model (run 045)
 
 The registers arrive within 27.9 ps of each other on ``clk`` at SS and
 15.0 ps at FF, and the 18 macro clock pins at 234.7 to 276.8 ps at SS
-(clock report, run 045). The sign-off's measure of the port registers'
-spread about the mean did not end in run 045. The arcs of the models carry
-the spread, and their check against the port budgets passes with the worst
+(clock report, run 045). The port registers lie up to 11.5 ps from the
+sign-off's mean at SS (235.6 ps) and 6.6 ps at FF (140.8 ps, run 046). The
+arcs of the models carry the spread, and their check against the port budgets passes with the worst
 margins at SS on ``line_ready`` (+13.5 ps) and ``line_data[158]``
 (+72.2 ps), and at FF +205.6 ps and +235.0 ps.
 
@@ -955,6 +955,6 @@ share of the drop is 8.2 mV on each rail. The 56 scan ports, domains and
 lengths are those of 2.1 (5 chains on ``pclk``, 51 on ``clk``, 204 to 212
 flops), each chain ends within 11.8 um of its ``scan_out`` pin, and the
 chain map, flush patterns and diagnosis are the derivative's own
-(doc/dense/scan_chains.csv, ``make VARIANT=dense scan-diagnosis``). Release
-4.0 is not yet signed off (Biskra-CPE README, section Release 4.0), and the
-README gives the size and SHA-256 of its views once it is.
+(doc/dense/scan_chains.csv, ``make VARIANT=dense scan-diagnosis``). The
+README gives the size and SHA-256 of every view of the derivative from its
+record run 046.

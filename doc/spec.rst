@@ -1292,11 +1292,12 @@ Results of 4.0
 
 The first whole record run of the derivative, run 045, passed every check
 of the design but the four timing audits of the functional mode at SS,
-which passed the sign-off's time-out, and every own check. Its figures
-against the targets:
+which passed the sign-off's time-out, and every own check. The record run
+046, with the time-outs doubled, passed the whole sign-off and every own
+check with the same layout and figures:
 
 =============================================== ===================== ================
-Figure                                          Target                Run 045
+Figure                                          Target                Run 046
 =============================================== ===================== ================
 die                                             2:1 within 1%,        221.40 x 110.70 um,
                                                 24,310 to 24,810 um2  24,509 um2
@@ -1315,12 +1316,12 @@ IR drop, worst rail                             at most 2.4%          1.23%
 gate-enable and ready-input margins             0 ps or more          +5.9 ps
 placed density, core / densest region           below the first       59.4% / 62.6%
                                                 overflow
+port registers from the mean at SS / FF         aim 10 ps             11.5 / 6.6 ps
 =============================================== ===================== ================
 
-The port-register spread is measured by the sign-off's clock audit, which
-did not end in run 045. The timing models' check passes with the worst
-margins at SS on ``line_ready`` (+13.5 ps) and ``line_data[158]``
-(+72.2 ps). The levers of the plan gave less than the shorter wires
+The port registers miss the 10 ps aim by 1.5 ps at SS, as in 3.0. The
+timing models' check passes with that spread, with the worst margins at SS
+on ``line_ready`` (+13.5 ps) and ``line_data[158]`` (+72.2 ps). The levers of the plan gave less than the shorter wires
 promised: the compact layout routes as much wire as 2.1 (645,040 um), the
 repair buffers rose to 5,352 and the hold buffers stayed near 2.1's (2,932),
 while the tree fell to 527 buffers and 70 skew buffers. The power meets the

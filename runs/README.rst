@@ -13,7 +13,8 @@ are the ``biskra_cpe_sq`` rows of runs/signoff.csv (run 040). Run 036 gives
 the flow's slacks, since only the power group of the sign-off ran on it.
 Run 042 rebuilt release 2.1's views at the head and ran no sign-off.
 Runs 044 on are layouts of the compact derivative ``biskra_cpe_dense`` of
-release 4.0, but for run 043 (release 2.1 rebuilt away from the lock) and
+release 4.0, whose figures are the ``biskra_cpe_dense`` rows of
+runs/signoff.csv (run 046), but for run 043 (release 2.1 rebuilt away from the lock) and
 run 047 (the views of 2.1 and 3.0 rebuilt at the head). Run 044 gives the
 figures of its first routed database, of which the sign-off ran the
 parasitics, slack, clocks, electrical, power and IR checks.
@@ -66,6 +67,7 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 043   c1f4ec0  release (2.1) +15.6 ps   0       +6.5 ps    0          0         15,135 um2
 044   d00bdd4  partial       +6.6 ps    0       +9.1 ps    0          0         15,135 um2
 045   c70f62a  sign-off      +12.0 ps   0       +10.1 ps   0          0         15,150 um2
+046   14edf19  sign-off      +12.0 ps   0       +10.1 ps   0          0         15,150 um2
 047   c70f62a  views (2.1,   n/a        n/a     n/a        0          n/a       15,135 /
                3.0)                                                             15,030 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

@@ -15,7 +15,7 @@ Three layouts of the block are current, with one RTL and one function:
 |---|---|---|---|
 | `biskra_cpe` | 2.1, commit c1f4ec0 | 241.92 x 120.96 um (2:1) | the four-cluster chip |
 | `biskra_cpe_sq` | 3.0, commit aa818f1 | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
-| `biskra_cpe_dense` | 4.0, not yet released (below) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
+| `biskra_cpe_dense` | 4.0, recorded (run 046), release run not yet run | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
 All three run the core clock at 869 ps (the 1.15 GHz grade of release 2.0)
 and stay under the 74.8 mW of virus power that the chip's supply allows each
@@ -58,27 +58,32 @@ differs from the requirements' outline in the starting utilization alone.
 The layout's settings are flow/layout/biskra_cpe_dense.tcl, and `make
 VARIANT=dense` builds it into build/dense.
 
-Release 4.0 is not yet signed off. Its first whole record run 045, `make
+Release 4.0 passes its whole record run, and its release run has not yet
+run, so it names no release commit. The first whole record run 045, `make
 signoff-dense SIGNOFF_FLAGS=--record` in a fresh clone of commit c70f62a
-with an empty build folder, passed every check of the design but four:
-the audits of the functional mode at SS (clocks, sdc, constrained,
-exceptions), whose timer session passed the sign-off's 60 minute time-out
-with other runs on the machine. Every goal (11 of 11, the power goal among
-them), every fault entry (15 of 15) and every own check passed
-(runs/045_signoff_4_0_timeout.rst). The configuration now doubles the
-time-outs (`patience = 2`), and the whole record run is repeated as run 046
-from a fresh clone of commit 14edf19; its result and the release run are
-the next steps. Run 044 holds the first layouts and what they taught
+with an empty build folder, passed every check of the design but four: the
+audits of the functional mode at SS (clocks, sdc, constrained, exceptions),
+whose timer session passed the sign-off's 60 minute time-out with other
+runs on the machine (runs/045_signoff_4_0_timeout.rst). The configuration
+now doubles the time-outs (`patience = 2`), and the record run 046, the
+same command in a fresh clone of commit 14edf19 with an empty build folder
+on a quiet machine, ended SIGNOFF PASS with 30 checks passed, every goal
+(11 of 11, the power goal among them), every fault entry (15 of 15) and
+every own check passing, in 94 minutes, with the layout and figures of run
+045 (runs/046_signoff_4_0.rst). Its figures are the `biskra_cpe_dense` rows
+of runs/signoff.csv. Run 044 holds the first layouts and what they taught
 (runs/044_compact_first_layouts.rst).
 
-| Figure | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (run 045) |
+| Figure | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (runs 045 and 046) |
 |---|---|---|---|
 | Die | 241.92 x 120.96 um, 29,263 um2, 50.36% at the start | 171.18 x 171.18 um, 29,303 um2, 50.23% | 221.40 x 110.70 um, 24,509 um2 (aspect 2.000), 60.27% |
 | Placed density, core / densest region | not measured | not measured | 59.4% / 62.6% (emitter guide), at finish |
 | Virus power | 74.775 mW | 74.045 mW | 74.701 mW (goal at most 74.8) |
 | Setup slack, SS | +15.6 ps | +11.0 ps | +12.0 ps (at least +10 ps) |
 | Hold slack, FF | +6.5 ps | +9.4 ps | +10.1 ps |
-| Mean core_clk arrival of the timing models, SS / FF | 230.9 / 137.2 ps | 240.1 / 144.0 ps | 237.9 / 141.6 ps |
+| Mean core_clk arrival of the timing models, SS / FF | 230.9 / 137.2 ps | 240.1 / 144.0 ps | 237.9 / 141.6 ps (the sign-off's own: 235.6 / 140.8 ps) |
+| Port registers from that mean, worst | 20.9 ps | 11.5 ps | 11.5 ps (aim 10 ps; the models' check passes with it) |
+| Clock-pin slew at TT, sign-off | 45.3 ps | 36.1 ps | 37.4 ps |
 | core_clk register skew, SS / FF | 28.0 / 22.2 ps | 26.7 / 17.6 ps | 27.9 / 15.0 ps |
 | Insertion at SS, worst (a macro pin) | 276.5 ps | 279.2 ps | 276.8 ps |
 | Skew buffers of the two ECO rounds | 184 | 0 and 0 | 68 and 2 |
@@ -89,6 +94,7 @@ the next steps. Run 044 holds the first layouts and what they taught
 | Wire length | 643,842 um | 625,304 um | 645,040 um |
 
 The virus power by class, from the sign-off's instance table of run 045
+(the same in run 046)
 (`make VARIANT=dense power-report`) against 2.1's (runs/power_2_1.csv),
 with 3.0's of run 040:
 
@@ -133,20 +139,37 @@ The chip sees a new outline, new pin places in the same order
 2.1's ten bump landings in five columns and two rows at the derivative's own
 places, new timing models with their own mean arrivals, a new LEF, netlist,
 SPEF, GDS, chain map and IR map (doc/integration.rst, section Release 4.0).
-The interface SDCs are byte for byte 2.1's. The committed views are in
-views/dense; the build writes all of them with their manifest into
-`build/dense/views/biskra_cpe/`, and their checksums are given here once
-the record run passes.
+The interface SDCs are byte for byte 2.1's.
+
+The views of the compact derivative are built by `make VARIANT=dense views`
+into `build/dense/views/biskra_cpe/`. Bytes and SHA-256 from run 046 (the
+LEF, models and SDCs equal to the committed copies in views/dense):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| biskra_cpe_slow.lib (SS, committed in views/dense/) | 2,223,595 | d94233e284bdf0bfd686c41f934e21bb1beee16b75373ad9a2bcb9099b3d686f |
+| biskra_cpe_fast.lib (FF, committed in views/dense/) | 2,269,235 | 8fddfdecb1deafced7399052b14906572b84cf7c6035a8e2c1e7f61b1c127b30 |
+| biskra_cpe.lef (committed in views/dense/) | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
+| biskra_cpe_func.sdc (committed in views/dense/, equal to 2.1's) | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| biskra_cpe_shift.sdc (committed in views/dense/, equal to 2.1's) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| biskra_cpe.gds | 148,564,570 | 4a17b6e3d6ff94420e48a7e9ad73869df6274ad82450f946a454f55b7b7c7780 |
+| biskra_cpe.v (netlist with scan) | 17,891,327 | d6e17b62997607742524a96260066e312be08b00eb2b09a7639e5b4abac0d7c2 |
+| biskra_cpe_slow.spef and biskra_cpe_fast.spef | 119,049,232 each | 039409d06d02a6ebfcab7b9b6b72f63c7a1b3ddf432ee1eb7ddde2966c117ed0 |
 
 What stays open for 4.0:
 
-* The record run 045 failed on the time-out of four timing audits, and its
-  repetition 046 and the release run have not yet ended at this commit, so
-  4.0 is not signed off and has no release commit.
-* The port-register spread and the sign-off's clock-pin slew come from the
-  clocks audit, which did not end in run 045. The timing models' check
-  passes, with the worst margins at SS on `line_ready` (+13.5 ps) and
-  `line_data[158]` (+72.2 ps).
+* The release run (`make signoff-dense SIGNOFF_FLAGS=--release` in a fresh
+  clone) has not run, so 4.0 names no release commit. The record run 046
+  passed; the first record run 045 had failed on the time-out of four
+  timing audits, which take about 67 minutes on this block even on a quiet
+  machine.
+* The port registers lie up to 11.5 ps from the mean at SS (6.6 ps at FF),
+  over the 10 ps aim as in 3.0. The timing models' check, the bar, passes
+  with the worst margins at SS on `line_ready` (+13.5 ps) and
+  `line_data[158]` (+72.2 ps). A step that balances the port registers'
+  leaves was not tried.
+* 19 registers on 14 leaves stay across a macro from their leaf buffer, in
+  groups of fewer than four (3.0: 12).
 * Virus power is 74.701 mW, 0.1 mW under the goal, where 3.0 kept 0.75 mW.
 * Nine leaf buffers are above the 35 ps aim for the clock-pin slew at TT
   (worst 38.9 ps, scatter-window leaves), none above the sign-off's 60 ps.
@@ -453,18 +476,18 @@ of 2.0 at lower power, recorded in run 037 and signed off in its release run
 038. Release 3.0 is the square derivative of 2.1, recorded in run 040 and
 signed off in its release run 041; its outline is its own requirement, and
 every other limit is 2.1's. Release 4.0 is the compact derivative of 2.1,
-whose column gives run 045, the whole record run that failed only on the
-time-out of four timing audits; it is not signed off. Each column names its
+recorded in run 046 (after run 045, which failed only on the time-out of
+four timing audits); its release run has not run. Each column names its
 run.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (run 045) | Source |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (runs 045 and 046) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | +11.0 ps, both modes (at least +10 ps) | +12.0 ps, both modes (at least +10 ps) | sign-off |
 | Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | +9.4 ps (FF) | +10.1 ps (FF) | sign-off |
 | APB clock and scan shift | 10 ns | met | met | met | met | met | met | sign-off |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | met by the slack check; port-register spread not measured (clocks audit timed out); models' check +13.5 ps worst | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | met, port registers within 11.5 ps | sign-off |
 | Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `line_ready` +21.4 ps (+75.7 ps to a gate), `m_axi_arready` +45.4 ps (+138.1 ps), 160 gates at +6.5 ps or more | `line_ready` +14.4 ps (+40.2 ps to a gate), `m_axi_arready` +79.2 ps (+194.4 ps), 160 gates at +5.9 ps or more | `make gating` |
 | Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | met | met | sign-off |
 | Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
@@ -478,7 +501,7 @@ Figures that rest on the macros' typical-only timing or on their assumed
 | Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/sq/pin_order.csv | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/dense/pin_order.csv | scripts/check_floorplan.py |
 | Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | fences 98.7% to 99.9%, guides 79.4% to 99.9% | fences 99.2% to 99.8%, guides 81.5% to 100%; placed density 49.4% to 62.6% | scripts/check_floorplan.py |
 | Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | core_clk skew 27.9 ps (SS), 15.0 ps (FF); insertion 276.8 ps, macros 234.7 to 276.8 ps; 38.9 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | core_clk skew 27.9 ps (SS), 15.0 ps (FF); insertion 276.8 ps, macros 234.7 to 276.8 ps; clock-pin slew at TT 37.4 ps worst by the sign-off, 38.9 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
 | Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | none | none | sign-off frozen and goals |
 | DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way | pass, sampled the same way (56 of 276 windows) | sign-off |
 | Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,223 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,229 of 37,252 points over 20,000 random cycles | sign-off |
@@ -498,11 +521,9 @@ compact derivative's record runs. It places all three layouts, runs the
 early sign-off of each, and checks 2.1's floorplan against its own pin table
 and each derivative's against its own and against 2.1's order.
 
-Open: release 4.0, the compact derivative, is not signed off. Its whole
-record run 045 passed every check but the four timing audits of the
-functional mode at SS, which timed out, and every own check; the repeated
-record run 046 and the release run have not ended at this commit (section
-Release 4.0). Release 2.0
+Closed for release 4.0, the compact derivative: its whole record run 046
+(SIGNOFF PASS, every own check passing). Open: its release run, which has
+not run, so it names no release commit (section Release 4.0). Release 2.0
 stays signed off by run 032 and its release run 033, and releases 1.0 and
 1.1 by their runs 021, 026 and 027. The figures of this README come from
 the runs that each names, and its text from the commit that holds it.
