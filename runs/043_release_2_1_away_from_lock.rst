@@ -23,7 +23,7 @@ and ended:
     PASS  goals        9 of 9 items passed
     PASS  faults       10 of 10 items passed
     PASS  record       23 of 23 items passed
-    N/A   lock         there is no ../shared/lock, so ...
+    N/A   lock         (no lock found beside the worktree)
     figures: ... power_mw=74.775 ... setup_slack_ns=0.015622 hold_slack_ns=0.006499 ...
 
 Every own check passed (scan flush, reset X with unknown and random
