@@ -253,9 +253,10 @@ software convention. A core reads CLAIM, writes the window and then PUSH, and
 waits for ``apb_irq`` or polls before it reads DONE. ``apb_irq`` is a level
 from a register in the ``pclk`` domain. A PUSH that breaks the rules ends in
 PSLVERR, and a credit beyond 256 on one ring raises IRQ_STATUS.CREDIT_ERROR,
-which only ``rst_n`` clears. The register map, the posting sequence and every
-case where two requests meet are in the interface document (Biskra-CPE
-interface, sections Register map and Requests that meet).
+which ``rst_n`` or a write of one to IRQ_STATUS bit 1 clears. The register
+map, the posting sequence and every case where two requests meet are in the
+interface document (Biskra-CPE interface, sections Register map and Requests
+that meet).
 
 AXI read master
 ~~~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ Port                 Dir   Width Description
 ``apb_pwdata``       in    32    write data
 ``apb_pstrb``        in    4     byte strobes; a strobe of 0 leaves that byte as it was
 ``apb_prdata``       out   32    read data, from a register
-``apb_pready``       out   1     from a register; low while the APB domain is in reset, else high
+``apb_pready``       out   1     from a register; low in and just after an APB reset (see Resets), else high
 ``apb_pslverr``      out   1     from a register; error of the access, see the register map
 ``apb_irq``          out   1     from a register; see IRQ_STATUS
 ==================== ===== ===== =================================================
@@ -150,7 +150,9 @@ Offset  Name           Type  Description
 
 The window registers (0x010 to 0x038) reset to zero, hold their value after a
 PUSH, and can be read back at any time. Their low address bits below 32-byte
-alignment do not exist.
+alignment do not exist. Bits that the map does not name read as zero and
+ignore writes. A read of PUSH returns zero, and a write to ID, STATUS, CLAIM or
+DONE changes nothing. Only PUSH returns PSLVERR.
 
 FORMAT
 ~~~~~~
@@ -267,6 +269,10 @@ two clears back to back                                      each clears, and an
 ``clk`` stopped                                              the clears wait until ``clk`` runs again, and are then applied once for an odd number of writes and not at all for an even number
 ============================================================ =================================================
 
+An overflow acts at the core edge after the one at which its credit is counted.
+A credit counted at the edge at which the clear pulse rises, or later, therefore
+leaves the bit set.
+
 E1 names the case in the design review. An APB access takes two ``pclk``
 cycles, over twenty core cycles, so every toggle is seen while ``clk`` runs.
 The pulse of a clearing write comes before the write completes (below), so a
@@ -345,9 +351,10 @@ other domain as well. Each reset must be held for at least four ``pclk``
 periods (40 ns) with both clocks running, so that both sides of each crossing
 queue see it. In ``test_mode`` the synchronizers are bypassed.
 
-While ``rst_n`` is asserted, ``m_axi_arvalid``, ``m_axi_rready``,
-``line_valid`` and ``credit_ready`` are low, and a PUSH fails. While
-``presetn`` is asserted, ``apb_pready`` is low and no access is taken.
+From the first ``clk`` edge after ``rst_n`` falls, ``m_axi_arvalid``,
+``m_axi_rready``, ``line_valid`` and ``credit_ready`` are low, and a PUSH
+fails. While ``presetn`` is asserted, ``apb_pready`` is low and no access is
+taken.
 
 =========================== =================================== ===================================
 Descriptor state            ``rst_n`` alone                     ``presetn`` alone
@@ -377,10 +384,11 @@ buffer.
 
 The APB domain is in reset from the first ``pclk`` edge at which ``presetn`` is
 seen low until two edges after it is released, because the reset passes
-through the synchronizer. ``apb_pready`` is low for that time, so an access
-started in the first ``pclk`` cycle after the release waits for it and is then
-taken normally. A PUSH in the first ``pclk`` cycles after ``rst_n`` is released
-may still fail, until STATUS.CORE_RESET reads 0.
+through the synchronizer. ``apb_pready`` is low from the first ``pclk`` edge
+after ``presetn`` falls, and first high after the third ``pclk`` edge after
+``presetn`` rises. An access started before then waits and is taken normally.
+A PUSH in the first ``pclk`` cycles after ``rst_n`` is released may still
+fail, until STATUS.CORE_RESET reads 0.
 
 Integration conditions
 ----------------------

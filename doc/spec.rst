@@ -443,11 +443,13 @@ descriptors.
 
 The chunk boundaries inside a descriptor stay in the window. Each new column
 chunk leaves two empty groups in the pipeline. The seven groups that set up the
-fill counts also put up to fourteen rows on bank 0. The engine therefore holds
-the read port for six to eight edges at the start of every column chunk (47 to
-49 edges in each window), and lanes and writes stay below 100%. Both ends of the
-window are settled, so no row delayed by these conflicts is in flight at either
-end, and the write and lane counts are totals of whole rows.
+fill counts also put up to fourteen rows on bank 0. With the order in which
+the bench writes these groups, the engine holds the read port for six to eight
+edges at the start of every column chunk (47 to 49 edges in each window), and
+lanes and writes stay below 100%. Another legal order of the groups can hold
+the port longer. Both ends of the window are settled, so no row delayed by
+these conflicts is in flight at either end, and the write and lane counts are
+totals of whole rows.
 
 The run fails when any descriptor's window falls below a minimum of this table.
 
