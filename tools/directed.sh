@@ -1,0 +1,14 @@
+#!/bin/sh
+# Runs tests/directed/directed_tb.sv in poppy on one file list
+# tools/directed.sh FILE_LIST CASE LOG
+set -u
+cd "$(dirname "$0")/.."
+
+list=$1
+case_name=$2
+log=$3
+
+[ -f "$list" ] || { echo "directed: FAIL no file list $list"; exit 2; }
+mkdir -p "$(dirname "$log")" || exit 2
+"${POPPY:-poppy}" sim -f "$list" tests/directed/directed_tb.sv --top directed_tb \
+  --timescale 1ps/1ps --seed 1 --threads 2 --build-threads 2 +case="$case_name" > "$log" 2>&1
