@@ -550,6 +550,39 @@ partition's rows, and with ``line_ready`` low nothing frees the slot. A plan
 edited to give core 13 four lines, the last three rows in a group of their
 own, waited for DONE until the 50,000-cycle time-out.
 
+Room flags and the queue count
+------------------------------
+
+``tests/directed/directed_tb.sv`` holds three cases at the ports, with the
+core clock at 869 ps and ``pclk`` at 10 ns. ``tests/directed/run.py`` runs
+each one on the RTL, where it must pass, and on a copy of the RTL with a
+patch of ``tests/directed`` that puts back the earlier text, where it must
+fail with the reason below. CI runs it.
+
+=========================== ======================================================== ==========================================
+Case                        Stimulus and check                                       With the earlier text
+=========================== ======================================================== ==========================================
+``ring_stall``              ring (5, 0) gets no credit, every other ring 8; one      10 of 34 beats taken, no line sent
+                            radix descriptor of 272 rows at W = 32, three full
+                            lines for core 5 and then one for each other core;
+                            every beat must be taken and the 31 other lines must
+                            leave within 1,500 cycles, then core 5's three once it
+                            gets credit
+``ring_stall_backpressure`` ``line_ready`` low, sorted keys, three lines for each    5 of 15 beats taken
+                            core at W = 5; all 15 beats must be taken (96 lines in
+                            128 slots), then every line leaves and is checked
+``queued_reset``            two descriptors queued behind a full completion queue,   STATUS reads 0x71, 0x31 or 0x21
+                            STATUS read back to back while ``rst_n`` falls alone,
+                            with the read pointer at 1 and at 5 and on both pclk
+                            phases; QUEUED must stay at most 2 and read 0 once
+                            CORE_RESET reads 1, and the engine must work after
+                            the release
+=========================== ======================================================== ==========================================
+
+Every line that leaves is checked word by word, with its core, column, word
+count and tag. The cases run with seed 1 only, and the counts of the earlier
+text's failures depend on the core period.
+
 Four-state reset with unknown neighbours
 ----------------------------------------
 
@@ -871,6 +904,7 @@ Rerunning the checks
   python3 tests/survivors/kill.py 4 --out build/survivors
   python3 tests/survivors/kill.py 103 --out build/survivors
   python3 tests/survivors/kill.py 24 --out build/survivors
+  python3 tests/directed/run.py --out build/directed
   python3 tests/proofs/window_proof.py --open-gates --out build/proofs/window
   python3 tests/proofs/window_invariant.py --timeout 900 --jobs 3 \
     --out build/proofs/window_invariant

@@ -67,7 +67,9 @@ module async_fifo #(
   logic       write_push;
   logic [2:0] write_bin_next;
 
-  assign write_used = write_bin - from_gray(read_gray_seen);
+  // The read pointer seen here lags a reset by two edges, so the count is
+  // forced to zero for as long as this side is held in reset.
+  assign write_used = write_reset ? 3'd0 : write_bin - from_gray(read_gray_seen);
   assign write_full = write_used[2];
   assign write_free = 3'd4 - write_used;
   assign write_push = write_valid & !write_full;

@@ -2,9 +2,9 @@
 // Every row of a group gets its bank (word position) and line slot in one
 // cycle. The position is the partition's fill count plus the row's rank among
 // the lower lanes with the same ID, and a group that fills the open line
-// spills into the next slot of the partition's ring. The accept condition
-// comes only from registered room flags, which are kept conservative for the
-// cycle after an accept.
+// spills into the next slot of the partition's ring. Each partition has a
+// registered room flag, kept conservative for the cycle after an accept, and
+// a group waits only for the flags of the partitions that it has rows for.
 module scatter_alloc #(
   parameter int LANES = 8
 ) (
@@ -59,11 +59,9 @@ module scatter_alloc #(
   logic force_on;
   assign force_on = reset | gate_open;
 
-  logic room_all;
-  logic close;
+  logic [PARTITIONS-1:0] room_flag;
+  logic                  close;
 
-  assign group_ready = room_all & window_room;
-  assign group_accept = group_valid & group_ready;
   assign close = group_chunk_end | group_desc_end;
 
   // lane decode
@@ -97,6 +95,18 @@ module scatter_alloc #(
       count[p] = count8(column_hits);
       touched[p] = |column_hits;
     end
+
+  // accept
+  // Each lane looks up its own partition's flag, which keeps the decode of the
+  // IDs out of the accept path.
+  logic [LANES-1:0] lane_blocked;
+
+  always_comb
+    for (int i = 0; i < LANES; i++)
+      lane_blocked[i] = group_lane_valid[i] & ~room_flag[lane_core[i]];
+
+  assign group_ready = window_room & ~|lane_blocked;
+  assign group_accept = group_valid & group_ready;
 
   // fill loop
   logic [PARTITIONS-1:0][2:0] fill;
@@ -150,7 +160,7 @@ module scatter_alloc #(
   // one, so one more slot must be free. A closing group always drops ready for
   // a cycle because its partitions may have moved on by two.
   logic [PARTITIONS-1:0] room;
-  logic                  room_next;
+  logic [PARTITIONS-1:0] room_next;
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -163,13 +173,14 @@ module scatter_alloc #(
       else
         room[p] = (fill[p] != 3'd0 || !used[slot]) && !used[slot + 2'd1];
     end
-    room_next = !reset && &room && !(group_accept && close);
+    for (int p = 0; p < PARTITIONS; p++)
+      room_next[p] = !reset && room[p] && !(group_accept && close);
   end
 
   logic status_clock;
   logic status_load;
 
-  assign status_load = group_accept | ~room_all | retire;
+  assign status_load = group_accept | ~&room_flag | retire;
 
   clock_gate u_status_gate (
     .clk_in      (clk),
@@ -181,10 +192,10 @@ module scatter_alloc #(
 
   always_ff @(posedge status_clock)
     if (reset) begin
-      room_all <= 1'b0;
+      room_flag <= '0;
       retire <= 1'b0;
     end else if (status_load) begin
-      room_all <= room_next;
+      room_flag <= room_next;
       retire <= group_accept & group_desc_end;
     end
 
