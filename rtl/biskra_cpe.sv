@@ -365,6 +365,9 @@ module biskra_cpe
   logic [7:0]          group_tag;
   logic                group_chunk_end;
   logic                group_desc_end;
+  logic                next_group_valid;
+  logic [LANES-1:0]    next_lane_valid;
+  logic [LANES*5-1:0]  next_group_core;
 
   partition #(
     .LANES (LANES)
@@ -395,7 +398,10 @@ module biskra_cpe
     .group_column        (group_column),
     .group_tag           (group_tag),
     .group_chunk_end     (group_chunk_end),
-    .group_desc_end      (group_desc_end)
+    .group_desc_end      (group_desc_end),
+    .next_group_valid    (next_group_valid),
+    .next_lane_valid     (next_lane_valid),
+    .next_group_core     (next_group_core)
   );
 
   // scatter
@@ -428,6 +434,9 @@ module biskra_cpe
     .group_tag        (group_tag),
     .group_chunk_end  (group_chunk_end),
     .group_desc_end   (group_desc_end),
+    .next_group_valid (next_group_valid),
+    .next_lane_valid  (next_lane_valid),
+    .next_group_core  (next_group_core),
     .retire           (retire),
     .line_used        (line_used),
     .alloc_valid      (alloc_valid),

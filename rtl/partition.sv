@@ -36,7 +36,12 @@ module partition #(
   output logic [1:0]          group_column,
   output logic [7:0]          group_tag,
   output logic                group_chunk_end,
-  output logic                group_desc_end
+  output logic                group_desc_end,
+
+  // what P2 holds after this edge
+  output logic                next_group_valid,
+  output logic [LANES-1:0]    next_lane_valid,
+  output logic [LANES*5-1:0]  next_group_core
 );
 
   logic force_on;
@@ -347,11 +352,19 @@ module partition #(
       group_desc_end <= p1_desc_end;
     end
 
+  logic [LANES*5-1:0] p2_core;
+
   for (genvar i = 0; i < LANES; i++) begin : g_p2_id
+    assign p2_core[5*i +: 5] = (p1_column == 2'd0) ? p1_id[i] : payload_id[i];
+
     always_ff @(posedge p2_clk)
       if (p2_load)
-        group_core[5*i +: 5] <= (p1_column == 2'd0) ? p1_id[i] : payload_id[i];
+        group_core[5*i +: 5] <= p2_core[5*i +: 5];
   end
+
+  assign next_group_valid = !reset & (advance ? p1_valid : group_valid);
+  assign next_lane_valid = p2_load ? p1_lane_valid : group_lane_valid;
+  assign next_group_core = p2_load ? p2_core : group_core;
 
   // the chunk gap keeps a write and a read of one macro apart
   always_ff @(posedge clk)

@@ -22,6 +22,9 @@ module scatter_alloc #(
   input  logic [7:0]          group_tag,
   input  logic                group_chunk_end,
   input  logic                group_desc_end,
+  input  logic                next_group_valid,
+  input  logic [LANES-1:0]    next_lane_valid,
+  input  logic [LANES*5-1:0]  next_group_core,
   output logic                retire,
 
   input  logic                window_room,
@@ -60,6 +63,7 @@ module scatter_alloc #(
   assign force_on = reset | gate_open;
 
   logic [PARTITIONS-1:0] room_flag;
+  logic                  blocked;
   logic                  close;
 
   assign close = group_chunk_end | group_desc_end;
@@ -97,15 +101,7 @@ module scatter_alloc #(
     end
 
   // accept
-  // Each lane looks up its own partition's flag, which keeps the decode of the
-  // IDs out of the accept path.
-  logic [LANES-1:0] lane_blocked;
-
-  always_comb
-    for (int i = 0; i < LANES; i++)
-      lane_blocked[i] = group_lane_valid[i] & ~room_flag[lane_core[i]];
-
-  assign group_ready = window_room & ~|lane_blocked;
+  assign group_ready = window_room & ~blocked;
   assign group_accept = group_valid & group_ready;
 
   // fill loop
@@ -182,6 +178,20 @@ module scatter_alloc #(
 
   assign status_load = group_accept | ~&room_flag | retire;
 
+  // The flags that will stand after this edge are looked up for the group
+  // that P2 will hold then, so that the accept comes from registers alone.
+  // With the gate closed every flag is set and stays set, and nothing is
+  // blocked.
+  logic [PARTITIONS-1:0] room_seen;
+  logic                  blocked_next;
+
+  always_comb begin
+    room_seen = (reset | status_load) ? room_next : room_flag;
+    blocked_next = 1'b0;
+    for (int i = 0; i < LANES; i++)
+      blocked_next |= next_group_valid & next_lane_valid[i] & ~room_seen[next_group_core[5*i +: 5]];
+  end
+
   clock_gate u_status_gate (
     .clk_in      (clk),
     .enable      (status_load),
@@ -193,11 +203,25 @@ module scatter_alloc #(
   always_ff @(posedge status_clock)
     if (reset) begin
       room_flag <= '0;
+      blocked <= 1'b0;
       retire <= 1'b0;
     end else if (status_load) begin
       room_flag <= room_next;
+      blocked <= blocked_next;
       retire <= group_accept & group_desc_end;
     end
+
+  // the registered check is the lookup of the shown group's own flags
+  logic [LANES-1:0] lane_blocked;
+
+  always_comb
+    for (int i = 0; i < LANES; i++)
+      lane_blocked[i] = group_lane_valid[i] & ~room_flag[lane_core[i]];
+
+  always_ff @(posedge clk)
+    if (!reset && !scan_en)
+      assert (blocked == (group_valid & |lane_blocked))
+        else $error("room check %0b against the flags' lookup %0b", blocked, group_valid & |lane_blocked);
 
   // S1 register
   logic valid_clock;
