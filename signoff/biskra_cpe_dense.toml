@@ -170,9 +170,13 @@ min = 97.62
 figure = "bench_min_virus_bank_read_pct"
 min = 100.0
 
+# A window grows with its stall cycles as well as with its rows, so its
+# length is held as the rows on the lanes in it: 2.0's 2,051 cycles at 97.61%
+# of eight lanes are 16,016 rows, less 0.8 for the rounding of the share.
 [[goal]]
-figure = "bench_min_virus_window_cycles"
-min = 2051
+figure = "virus_window_rows"
+value = "bench_min_virus_window_cycles * bench_min_virus_lane_busy_pct * 0.08"
+min = 16015
 
 # Committed views, copied by make VARIANT=dense copies
 [[rebuilt]]

@@ -5,6 +5,10 @@
 # signoff/power_sources_sq.toml is a byte copy (make VARIANT=sq copies).
 include = ["signoff/biskra_cpe_sq.limits.toml", "signoff/power_sources_sq.toml"]
 design = "design.json"
+# The timing audits of the functional mode at SS take 50 to 67 minutes on the
+# three layouts, close to the sign-off's 60 minute time-out, so every time-out
+# is doubled as on the compact layout.
+patience = 2
 
 [files]
 synth = "build/synth/biskra_cpe.v"
@@ -164,9 +168,13 @@ min = 97.62
 figure = "bench_min_virus_bank_read_pct"
 min = 100.0
 
+# A window grows with its stall cycles as well as with its rows, so its
+# length is held as the rows on the lanes in it: 2.0's 2,051 cycles at 97.61%
+# of eight lanes are 16,016 rows, less 0.8 for the rounding of the share.
 [[goal]]
-figure = "bench_min_virus_window_cycles"
-min = 2051
+figure = "virus_window_rows"
+value = "bench_min_virus_window_cycles * bench_min_virus_lane_busy_pct * 0.08"
+min = 16015
 
 # Committed views, copied by make VARIANT=sq copies
 [[rebuilt]]
