@@ -131,7 +131,10 @@ which the specification rules out.
 
 The last three rows are for the record only. They show that a single slot flag
 over all 32 partitions and a head that skips picked lines make no difference
-here.
+here, where every ring has credit. When one ring holds its lines back, a
+single flag stalls every group, and the directed case ``ring_stall`` fails on
+a copy of the RTL with such a flag (Biskra-CPE verification notes, section
+Room flags and the queue count).
 
 Tests
 -----

@@ -198,7 +198,11 @@ the one-cycle loop ``fill[p] <= fill[p] + count[p]``. A row's word position is
 ring order when the open line fills within the group. A group can fill at most
 two lines of one partition, because it has at most eight rows. S1 stalls the
 group when the window lacks room for it or when a partition that the group
-needs has no free next slot. Both conditions come from registered flags.
+needs has no free next slot. Both conditions come from registered flags. Each
+partition has its own room flag, and S1 registers, for the group that P2 will
+show next, whether any of its rows needs a partition whose flag is low, so a
+partition whose lines wait for credit stalls only the groups that have rows
+for it.
 
 At the end of each column chunk every partition's open line is closed with
 its row count, so a line never mixes chunks or columns. A partition whose open

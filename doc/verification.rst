@@ -553,11 +553,12 @@ own, waited for DONE until the 50,000-cycle time-out.
 Room flags and the queue count
 ------------------------------
 
-``tests/directed/directed_tb.sv`` holds three cases at the ports, with the
+``tests/directed/directed_tb.sv`` holds four cases at the ports, with the
 core clock at 869 ps and ``pclk`` at 10 ns. ``tests/directed/run.py`` runs
-each one on the RTL, where it must pass, and on a copy of the RTL with a
-patch of ``tests/directed`` that puts back the earlier text, where it must
-fail with the reason below. CI runs it.
+each one on the RTL, where it must pass with no simulator error, and on
+copies of the RTL made with the patches of ``tests/directed``, where it must
+fail with the reason below. ``unmended_room_flags.patch`` and
+``unmended_queue_count.patch`` put back the earlier text. CI runs it.
 
 =========================== ======================================================== ==========================================
 Case                        Stimulus and check                                       With the earlier text
@@ -568,6 +569,11 @@ Case                        Stimulus and check                                  
                             every beat must be taken and the 31 other lines must
                             leave within 1,500 cycles, then core 5's three once it
                             gets credit
+``ring_stall_wait``         as ``ring_stall`` with 16 more rows for core 5 at the    10 of 36 beats taken, no line sent
+                            end (288 rows), so the group of row 272 must wait in
+                            S1; the 31 other lines must leave within 1,500 cycles
+                            and DONE must read empty until ring (5, 0) gets
+                            credit, then core 5's five lines leave in row order
 ``ring_stall_backpressure`` ``line_ready`` low, sorted keys, three lines for each    5 of 15 beats taken
                             core at W = 5; all 15 beats must be taken (96 lines in
                             128 slots), then every line leaves and is checked
@@ -578,6 +584,16 @@ Case                        Stimulus and check                                  
                             CORE_RESET reads 1, and the engine must work after
                             the release
 =========================== ======================================================== ==========================================
+
+``ring_stall_wait`` also runs on a copy made with ``unchecked_room.patch``,
+in which S1 loads ``blocked`` with zero and never stalls a group on the room
+flags. There the group of row 272 is taken at once and the last group writes
+rows 280 to 287 over core 5's first line. The case must fail because DONE
+returns the completion before ring (5, 0) gets credit, and the assertion in
+S1 that compares ``blocked`` with the lookup of the shown group's own flags
+must report an error. The runner requires both. The case does not count the
+beats taken while the group waits, because the read buffer and the stages
+ahead of P2 can hold the last group (the RTL takes all 36 before the credit).
 
 Every line that leaves is checked word by word, with its core, column, word
 count and tag. The cases run with seed 1 only, and the counts of the earlier

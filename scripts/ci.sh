@@ -43,8 +43,9 @@ step credit_clear_mutants tests/credit_clear/mutants/run.sh
 step survivor_4 python3 tests/survivors/kill.py 4 --out build/survivors
 step survivor_24 python3 tests/survivors/kill.py 24 --out build/survivors
 
-# directed cases of the room flags and the queue count, each also run on a
-# copy of the RTL with the earlier text put back, where it must fail
+# directed cases of the room flags and the queue count, each also run on
+# copies of the RTL with the earlier text or a broken room check, where it
+# must fail
 step directed python3 tests/directed/run.py --out build/directed
 
 # the power table and the clock tree table on tables that they must refuse

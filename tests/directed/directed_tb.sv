@@ -475,6 +475,61 @@ module directed_tb;
     check_drained(other_lines + 3);
   endtask
 
+  // ring_stall_wait
+  // As ring_stall, with 16 more rows for STALLED_CORE at the end. Its
+  // partition then has three lines waiting and the slot after its open line
+  // taken, so S1 must hold the group of row 272 until the ring gets credit.
+  // The descriptor's last group is behind that one, so DONE must read empty
+  // until then.
+  task automatic ring_stall_wait();
+    int other_lines = 31;
+    int stalled_lines = 5;
+    int other_sent;
+    logic [7:0] tag = 8'h3C;
+    logic [31:0] value;
+
+    start_credits[{5'(STALLED_CORE), 2'd0}] = 0;
+    plan_rows(STALLED_CORE, 24, 1'b1);
+    for (int core = 0; core < 32; core++)
+      if (core != STALLED_CORE)
+        plan_rows(core, 8, 1'b1);
+    plan_rows(STALLED_CORE, 16, 1'b1);
+    expected_tag = tag;
+
+    start_engine();
+    wait_credits_counted();
+    push_descriptor(key_codes.size(), radix_format(32), tag);
+    wait_cycles(SETTLE_CYCLES);
+
+    // before the credit
+    other_sent = lines_sent - core_lines[STALLED_CORE];
+    $display("%0d SETTLED %0d beats, %0d lines, %0d of core %0d", cycle, beats_taken,
+             lines_sent, core_lines[STALLED_CORE], STALLED_CORE);
+    if (other_sent != other_lines)
+      fail($sformatf("%0d of %0d other lines sent in %0d cycles (%0d of 36 beats taken)",
+                     other_sent, other_lines, SETTLE_CYCLES, beats_taken));
+    if (core_lines[STALLED_CORE] != 0)
+      fail($sformatf("%0d lines of core %0d left without credit", core_lines[STALLED_CORE],
+                     STALLED_CORE));
+    apb_read(REG_DONE, value);
+    if (value !== 32'h0)
+      fail($sformatf("DONE read %h before ring (%0d, 0) got credit, expected 0", value,
+                     STALLED_CORE));
+
+    // after the credit
+    $display("%0d CREDIT ring (%0d, 0)", cycle, STALLED_CORE);
+    return_credits({5'(STALLED_CORE), 2'd0}, START_CREDITS);
+    wait_lines(other_lines + stalled_lines, DRAIN_CYCLES);
+    check_drained(other_lines + stalled_lines);
+    if (core_lines[STALLED_CORE] != stalled_lines || beats_taken != 36)
+      fail($sformatf("%0d of %0d lines of core %0d sent and %0d of 36 beats taken after credit",
+                     core_lines[STALLED_CORE], stalled_lines, STALLED_CORE, beats_taken));
+    expect_done(tag);
+    apb_read(REG_DONE, value);
+    if (value !== 32'h0)
+      fail($sformatf("DONE read %h after the completion, expected 0", value));
+  endtask
+
   // ring_stall_backpressure
   // Sorted keys, three full lines a core and line_ready low, so the 96 lines
   // must all be allocated in the 128 staging slots before any leaves.
@@ -636,10 +691,11 @@ module directed_tb;
     $display("directed_tb: case %s", case_name);
     case (case_name)
       "ring_stall": ring_stall();
+      "ring_stall_wait": ring_stall_wait();
       "ring_stall_backpressure": ring_stall_backpressure();
       "queued_reset": queued_reset();
-      default: fail($sformatf("no case %s (ring_stall, ring_stall_backpressure, queued_reset)",
-                              case_name));
+      default: fail($sformatf({"no case %s (ring_stall, ring_stall_wait, ",
+                               "ring_stall_backpressure, queued_reset)"}, case_name));
     endcase
 
     if (failure == "") begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the directed cases on the RTL and on copies with each fault put back."""
+"""Runs the directed cases on the RTL and on the copies of the RTL that each must fail on."""
 
 import argparse
 import os
@@ -13,25 +13,37 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 HERE = os.path.dirname(os.path.abspath(__file__))
 RTL_LIST = "tests/reset_x/rtl.f"
 
-# case: (patch that brings the fault back, reason that the unmended RTL must give)
+# case: [(patch that makes the bad copy, reason that the case must give on it,
+#         simulator error that must come with it or None), ...]
 CASES = {
-    "ring_stall": ("unmended_room_flags.patch",
-                   r"^10 of 34 beats taken and 0 of 31 lines sent\b"),
-    "ring_stall_backpressure": ("unmended_room_flags.patch",
-                                r"^5 of 15 beats taken\b"),
-    "queued_reset": ("unmended_queue_count.patch",
-                     "^" + "; ".join([
-                         r"5 taken, read pointer 1 at the fall, even edges: STATUS 0x00000071 decoded at pclk edge 2 after the fall",
-                         r"1 taken, read pointer 5 at the fall, even edges: STATUS 0x00000031 decoded at pclk edge 2 after the fall",
-                         r"5 taken, read pointer 1 at the fall, odd edges: STATUS 0x00000021 decoded at pclk edge 1 after the fall",
-                         r"1 taken, read pointer 5 at the fall, odd edges: STATUS 0x00000021 decoded at pclk edge 1 after the fall",
-                     ]) + "$"),
+    "ring_stall": [
+        ("unmended_room_flags.patch", r"^10 of 34 beats taken and 0 of 31 lines sent\b", None),
+    ],
+    "ring_stall_wait": [
+        ("unchecked_room.patch", r"^DONE read 8000003c before ring \(5, 0\) got credit\b",
+         r"^scatter_alloc\.sv:\d+: room check 0 against the flags' lookup 1$"),
+        ("unmended_room_flags.patch", r"^0 of 31 other lines sent\b", None),
+    ],
+    "ring_stall_backpressure": [
+        ("unmended_room_flags.patch", r"^5 of 15 beats taken\b", None),
+    ],
+    "queued_reset": [
+        ("unmended_queue_count.patch",
+         "^" + "; ".join([
+             r"5 taken, read pointer 1 at the fall, even edges: STATUS 0x00000071 decoded at pclk edge 2 after the fall",
+             r"1 taken, read pointer 5 at the fall, even edges: STATUS 0x00000031 decoded at pclk edge 2 after the fall",
+             r"5 taken, read pointer 1 at the fall, odd edges: STATUS 0x00000021 decoded at pclk edge 1 after the fall",
+             r"1 taken, read pointer 5 at the fall, odd edges: STATUS 0x00000021 decoded at pclk edge 1 after the fall",
+         ]) + "$",
+         None),
+    ],
 }
 
 SUMMARY = re.compile(r"^directed_tb: (PASS|FAIL) (\S+?)(?:: (.*))?$")
+ERROR = re.compile(r"^directed_error: (\S+?):(\d+): (.*)$")
 
 
-def unmended_copy(out, patch):
+def bad_copy(out, patch):
     """Copies the RTL list into out/NAME and applies the patch there."""
     name = os.path.splitext(patch)[0]
     copy = os.path.join(out, name)
@@ -55,19 +67,27 @@ def unmended_copy(out, patch):
 
 
 def run(file_list, case, log):
-    """Returns (status, verdict, reason, seconds); verdict is None without one summary line."""
+    """Returns (status, verdict, reason, errors, seconds).
+
+    verdict is None without exactly one summary line. errors lists the
+    simulator's errors other than the testbench's own, as FILE:LINE: MESSAGE.
+    """
     if os.path.exists(log):
         os.remove(log)
     start = time.monotonic()
     status = subprocess.run([os.path.join(ROOT, "tools/directed.sh"), file_list, case, log]).returncode
     seconds = time.monotonic() - start
     if not os.path.exists(log):
-        return status, None, f"no log {log}", seconds
+        return status, None, f"no log {log}", [], seconds
     with open(log, errors="replace") as stream:
-        summaries = [match for match in map(SUMMARY.match, stream.read().splitlines()) if match]
+        lines = stream.read().splitlines()
+    summaries = [match for match in map(SUMMARY.match, lines) if match]
+    errors = [f"{os.path.basename(match.group(1))}:{match.group(2)}: {match.group(3)}"
+              for match in map(ERROR.match, lines)
+              if match and match.group(3) != f"directed_tb: {case} failed"]
     if len(summaries) != 1 or summaries[0].group(2) != case:
-        return status, None, f"{len(summaries)} summary lines for {case} in {log}", seconds
-    return status, summaries[0].group(1), summaries[0].group(3) or "", seconds
+        return status, None, f"{len(summaries)} summary lines for {case} in {log}", errors, seconds
+    return status, summaries[0].group(1), summaries[0].group(3) or "", errors, seconds
 
 
 def main():
@@ -82,28 +102,43 @@ def main():
 
     lists = {}
     for case in cases:
-        patch = CASES[case][0]
-        if patch not in lists:
-            lists[patch] = unmended_copy(out, patch)
+        for patch, _, _ in CASES[case]:
+            if patch not in lists:
+                lists[patch] = bad_copy(out, patch)
 
     results = []
     for case in cases:
-        patch, reason_pattern = CASES[case]
-        for rtl, file_list in (("rtl", RTL_LIST), ("unmended", lists[patch])):
-            log = os.path.join(out, f"{case}_{rtl}.log")
-            status, verdict, reason, seconds = run(file_list, case, log)
+        runs = [("rtl", RTL_LIST, None, None)]
+        runs += [(patch, lists[patch], reason_pattern, error_pattern)
+                 for patch, reason_pattern, error_pattern in CASES[case]]
+        for label, file_list, reason_pattern, error_pattern in runs:
+            name = "rtl" if label == "rtl" else os.path.splitext(label)[0]
+            log = os.path.join(out, f"{case}_{name}.log")
+            status, verdict, reason, errors, seconds = run(file_list, case, log)
+
+            # Every simulator error must match the copy's own pattern, and a
+            # run with no pattern must report none.
+            if error_pattern is None:
+                errors_good = not errors
+            else:
+                errors_good = bool(errors) and all(re.search(error_pattern, error) for error in errors)
+
             if verdict is None:
                 good = False
                 seen = f"runner failure, {reason}, exit {status}"
-            elif rtl == "rtl":
-                good = verdict == "PASS" and status == 0
+            elif label == "rtl":
+                good = verdict == "PASS" and status == 0 and errors_good
                 seen = f"{verdict}{': ' + reason if reason else ''}, exit {status}"
             else:
-                good = verdict == "FAIL" and status == 1 and re.search(reason_pattern, reason) is not None
+                good = (verdict == "FAIL" and status == 1 and errors_good
+                        and re.search(reason_pattern, reason) is not None)
                 seen = f"{verdict}: {reason}, exit {status}"
-                if verdict == "FAIL" and not good and status == 1:
+                if verdict == "FAIL" and status == 1 and re.search(reason_pattern, reason) is None:
                     seen += f" (expected /{reason_pattern}/)"
-            label = "rtl" if rtl == "rtl" else f"unmended ({patch})"
+            if errors:
+                seen += f", {len(errors)} simulator errors, first {errors[0]}"
+            if verdict is not None and not errors_good:
+                seen += f" (expected {'none' if error_pattern is None else '/' + error_pattern + '/'})"
             print(f"directed: {'ok ' if good else 'BAD'} {case} on {label}: {seen}, "
                   f"{seconds:.1f} s, log {log}", flush=True)
             results.append(good)
