@@ -78,8 +78,8 @@ set split_group_min 4
 set hoist_macro_gate_buffers 1
 
 # Global routing
-# Release 2.1's adjustments, but M3 keeps 5 points less. The first global
-# route of the square overflowed on one vertical gcell edge, by one track, at
-# the mouth of the channel between banks 2 and 3, where the scatter window's
-# wires come down to the crossbar.
-set routing_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.10}
+# Release 2.1's adjustments, but M3 keeps 5 points less and M4 and M6 keep
+# none, as on the compact layout. The scatter window's wires crowd the mouth
+# of the channel between banks 2 and 3 on the vertical layers and the rows
+# above the banks at x = 94 um on the horizontal ones, each by one track.
+set routing_adjustments {M2 0.15 M3 0.15 M4 0.00 M5 0.15 M6 0.00 M7 0.10}
