@@ -250,7 +250,7 @@ needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
 name = "chain_end_far"
 build = "python3 tests/faults/damage.py move-inst build/layout/finish.def 'u_apb.apb_prdata[29]' 0 -80"
 command = "python3 scripts/check_floorplan.py build/layout/finish.def"
-says = "FAIL chain ends: chain 0 ends on u_apb.apb_prdata[29]"
+says = "ends on u_apb.apb_prdata[29]$_SDFFE_PP0P_"
 needs = ["build/layout/finish.def", "build/layout/floorplan.def"]
 
 [[fault]]

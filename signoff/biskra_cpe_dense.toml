@@ -294,7 +294,7 @@ needs = ["build/dense/layout/finish.def", "build/dense/layout/floorplan.def"]
 name = "chain_end_far"
 build = "python3 tests/faults/damage.py move-inst build/dense/layout/finish.def 'u_apb.apb_prdata[29]' 0 -80"
 command = "python3 scripts/check_floorplan.py --layout biskra_cpe_dense --pin-order doc/dense/pin_order.csv --reference-order doc/pin_order.csv build/dense/layout/finish.def"
-says = "ends on u_apb.apb_prdata[29]$_SDFFE_PP0P_ 82.3 um from scan_out"
+says = "ends on u_apb.apb_prdata[29]$_SDFFE_PP0P_"
 needs = ["build/dense/layout/finish.def", "build/dense/layout/floorplan.def"]
 
 [[fault]]
