@@ -2,24 +2,25 @@ name,figure,value
 biskra_cpe,bench_key_latency_cycles,8
 biskra_cpe,bench_uniform_rows_per_cycle,6.006
 biskra_cpe,bench_virus_bank_read_pct,100
-biskra_cpe,bench_virus_bank_write_pct,97.62
-biskra_cpe,bench_virus_lane_busy_pct,97.61
-biskra_cpe,bench_virus_window_cycles,2051
-biskra_cpe,bench_virus_window_end_ns,8455.8
-biskra_cpe,bench_virus_window_start_ns,6673.48
-biskra_cpe,cell_area_um2,11745.2
+biskra_cpe,bench_virus_bank_write_pct,97.66
+biskra_cpe,bench_virus_lane_busy_pct,97.66
+biskra_cpe,bench_virus_window_cycles,2050
+biskra_cpe,bench_virus_window_end_ns,4054.32
+biskra_cpe,bench_virus_window_start_ns,2272.87
+biskra_cpe,cell_area_um2,11680.5
 biskra_cpe,core_area_um2,28290.2
 biskra_cpe,die_area_um2,29262.6
-biskra_cpe,excepted_endpoints,9694
+biskra_cpe,excepted_endpoints,9838
 biskra_cpe,exceptions,10
-biskra_cpe,hold_slack_ns,0.006499
+biskra_cpe,hold_slack_ns,0.007738
 biskra_cpe,max_delays_ns,2.869
 biskra_cpe,period_ns,0.869
-biskra_cpe,power_mw,74.7753
-biskra_cpe,setup_slack_ns,0.015622
-biskra_cpe,synth_cells,74044
-biskra_cpe,timed_endpoints,50978
-biskra_cpe,wire_length_um,643842
+biskra_cpe,power_mw,74.4577
+biskra_cpe,setup_slack_ns,0.010995
+biskra_cpe,synth_cells,73832
+biskra_cpe,timed_endpoints,51106
+biskra_cpe,virus_window_rows,16016.2
+biskra_cpe,wire_length_um,640361
 biskra_cpe_dense,bench_key_latency_cycles,8
 biskra_cpe_dense,bench_uniform_rows_per_cycle,6.006
 biskra_cpe_dense,bench_virus_bank_read_pct,100
