@@ -485,6 +485,49 @@ report_worst_slack -min -digits 1
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Unit fences after the setup repair
+# On a crowded die the setup repair behind the tree places the cells again
+# from where they stand, with the fences already off. The fenced units that a
+# layout names in fences_at_tree then have their cells legalized back into
+# their regions, held as inclusive regions until the stage ends, so that the
+# buffers that repair adds can still use those rows.
+if {![info exists fences_at_tree]} {
+  set fences_at_tree {}
+}
+set tree_fences {}
+if {$fences_at_tree ne ""} {
+  set block [ord::get_db_block]
+  source $layout_dir/regions.tcl
+  foreach row $unit_regions {
+    lassign $row name hold patterns boxes
+    if {$hold ne "fence" || [lsearch -exact $fences_at_tree $name] < 0} {
+      continue
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set inst_name [$inst getName]
+      if {[lsearch -exact [lmap pattern $patterns {string match $pattern $inst_name}] 1] >= 0} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts "cts: $members cells held to region $name"
+    lappend tree_fences $group
+  }
+  detailed_placement
+}
+
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers before the macros can drive a dozen mask or data pins each and
@@ -493,6 +536,11 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
+foreach group $tree_fences {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 check_placement
 global_connect
 save_stage output

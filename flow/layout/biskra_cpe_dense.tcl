@@ -96,6 +96,11 @@ set size_hoist_drivers 1
 # gate's 11 registers 15 ps after (flow/cts.tcl).
 set late_gate_limit 10
 
+# The setup repair behind the tree places this die's cells again and moves
+# unpacker cells into the rows around its fence, so they are legalized back
+# into it after that repair.
+set fences_at_tree {unpacker}
+
 # Global routing
 # Release 2.1 keeps a reserve of 5 to 20 points on each layer. On the
 # compact die the global routes after repair overflowed by one track on one
