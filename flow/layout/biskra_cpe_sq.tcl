@@ -30,14 +30,15 @@ set pin_corner_keepout 4.0
 # 34% of their fences, as in 2.1.
 #
 # The partition unit settles under the PV pair, the scatter between it and
-# the bank row, and the crossbar over the bank row. The line table sits in
-# the east half between the bank row and the PV pair's foot, between the
-# scatter's allocator and the arbiter: it takes about 300 bits a cycle from
-# the allocator and gives about 500 to the arbiter, against 64 bits of bank
-# write notices from the crossbar. (A guide against the banks' channel
-# mouths, 40 um deep, held a quarter of its cells on the first square
-# layout.) The rest of the emitter (arbiter, credits) takes the east side
-# beside the PV pair.
+# the bank row, and the crossbar over the bank row. The line table takes the
+# east half between the bank row and the PV pair's foot, and the rows east
+# of the PV pair up to the north edge, between the scatter's allocator and
+# the arbiter: it takes about 300 bits a cycle from the allocator and gives
+# about 500 to the arbiter, against 64 bits of bank write notices from the
+# crossbar, and the placer draws about 40% of its cells north of the PV
+# pair's foot. (A guide against the banks' channel mouths, 40 um deep, held a
+# quarter of its cells on the first square layout.) The rest of the emitter
+# (arbiter, credits) takes the east side beside the PV pair.
 set axi_top {[expr {$core_y0 + 35 * 0.27}]}
 set column_east {[expr {$bank_x0 - 0.54}]}
 set column_split {[expr {($core_y0 + $core_y1) / 2.0}]}
@@ -49,7 +50,7 @@ set unit_regions [string map [list @axi_top $axi_top @column_east $column_east @
   {partition   guide {u_partition.*}                     {{$bank_x0 $bank_y1 [expr {$pv_x1 + 20.0}] $core_y1}}}
   {scatter     guide {u_scatter.*}                       {{$bank_x0 $bank_y0 [expr {$core_x1 - 20.0}] $pv_y0}}}
   {crossbar    guide {u_crossbar.*}                      {{$bank_x0 $bank_y0 $core_x1 [expr {$bank_y1 + 28.0}]}}}
-  {line_table  guide {u_emitter.u_line_table.*}          {{$die_middle $bank_y1 $core_x1 $pv_y0}}}
+  {line_table  guide {u_emitter.u_line_table.*}          {{$die_middle $bank_y1 $core_x1 $pv_y0} {$pv_x1 $pv_y0 $core_x1 $core_y1}}}
   {emitter     guide {u_emitter.*}                       {{$pv_x1 $bank_y1 $core_x1 $core_y1}}}
 }]
 
