@@ -371,7 +371,11 @@ unit) in the west. The partition, the scatter, the crossbar and the emitter
 are guides only, which the floorplan check holds by centroid and spread,
 since fencing all eight left the placement at -153.6 ps and a fence on the
 crossbar overflowed the bank channels (run 030). The fences come off before repair and legalization, so that buffers
-and the legalizer can use every row.
+and the legalizer can use every row. On the compact die the setup repair
+behind the clock tree places the crowded die again, so there the fenced
+units' cells are legalized back into their regions after that repair, and
+held there as inclusive regions, which other cells may also use, until the
+stage ends (``fences_at_tree``).
 
 With the scatter and the crossbar next to the bank row, their cells crowded
 the mouths of the bank channels, where every bank signal enters from the
@@ -480,6 +484,7 @@ partition   guide ``u_partition``                         42.228  43.936  129.87
 scatter     guide ``u_scatter``                           42.228  15.936  149.830 127.680
 crossbar    guide ``u_crossbar``                          42.228  15.936  169.830 71.936
 line_table  guide ``u_emitter.u_line_table``              85.590  43.936  169.830 127.680
+                                                          109.870 127.680 169.830 169.830
 emitter     guide the rest of ``u_emitter``               109.870 43.936  169.830 169.830
 =========== ===== ======================================= ======= ======= ======= =======
 
@@ -489,8 +494,10 @@ The west column is split at half height, with the unpacker below, where the
 read data turn north, and the APB side above, under its pins. The partition
 settles under the PV pair, the scatter between it and the bank row, and the
 crossbar over the bank row. The line table sits in the east half between
-the bank row and the PV pair's foot, between the scatter's allocator, which
-sends it about 300 bits a cycle, and the arbiter, which takes about 500. A
+the bank row and the PV pair's foot, and beside the PV pair up to the north
+edge, between the scatter's allocator, which sends it about 300 bits a
+cycle, and the arbiter, which takes about 500; about 40% of its cells lie
+north of the PV pair's foot, with the arbiter. A
 first guide held it within 40 um of the bank row, against the channel
 mouths, as a lever for power, but the placer kept only a quarter of its
 cells there, since the bank write notices are only 64 bits (run 039). The
