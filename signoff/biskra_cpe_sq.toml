@@ -297,7 +297,7 @@ needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
 
 [[fault]]
 name = "chain_end_far"
-build = "python3 tests/faults/damage.py move-inst build/sq/layout/finish.def 'u_apb.apb_prdata[29]' 0 -80"
+build = "python3 tests/faults/damage.py move-inst build/sq/layout/finish.def 'u_apb.apb_prdata[31]' 0 -80"
 command = "python3 scripts/check_floorplan.py --layout biskra_cpe_sq --pin-order doc/sq/pin_order.csv --reference-order doc/pin_order.csv build/sq/layout/finish.def"
-says = "ends on u_apb.apb_prdata[29]$_SDFFE_PP0P_"
+says = "ends on u_apb.apb_prdata[31]$_SDFFE_PP0P_"
 needs = ["build/sq/layout/finish.def", "build/sq/layout/floorplan.def"]
