@@ -436,8 +436,8 @@ their beats at the read port (``m_axi_rvalid`` high with ``m_axi_rready`` low).
 The window of a descriptor runs from its first settled cycle to its last. The
 run reports its longest window, from the edge of the first cycle to the edge
 after the last. For example, in the bench run that gave the figures below, the
-third descriptor's window ran for 2,051 cycles, from 7,078.629 ns to
-9,012.722 ns.
+first descriptor's window ran for 2,050 cycles, from 2,272.869 ns to
+4,054.319 ns.
 
 The window therefore leaves out the reset, the register programming, the
 descriptor queue crossing and the fetch latency. It also leaves out the filling
@@ -449,7 +449,7 @@ The chunk boundaries inside a descriptor stay in the window. Each new column
 chunk leaves two empty groups in the pipeline. The seven groups that set up the
 fill counts also put up to fourteen rows on bank 0. With the order in which
 the bench writes these groups, the engine holds the read port for six to eight
-edges at the start of every column chunk (47 to 49 edges in each window), and
+edges at the start of every column chunk (47 or 48 edges in each window), and
 lanes and writes stay below 100%. Another legal order of the groups can hold
 the port longer. Both ends of the window are settled, so no row delayed by
 these conflicts is in flight at either end, and the write and lane counts are
@@ -460,16 +460,16 @@ The run fails when any descriptor's window falls below a minimum of this table.
 ======================== ================================================= ======== =======
 Figure                   Meaning                                           Measured Minimum
 ======================== ================================================= ======== =======
-``virus_window_cycles``  cycles from the first to the last settled cycle   2,051    1,800
-``virus_bank_write_pct`` bank writes, as a share of eight each cycle       97.62%   97.0%
+``virus_window_cycles``  cycles from the first to the last settled cycle   2,050    1,800
+``virus_bank_write_pct`` bank writes, as a share of eight each cycle       97.66%   97.0%
 ``virus_bank_read_pct``  cycles in which a line is read from the banks     100.00%  99.5%
-``virus_lane_busy_pct``  rows on the lanes, as a share of eight each cycle 97.61%   97.0%
+``virus_lane_busy_pct``  rows on the lanes, as a share of eight each cycle 97.66%   97.0%
 ======================== ================================================= ======== =======
 
 The measured column is the longest window of the bench run ``test=virus`` in
 the sign-off's bench check (Verilator). Over the eight descriptors of that run,
-the windows were 2,030 to 2,051 cycles long, with writes at 97.62% to 97.71%,
-lanes at 97.61% to 97.71% and reads at 100%. The run also fails when, inside
+the windows were 2,049 or 2,050 cycles long, each with 2,002 groups, with
+writes and lanes at 97.66% to 97.71% and reads at 100%. The run also fails when, inside
 any window, one of these holds:
 
 * ``line_ready`` was low at the transfer of a line read in the window.
