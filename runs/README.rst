@@ -4,8 +4,8 @@ Layout runs
 One row per run of the layout flow or of the whole sign-off. Slacks are the
 worst over both corners. runs/signoff.csv holds the figures of the last
 recorded sign-off run of each design, written with ``SIGNOFF_FLAGS=--record``
-by ``make signoff`` (``biskra_cpe``, run 037 for release 2.1; run 032 wrote
-those of 2.0 and run 020 those of 1.0) and by the retired ``make signoff-eco1`` of release 1.1
+by ``make signoff`` (``biskra_cpe``, run 049 for release 2.2; run 037 wrote
+those of 2.1, run 032 those of 2.0 and run 020 those of 1.0) and by the retired ``make signoff-eco1`` of release 1.1
 (``biskra_cpe_eco1``, run 026). Runs 029 on are at the 2.0 period of 869 ps,
 runs 035 to 038 are layouts of release 2.1, and runs 039 to 041 are layouts
 of the square derivative ``biskra_cpe_sq`` of release 3.0, whose figures
@@ -17,7 +17,13 @@ release 4.0, whose figures are the ``biskra_cpe_dense`` rows of
 runs/signoff.csv (run 046), but for run 043 (release 2.1 rebuilt away from the lock) and
 run 047 (the views of 2.1 and 3.0 rebuilt at the head). Run 044 gives the
 figures of its first routed database, of which the sign-off ran the
-parasitics, slack, clocks, electrical, power and IR checks.
+parasitics, slack, clocks, electrical, power and IR checks. Runs 048 on are
+layouts of the repaired RTL: run 048 the first ones, which gave the flow's
+slacks and ran no sign-off, and the record runs 049 (2.2, ``biskra_cpe``),
+050 (4.0, ``biskra_cpe_dense``) and 051 (3.1, ``biskra_cpe_sq``). Run 049
+wrote the ``biskra_cpe`` rows of runs/signoff.csv. Runs 050 and 051 failed
+and their rows were not kept, so the ``biskra_cpe_dense`` rows stay run
+046's and the ``biskra_cpe_sq`` rows run 040's.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -70,4 +76,13 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 046   14edf19  sign-off      +12.0 ps   0       +10.1 ps   0          0         15,150 um2
 047   c70f62a  views (2.1,   n/a        n/a     n/a        0          n/a       15,135 /
                3.0)                                                             15,030 um2
+048   171caae  finish (2.1)  +8.6 ps    0       +8.1 ps    0          0         n/a
+048   97998d9  finish (2.1,  +4.3 ps    0       +3.4 ps    0          0         15,070 /
+               3.0, 4.0)                                                        15,194 /
+                                                                                15,283 um2
+049   d00b660  sign-off      +11.0 ps   0       +7.7 ps    0          0         15,070 um2
+050   e089a2d  sign-off,     +12.4 ps   0       +1.2 ps    0          0         15,283 um2
+               failed
+051   e089a2d  sign-off,     +12.5 ps   0       +7.6 ps    0          0         15,194 um2
+               failed
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
