@@ -627,7 +627,10 @@ lies in a region, over the free rows inside it) is the figure to read.
 
 Three changes of the flow apply to the derivative alone, through its
 settings. A tree buffer whose net takes the hoisted bank-gate buffers
-becomes a BUFx12f, and a clock gate whose registers come more than 10 ps
+becomes a BUFx12f at the tree stage (run 044), and a tree buffer that drives
+a macro's clock gate becomes one at the ECO stage, before the skew is read,
+since the routed wires to the gates at the macros' pin edges run longer
+than the tree builder's estimates (run 050). A clock gate whose registers come more than 10 ps
 after the register mean at the tree stage takes the stronger gate cell that
 brings them nearest to it (run 044). The global route keeps 10% of M2,
 15% of M3, 10% of M5 and M7 in reserve and none of M4 and M6, where 2.1

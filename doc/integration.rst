@@ -866,8 +866,9 @@ has the RTL, function and register map of 2.1 in a die of 221.40 x 110.70 um
 (Biskra-CPE specification, section Release 4.0: the compact derivative).
 All three layouts carry the cell name ``biskra_cpe``, as module, LEF macro
 and GDS top cell, so a chip library holds one of them, never two. The
-figures of this section come from the record run 045 and the views that its
-build wrote.
+outline, pins and bumps of this section are those of the current 4.0
+layout; its clock arrivals, power and drop are in section Releases 2.2, 3.1
+and 4.0.
 
 What does not change: everything that section Release 3.0 lists as
 unchanged, and the rules of the abstract under Placement, so every instance
@@ -918,44 +919,51 @@ On a chip-wide 50 um checkerboard, each instance is placed so that its
 point (10.700, 29.936) um falls on a VDD bump. No landing of the
 neighbouring rows and columns reaches into the block.
 
-The chip balances its ``clk`` tree to the mean clock arrivals in the headers
-of the derivative's timing models:
-
-======== ====== ============ ============ ============ ======================
-Clock    Corner Mean in 2.1  Mean in 4.0  Shift        Source
-======== ====== ============ ============ ============ ======================
-core_clk SS     230.9 ps     237.9 ps     +7.0 ps      timing model (run 045)
-core_clk FF     137.2 ps     141.6 ps     +4.4 ps      timing model (run 045)
-apb_clk  SS     174.6 ps     156.9 ps     -17.7 ps     timing model (run 045)
-apb_clk  FF     103.8 ps     89.2 ps      -14.6 ps     timing model (run 045)
-======== ====== ============ ============ ============ ======================
-
-The registers arrive within 27.9 ps of each other on ``clk`` at SS and
-15.0 ps at FF, and the 18 macro clock pins at 234.7 to 276.8 ps at SS
-(clock report, run 045). The port registers lie up to 11.5 ps from the
-sign-off's mean at SS (235.6 ps) and 6.6 ps at FF (140.8 ps, run 046). The
-arcs of the models carry the spread, and their check against the port budgets passes with the worst
-margins at SS on ``line_ready`` (+13.5 ps) and ``line_data[158]``
-(+72.2 ps), and at FF +205.6 ps and +235.0 ps.
-
-==================== ================ ================ ========================
-Figure               2.1              4.0              Source
-==================== ================ ================ ========================
-virus power, TT      74.8 mW          74.7 mW          sign-off power (run 045)
-of it in the cells   44.8 mW          44.7 mW          power table (run 045)
-VDD drop             8.25 mV (1.18%)  8.60 mV (1.23%)  IR run (run 045)
-VSS drop             11.28 mV (1.61%) 8.64 mV (1.23%)  IR run (run 045)
-==================== ================ ================ ========================
-
 The same power in 16% less area raises the current density, but the ten
-landings of 2.1 stay, each carrying about 21 mA at virus power. The worst
-VDD region lies at x = 150 to 155 um, y = 25 to 30 um, beside banks 3 and
-4, and the worst VSS region in the east band beside bank 7, where the last
-VSS strap on M7 stands about 6 um short of the core edge, so the chip's
-share of the drop is 8.2 mV on each rail. The 56 scan ports, domains and
-lengths are those of 2.1 (5 chains on ``pclk``, 51 on ``clk``, 204 to 212
-flops), each chain ends within 11.8 um of its ``scan_out`` pin, and the
-chain map, flush patterns and diagnosis are the derivative's own
-(doc/dense/scan_chains.csv, ``make VARIANT=dense scan-diagnosis``). The
-README gives the size and SHA-256 of every view of the derivative from its
-record run 046.
+landings of 2.1 stay, each carrying about 21 mA at virus power. The 56 scan
+ports and domains are those of 2.1 (5 chains on ``pclk``, 51 on ``clk``),
+and the chain map, flush patterns and diagnosis are the derivative's own
+(doc/dense/scan_chains.csv, ``make VARIANT=dense scan-diagnosis``).
+
+Releases 2.2, 3.1 and 4.0
+-------------------------
+
+The three current layouts carry one RTL with two changes against 2.1
+(Biskra-CPE specification, section Releases 2.2, 3.1 and 4.0). A core
+whose ring holds its lines back now stalls only the groups that have rows
+for it, so the other cores' lines keep leaving while it waits. The
+condition that each ring drains on its own (section Line stream and
+credits) stands: once a ring's partition has no free slot, the first group
+with a row for it waits in S1, and every group behind it waits too.
+STATUS.QUEUED reads 0 while
+CORE_RESET reads 1. The pins, LEF abstracts, interface SDCs, grids and bump
+landings of each layout are unchanged; the timing models, netlists, SPEF,
+GDS and chain maps are new, and the chip balances its ``clk`` tree to the
+new mean arrivals in the models' headers:
+
+======== ====== ============== ============== ============== ======================
+Clock    Corner 2.2            3.1            4.0            Source
+======== ====== ============== ============== ============== ======================
+core_clk SS     233.4 ps       254.0 ps       256.8 ps       timing models
+core_clk FF     137.2 ps       151.0 ps       146.1 ps       timing models
+apb_clk  SS     168.3 ps       147.6 ps       150.2 ps       timing models
+apb_clk  FF     100.7 ps       84.5 ps        85.5 ps        timing models
+======== ====== ============== ============== ============== ======================
+
+The earlier means were 230.9, 137.2, 174.6 and 103.8 ps in 2.1, 240.1,
+144.0, 172.9 and 101.6 ps in 3.0, and 237.9, 141.6, 156.9 and 89.2 ps in the
+first 4.0 layout (run 046), in the order of the table.
+
+==================== ================ ================ ================ =====================
+Figure               2.2              3.1              4.0              Source
+==================== ================ ================ ================ =====================
+virus power, TT      74.458 mW        75.301 mW        76.654 mW        sign-off power
+VDD drop             8.09 mV (1.16%)  10.75 mV (1.54%) 8.81 mV (1.26%)  sign-off IR
+VSS drop             11.20 mV (1.60%) 8.21 mV (1.17%)  8.73 mV (1.25%)  sign-off IR
+port registers, SS   11.4 ps          16.9 ps          31.0 ps          sign-off port skew
+==================== ================ ================ ================ =====================
+
+The figures are those of the record runs 049 (2.2), 051 (3.1) and 050
+(4.0); 3.1 and 4.0 are not signed off, since their record runs failed on
+the virus power (and 4.0 also on one clock pin's slew), and the chip takes
+2.2 or the signed-off 3.0 until they are, whose views the README lists with their sizes and SHA-256.

@@ -554,8 +554,12 @@ Revision Base                             Change                                
          layout                           74.8 mW at 869 ps
 3.0      the RTL and pin order of 2.1, a  square derivative ``biskra_cpe_sq``   run 040
          new layout
-4.0      the RTL and pin order of 2.1, a  compact derivative                    runs 045, 046
-         new layout                       ``biskra_cpe_dense``, 60% start
+2.2      the RTL of 2.1 with two mends,   room flag for each partition, queue   run 049
+         2.1's floorplan, a new layout    count zero in reset
+3.1      the RTL of 2.2, 3.0's floorplan, the square derivative with the mends  run 051, failed
+         a new layout
+4.0      the RTL of 2.2 and pin order of  compact derivative                    run 050, failed (045
+         2.1, a new layout                ``biskra_cpe_dense``, 60% start       and 046 on 2.1's RTL)
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -1293,10 +1297,12 @@ to the checksums of the README's tables. The lock now holds the
 derivative's limits too, so 3.0 is rebuilt from its commit away from the
 lock, as 2.0 and 2.1 are.
 
-Results of 4.0
-~~~~~~~~~~~~~~
+Results of 4.0 on 2.1's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first whole record run of the derivative, run 045, passed every check
+The layout of 4.0 was first built on 2.1's RTL; the current layout, on the
+mended RTL, has its figures in section Releases 2.2, 3.1 and 4.0. The first
+whole record run of the derivative, run 045, passed every check
 of the design but the four timing audits of the functional mode at SS,
 which passed the sign-off's time-out, and every own check. The record run
 046, with the time-outs doubled, passed the whole sign-off and every own
@@ -1333,3 +1339,59 @@ repair buffers rose to 5,352 and the hold buffers stayed near 2.1's (2,932),
 while the tree fell to 527 buffers and 70 skew buffers. The power meets the
 goal by 0.1 mW.
 
+Releases 2.2, 3.1 and 4.0: the mended RTL
+-----------------------------------------
+
+Releases 2.2 (``biskra_cpe``), 3.1 (``biskra_cpe_sq``) and 4.0
+(``biskra_cpe_dense``) are new layouts of one RTL, 2.1's with two mends.
+
+* S1 keeps a registered room flag for each partition and stalls a group only
+  on the flags of the partitions that it has rows for (section Scatter), so
+  a partition whose closed lines wait for credit stalls only the groups with
+  rows for it. S1 registers the check itself for the group that P2 will
+  show next: at each edge it looks up, for each lane of that group, the
+  flag that will stand after the edge. ``group_ready`` and the pipeline's
+  advance therefore come from two registers, as in 2.1, and an assertion
+  holds the registered check to the lookup of the shown group's own flags.
+  A closing group still drops every flag for one cycle.
+* The write side of each crossing queue counts zero while it is held in
+  reset, because the read pointer that it sees lags a reset by two edges.
+  STATUS.QUEUED therefore reads 0 while CORE_RESET reads 1, and the
+  completion queue's count, which the descriptor unit reads only out of
+  reset, is zero in reset too.
+
+The function, registers, ports, budgets and the targets of each layout are
+those of 2.1, 3.0 and 4.0, and the bench's figures stay those of the
+section Power-virus run. The sign-off goal on the virus window holds the
+rows on the lanes in it, at least 16,015 (2.0's 2,051 cycles at 97.61% of
+eight lanes, 16,016 rows, less the rounding of the share), because a window
+grows with its stall cycles as well as its rows. The layouts keep their
+floorplans but for three settings: the square's M4 and M6 keep no
+global-route reserve, the square's line table guide takes the rows beside
+the PV pair, and on the compact die the unpacker's cells are legalized back
+into their fence after the setup repair behind the tree, which places that
+die again (Biskra-CPE floorplan and power grid, sections Placement and
+Release 3.0).
+
+2.2 passed its whole record run with every own check. The record runs of
+3.1 and 4.0 failed on the virus power, and that of 4.0 also on the
+clock-pin slew of one flop, each for a gated branch of the tree that comes
+late on the routed database and that the ECO rounds answer by delaying
+the early registers; they are not signed off:
+
+=============================================== ================ ================ ================
+Figure                                          2.2 (run 049)    3.1 (run 051)    4.0 (run 050)
+=============================================== ================ ================ ================
+virus power, at most 74.8 mW                    74.458 mW        75.301 mW        76.654 mW
+setup at SS, at least +10 ps                    +11.0 ps         +12.5 ps         +12.4 ps
+hold at FF                                      +7.7 ps          +7.6 ps          +1.2 ps
+room check register, setup at SS (flow's timer) +12.6 ps         +5.9 ps          +6.4 ps
+skew at SS / FF, at most 30 ps                  27.7 / 16.5 ps   28.0 / 20.6 ps   41.5 / 27.6 ps
+insertion at SS, at most 300 ps                 269.3 ps         274.0 ps         299.0 ps
+port registers from the mean at SS, aim 10 ps   11.4 ps          16.9 ps          31.0 ps
+IR drop, worst rail, at most 2.4%               1.60%            1.54%            1.26%
+SLVT cells, at most 13,095                      10,198           3,916            11,506
+=============================================== ================ ================ ================
+
+The 32 new registers switch at every edge of the virus run, which adds
+about 0.09 mW in the flops of each layout.

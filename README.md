@@ -13,23 +13,27 @@ Three layouts of the block are current, with one RTL and one function:
 
 | Layout | Release | Outline | For |
 |---|---|---|---|
-| `biskra_cpe` | 2.1, commit c1f4ec0 | 241.92 x 120.96 um (2:1) | the four-cluster chip |
-| `biskra_cpe_sq` | 3.0, commit aa818f1 | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
-| `biskra_cpe_dense` | 4.0, recorded (run 046), release run not yet run | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
+| `biskra_cpe` | 2.2, recorded (run 049) | 241.92 x 120.96 um (2:1) | the four-cluster chip |
+| `biskra_cpe_sq` | 3.1, laid out, not signed off (record run 051 failed on power) | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
+| `biskra_cpe_dense` | 4.0, laid out, not signed off (record run 050 failed on clocks and power) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
-All three run the core clock at 869 ps (the 1.15 GHz grade of release 2.0)
-and stay under the 74.8 mW of virus power that the chip's supply allows each
-block. All carry the cell name `biskra_cpe`, so a chip library holds one of
-them, never two. Release 3.0 is signed off by its release run 041 and
-release 2.1 by run 038 (and again away from the lock by run 043). The head of
-this tree rebuilds both: `make views` gives every view of 2.1 and `make
-VARIANT=sq views` every view of 3.0 with the checksums of their tables (run
-047). Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their own commits
-(Building).
+All three carry the repaired RTL of section Releases 2.2, 3.1 and 4.0 and
+run the core clock at 869 ps (the 1.15 GHz grade of release 2.0). All
+carry the cell name `biskra_cpe`, so a chip library holds one of them,
+never two. Release 2.2 passed its whole record run with every own check,
+under the 74.8 mW of virus power that the chip's supply allows each block.
+The square and compact layouts of the repaired RTL are not signed off: the
+record run of 3.1 drew 75.301 mW and that of 4.0 76.654 mW, with one clock
+pin over the slew limit, both for a late gated branch that the ECO rounds
+answer with skew buffers (section Releases 2.2, 3.1 and 4.0). None has had
+its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
+(commit aa818f1, release run 041) stay signed off as they were built, with
+the two faults that the repair mends, and are rebuilt from their own
+commits (Building); 3.0 stays the signed-off square layout.
 
-![Release 2.1 placement, coloured by unit](doc/layout_units.png)
+![Release 2.2 placement, coloured by unit](doc/layout_units.png)
 
-![Release 3.0 placement, coloured by unit](doc/sq/layout_units.png)
+![Release 3.1 placement, coloured by unit](doc/sq/layout_units.png)
 
 ![Release 4.0 placement, coloured by unit](doc/dense/layout_units.png)
 
@@ -38,13 +42,163 @@ the south-west and leaving in the south-east. In the square the data turn
 north through the west column, cross under the PV pair and come down into
 the bank row. In the compact die the PV pair stands west of the bank row,
 over the partition, and the APB side and the unpacker share the column
-beside it. The 2.1 picture was drawn from the build of run 036, whose
-layout run 037 rebuilt with the same DEF checksum, the 3.0 picture from the
-layout of run 040, and the 4.0 picture from the working build of run 044's
-last attempt, whose DEF run 045 rebuilt unchanged. doc/layout.png,
-doc/sq/layout.png and doc/dense/layout.png show the routed blocks, the
-clock_tree.png beside each the clock trees by level, and
-doc/layout_units_1_0.png the placement of 1.0.
+beside it. Each was drawn from the build of its record run (runs 049,
+051 and 050). doc/layout.png, doc/sq/layout.png and
+doc/dense/layout.png show the routed blocks, the clock_tree.png beside
+each the clock trees by level, and doc/layout_units_1_0.png the placement
+of 1.0.
+
+## Releases 2.2, 3.1 and 4.0: the repaired RTL
+
+The three current layouts share one RTL, which mends two faults of 2.1's.
+In S1 each partition has its own registered room flag, and a group waits
+only for the flags of the partitions it has rows for, so a core whose ring
+holds its lines back no longer stops the lines of the other 31
+(doc/spec.rst, section Scatter). The room check is registered for the
+group that P2 holds next, so the accept and the pipeline's advance come
+from registers, as before, and an assertion holds it to the lookup of the
+shown group's flags. The write side of each crossing queue counts zero
+while it is held in reset, so STATUS.QUEUED no longer reads above 4 in the
+pclk cycle after `rst_n` falls alone (doc/interface.rst, STATUS). The RTL
+of the repair is that of commit 97998d9. The record run of 2.2 ran at
+commit d00b660, and those of 4.0 and 3.1 at e089a2d; the commits between
+them change the compact and square layouts' settings and the clock-tree
+stage alone, for causes read at placement and global route
+(runs/048_room_flag_first_layouts.rst):
+
+* The square's M4 and M6 keep no global-route reserve, as the compact
+  die's, since its global route was left one track over on two horizontal
+  gcell edges above the banks.
+* On the compact die the setup repair behind the clock tree places the
+  crowded die again, and the unpacker's cells are legalized back into their
+  fence after it (`fences_at_tree`).
+* The square's line table guide also takes the rows beside the PV pair,
+  where the placer draws about 40% of its cells toward the arbiter.
+
+Rebuilt with the changed clock-tree stage, the 2.2 and 3.1 layouts came out
+byte for byte the same, so each record stands for the head.
+
+The record runs of 3.1 and 4.0 failed on the virus power, and 4.0's also on
+one clock pin's slew. On each, one gated branch of the tree comes late on
+the routed database (on 4.0 the unpacker's U1 registers, 34 ps after the
+register mean at SS, and on 3.1 crossbar registers), and the ECO rounds hold the skew by delaying every
+early register: 699 skew buffers on 3.1 (none on 3.0) and 956 on 4.0 (70
+in run 046), 0.80 mW and 1.24 mW of tree power over 2.1's. On 4.0 a BUFx4f
+that drives four bank gates and a flop also gave that flop 64.7 ps of
+clock-pin slew at TT. Three fixes of 4.0 were tried in a working build and
+not committed (runs/050_signoff_4_0_slew.rst); what is needed is a step
+that speeds up or rebuilds a late gated branch instead of delaying the
+rest of the tree.
+
+Four directed cases at the ports, run in CI, show the two faults: each
+passes on the RTL and fails on a copy with the earlier text put back, and
+the case with a group that must wait also fails on a copy whose room check
+never stalls (doc/verification.rst, section Room flags and the queue
+count).
+
+Every figure of each layout is from its record run, `make signoff
+SIGNOFF_FLAGS=--record` (and `signoff-sq`, `signoff-dense`) in the build
+that made the layout. The failed runs of 3.1 and 4.0 wrote no rows into
+runs/signoff.csv, which keeps 2.2's rows and, for the square and compact
+layouts, those of runs 040 and 046:
+
+| Figure | 2.2 (run 049) | 3.1 (run 051) | 4.0 (run 050) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 29 passed, goals failed (power); every own check passed | SIGNOFF FAIL, 28 passed, clocks (slew) and goals (power) failed; own checks stopped |
+| Virus power (goal at most 74.8 mW) | 74.458 mW | 75.301 mW (over) | 76.654 mW (over) |
+| Setup slack, SS (at least +10 ps) | +11.0 ps | +12.5 ps | +12.4 ps |
+| Hold slack, FF | +7.7 ps | +7.6 ps | +1.2 ps |
+| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +5.9 ps (+52.8 ps from it) | +6.4 ps (+56.6 ps from it) |
+| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 254.0 / 151.0 ps | 256.8 / 146.1 ps |
+| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 16.9 / 11.8 ps | 31.0 / 15.6 ps |
+| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +27.0 ps (`m_axi_rvalid`) / +57.2 ps (`credit_ready`) | +1.0 ps (`line_ready`) / +60.4 ps (`credit_ready`) |
+| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.0 / 20.6 ps | 41.5 / 27.6 ps (over 30 ps at SS) |
+| Insertion at SS, worst (a macro pin) | 269.3 ps | 274.0 ps | 299.0 ps |
+| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 36.1 ps / 5 (worst 37.2 ps) | 64.7 ps (over 60 ps) / 34 (worst 65.2 ps) |
+| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +6.1 ps, `line_ready` +29.6 ps, `m_axi_arready` +54.3 ps | gates +4.0 ps, `line_ready` +28.0 ps, `m_axi_arready` +70.9 ps |
+| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.54% / 1.17% | 1.26% / 1.25% |
+| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 3,916 (4.68%) | 11,506 (13.44%) |
+| Skew buffers of the ECO stage | 34 | 699 | 956 |
+| Hold buffers / repair buffers | 2,776 / 4,958 | 2,431 / 5,099 | 3,095 / 6,029 |
+| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 83,611, 11,794 um2 | 73,832 / 85,585, 11,905 um2 |
+| Wire length | 640,361 um | 627,077 um | 653,730 um |
+| Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.0 um | 56, 204 to 213 flops, ends within 10.9 um |
+| Floorplan check | 19 of 19 | 21 of 21 | 20 of 20 |
+
+The virus power rises by about 0.09 mW in the flops against 2.1, since the
+32 new registers (31 more room flags and the registered check) switch at
+every edge of the virus run with every gate open. The bench's figures are
+the same for all three: 6.006 rows a cycle on uniform keys, key latency 8,
+and virus windows of 2,049 or 2,050 cycles with 2,002 groups each, at
+97.66% lanes and writes and 100% reads in the longest. The sign-off goal on
+the window holds the rows on the lanes in it (16,016, at least 2.0's
+16,015), since a window grows with its stall cycles as well as its rows.
+
+The chip sees new timing models, netlists, SPEF, GDS and chain maps; the
+pins, LEF abstracts, interface SDCs, grids and bump landings of each layout
+are unchanged, and the mean clock arrivals move by a few picoseconds
+(doc/integration.rst, section Releases 2.2, 3.1 and 4.0).
+
+The views of each layout are built by `make views`, `make VARIANT=sq views`
+and `make VARIANT=dense views`, into `build/views/biskra_cpe/`,
+`build/sq/views/biskra_cpe/` and `build/dense/views/biskra_cpe/`. Bytes and
+SHA-256 from the record runs (the LEF, models and SDCs equal to the
+committed copies in views/, views/sq and views/dense):
+
+| Layout | View | Bytes | SHA-256 |
+|---|---|---|---|
+| 2.2 (run 049, signed off) | biskra_cpe_slow.lib | 2,274,080 | 4cd3f35973a22381ee285d4fdc7347f8755aab9c6a017deff8c07afd3f7e1f8a |
+| 2.2 (run 049, signed off) | biskra_cpe_fast.lib | 2,296,281 | 30f108fbcc3ee1bbb736e0d948d0721504b9e9d0fb326ad74fa0f47742bc7786 |
+| 2.2 (run 049, signed off) | biskra_cpe.lef | 166,636 | de12b97425ae8e8b9f3adb95aee2460b55a5ec7494742ef1de3414f5e5c8e321 |
+| 2.2 (run 049, signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 2.2 (run 049, signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 2.2 (run 049, signed off) | biskra_cpe.gds | 147,541,250 | 9f74d7e5fbf8a73dbde4ec4cb8a657cef4f77f9c6c39f7f76017dfbee393cb4d |
+| 2.2 (run 049, signed off) | biskra_cpe.v | 18,018,865 | 5a7489325157c621daaea03bbd557296526775eeef5fc53e1413153ed46b56d6 |
+| 2.2 (run 049, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 117,733,573 | 3a6198ba3d84dac267ff66311da0b1a2d00288f619c394845406ae3488c90ab6 |
+| 3.1 (run 051, not signed off) | biskra_cpe_slow.lib | 2,270,650 | d29253f857609681836b81b1dd457cf4f7eada0ba4b246b5800391b55af30d17 |
+| 3.1 (run 051, not signed off) | biskra_cpe_fast.lib | 2,300,071 | b1dbab53dc710463317699d4e10998a6a744458c840ca03fbc0f0d1a66a6b24c |
+| 3.1 (run 051, not signed off) | biskra_cpe.lef | 166,467 | 6fad998cc49c1bc82980cc4d9e893fc0a4af97026ec01de52fe7afb247f62551 |
+| 3.1 (run 051, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 3.1 (run 051, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 3.1 (run 051, not signed off) | biskra_cpe.gds | 146,161,828 | 1951e1bd3ace2ce5342368d7f0279b1dfd3a35137f401176b0cb24c82661170d |
+| 3.1 (run 051, not signed off) | biskra_cpe.v | 18,029,330 | cb8d4be7096dcebef153bfb740f1edd93fbb900a398d1da074888b167dc7ce0e |
+| 3.1 (run 051, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 116,424,810 | 6f873df4f194bf75d4a57b423e61506eb41896999edb38fc9c91341701457388 |
+| 4.0 (run 050, not signed off) | biskra_cpe_slow.lib | 2,301,574 | abb4f7c026bac0173390c3846005b772cf8674912b9ad5753cdbb19630123bf4 |
+| 4.0 (run 050, not signed off) | biskra_cpe_fast.lib | 2,214,663 | 8fc736172dd868f24827e38eb154aa0d1a66344c9db0d820cba1c16e75f1ca99 |
+| 4.0 (run 050, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
+| 4.0 (run 050, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 4.0 (run 050, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 4.0 (run 050, not signed off) | biskra_cpe.gds | 149,021,418 | 6b109cc801f8899546e80f2e11f72db6a58e053a0f835064885af0f578199aec |
+| 4.0 (run 050, not signed off) | biskra_cpe.v | 18,182,046 | 26a856199d558786b7cb73628979fef0df6139afababcba009855259e2a89c38 |
+| 4.0 (run 050, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 119,644,783 | 03ad8760bdad3f7f5814f7220cb9d43fcc659e22ea5e48fac6a385f3bd62548b |
+
+What stays open for the three layouts, with the items of 2.0 and 2.1 in
+Status:
+
+* No release run (`--release`) of 2.2, 3.1 or 4.0 has run, so they name no
+  release commit.
+* 3.1 and 4.0 are not signed off on the repaired RTL: virus power 75.301
+  mW and 76.654 mW against the goal of 74.8 mW, and on 4.0 one clock pin
+  at 64.7 ps against 60 ps, with a register skew of 41.5 ps at SS against
+  the project's 30 ps and the port registers 31.0 ps from the mean. The
+  cause is a late gated branch on each, which the ECO rounds answer with
+  skew buffers; 3.0 stays the signed-off square layout, and no compact
+  layout of the repaired RTL is signed off.
+* The lock allows the project's pending list only rows whose reason is the
+  sign-off command's own fault, so these misses stand here and in the run
+  records, not in tb/pending.
+* 2.2's setup slack at SS is +11.0 ps, 1 ps over the +10 ps floor that
+  keeps room for a metal change, on the partition's CRC-32C path.
+* The port registers lie up to 11.4 ps from the mean on 2.2 (16.9 ps on
+  3.1), over the 10 ps aim; the timing models' check, the bar, passes.
+* The record run 049 ran in the build that made the layout, at commit
+  d00b660, not in a fresh clone; every stage of that build came from
+  committed inputs, as the content stamps hold.
+* The directed cases run with one seed, and the counts of the earlier
+  text's failures depend on the core period.
+* DRC ran on 65 of the die's 325 windows on 2.2, as the sign-off samples.
+* doc/dense/ir_map.png is the IR map of run 046's compact layout; run 050's
+  own checks, which draw it, were stopped after its sign-off run failed.
 
 ## Release 4.0: the compact derivative
 
@@ -58,67 +212,15 @@ differs from the requirements' outline in the starting utilization alone.
 The layout's settings are flow/layout/biskra_cpe_dense.tcl, and `make
 VARIANT=dense` builds it into build/dense.
 
-Release 4.0 passes its whole record run, and its release run has not yet
-run, so it names no release commit. The first whole record run 045, `make
-signoff-dense SIGNOFF_FLAGS=--record` in a fresh clone of commit c70f62a
-with an empty build folder, passed every check of the design but four: the
-audits of the functional mode at SS (clocks, sdc, constrained, exceptions),
-whose timer session passed the sign-off's 60 minute time-out with other
-runs on the machine (runs/045_signoff_4_0_timeout.rst). The configuration
-now doubles the time-outs (`patience = 2`), and the record run 046, the
-same command in a fresh clone of commit 14edf19 with an empty build folder
-on a quiet machine, ended SIGNOFF PASS with 30 checks passed, every goal
-(11 of 11, the power goal among them), every fault entry (15 of 15) and
-every own check passing, in 94 minutes, with the layout and figures of run
-045 (runs/046_signoff_4_0.rst). Its figures are the `biskra_cpe_dense` rows
-of runs/signoff.csv. Run 044 holds the first layouts and what they taught
-(runs/044_compact_first_layouts.rst).
-
-| Figure | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (runs 045 and 046) |
-|---|---|---|---|
-| Die | 241.92 x 120.96 um, 29,263 um2, 50.36% at the start | 171.18 x 171.18 um, 29,303 um2, 50.23% | 221.40 x 110.70 um, 24,509 um2 (aspect 2.000), 60.27% |
-| Placed density, core / densest region | not measured | not measured | 59.4% / 62.6% (emitter guide), at finish |
-| Virus power | 74.775 mW | 74.045 mW | 74.701 mW (goal at most 74.8) |
-| Setup slack, SS | +15.6 ps | +11.0 ps | +12.0 ps (at least +10 ps) |
-| Hold slack, FF | +6.5 ps | +9.4 ps | +10.1 ps |
-| Mean core_clk arrival of the timing models, SS / FF | 230.9 / 137.2 ps | 240.1 / 144.0 ps | 237.9 / 141.6 ps (the sign-off's own: 235.6 / 140.8 ps) |
-| Port registers from that mean, worst | 20.9 ps | 11.5 ps | 11.5 ps (aim 10 ps; the models' check passes with it) |
-| Clock-pin slew at TT, sign-off | 45.3 ps | 36.1 ps | 37.4 ps |
-| core_clk register skew, SS / FF | 28.0 / 22.2 ps | 26.7 / 17.6 ps | 27.9 / 15.0 ps |
-| Insertion at SS, worst (a macro pin) | 276.5 ps | 279.2 ps | 276.8 ps |
-| Skew buffers of the two ECO rounds | 184 | 0 and 0 | 68 and 2 |
-| Hold buffers | 2,955 | 2,221 | 2,932 |
-| Repair buffers | 5,101 | 4,972 | 5,352 |
-| SLVT cells | 10,596 (12.67%) | 11,318 (13.76%) | 9,767 (11.64%) |
-| IR drop, worst rail | 1.61% | 1.49% | 1.23% (VDD and VSS) |
-| Wire length | 643,842 um | 625,304 um | 645,040 um |
-
-The virus power by class, from the sign-off's instance table of run 045
-(the same in run 046)
-(`make VARIANT=dense power-report`) against 2.1's (runs/power_2_1.csv),
-with 3.0's of run 040:
-
-| Class | Cells, 4.0 | Power, 2.1 | Power, 3.0 | Power, 4.0 | Change from 2.1 |
-|---|---|---|---|---|---|
-| flops | 11,839 | 18.48 mW | 18.44 mW | 18.54 mW | +0.06 |
-| logic | 60,780 | 12.52 mW | 12.15 mW | 12.67 mW | +0.15 |
-| clock tree buffers | 597 | 7.87 mW | 7.56 mW | 7.47 mW | -0.40 |
-| clock gates | 160 | 0.80 mW | 0.78 mW | 0.83 mW | +0.03 |
-| repair buffers | 5,352 | 3.45 mW | 3.63 mW | 3.52 mW | +0.07 |
-| hold buffers | 2,932 | 1.01 mW | 0.75 mW | 0.98 mW | -0.03 |
-| port buffers | 851 | 0.40 mW | 0.39 mW | 0.43 mW | +0.03 |
-| spare cells | 1,400 | 0.14 mW | 0.14 mW | 0.14 mW | +0.00 |
-| macros (3 mW each, and their pins) | 10 | 30.11 mW | 30.20 mW | 30.12 mW | +0.01 |
-| block | | 74.78 mW | 74.05 mW | 74.70 mW | -0.08 |
-
-The smaller die did not shorten the wires: the global route of the compact
-layout is as long as 2.1's, since the units are packed to about 60% and the
-scatter straddles bank 0, and the recovery stage found less slack to spend,
-so the logic draws 0.15 mW more than 2.1's. The tree is smaller (527 tree
-buffers and 70 skew buffers against 566 and 184), and its SLVT leakage at
-SS is 0.785 mW, below 2.1's 0.805 mW. The first routed database, before the
-tree was tuned, drew 74.850 mW with 400 skew buffers behind one late gated
-branch (run 044).
+The compact layout of the repaired RTL, with the figures of its failed
+record run 050, is in section Releases 2.2, 3.1 and 4.0; it is not signed
+off. The first record runs of
+the compact layout, 045 and 046, ran on 2.1's RTL at commits c70f62a and
+14edf19: run 045 failed only on the time-out of four timing audits, after
+which the configuration doubles the time-outs (`patience = 2`), and run 046
+ended SIGNOFF PASS at 74.701 mW and +12.0 ps (runs/045_signoff_4_0_timeout.rst,
+runs/046_signoff_4_0.rst). Run 044 holds the first layouts and what they
+taught (runs/044_compact_first_layouts.rst).
 
 What was changed for the smaller die, each for a cause read at placement
 or global route (runs/044_compact_first_layouts.rst): the PV pair stands
@@ -128,9 +230,11 @@ added to it, and the placement stage stops on a region planned above 62%;
 the strip under the bank row's west end is fenced to the R input registers
 and no cell stands under bank 0; the global route keeps 5 points less
 reserve on M2, M3 and M5 and none on M4 and M6; a clock gate whose
-registers come more than 10 ps late takes a stronger cell; and the recovery
+registers come more than 10 ps late takes a stronger cell; the recovery
 and ECO stages keep 3.8 ps of setup, 12 ps less the 8.2 ps gap measured
-between the flow's timer and the sign-off's. The plan's fallback, channels
+between the flow's timer and the sign-off's; and the unpacker's cells are
+legalized back into their fence after the setup repair behind the tree,
+which places the crowded die again (run 048). The plan's fallback, channels
 of 17 um, was placed and not kept (APB side at 69.5% density, 24 ps less
 placed setup).
 
@@ -140,50 +244,6 @@ The chip sees a new outline, new pin places in the same order
 places, new timing models with their own mean arrivals, a new LEF, netlist,
 SPEF, GDS, chain map and IR map (doc/integration.rst, section Release 4.0).
 The interface SDCs are byte for byte 2.1's.
-
-The views of the compact derivative are built by `make VARIANT=dense views`
-into `build/dense/views/biskra_cpe/`. Bytes and SHA-256 from run 046 (the
-LEF, models and SDCs equal to the committed copies in views/dense):
-
-| View | Bytes | SHA-256 |
-|---|---|---|
-| biskra_cpe_slow.lib (SS, committed in views/dense/) | 2,223,595 | d94233e284bdf0bfd686c41f934e21bb1beee16b75373ad9a2bcb9099b3d686f |
-| biskra_cpe_fast.lib (FF, committed in views/dense/) | 2,269,235 | 8fddfdecb1deafced7399052b14906572b84cf7c6035a8e2c1e7f61b1c127b30 |
-| biskra_cpe.lef (committed in views/dense/) | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
-| biskra_cpe_func.sdc (committed in views/dense/, equal to 2.1's) | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
-| biskra_cpe_shift.sdc (committed in views/dense/, equal to 2.1's) | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
-| biskra_cpe.gds | 148,564,570 | 4a17b6e3d6ff94420e48a7e9ad73869df6274ad82450f946a454f55b7b7c7780 |
-| biskra_cpe.v (netlist with scan) | 17,891,327 | d6e17b62997607742524a96260066e312be08b00eb2b09a7639e5b4abac0d7c2 |
-| biskra_cpe_slow.spef and biskra_cpe_fast.spef | 119,049,232 each | 039409d06d02a6ebfcab7b9b6b72f63c7a1b3ddf432ee1eb7ddde2966c117ed0 |
-
-What stays open for 4.0:
-
-* The release run (`make signoff-dense SIGNOFF_FLAGS=--release` in a fresh
-  clone) has not run, so 4.0 names no release commit. The record run 046
-  passed; the first record run 045 had failed on the time-out of four
-  timing audits, which take about 67 minutes on this block even on a quiet
-  machine.
-* The port registers lie up to 11.5 ps from the mean at SS (6.6 ps at FF),
-  over the 10 ps aim as in 3.0. The timing models' check, the bar, passes
-  with the worst margins at SS on `line_ready` (+13.5 ps) and
-  `line_data[158]` (+72.2 ps). A step that balances the port registers'
-  leaves was not tried.
-* 19 registers on 14 leaves stay across a macro from their leaf buffer, in
-  groups of fewer than four (3.0: 12).
-* Virus power is 74.701 mW, 0.1 mW under the goal, where 3.0 kept 0.75 mW.
-* Nine leaf buffers are above the 35 ps aim for the clock-pin slew at TT
-  (worst 38.9 ps, scatter-window leaves), none above the sign-off's 60 ps.
-* The route stage added 1,332 hold buffers (2.1: 882), where the global
-  routes read hold at FF at -16.6 ps on 582 endpoints before repair; the
-  cause was not read.
-* The two partition valid gates, one register each, stay 11.5 ps after the
-  register mean at the tree stage, since a stronger gate cell does not move
-  them.
-* The timer's gap of 8.2 ps was measured on one path of the first routed
-  database; on the final layout the flow read +6.1 ps and the sign-off
-  +12.0 ps, a gap of 5.9 ps.
-* The alternative placements were judged at placement and global route
-  only. The figures of run 044's first layouts come from a working build.
 
 ## Release 3.0: the square derivative
 
@@ -261,7 +321,7 @@ chain map and IR map, and bump landings at the square's own places
 (doc/integration.rst, section Release 3.0). The interface SDCs are byte for
 byte 2.1's.
 
-The views of release 3.0 are built by `make VARIANT=sq views` into
+The views of release 3.0 are built at commit aa818f1 by `make VARIANT=sq views` into
 `build/sq/views/biskra_cpe/`. Bytes and SHA-256 from run 040, each
 equal in the release run 041:
 
@@ -320,8 +380,9 @@ fault was fixed (commit ded3973), and the figures of run 037 are the
 SIGNOFF_FLAGS=--release` in a fresh clone of c1f4ec0 with an empty build
 folder, ended SIGNOFF PASS with 31 checks passed, the record check finding
 every figure of run 037 (23 of 23), the fixed fault passing, and every own
-check passing, in 81 minutes (runs/038_release_2_1.rst). Later commits
-add the square derivative and leave 2.1's views unchanged (run 042). The commits between a6019f4 and c1f4ec0 changed
+check passing, in 81 minutes (runs/038_release_2_1.rst). The commits up to
+the repaired RTL add the derivatives and leave 2.1's views unchanged (runs
+042 and 047); the repaired RTL makes the layout of 2.2. The commits between a6019f4 and c1f4ec0 changed
 no input of the layout. Runs 035 and 036 are the two layouts before it
 (runs/035_first_layout_2_1.rst, runs/036_rvt_recovery.rst).
 
@@ -368,7 +429,7 @@ LEF abstract (byte for byte that of 1.0), the two interface SDCs, the grid
 and the bump landings do not change (doc/integration.rst, section Release
 2.1).
 
-The views of release 2.1 are built by `make views` into
+The views of release 2.1 are built at commit c1f4ec0 by `make views` into
 `build/views/biskra_cpe/`. Bytes and SHA-256 from the release run 038, each
 equal to run 037's:
 
@@ -425,7 +486,7 @@ build folder, ended SIGNOFF PASS with 31 checks passed, the record check
 finding every figure of run 032 (23 of 23), and every own check passing, in
 51 minutes (runs/033_release_2_0.rst). The commits between the two changed
 no input of the layout. The `biskra_cpe` rows of runs/signoff.csv at
-362dfdc are run 032's; at the head of this tree they are 2.1's.
+362dfdc are run 032's; at the head of this tree they are 2.2's.
 
 | Figure | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) |
 |---|---|---|
@@ -446,7 +507,7 @@ arrival, more virus power, a new netlist, SPEF and GDS, and a new chain map.
 The pins, the LEF abstract (byte for byte that of 1.0), the grid and the
 bump landings do not change (doc/integration.rst, section Release 2.0).
 
-The views of release 2.0 are built by `make views` into
+The views of release 2.0 are built at commit 362dfdc by `make views` into
 `build/views/biskra_cpe/`. Bytes and SHA-256 from the release run 033, each
 equal to run 032's:
 
@@ -475,63 +536,66 @@ off in run 032 and again in its release run 033. Release 2.1 is a new layout
 of 2.0 at lower power, recorded in run 037 and signed off in its release run
 038. Release 3.0 is the square derivative of 2.1, recorded in run 040 and
 signed off in its release run 041; its outline is its own requirement, and
-every other limit is 2.1's. Release 4.0 is the compact derivative of 2.1,
-recorded in run 046 (after run 045, which failed only on the time-out of
-four timing audits); its release run has not run. Each column names its
-run.
+every other limit is 2.1's. Releases 2.2, 3.1 and 4.0 are the current
+layouts, on the repaired RTL: 2.2 on 2.1's floorplan, recorded in run 049,
+3.1 on 3.0's, laid out in run 051, which failed, and 4.0, the compact derivative of 2.1,
+laid out in run 050, which failed (its first record runs 045 and 046 were
+on 2.1's RTL); 2.2 is signed off by its record run, 3.1 and 4.0 are not,
+and none has had its release run. Each column names its run.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
-| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 4.0 (runs 045 and 046) | Source |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | +11.0 ps, both modes (at least +10 ps) | +12.0 ps, both modes (at least +10 ps) | sign-off |
-| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | +9.4 ps (FF) | +10.1 ps (FF) | sign-off |
-| APB clock and scan shift | 10 ns | met | met | met | met | met | met | sign-off |
-| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | met, port registers within 11.5 ps | sign-off |
-| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `line_ready` +21.4 ps (+75.7 ps to a gate), `m_axi_arready` +45.4 ps (+138.1 ps), 160 gates at +6.5 ps or more | `line_ready` +14.4 ps (+40.2 ps to a gate), `m_axi_arready` +79.2 ps (+194.4 ps), 160 gates at +5.9 ps or more | `make gating` |
-| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | met | met | sign-off |
-| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
-| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench run `test=latency` |
-| Virus power, steady window of 2,051 cycles | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | 74.045 mW (goal at most 74.8 mW, aim 74.3 mW), 30.2 mW macros, 8.3 mW clock | 74.701 mW (goal at most 74.8 mW), 30.1 mW macros, 8.3 mW clock | sign-off (estimate) |
-| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | VDD 1.49%, VSS 1.15%, no 5 um region over | VDD 1.23%, VSS 1.23%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
-| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | 13.76%, 11,318 cells (at most 13,095) | 11.64%, 9,767 cells (at most 13,095) | scripts/check_vt.py |
-| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | 56 chains, 204 to 212 flops, each ending within 13.4 um of its `scan_out` | 56 chains, 204 to 212 flops, each ending within 11.8 um of its `scan_out` | scripts/check_floorplan.py |
-| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | the same, on the 3.0 chains | the same, on the 4.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
-| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | the derivative's own square: 171.18 x 171.18 um (29,303 um2, aspect 1.000), 50.23% | the derivative's own 2:1 at 60%: 221.40 x 110.70 um (24,509 um2, aspect 2.000), 60.27%, ten bumps in five columns and two rows | sign-off goal and scripts/check_floorplan.py |
-| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/sq/pin_order.csv | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/dense/pin_order.csv | scripts/check_floorplan.py |
-| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | fences 98.7% to 99.9%, guides 79.4% to 99.9% | fences 99.2% to 99.8%, guides 81.5% to 100%; placed density 49.4% to 62.6% | scripts/check_floorplan.py |
-| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
-| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | core_clk skew 27.9 ps (SS), 15.0 ps (FF); insertion 276.8 ps, macros 234.7 to 276.8 ps; clock-pin slew at TT 37.4 ps worst by the sign-off, 38.9 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
-| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | none | none | sign-off frozen and goals |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way | pass, sampled the same way (56 of 276 windows) | sign-off |
-| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,223 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,229 of 37,252 points over 20,000 random cycles | sign-off |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
-| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | 74,044 synthesized, 82,233 placed | 74,044 synthesized, 83,911 placed | sign-off |
+| Target | Limit | Release 1.0 (run 021) | Release 1.1 (run 026) | Release 2.0 (runs 032 and 033) | Release 2.1 (runs 037 and 038) | Release 3.0 (runs 040 and 041) | Release 2.2 (run 049) | Release 4.0 on 2.1's RTL (runs 045 and 046) | Source |
+|---|---|---|---|---|---|---| --- |---|---|
+| Core clock, setup (SS, 5% OCV, 28 ps uncertainty) | 943 ps (1.0, 1.1), 869 ps (2.0) | +33.1 ps slack, both modes | +33.2 ps, both modes | +27.6 ps, both modes | +15.6 ps, both modes (at least +10 ps for 2.1) | +11.0 ps, both modes (at least +10 ps) | +11.0 ps, both modes (at least +10 ps) | +12.0 ps, both modes (at least +10 ps) | sign-off |
+| Hold (SS and FF, 8 ps uncertainty) | 0 ps | +7.8 ps slack (FF) | +7.8 ps (FF) | +8.6 ps (FF) | +6.5 ps (FF) | +9.4 ps (FF) | +7.7 ps (FF) | +10.1 ps (FF) | sign-off |
+| APB clock and scan shift | 10 ns | met | met | met | met | met | met | met | sign-off |
+| Port budgets (AXI 380/420, line 400/470, APB 4.5 ns) | as locked | met, from the mean clock arrival; port registers within 10.4 ps of it | met, port registers within 10.4 ps | met, port registers within 9.2 ps | met, port registers within 20.9 ps | met, port registers within 11.5 ps | met, port registers within 11.4 ps | met, port registers within 11.5 ps | sign-off |
+| Ready inputs as clock-gate enables, SS | margin of 0 ps or more | not reported | not reported | `line_ready` +108.9 ps (+136.4 ps to a gate), `m_axi_arready` +72.9 ps (+141.0 ps), 160 gates at +34.8 ps or more | `line_ready` +30.0 ps (+80.9 ps to a gate), `m_axi_arready` +27.5 ps (+134.6 ps), 160 gates at +6.6 ps or more | `line_ready` +21.4 ps (+75.7 ps to a gate), `m_axi_arready` +45.4 ps (+138.1 ps), 160 gates at +6.5 ps or more | `line_ready` +27.2 ps (+71.3 ps to a gate), `m_axi_arready` +42.6 ps (+138.0 ps), 160 gates at +11.6 ps or more | `line_ready` +14.4 ps (+40.2 ps to a gate), `m_axi_arready` +79.2 ps (+194.4 ps), 160 gates at +5.9 ps or more | `make gating` |
+| Slew, capacitance | Liberty | worst slew 252.4 ps against 320 ps | worst slew 252.4 ps | worst slew 232.3 ps | met | met | met | met | sign-off |
+| Uniform-key rate through the scatter | at least 5.0 rows a cycle | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | 6.006 | bench run `test=uniform` |
+| Key word to staging write | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 | bench run `test=latency` |
+| Virus power, steady window of the virus run | none | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 74.8 mW (30.1 mW macros, 9.8 mW clock) | 78.6 mW (30.1 mW macros, 10.7 mW clock) | 74.775 mW (goal of 2.1: at most 74.8 mW), 30.1 mW macros, 8.7 mW clock | 74.045 mW (goal at most 74.8 mW, aim 74.3 mW), 30.2 mW macros, 8.3 mW clock | 74.458 mW (goal at most 74.8 mW), 30.1 mW macros, 8.4 mW clock | 74.701 mW (goal at most 74.8 mW), 30.1 mW macros, 8.3 mW clock | sign-off (estimate) |
+| Static IR drop at virus power, per rail | 2.4% (3% at 1.25 times) | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.24%, VSS 1.61%, no 5 um region over | VDD 1.21%, VSS 1.63%, no 5 um region over | VDD 1.18%, VSS 1.61%, no 5 um region over | VDD 1.49%, VSS 1.15%, no 5 um region over | VDD 1.16%, VSS 1.60%, no 5 um region over | VDD 1.23%, VSS 1.23%, no 5 um region over | sign-off and scripts/ir_map.py (estimate) |
+| SLVT share | at most 28% of cells | 1.52% | 1.52% | 15.36% | 12.67%, 10,596 cells (at most 13,095 for 2.1) | 13.76%, 11,318 cells (at most 13,095) | 12.34%, 10,198 cells (at most 13,095) | 11.64%, 9,767 cells (at most 13,095) | scripts/check_vt.py |
+| Scan chains | at most 250 flops, within 5% | 56 chains, 204 to 212 flops | the same 56 chains | 56 chains, 204 to 212 flops, each ending within 22.2 um of its `scan_out` | the 56 chains of 2.0, cut again by clock leaf, 204 to 212 flops | 56 chains, 204 to 212 flops, each ending within 13.4 um of its `scan_out` | 56 chains, 204 to 213 flops, each ending within 20.1 um of its `scan_out` | 56 chains, 204 to 212 flops, each ending within 11.8 um of its `scan_out` | scripts/check_floorplan.py |
+| Scan shift through every chain | passes | passes, and the chain diagnosis names 19 planted faults | the same | the same, on the 2.0 chains | the same, on the 2.1 chains | the same, on the 3.0 chains | the same, on the 2.2 chains | the same, on the 4.0 chains | tools/scan_flush.sh and `make scan-diagnosis` |
+| Outline | 2:1 at 50% start, 28,970 to 29,560 um2 | 241.92 x 120.96 um (29,263 um2), 50.11% | unchanged | the same die, 50.36% | the same die, 50.36% | the derivative's own square: 171.18 x 171.18 um (29,303 um2, aspect 1.000), 50.23% | 2.1's die, 241.92 x 120.96 um | the derivative's own 2:1 at 60%: 221.40 x 110.70 um (24,509 um2, aspect 2.000), 60.27%, ten bumps in five columns and two rows | sign-off goal and scripts/check_floorplan.py |
+| Pins | AXI, line and credit south in bit order, rest north | 617 south in order, 204 north | unchanged | unchanged, each within 1 nm of 1.0's place | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/sq/pin_order.csv | unchanged, each within 1 nm of 1.0's place | 617 south and 204 north in 2.1's order edge by edge, each within 1 nm of doc/dense/pin_order.csv | scripts/check_floorplan.py |
+| Unit regions of the floorplan | fences 90%, guides 60% inside | none | none | fences 99.3% to 99.9%, guides 65.2% to 100% | as 2.0 (the same placement) | fences 98.7% to 99.9%, guides 79.4% to 99.9% | fences 97.8% to 99.7%, guides 62.3% to 99.0% | fences 99.2% to 99.8%, guides 81.5% to 100%; placed density 49.4% to 62.6% | scripts/check_floorplan.py |
+| Routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7 | signal M2 to M7, M8 and M9 unchanged | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | sign-off routing, and frozen for 1.1 |
+| Clock trees | skew 30 ps, insertion 300 ps at SS | core_clk skew 22.8 ps (SS), 15.5 ps (FF); insertion 274.3 ps, macros 247.9 to 274.3 ps | the same, with the four moved spare flops at 228.9 to 231.8 ps (core_clk) and 136.7 ps (apb_clk) | core_clk skew 26.5 ps (SS), 18.8 ps (FF); insertion 274.4 ps, macros 240.3 to 274.4 ps | core_clk skew 28.0 ps (SS), 22.2 ps (FF); insertion 276.5 ps, macros 260.2 to 276.5 ps; clock-pin slew at TT 45.3 ps worst by the sign-off, 46.8 ps at the worst leaf driver by `make clock-tree` | core_clk skew 26.7 ps (SS), 17.6 ps (FF); insertion 279.2 ps, macros 220.6 to 279.2 ps; clock-pin slew at TT 36.1 ps worst by the sign-off, 37.4 ps at the worst leaf driver by `make clock-tree` | core_clk skew 27.7 ps (SS), 16.5 ps (FF); insertion 269.3 ps, macros 257.8 to 269.3 ps; clock-pin slew at TT 34.5 ps worst by the sign-off, 35.7 ps at the worst leaf driver by `make clock-tree` | core_clk skew 27.9 ps (SS), 15.0 ps (FF); insertion 276.8 ps, macros 234.7 to 276.8 ps; clock-pin slew at TT 37.4 ps worst by the sign-off, 38.9 ps at the worst leaf driver by `make clock-tree` | scripts/check_clocks.py |
+| Metal-only change | cells added, removed and moved 0 | none | 0, 0 and 0; 51 nets changed | none | none | none | none | none | sign-off frozen and goals |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 65 of the die's 325 windows of 10 um, as the sign-off samples | pass, sampled the same way | pass, sampled the same way; 25 more draws passed, 290 of 325 windows in all (run 034) | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way | pass, sampled the same way (65 of 325 windows) | pass, sampled the same way (56 of 276 windows) | sign-off |
+| Equivalence, RTL to netlist | proved | proved (equiv); rtl by proof, with 1,595 of 37,240 points over 20,000 random cycles | proved against the patched RTL (equiv); rtl by proof, with 1,539 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,209 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,180 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,223 of 37,252 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,491 of 37,348 points over 20,000 random cycles | proved (equiv); rtl by proof, with 1,229 of 37,252 points over 20,000 random cycles | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | 100% lines, 98.6% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 survives) | 30 of 30, 19 of 20; 29 of 29 of the new logic | 29 of 30 (24 survives), 19 of 20 (103 survives); 29 of 29 of ECO1's logic | 29 of 30 (24 survives), 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | 30 of 30, 19 of 20 (103 survives) | 29 of 30 (24 survives), 19 of 20 (103 survives) | sign-off; tests/credit_clear |
+| Cells | 100,000 ceiling | 72,935 synthesized, 85,925 placed | 72,963 synthesized, 85,925 placed | 74,044 synthesized, 85,237 placed | 74,044 synthesized, 83,661 placed | 74,044 synthesized, 82,233 placed | 73,832 synthesized, 82,675 placed | 74,044 synthesized, 83,911 placed | sign-off |
 
 ## Status
 
-Closed: release 3.0 is signed off by its whole --record run 040 and its
-release run 041 (SIGNOFF PASS both, every own check passing), and release
-2.1 by its release run 038 and again away from the lock by run 043. The
-head rebuilds the views of 2.1 and 3.0 with every checksum of their tables
-(run 047). CI (`make ci` through `.ci/run` with an empty HOME, 19 passed in
-20.0 minutes) passes on commit 3ccab80, whose RTL and flow are those of the
-compact derivative's record runs. It places all three layouts, runs the
-early sign-off of each, and checks 2.1's floorplan against its own pin table
-and each derivative's against its own and against 2.1's order.
+Closed: release 2.2 (`biskra_cpe` on the repaired RTL) passed its whole
+record run 049 (SIGNOFF PASS, 30 passed) with every own check. Open: the
+square and compact layouts of the repaired RTL, 3.1 and 4.0, whose record
+runs 051 and 050 ended SIGNOFF FAIL on the virus power (75.301 and 76.654
+mW against 74.8 mW) and, on 4.0, on one clock pin's slew, for late gated
+branches of their trees (section Releases 2.2, 3.1 and 4.0); and the
+release runs of all three, which have not run. The two RTL faults that the
+repair mends are shown by four directed cases in CI. CI (`make ci` through
+`.ci/run` with an empty HOME) passed 20 of 20 steps in 21.1 minutes on
+commit e089a2d; the later commits change the clock-tree stage, which CI
+does not run, and documents.
 
-Closed for release 4.0, the compact derivative: its whole record run 046
-(SIGNOFF PASS, every own check passing). Open: its release run, which has
-not run, so it names no release commit (section Release 4.0). Release 2.0
-stays signed off by run 032 and its release run 033, and releases 1.0 and
-1.1 by their runs 021, 026 and 027. The figures of this README come from
-the runs that each names, and its text from the commit that holds it.
+Releases 3.0 and 2.1 stay signed off by their release runs 041 and 038 (and
+2.1 again away from the lock by run 043) as built at their commits, with
+the two faults; release 2.0 by run 032 and its release run 033, and
+releases 1.0 and 1.1 by their runs 021, 026 and 027. The figures of this
+README come from the runs that each names, and its text from the commit
+that holds it.
 
-The items of 4.0, 3.0 and 2.1 stand in their sections above. The whole
---record run 037 of 2.1 failed only on a fault entry that was then fixed,
-and was not repeated. Those below are those of 2.0, and hold for 2.1 and
-3.0 too.
+The items of the current layouts stand in section Releases 2.2, 3.1 and
+4.0, and those of 4.0, 3.0 and 2.1 in their sections. Those below are those
+of 2.0, and hold for the later releases too.
 
 Open or weak, each with its reason:
 
@@ -682,6 +746,7 @@ items that 1.0 already had.
 | runs/power_2_1.csv | release 2.1's power table by class and unit, the baseline of the derivatives' `make VARIANT=sq power-report` and `make VARIANT=dense power-report` |
 | runs/power_2_0.csv | release 2.0's power table by class and unit, the baseline of `make power-report` |
 | tests/credit_clear/ | the cases and mutants of the CREDIT_ERROR clear (ECO1 of release 1.1, now in rtl/) |
+| tests/directed/ | the directed cases of the room flags and the queue count, with the copies they must fail on |
 | doc/eco1/ | the ECO1 picture, IR map, chain map and the spare cells left |
 | views/README.rst | the hand-off views and their check |
 | runs/README.rst | one row per layout and sign-off run, with records of the runs that decided something |
@@ -709,10 +774,7 @@ configuration signoff/biskra_cpe_sq.toml and its own committed copies
 (`make VARIANT=sq copies` into views/sq, doc/sq and
 signoff/power_sources_sq.toml). `make VARIANT=sq pin-order` writes its
 pin-order table from its floorplan. Synthesis and the macro views are
-shared, and the two layouts can be built side by side. Release 3.0 is
-signed off at the head with `make signoff-sq SIGNOFF_FLAGS=--release`
-(about 90 minutes from an empty build folder in run 040), and the head
-rebuilds release 2.1's views with `make views` (runs 042 and 047).
+shared, and the layouts can be built side by side.
 
 The compact derivative takes the same targets with `VARIANT=dense`, or
 `make layout-dense`, `views-dense` and `signoff-dense`, and builds into
@@ -724,7 +786,15 @@ that is built. The three layouts can be built side by side.
 
 Each release is named by its commit: 28340ac for 1.0, e078249 for 1.1,
 362dfdc for 2.0, c1f4ec0 for 2.1 and aa818f1 for 3.0. The repository carries no tags,
-and a tag on one of these commits would only be an addition.
+and a tag on one of these commits would only be an addition. The head builds
+the layouts of 2.2, 3.1 and 4.0 (section Releases 2.2, 3.1 and 4.0); 2.1 and
+3.0 are built from their own commits only.
+
+ECO1's scripts stay in the tree, outside the build and CI: flow/eco1.tcl,
+scripts/eco_patch.py, scripts/eco_picture.py, tools/eco_map.tcl,
+tools/eco_prove.sh and the variables of tools/eco.mk. No layout of the head
+uses them. They run at commit e078249, with the patches in eco/eco1/ of that
+commit, through `make signoff-eco1` (the 1.1 command below).
 
 Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their release
 commits in a worktree, each with its own sign-off target, away from this
@@ -752,15 +822,18 @@ compare and reports itself not applicable. Each run checks its figures
 against the runs/signoff.csv of its own commit. The 2.1 command passed in
 run 043 (SIGNOFF PASS, record 23 of 23, every view checksum of the Release
 2.1 table). The 3.0 and 2.0 commands were not run away from the lock: 3.0's
-views are rebuilt at the head instead, and 2.0 was last rebuilt beside this
-tree before the derivatives' limits were locked.
+views were rebuilt at commit c70f62a, whose RTL and square layout were
+3.0's, with every checksum of its table (run 047), and 2.0 was last rebuilt
+beside this tree before the derivatives' limits were locked.
 
-The test command is `make ci` (19 passed in 20.0 minutes, with `.ci/run`
-and an empty HOME, on commit 3ccab80). It runs the reference model's and
+The test command is `make ci` (20 passed in 21.1 minutes, with `.ci/run`
+and an empty HOME, on commit e089a2d). It runs the reference model's and
 the chain diagnosis's tests, a read of both derivatives' configurations,
 the testbench
 with coverage and mutants, the mutants of the CREDIT_ERROR clear, the
 directed cases that kill mutants 4 (of 1.0's list) and 24 (of 2.0's list),
+the directed cases of the room flags and the queue count on the RTL and on
+the copies that they must fail on,
 the fault cases of the power table and of the clock tree table, the
 four-state reset simulation with unknown and random inputs, synthesis and
 the placement of the three layouts (the derivatives side by side), the
