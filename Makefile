@@ -124,8 +124,8 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 # the second ECO round runs the first one's script
 $(STAGE_STAMP)eco2.hash: flow/eco.tcl
 
-# the tree stage reorders the chains by leaf
-$(STAGE_STAMP)cts.hash: flow/scan_order.tcl
+# the tree stage builds the trees and reorders the chains by leaf
+$(STAGE_STAMP)cts.hash: flow/clock_build.tcl flow/scan_order.tcl
 
 # finish also writes the DEF and the GDS that sign-off reads, merged in
 # KLayout, the netlist and SPEF of the block, and the list of spare cells

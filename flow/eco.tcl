@@ -176,6 +176,118 @@ if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0} {
 set old_masters [instance_masters]
 global_route -start_incremental
 
+# Gated branches that routing left late
+# A gated branch whose registers come late on the routed wires makes the
+# rounds below delay every other register of the tree (658 register clock
+# pins, 699 skew buffers on the square, behind the 41 registers of one
+# crossbar row gate at 22 ps after the mean). Where a layout asks for it,
+# each register gate whose branch comes more than eco_late_branch_limit
+# after the register mean at SS first takes the gate cell, and then each
+# buffer of its branch the size, that brings the branch's latest register
+# earliest at SS without making it later at FF. Registers behind the skew
+# buffers of an earlier round count for neither. The early pins are then
+# counted again.
+if {![info exists eco_late_branch_limit]} {
+  set eco_late_branch_limit {}
+}
+proc branch_clock_pins {net} {
+  global macro_masters
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $macro_masters $master] >= 0} {
+      return {}
+    }
+    if {[string match eco_skew_* [$inst getName]]} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      set below [branch_clock_pins [[$inst findITerm Y] getNet]]
+      if {$below eq {}} {
+        return {}
+      }
+      lappend pins {*}$below
+    } elseif {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [string map {\\ ""} "[$inst getName]/CLK"]
+    }
+  }
+  return $pins
+}
+proc branch_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && ![string match eco_skew_* [$inst getName]]} {
+      lappend buffers $inst {*}[branch_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $buffers
+}
+proc branch_latest {pins corner} {
+  set latest ""
+  foreach pin $pins {
+    set time [clock_arrival core_clk $corner [get_pins $pin]]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+# the size of one cell from a list that brings a branch earliest
+proc size_for_branch {inst masters pins} {
+  set db [ord::get_db]
+  set first [[$inst getMaster] getName]
+  set best [list [branch_latest $pins slow] [branch_latest $pins fast] $first]
+  set fast_bound [lindex $best 1]
+  foreach master_name $masters {
+    if {$master_name eq $first} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $master_name]
+    set slow_time [branch_latest $pins slow]
+    set fast_time [branch_latest $pins fast]
+    if {$slow_time < [lindex $best 0] && $fast_time <= $fast_bound} {
+      set best [list $slow_time $fast_time $master_name]
+    }
+  }
+  $inst swapMaster [$db findMaster [lindex $best 2]]
+  return $best
+}
+if {$eco_late_branch_limit ne ""} {
+  set times [register_clock_arrivals [get_clocks core_clk] slow]
+  set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set sized_branches 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [branch_clock_pins [[$inst findITerm GCLK] getNet]]
+    if {$pins eq {}} {
+      continue
+    }
+    set before_slow [branch_latest $pins slow]
+    if {$before_slow eq "" || $before_slow - $register_mean <= $eco_late_branch_limit} {
+      continue
+    }
+    set before_fast [branch_latest $pins fast]
+    size_for_branch $inst $late_gate_cells $pins
+    foreach buffer [branch_buffers [[$inst findITerm GCLK] getNet]] {
+      size_for_branch $buffer $clock_buffers $pins
+    }
+    set result [list [branch_latest $pins slow] [branch_latest $pins fast]]
+    note [format "  late branch %s, %d registers: latest %.1f ps SS, %.1f ps FF, now %.1f ps SS, %.1f ps FF (register mean %.1f ps SS)" \
+      [$inst getName] [llength $pins] $before_slow $before_fast {*}$result $register_mean]
+    incr sized_branches
+  }
+  set early [early_clock_pins $skew_window]
+  note "$sized_branches late branches sized, [llength $early] register clock pins now more than $skew_window ps ahead of the latest"
+}
+
 # Routing can leave registers ahead of the rest of their tree, beyond the
 # specification's skew at either corner. Where every load of a leaf buffer is
 # such a register, and its latest register stays inside the tree's latest at

@@ -111,8 +111,18 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
-  if {[lsearch -exact [lmap cell $cells {$cell getName}] scan_out_buffer_$index] < 0} {
-    error "scan order: chain $index stops after [llength $flops] flops, short of scan_out_buffer_$index"
+  # The setup repair can replace a scan_out buffer by a port buffer of its
+  # own, so the chain must reach the port, whatever the buffer is called.
+  set reaches_port 0
+  foreach cell $cells {
+    foreach bterm [[[$cell findITerm Y] getNet] getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} {
+        set reaches_port 1
+      }
+    }
+  }
+  if {!$reaches_port} {
+    error "scan order: chain $index stops after [llength $flops] flops, short of scan_out\[$index\]"
   }
   lappend placed_chains $flops
 }

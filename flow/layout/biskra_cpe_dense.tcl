@@ -100,6 +100,14 @@ set late_gate_limit 10
 # unpacker cells into the rows around its fence, so they are legalized back
 # into it after that repair.
 set fences_at_tree {unpacker}
+# That legalization moved the unpacker's registers by up to 55 um after their
+# leaves were placed, and 956 skew buffers followed in the ECO rounds (run
+# 050), so the trees are built again after it.
+set rebuild_tree_after_repair 1
+# On the rebuilt tree, routing left twelve gated branches 12 to 21 ps after
+# the register mean at SS, and the first ECO round gave 282 skew buffers
+# without sizing them first (flow/eco.tcl).
+set eco_late_branch_limit 12
 
 # Global routing
 # Release 2.1 keeps a reserve of 5 to 20 points on each layer. On the

@@ -77,6 +77,15 @@ set split_group_min 4
 # 300 ps insertion limit. Such a buffer moves up one level instead
 # (flow/cts.tcl).
 set hoist_macro_gate_buffers 1
+# On the repaired RTL, crossbar row gate 1's registers came 15 ps after the
+# register mean at the tree stage, the latest of the tree (flow/cts.tcl).
+set late_gate_limit 10
+# On the routed wires of the repaired RTL, the 41 registers of crossbar row
+# gate 1 came 22 ps after the register mean at SS, spread over 70 um, and the
+# ECO rounds delayed 658 others with 699 skew buffers (run 051). Gated
+# branches more than 12 ps after the mean are sized first in the ECO stage
+# (flow/eco.tcl).
+set eco_late_branch_limit 12
 
 # Global routing
 # Release 2.1's adjustments, but M3 keeps 5 points less and M4 and M6 keep
