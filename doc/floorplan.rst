@@ -508,14 +508,18 @@ from 10 um inside the channel to 10 um above the bank row's halo, because
 the first global routes overflowed by one track inside the top of the
 channel between banks 2 and 3, where scatter-window cells had filled it.
 
-Two changes of the clock tree stage apply to the derivative alone, through
-its settings. Registers that lie across a macro from their leaf buffer move
+Four changes of the clock tree apply to the derivative alone, through its
+settings. Registers that lie across a macro from their leaf buffer move
 to a buffer of their own where they are four or more, sized to the arrival
 of the rest of the leaf, so that no leaf spans a macro. A tree buffer that
 feeds the banks' clock gates alone, and cannot be taken out because the net
 before it also feeds registers, moves up one level to that net. Without it
 the bank clock pins came up to 329 ps at SS, over the 300 ps insertion
-limit (run 039).
+limit (run 039). A clock gate whose registers come more than 10 ps after
+the register mean at the tree stage takes the stronger gate cell that
+brings them nearest to it, and at the ECO stage each gated branch that the
+routed wires leave more than 12 ps after the mean has its gate and buffers
+sized before any skew buffer goes in (run 052).
 
 The grid keeps the straps and pitches of 2.1. Twelve bumps stand at 50 um
 in a checkerboard, four columns centred on the die (x = 10.59 to 160.59 um)
@@ -625,14 +629,18 @@ A guide's planned density counts only its own unit, while the guides
 overlap, so the placed density of ``make density`` (every cell whose centre
 lies in a region, over the free rows inside it) is the figure to read.
 
-Three changes of the flow apply to the derivative alone, through its
+Five changes of the flow apply to the derivative alone, through its
 settings. A tree buffer whose net takes the hoisted bank-gate buffers
-becomes a BUFx12f at the tree stage (run 044), and a tree buffer that drives
-a macro's clock gate becomes one at the ECO stage, before the skew is read,
-since the routed wires to the gates at the macros' pin edges run longer
-than the tree builder's estimates (run 050). A clock gate whose registers come more than 10 ps
-after the register mean at the tree stage takes the stronger gate cell that
-brings them nearest to it (run 044). The global route keeps 10% of M2,
+becomes a BUFx12f at the tree stage (run 044). A clock gate whose registers
+come more than 10 ps after the register mean at the tree stage takes the
+stronger gate cell that brings them nearest to it (run 044). The setup
+repair behind the tree places this die again, and the unpacker's cells are
+then legalized back into their fence, so every tree buffer is taken out
+after that repair and both trees are built again on the cells where they
+now stand, followed by a second setup repair that does not place the die
+again (run 053). At the ECO stage, each gated branch that the routed wires
+leave more than 12 ps after the register mean at SS has its gate and
+buffers sized before any skew buffer goes in (run 053). The global route keeps 10% of M2,
 15% of M3, 10% of M5 and M7 in reserve and none of M4 and M6, where 2.1
 keeps 5 points more on M2, M3 and M5 and 5 on M4 and M6. The recovery
 and ECO stages keep 3.8 ps of setup, 12 ps less the gap of 8.2 ps measured

@@ -556,9 +556,9 @@ Revision Base                             Change                                
          new layout
 2.2      the RTL of 2.1 with two mends,   room flag for each partition, queue   run 049
          2.1's floorplan, a new layout    count zero in reset
-3.1      the RTL of 2.2, 3.0's floorplan, the square derivative with the mends  run 051, failed
+3.1      the RTL of 2.2, 3.0's floorplan, the square derivative with the mends  run 052 (051 failed)
          a new layout
-4.0      the RTL of 2.2 and pin order of  compact derivative                    run 050, failed (045
+4.0      the RTL of 2.2 and pin order of  compact derivative                    run 050, failed; 053 laid out (045
          2.1, a new layout                ``biskra_cpe_dense``, 60% start       and 046 on 2.1's RTL)
 ======== ================================ ===================================== ======================
 
@@ -1371,26 +1371,33 @@ global-route reserve, the square's line table guide takes the rows beside
 the PV pair, and on the compact die the unpacker's cells are legalized back
 into their fence after the setup repair behind the tree, which places that
 die again (Biskra-CPE floorplan and power grid, sections Placement and
-Release 3.0).
+Release 3.0). The clock trees of the square and compact layouts change too.
+Late clock gates are sized at the tree stage on both, the ECO stage sizes
+each gated branch more than 12 ps after the register mean at SS before it
+adds skew buffers, and on the compact die both trees are built again after
+that repair, on the cells where they then stand.
 
-2.2 passed its whole record run with every own check. The record runs of
-3.1 and 4.0 failed on the virus power, and that of 4.0 also on the
-clock-pin slew of one flop, each for a gated branch of the tree that comes
-late on the routed database and that the ECO rounds answer by delaying
-the early registers; they are not signed off:
+2.2 passed its whole record run with every own check. 3.1 passed its whole record run 052 with every own check, after the late gated branches were sized. The
+record run 050 of 4.0 failed on the virus power and on the clock-pin slew
+of one flop, for a gated branch of the tree that came late on the routed
+database and that the ECO rounds answered by delaying the early registers.
+Its layout with the tree built again (run 053) meets the skew and slew
+limits by the project's clock check, but two macro clock pins of bank 1
+arrive at 306.7 ps at SS, over the 300 ps insertion limit, and it has had
+no sign-off:
 
 =============================================== ================ ================ ================
-Figure                                          2.2 (run 049)    3.1 (run 051)    4.0 (run 050)
+Figure                                          2.2 (run 049)    3.1 (run 052)    4.0 (run 050)
 =============================================== ================ ================ ================
-virus power, at most 74.8 mW                    74.458 mW        75.301 mW        76.654 mW
-setup at SS, at least +10 ps                    +11.0 ps         +12.5 ps         +12.4 ps
-hold at FF                                      +7.7 ps          +7.6 ps          +1.2 ps
-room check register, setup at SS (flow's timer) +12.6 ps         +5.9 ps          +6.4 ps
-skew at SS / FF, at most 30 ps                  27.7 / 16.5 ps   28.0 / 20.6 ps   41.5 / 27.6 ps
-insertion at SS, at most 300 ps                 269.3 ps         274.0 ps         299.0 ps
-port registers from the mean at SS, aim 10 ps   11.4 ps          16.9 ps          31.0 ps
-IR drop, worst rail, at most 2.4%               1.60%            1.54%            1.26%
-SLVT cells, at most 13,095                      10,198           3,916            11,506
+virus power, at most 74.8 mW                    74.458 mW        74.378 mW        76.654 mW
+setup at SS, at least +10 ps                    +11.0 ps         +10.8 ps         +12.4 ps
+hold at FF                                      +7.7 ps          +9.6 ps          +1.2 ps
+room check register, setup at SS (flow's timer) +12.6 ps         +15.7 ps         +6.4 ps
+skew at SS / FF, at most 30 ps                  27.7 / 16.5 ps   28.7 / 23.4 ps   41.5 / 27.6 ps
+insertion at SS, at most 300 ps                 269.3 ps         271.7 ps         299.0 ps
+port registers from the mean at SS, aim 10 ps   11.4 ps          17.1 ps          31.0 ps
+IR drop, worst rail, at most 2.4%               1.60%            1.50%            1.26%
+SLVT cells, at most 13,095                      10,198           4,582            11,506
 =============================================== ================ ================ ================
 
 The 32 new registers switch at every edge of the virus run, which adds

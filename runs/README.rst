@@ -22,8 +22,10 @@ layouts of the repaired RTL: run 048 the first ones, which gave the flow's
 slacks and ran no sign-off, and the record runs 049 (2.2, ``biskra_cpe``),
 050 (4.0, ``biskra_cpe_dense``) and 051 (3.1, ``biskra_cpe_sq``). Run 049
 wrote the ``biskra_cpe`` rows of runs/signoff.csv. Runs 050 and 051 failed
-and their rows were not kept, so the ``biskra_cpe_dense`` rows stay run
-046's and the ``biskra_cpe_sq`` rows run 040's.
+and their rows were not kept. Run 052 is the square's record run with the
+late gated branches sized (SIGNOFF PASS, which wrote the ``biskra_cpe_sq`` rows of runs/signoff.csv), and run 053 the compact layout with
+its tree built again, which gives the flow's slacks and ran no sign-off, so
+the ``biskra_cpe_dense`` rows stay run 046's.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -85,4 +87,6 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
                failed
 051   e089a2d  sign-off,     +12.5 ps   0       +7.6 ps    0          0         15,194 um2
                failed
+052   902c347  sign-off      +10.8 ps   0       +9.6 ps    0          0         15,124 um2
+053   62a135f  finish (flow) +6.3 ps    0       +8.0 ps    0          0         15,369 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

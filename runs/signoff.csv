@@ -67,22 +67,23 @@ biskra_cpe_eco1,wire_length_um,628136
 biskra_cpe_sq,bench_key_latency_cycles,8
 biskra_cpe_sq,bench_uniform_rows_per_cycle,6.006
 biskra_cpe_sq,bench_virus_bank_read_pct,100
-biskra_cpe_sq,bench_virus_bank_write_pct,97.62
-biskra_cpe_sq,bench_virus_lane_busy_pct,97.61
-biskra_cpe_sq,bench_virus_window_cycles,2051
-biskra_cpe_sq,bench_virus_window_end_ns,8455.8
-biskra_cpe_sq,bench_virus_window_start_ns,6673.48
-biskra_cpe_sq,cell_area_um2,11630.6
+biskra_cpe_sq,bench_virus_bank_write_pct,97.66
+biskra_cpe_sq,bench_virus_lane_busy_pct,97.66
+biskra_cpe_sq,bench_virus_window_cycles,2050
+biskra_cpe_sq,bench_virus_window_end_ns,4054.32
+biskra_cpe_sq,bench_virus_window_start_ns,2272.87
+biskra_cpe_sq,cell_area_um2,11724.6
 biskra_cpe_sq,core_area_um2,28385.5
 biskra_cpe_sq,die_area_um2,29302.6
 biskra_cpe_sq,die_aspect,1
-biskra_cpe_sq,excepted_endpoints,9694
+biskra_cpe_sq,excepted_endpoints,9838
 biskra_cpe_sq,exceptions,10
-biskra_cpe_sq,hold_slack_ns,0.009425
+biskra_cpe_sq,hold_slack_ns,0.009637
 biskra_cpe_sq,max_delays_ns,2.869
 biskra_cpe_sq,period_ns,0.869
-biskra_cpe_sq,power_mw,74.0454
-biskra_cpe_sq,setup_slack_ns,0.011003
-biskra_cpe_sq,synth_cells,74044
-biskra_cpe_sq,timed_endpoints,50978
-biskra_cpe_sq,wire_length_um,625304
+biskra_cpe_sq,power_mw,74.3778
+biskra_cpe_sq,setup_slack_ns,0.010755
+biskra_cpe_sq,synth_cells,73832
+biskra_cpe_sq,timed_endpoints,51106
+biskra_cpe_sq,virus_window_rows,16016.2
+biskra_cpe_sq,wire_length_um,629144

@@ -14,19 +14,20 @@ Three layouts of the block are current, with one RTL and one function:
 | Layout | Release | Outline | For |
 |---|---|---|---|
 | `biskra_cpe` | 2.2, recorded (run 049) | 241.92 x 120.96 um (2:1) | the four-cluster chip |
-| `biskra_cpe_sq` | 3.1, laid out, not signed off (record run 051 failed on power) | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
-| `biskra_cpe_dense` | 4.0, laid out, not signed off (record run 050 failed on clocks and power) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
+| `biskra_cpe_sq` | 3.1, recorded (run 052) | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
+| `biskra_cpe_dense` | 4.0, laid out, not signed off (run 053: insertion over 300 ps at two macro pins; no record run of this layout) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
 All three carry the repaired RTL of section Releases 2.2, 3.1 and 4.0 and
 run the core clock at 869 ps (the 1.15 GHz grade of release 2.0). All
 carry the cell name `biskra_cpe`, so a chip library holds one of them,
 never two. Release 2.2 passed its whole record run with every own check,
 under the 74.8 mW of virus power that the chip's supply allows each block.
-The square and compact layouts of the repaired RTL are not signed off: the
-record run of 3.1 drew 75.301 mW and that of 4.0 76.654 mW, with one clock
-pin over the slew limit, both for a late gated branch that the ECO rounds
-answer with skew buffers (section Releases 2.2, 3.1 and 4.0). None has had
-its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
+The square layout 3.1 passed its whole record run 052 with every own check, at 74.378 mW. The compact layout of the repaired RTL is not signed off: its
+record run 050 drew 76.654 mW with one clock pin over the slew limit, and
+its layout with the tree built again (run 053) meets the skew and slew but
+brings two macro clock pins 6.7 ps over the 300 ps insertion limit and has
+had no sign-off (section Releases 2.2, 3.1 and 4.0). None has had its
+release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
 (commit aa818f1, release run 041) stay signed off as they were built, with
 the two faults that the repair mends, and are rebuilt from their own
 commits (Building); 3.0 stays the signed-off square layout.
@@ -75,20 +76,40 @@ stage alone, for causes read at placement and global route
 * The square's line table guide also takes the rows beside the PV pair,
   where the placer draws about 40% of its cells toward the arbiter.
 
-Rebuilt with the changed clock-tree stage, the 2.2 and 3.1 layouts came out
-byte for byte the same, so each record stands for the head.
+The record runs 050 (4.0) and 051 (3.1) at e089a2d failed on the virus
+power, and 050 also on one clock pin's slew. On each, gated branches of the
+tree came late on the routed database (on 4.0 the unpacker's U1 registers,
+34 ps after the register mean at SS, and on 3.1 crossbar registers), and
+the ECO rounds held the skew by delaying every early register: 699 skew
+buffers on 3.1 and 956 on 4.0. Commit 62a135f changes the clock tree of
+these two layouts alone, through their settings (doc/floorplan.rst). Late
+clock gates are sized at the tree stage on the square too, the ECO stage
+sizes each gated branch more than 12 ps after the register mean before it
+adds skew buffers, and on the compact die, whose setup repair behind the
+tree places the die again and moves the unpacker back into its fence, both
+trees are built again after that repair. The router's own step for evening
+out a routed tree was tried first and not kept
+(runs/053_compact_tree_rebuilt.rst).
 
-The record runs of 3.1 and 4.0 failed on the virus power, and 4.0's also on
-one clock pin's slew. On each, one gated branch of the tree comes late on
-the routed database (on 4.0 the unpacker's U1 registers, 34 ps after the
-register mean at SS, and on 3.1 crossbar registers), and the ECO rounds hold the skew by delaying every
-early register: 699 skew buffers on 3.1 (none on 3.0) and 956 on 4.0 (70
-in run 046), 0.80 mW and 1.24 mW of tree power over 2.1's. On 4.0 a BUFx4f
-that drives four bank gates and a flop also gave that flop 64.7 ps of
-clock-pin slew at TT. Three fixes of 4.0 were tried in a working build and
-not committed (runs/050_signoff_4_0_slew.rst); what is needed is a step
-that speeds up or rebuilds a late gated branch instead of delaying the
-rest of the tree.
+The square's record run 052 at commit 902c347 then passed (SIGNOFF PASS,
+30 passed) with every own check: 74.378 mW, setup +10.8 ps at SS, hold
++9.6 ps at FF, register skew 28.7 ps at SS and 23.4 ps at FF, insertion
+at most 271.7 ps, clock-pin slew 37.3 ps at TT, IR drop 1.50% (VDD) and
+1.16% (VSS), 4,582 SLVT cells, the port registers within 17.1 ps of the
+mean, with 57 skew buffers (run 051: 699)
+(runs/052_signoff_3_1_sized_branches.rst). Run 052 wrote the
+`biskra_cpe_sq` rows of runs/signoff.csv.
+
+The compact layout took 73 skew buffers instead of 956, its register skew
+meets 30 ps at both corners (27.9 ps at SS, 23.6 ps at FF) and no clock pin
+is over 38.8 ps of slew at TT. Bank 1's two clock pins, however, arrive at
+306.7 ps at SS, over the 300 ps insertion limit: the core reset's two
+synchronizer flops share the leaf of bank 1's gates, which then hang one
+level deeper than bank 0's (run 053). That layout has had no sign-off, and
+the committed views and figures of 4.0 below are still run 050's.
+
+At commit 62a135f the 2.2 layout comes out byte for byte the same (its
+tree-stage DEF, final DEF and GDS), so its record stands for the head.
 
 Four directed cases at the ports, run in CI, show the two faults: each
 passes on the RTL and fails on a copy with the earlier text put back, and
@@ -98,32 +119,32 @@ count).
 
 Every figure of each layout is from its record run, `make signoff
 SIGNOFF_FLAGS=--record` (and `signoff-sq`, `signoff-dense`) in the build
-that made the layout. The failed runs of 3.1 and 4.0 wrote no rows into
-runs/signoff.csv, which keeps 2.2's rows and, for the square and compact
-layouts, those of runs 040 and 046:
+that made the layout. The failed runs 050 and 051 wrote no rows into
+runs/signoff.csv, which keeps 2.2's rows, 3.1's of run 052 and, for the
+compact layout, those of run 046:
 
-| Figure | 2.2 (run 049) | 3.1 (run 051) | 4.0 (run 050) |
+| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 050) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 29 passed, goals failed (power); every own check passed | SIGNOFF FAIL, 28 passed, clocks (slew) and goals (power) failed; own checks stopped |
-| Virus power (goal at most 74.8 mW) | 74.458 mW | 75.301 mW (over) | 76.654 mW (over) |
-| Setup slack, SS (at least +10 ps) | +11.0 ps | +12.5 ps | +12.4 ps |
-| Hold slack, FF | +7.7 ps | +7.6 ps | +1.2 ps |
-| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +5.9 ps (+52.8 ps from it) | +6.4 ps (+56.6 ps from it) |
-| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 254.0 / 151.0 ps | 256.8 / 146.1 ps |
-| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 16.9 / 11.8 ps | 31.0 / 15.6 ps |
-| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +27.0 ps (`m_axi_rvalid`) / +57.2 ps (`credit_ready`) | +1.0 ps (`line_ready`) / +60.4 ps (`credit_ready`) |
-| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.0 / 20.6 ps | 41.5 / 27.6 ps (over 30 ps at SS) |
-| Insertion at SS, worst (a macro pin) | 269.3 ps | 274.0 ps | 299.0 ps |
-| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 36.1 ps / 5 (worst 37.2 ps) | 64.7 ps (over 60 ps) / 34 (worst 65.2 ps) |
-| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +6.1 ps, `line_ready` +29.6 ps, `m_axi_arready` +54.3 ps | gates +4.0 ps, `line_ready` +28.0 ps, `m_axi_arready` +70.9 ps |
-| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.54% / 1.17% | 1.26% / 1.25% |
-| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 3,916 (4.68%) | 11,506 (13.44%) |
-| Skew buffers of the ECO stage | 34 | 699 | 956 |
-| Hold buffers / repair buffers | 2,776 / 4,958 | 2,431 / 5,099 | 3,095 / 6,029 |
-| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 83,611, 11,794 um2 | 73,832 / 85,585, 11,905 um2 |
-| Wire length | 640,361 um | 627,077 um | 653,730 um |
-| Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.0 um | 56, 204 to 213 flops, ends within 10.9 um |
-| Floorplan check | 19 of 19 | 21 of 21 | 20 of 20 |
+| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 28 passed, clocks (slew) and goals (power) failed; own checks stopped |
+| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 76.654 mW (over) |
+| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +12.4 ps |
+| Hold slack, FF | +7.7 ps | +9.6 ps | +1.2 ps |
+| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | +6.4 ps (+56.6 ps from it) |
+| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 256.8 / 146.1 ps |
+| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 31.0 / 15.6 ps |
+| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | +1.0 ps (`line_ready`) / +60.4 ps (`credit_ready`) |
+| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 41.5 / 27.6 ps (over 30 ps at SS) |
+| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 299.0 ps |
+| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 64.7 ps (over 60 ps) / 34 (worst 65.2 ps) |
+| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +4.0 ps, `line_ready` +28.0 ps, `m_axi_arready` +70.9 ps |
+| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.26% / 1.25% |
+| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 11,506 (13.44%) |
+| Skew buffers of the ECO stage | 34 | 57 | 956 |
+| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 3,095 / 6,029 |
+| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 85,585, 11,905 um2 |
+| Wire length | 640,361 um | 629,144 um | 653,730 um |
+| Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.3 um | 56, 204 to 213 flops, ends within 10.9 um |
+| Floorplan check | 19 of 19 | passes | 20 of 20 |
 
 The virus power rises by about 0.09 mW in the flops against 2.1, since the
 32 new registers (31 more room flags and the registered check) switch at
@@ -155,14 +176,14 @@ committed copies in views/, views/sq and views/dense):
 | 2.2 (run 049, signed off) | biskra_cpe.gds | 147,541,250 | 9f74d7e5fbf8a73dbde4ec4cb8a657cef4f77f9c6c39f7f76017dfbee393cb4d |
 | 2.2 (run 049, signed off) | biskra_cpe.v | 18,018,865 | 5a7489325157c621daaea03bbd557296526775eeef5fc53e1413153ed46b56d6 |
 | 2.2 (run 049, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 117,733,573 | 3a6198ba3d84dac267ff66311da0b1a2d00288f619c394845406ae3488c90ab6 |
-| 3.1 (run 051, not signed off) | biskra_cpe_slow.lib | 2,270,650 | d29253f857609681836b81b1dd457cf4f7eada0ba4b246b5800391b55af30d17 |
-| 3.1 (run 051, not signed off) | biskra_cpe_fast.lib | 2,300,071 | b1dbab53dc710463317699d4e10998a6a744458c840ca03fbc0f0d1a66a6b24c |
-| 3.1 (run 051, not signed off) | biskra_cpe.lef | 166,467 | 6fad998cc49c1bc82980cc4d9e893fc0a4af97026ec01de52fe7afb247f62551 |
-| 3.1 (run 051, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
-| 3.1 (run 051, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
-| 3.1 (run 051, not signed off) | biskra_cpe.gds | 146,161,828 | 1951e1bd3ace2ce5342368d7f0279b1dfd3a35137f401176b0cb24c82661170d |
-| 3.1 (run 051, not signed off) | biskra_cpe.v | 18,029,330 | cb8d4be7096dcebef153bfb740f1edd93fbb900a398d1da074888b167dc7ce0e |
-| 3.1 (run 051, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 116,424,810 | 6f873df4f194bf75d4a57b423e61506eb41896999edb38fc9c91341701457388 |
+| 3.1 (run 052, signed off) | biskra_cpe_slow.lib | 2,279,959 | 2fa0c99fba9ef05d30df72a7b7802bed57bb8a682350ebb95b76e68d5f2172d0 |
+| 3.1 (run 052, signed off) | biskra_cpe_fast.lib | 2,304,404 | 69058443e06e5493acc3eeff1b1921f8b0dbd332490c2a29d5957f635d1fa815 |
+| 3.1 (run 052, signed off) | biskra_cpe.lef | 166,467 | 6fad998cc49c1bc82980cc4d9e893fc0a4af97026ec01de52fe7afb247f62551 |
+| 3.1 (run 052, signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 3.1 (run 052, signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 3.1 (run 052, signed off) | biskra_cpe.gds | 145,487,050 | 2fbb633b018ea168b53c9249418c3c96a6f4d872796102f6a6cfef1ba67414aa |
+| 3.1 (run 052, signed off) | biskra_cpe.v | 17,960,306 | 2d2bde0303fd09d7f7445c6e47817941fdc1a73acacc5af5a8cb16a15582c74a |
+| 3.1 (run 052, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 117,015,186 | 32f9ee5004433af3c1ae1702e0c38740ff76d391ff9ab3fd552aebe6e22b26fd |
 | 4.0 (run 050, not signed off) | biskra_cpe_slow.lib | 2,301,574 | abb4f7c026bac0173390c3846005b772cf8674912b9ad5753cdbb19630123bf4 |
 | 4.0 (run 050, not signed off) | biskra_cpe_fast.lib | 2,214,663 | 8fc736172dd868f24827e38eb154aa0d1a66344c9db0d820cba1c16e75f1ca99 |
 | 4.0 (run 050, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
@@ -177,13 +198,18 @@ Status:
 
 * No release run (`--release`) of 2.2, 3.1 or 4.0 has run, so they name no
   release commit.
-* 3.1 and 4.0 are not signed off on the repaired RTL: virus power 75.301
-  mW and 76.654 mW against the goal of 74.8 mW, and on 4.0 one clock pin
-  at 64.7 ps against 60 ps, with a register skew of 41.5 ps at SS against
-  the project's 30 ps and the port registers 31.0 ps from the mean. The
-  cause is a late gated branch on each, which the ECO rounds answer with
-  skew buffers; 3.0 stays the signed-off square layout, and no compact
+* 4.0 is not signed off on the repaired RTL. Its record run 050 drew
+  76.654 mW against the goal of 74.8 mW, with one clock pin at 64.7 ps
+  against 60 ps. The layout that the head builds (run 053) meets the skew
+  and slew but brings bank 1's two clock pins to 306.7 ps at SS against the
+  300 ps insertion limit, and its sign-off, power and views have not run;
+  the next step is to keep the core reset's synchronizer flops off the
+  bank gates' leaves, or to size the two buffers above them. No compact
   layout of the repaired RTL is signed off.
+* 3.1's setup slack at SS is +10.8 ps, 0.8 ps over the +10 ps floor, and
+  its port registers lie up to 17.1 ps from the mean, over the 10 ps aim;
+  the timing models' check, the bar, passes. Its record run ran in the
+  build that made the layout, at commit 902c347, not in a fresh clone.
 * The lock allows the project's pending list only rows whose reason is the
   sign-off command's own fault, so these misses stand here and in the run
   records, not in tb/pending.
@@ -538,10 +564,11 @@ of 2.0 at lower power, recorded in run 037 and signed off in its release run
 signed off in its release run 041; its outline is its own requirement, and
 every other limit is 2.1's. Releases 2.2, 3.1 and 4.0 are the current
 layouts, on the repaired RTL: 2.2 on 2.1's floorplan, recorded in run 049,
-3.1 on 3.0's, laid out in run 051, which failed, and 4.0, the compact derivative of 2.1,
-laid out in run 050, which failed (its first record runs 045 and 046 were
-on 2.1's RTL); 2.2 is signed off by its record run, 3.1 and 4.0 are not,
-and none has had its release run. Each column names its run.
+3.1 on 3.0's, recorded in run 052, and 4.0, the compact derivative of 2.1,
+laid out in runs 050, which failed, and 053 (its first record runs 045 and
+046 were on 2.1's RTL); 4.0 is not signed off, and none has had its release
+run. Each column names its run; the figures of 3.1 stand in section
+Releases 2.2, 3.1 and 4.0 and not in a column here.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
@@ -575,16 +602,16 @@ Figures that rest on the macros' typical-only timing or on their assumed
 ## Status
 
 Closed: release 2.2 (`biskra_cpe` on the repaired RTL) passed its whole
-record run 049 (SIGNOFF PASS, 30 passed) with every own check. Open: the
-square and compact layouts of the repaired RTL, 3.1 and 4.0, whose record
-runs 051 and 050 ended SIGNOFF FAIL on the virus power (75.301 and 76.654
-mW against 74.8 mW) and, on 4.0, on one clock pin's slew, for late gated
-branches of their trees (section Releases 2.2, 3.1 and 4.0); and the
-release runs of all three, which have not run. The two RTL faults that the
-repair mends are shown by four directed cases in CI. CI (`make ci` through
-`.ci/run` with an empty HOME) passed 20 of 20 steps in 21.1 minutes on
-commit e089a2d; the later commits change the clock-tree stage, which CI
-does not run, and documents.
+record run 049 (SIGNOFF PASS, 30 passed) with every own check. The square layout 3.1 passed its whole record run 052 (SIGNOFF PASS, 30 passed) with every own check.
+Open: the compact layout of the repaired RTL, 4.0, whose record run 050
+ended SIGNOFF FAIL on the virus power and one clock pin's slew, and whose
+layout at the head (run 053) misses the 300 ps insertion limit at two
+macro clock pins and has had no sign-off (section Releases 2.2, 3.1 and
+4.0); and the release runs of all three, which have not run. The two RTL
+faults that the repair mends are shown by four directed cases in CI. CI
+(`make ci` through `.ci/run` with an empty HOME) passed 20 of 20 steps in
+26.7 minutes on commit 902c347, beside a sign-off run (21.1 minutes alone
+on e089a2d); the later commits change documents alone.
 
 Releases 3.0 and 2.1 stay signed off by their release runs 041 and 038 (and
 2.1 again away from the lock by run 043) as built at their commits, with
