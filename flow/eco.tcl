@@ -157,7 +157,44 @@ foreach pin $early {
   note [format "  early: %s at %.1f ps SS (latest %.1f), %.1f ps FF (latest %.1f)" {*}[lrange $pin 0 4]]
 }
 
-if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0} {
+# Macro clock pins over the insertion limit
+# A macro gate that the tree builder hung a level deeper than the others
+# brings its macro's clock pins late, and the tree stage cannot move its
+# leaf up where that leaf also drives registers (bank 1 of the compact die,
+# 306.7 ps at SS in run 053). Where a layout asks for it, the gate of each
+# macro clock pin later than eco_macro_pin_limit at SS joins the input net of
+# the tree buffer that drives it, so that the pin gains that buffer's delay.
+if {![info exists eco_macro_pin_limit]} {
+  set eco_macro_pin_limit {}
+}
+set late_macro_gates {}
+if {$eco_macro_pin_limit ne ""} {
+  foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set time [clock_arrival core_clk slow [get_pins $pin]]
+      if {$time eq "" || $time <= $eco_macro_pin_limit} {
+        continue
+      }
+      set gate ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set gate [$other getInst]
+        }
+      }
+      if {$gate eq "" || [lsearch -exact $late_macro_gates [$gate getName]] >= 0} {
+        continue
+      }
+      lappend late_macro_gates [$gate getName]
+      note [format "  late macro pin: %s at %.1f ps SS behind %s" $pin $time [$gate getName]]
+    }
+  }
+}
+
+if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0 && [llength $late_macro_gates] == 0} {
   # A clean database passes through unchanged.
   close $report
   # The copies take the time of now, so that make sees the stage as done.
@@ -175,6 +212,25 @@ if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0} {
 # placement moves only the new and resized ones.
 set old_masters [instance_masters]
 global_route -start_incremental
+
+set moved_gates {}
+foreach name $late_macro_gates {
+  set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} {
+    note "  macro gate $name stays: no tree buffer drives it"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  lappend moved_gates $name [$driver getName]
+  note "  macro gate $name leaves [$driver getName] for the net before it"
+}
 
 # Gated branches that routing left late
 # A gated branch whose registers come late on the routed wires makes the
@@ -393,6 +449,11 @@ dict for {name master} $new_masters {
   } elseif {[dict get $old_masters $name] ne $master} {
     lappend changed $name
     note "  resized: $name [dict get $old_masters $name] to $master"
+  }
+}
+foreach name $moved_gates {
+  if {[lsearch -exact $changed $name] < 0} {
+    lappend changed $name
   }
 }
 dict for {name master} $old_masters {

@@ -108,6 +108,12 @@ set rebuild_tree_after_repair 1
 # the register mean at SS, and the first ECO round gave 282 skew buffers
 # without sizing them first (flow/eco.tcl).
 set eco_late_branch_limit 12
+# Bank 1's gates hang on a leaf that also clocks the core reset's
+# synchronizer, one level deeper than the other banks' gates, and its clock
+# pins came 306.7 ps after the root at SS (run 053). In each ECO round the
+# gate of a macro clock pin over 290 ps, 10 ps inside the insertion limit,
+# moves up one level of the tree (flow/eco.tcl).
+set eco_macro_pin_limit 290
 
 # Global routing
 # Release 2.1 keeps a reserve of 5 to 20 points on each layer. On the
