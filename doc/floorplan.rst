@@ -629,7 +629,7 @@ A guide's planned density counts only its own unit, while the guides
 overlap, so the placed density of ``make density`` (every cell whose centre
 lies in a region, over the free rows inside it) is the figure to read.
 
-Five changes of the flow apply to the derivative alone, through its
+Six changes of the flow apply to the derivative alone, through its
 settings. A tree buffer whose net takes the hoisted bank-gate buffers
 becomes a BUFx12f at the tree stage (run 044). A clock gate whose registers
 come more than 10 ps after the register mean at the tree stage takes the
@@ -640,11 +640,16 @@ after that repair and both trees are built again on the cells where they
 now stand, followed by a second setup repair that does not place the die
 again (run 053). At the ECO stage, each gated branch that the routed wires
 leave more than 12 ps after the register mean at SS has its gate and
-buffers sized before any skew buffer goes in (run 053). The global route keeps 10% of M2,
+buffers sized before any skew buffer goes in (run 053). In each ECO round,
+the gate of a macro clock pin later than 290 ps at SS joins the net before
+the tree buffer that drives it. Bank 1's gates share a leaf with the core
+reset's synchronizer, so the tree stage cannot move that leaf up, and they
+moved up two levels, from 306.7 to 272.9 ps (run 055). The global route keeps 10% of M2,
 15% of M3, 10% of M5 and M7 in reserve and none of M4 and M6, where 2.1
 keeps 5 points more on M2, M3 and M5 and 5 on M4 and M6. The recovery
-and ECO stages keep 3.8 ps of setup, 12 ps less the gap of 8.2 ps measured
-between the flow's timer and the sign-off's.
+and ECO stages keep 2.1's 6 ps of setup. Run 044 set them to 3.8 ps, 12 ps
+less the gap of 8.2 ps measured there between the flow's timer and the
+sign-off's, and commit f2faedd set them back.
 
 The grid keeps the straps and pitches of 2.1. Ten bumps stand at 50 um in
 a checkerboard, five columns centred on the die (x = 10.7 to 210.7 um) and

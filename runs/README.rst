@@ -24,8 +24,12 @@ slacks and ran no sign-off, and the record runs 049 (2.2, ``biskra_cpe``),
 wrote the ``biskra_cpe`` rows of runs/signoff.csv. Runs 050 and 051 failed
 and their rows were not kept. Run 052 is the square's record run with the
 late gated branches sized (SIGNOFF PASS, which wrote the ``biskra_cpe_sq`` rows of runs/signoff.csv), and run 053 the compact layout with
-its tree built again, which gives the flow's slacks and ran no sign-off, so
-the ``biskra_cpe_dense`` rows stay run 046's.
+its tree built again, which gives the flow's slacks and ran no sign-off.
+Run 054 tried registers taken off the macro gates' leaves at the tree
+stage and gives the flow's slacks; run 055 is the compact layout's record
+run with bank 1's gates moved up by the ECO stage, which failed on the
+virus power goal alone. Its rows were not kept, so the
+``biskra_cpe_dense`` rows stay run 046's.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -89,4 +93,7 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
                failed
 052   902c347  sign-off      +10.8 ps   0       +9.6 ps    0          0         15,124 um2
 053   62a135f  finish (flow) +6.3 ps    0       +8.0 ps    0          0         15,369 um2
+054   none     finish (flow) -10.2 ps   -34 ps  +7.7 ps    0          0         n/a
+055   419a8c1  sign-off,     +10.7 ps   0       +6.6 ps    0          0         15,276 um2
+               failed
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

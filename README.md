@@ -15,19 +15,18 @@ Three layouts of the block are current, with one RTL and one function:
 |---|---|---|---|
 | `biskra_cpe` | 2.2, recorded (run 049) | 241.92 x 120.96 um (2:1) | the four-cluster chip |
 | `biskra_cpe_sq` | 3.1, recorded (run 052) | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
-| `biskra_cpe_dense` | 4.0, laid out, not signed off (run 053: insertion over 300 ps at two macro pins; no record run of this layout) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
+| `biskra_cpe_dense` | 4.0, not signed off (record run 055: virus power 75.867 mW over the 74.8 mW goal, every other check passing) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
 All three carry the repaired RTL of section Releases 2.2, 3.1 and 4.0 and
 run the core clock at 869 ps (the 1.15 GHz grade of release 2.0). All
 carry the cell name `biskra_cpe`, so a chip library holds one of them,
 never two. Release 2.2 passed its whole record run with every own check,
 under the 74.8 mW of virus power that the chip's supply allows each block.
-The square layout 3.1 passed its whole record run 052 with every own check, at 74.378 mW. The compact layout of the repaired RTL is not signed off: its
-record run 050 drew 76.654 mW with one clock pin over the slew limit, and
-its layout with the tree built again (run 053) meets the skew and slew but
-brings two macro clock pins 6.7 ps over the 300 ps insertion limit and has
-had no sign-off (section Releases 2.2, 3.1 and 4.0). None has had its
-release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
+The square layout 3.1 passed its whole record run 052 with every own
+check, at 74.378 mW. The compact layout of the repaired RTL is not signed
+off: its record run 055 passed every check of the sign-off and every own
+check but the virus power goal, at 75.867 mW against 74.8 mW (section
+Releases 2.2, 3.1 and 4.0). None has had its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
 (commit aa818f1, release run 041) stay signed off as they were built, with
 the two faults that the repair mends, and are rebuilt from their own
 commits (Building); 3.0 stays the signed-off square layout.
@@ -44,7 +43,7 @@ north through the west column, cross under the PV pair and come down into
 the bank row. In the compact die the PV pair stands west of the bank row,
 over the partition, and the APB side and the unpacker share the column
 beside it. Each was drawn from the build of its record run (runs 049,
-051 and 050). doc/layout.png, doc/sq/layout.png and
+052 and 055). doc/layout.png, doc/sq/layout.png and
 doc/dense/layout.png show the routed blocks, the clock_tree.png beside
 each the clock trees by level, and doc/layout_units_1_0.png the placement
 of 1.0.
@@ -100,16 +99,25 @@ mean, with 57 skew buffers (run 051: 699)
 (runs/052_signoff_3_1_sized_branches.rst). Run 052 wrote the
 `biskra_cpe_sq` rows of runs/signoff.csv.
 
-The compact layout took 73 skew buffers instead of 956, its register skew
-meets 30 ps at both corners (27.9 ps at SS, 23.6 ps at FF) and no clock pin
-is over 38.8 ps of slew at TT. Bank 1's two clock pins, however, arrive at
-306.7 ps at SS, over the 300 ps insertion limit: the core reset's two
-synchronizer flops share the leaf of bank 1's gates, which then hang one
-level deeper than bank 0's (run 053). That layout has had no sign-off, and
-the committed views and figures of 4.0 below are still run 050's.
+The compact layout with its tree built again took 73 skew buffers instead
+of 956 and met the register skew, but bank 1's two clock pins arrived at
+306.7 ps at SS, over the 300 ps insertion limit, because the core reset's
+two synchronizer flops share the leaf of bank 1's gates, so that leaf
+cannot move up (run 053). Taking those flops off the leaf at the tree
+stage moved the rest of the flow and left setup at -10.2 ps (run 054, not
+kept). Since commit 239fd0e the ECO stage instead moves the gate of a macro
+clock pin over 290 ps up one level of the tree in each round, and bank 1's
+pins come to 272.9 ps. The record run 055 at commit 419a8c1 then passed 29
+checks and every own check, with setup +10.7 ps, hold +6.6 ps, register
+skew 28.0 and 23.6 ps, insertion at most 277.8 ps and 68 skew buffers, and
+failed on the virus power goal alone: 75.867 mW against 74.8 mW, 1.091 mW
+over 2.1's table, most of it in the clock tree buffers, logic, hold
+buffers and SLVT cells (runs/055_signoff_4_0_macro_gates.rst). The views
+and figures of 4.0 below are run 055's.
 
-At commit 62a135f the 2.2 layout comes out byte for byte the same (its
-tree-stage DEF, final DEF and GDS), so its record stands for the head.
+At commit 239fd0e the 2.2 and 3.1 layouts come out byte for byte the same
+(every view, the GDS included, with the checksums below), so their records
+stand for the head.
 
 Four directed cases at the ports, run in CI, show the two faults: each
 passes on the RTL and fails on a copy with the earlier text put back, and
@@ -119,30 +127,30 @@ count).
 
 Every figure of each layout is from its record run, `make signoff
 SIGNOFF_FLAGS=--record` (and `signoff-sq`, `signoff-dense`) in the build
-that made the layout. The failed runs 050 and 051 wrote no rows into
+that made the layout. The failed runs 050, 051 and 055 left no rows in
 runs/signoff.csv, which keeps 2.2's rows, 3.1's of run 052 and, for the
 compact layout, those of run 046:
 
-| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 050) |
+| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 055) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 28 passed, clocks (slew) and goals (power) failed; own checks stopped |
-| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 76.654 mW (over) |
-| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +12.4 ps |
-| Hold slack, FF | +7.7 ps | +9.6 ps | +1.2 ps |
-| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | +6.4 ps (+56.6 ps from it) |
-| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 256.8 / 146.1 ps |
-| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 31.0 / 15.6 ps |
-| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | +1.0 ps (`line_ready`) / +60.4 ps (`credit_ready`) |
-| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 41.5 / 27.6 ps (over 30 ps at SS) |
-| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 299.0 ps |
-| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 64.7 ps (over 60 ps) / 34 (worst 65.2 ps) |
-| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +4.0 ps, `line_ready` +28.0 ps, `m_axi_arready` +70.9 ps |
-| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.26% / 1.25% |
-| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 11,506 (13.44%) |
-| Skew buffers of the ECO stage | 34 | 57 | 956 |
-| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 3,095 / 6,029 |
-| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 85,585, 11,905 um2 |
-| Wire length | 640,361 um | 629,144 um | 653,730 um |
+| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 29 passed, goals (power) failed; every own check passed |
+| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 75.867 mW (over) |
+| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +10.7 ps |
+| Hold slack, FF | +7.7 ps | +9.6 ps | +6.6 ps |
+| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | not read |
+| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 257.6 / 153.0 ps |
+| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 19.0 / 10.7 ps |
+| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | +6.1 ps (`m_axi_rvalid`) / +51.8 ps (`credit_ready`) |
+| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 28.0 / 23.6 ps |
+| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 277.8 ps (a register) |
+| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 37.2 ps / 6 (worst 38.8 ps) |
+| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +2.9 ps, `line_ready` +22.4 ps, `m_axi_arready` +69.6 ps |
+| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.26% / 1.26% |
+| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 10,588 (12.43%) |
+| Skew buffers of the ECO stage | 34 | 57 | 68 |
+| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 3,997 / 5,470 |
+| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 85,195, 11,897 um2 |
+| Wire length | 640,361 um | 629,144 um | 655,854 um |
 | Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.3 um | 56, 204 to 213 flops, ends within 10.9 um |
 | Floorplan check | 19 of 19 | passes | 20 of 20 |
 
@@ -184,28 +192,28 @@ committed copies in views/, views/sq and views/dense):
 | 3.1 (run 052, signed off) | biskra_cpe.gds | 145,487,050 | 2fbb633b018ea168b53c9249418c3c96a6f4d872796102f6a6cfef1ba67414aa |
 | 3.1 (run 052, signed off) | biskra_cpe.v | 17,960,306 | 2d2bde0303fd09d7f7445c6e47817941fdc1a73acacc5af5a8cb16a15582c74a |
 | 3.1 (run 052, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 117,015,186 | 32f9ee5004433af3c1ae1702e0c38740ff76d391ff9ab3fd552aebe6e22b26fd |
-| 4.0 (run 050, not signed off) | biskra_cpe_slow.lib | 2,301,574 | abb4f7c026bac0173390c3846005b772cf8674912b9ad5753cdbb19630123bf4 |
-| 4.0 (run 050, not signed off) | biskra_cpe_fast.lib | 2,214,663 | 8fc736172dd868f24827e38eb154aa0d1a66344c9db0d820cba1c16e75f1ca99 |
-| 4.0 (run 050, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
-| 4.0 (run 050, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
-| 4.0 (run 050, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
-| 4.0 (run 050, not signed off) | biskra_cpe.gds | 149,021,418 | 6b109cc801f8899546e80f2e11f72db6a58e053a0f835064885af0f578199aec |
-| 4.0 (run 050, not signed off) | biskra_cpe.v | 18,182,046 | 26a856199d558786b7cb73628979fef0df6139afababcba009855259e2a89c38 |
-| 4.0 (run 050, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 119,644,783 | 03ad8760bdad3f7f5814f7220cb9d43fcc659e22ea5e48fac6a385f3bd62548b |
+| 4.0 (run 055, not signed off) | biskra_cpe_slow.lib | 2,242,044 | b01a0ed8522ee0b39f5ec76a16417c5d92ce28cdd276368d08c9342e2f75b082 |
+| 4.0 (run 055, not signed off) | biskra_cpe_fast.lib | 2,273,848 | e00afca003d575df9c51ff9f7b409a9f7becd8f98ac43f04641b1b2b7075a29b |
+| 4.0 (run 055, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
+| 4.0 (run 055, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 4.0 (run 055, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 4.0 (run 055, not signed off) | biskra_cpe.gds | 150,073,722 | e5bf21c0072f7bbbd82dba7469ba64e8c3419c0aaa967b573a7e22854919efa7 |
+| 4.0 (run 055, not signed off) | biskra_cpe.v | 18,131,450 | 98ce65eccd3451932e16ba8bb36fe114ab2b081337227d58c380f11833023a79 |
+| 4.0 (run 055, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 118,402,911 | b62364a8ed778e02c69e83fa383c6e6c285ce025f32aa201691974e708ac5c76 |
 
 What stays open for the three layouts, with the items of 2.0 and 2.1 in
 Status:
 
 * No release run (`--release`) of 2.2, 3.1 or 4.0 has run, so they name no
   release commit.
-* 4.0 is not signed off on the repaired RTL. Its record run 050 drew
-  76.654 mW against the goal of 74.8 mW, with one clock pin at 64.7 ps
-  against 60 ps. The layout that the head builds (run 053) meets the skew
-  and slew but brings bank 1's two clock pins to 306.7 ps at SS against the
-  300 ps insertion limit, and its sign-off, power and views have not run;
-  the next step is to keep the core reset's synchronizer flops off the
-  bank gates' leaves, or to size the two buffers above them. No compact
-  layout of the repaired RTL is signed off.
+* 4.0 is not signed off on the repaired RTL. Its record run 055 drew
+  75.867 mW against the goal of 74.8 mW, 1.091 mW over 2.1's table, and
+  passed every other check and every own check. Where the extra power
+  comes from was read by class (clock tree buffers +0.353 mW with 890
+  buffers, logic +0.281 mW, hold buffers +0.194 mW, repair buffers +0.154
+  mW, SLVT cells +0.876 mW of the total), not yet by cause, and no layout
+  aimed at it has run. Its setup of +10.7 ps is 0.7 ps over the +10 ps
+  floor, and its worst clock-gate enable reads +2.9 ps on the flow's timer.
 * 3.1's setup slack at SS is +10.8 ps, 0.8 ps over the +10 ps floor, and
   its port registers lie up to 17.1 ps from the mean, over the 10 ps aim;
   the timing models' check, the bar, passes. Its record run ran in the
@@ -223,8 +231,7 @@ Status:
 * The directed cases run with one seed, and the counts of the earlier
   text's failures depend on the core period.
 * DRC ran on 65 of the die's 325 windows on 2.2, as the sign-off samples.
-* doc/dense/ir_map.png is the IR map of run 046's compact layout; run 050's
-  own checks, which draw it, were stopped after its sign-off run failed.
+* The room check register's setup was not read on run 055's layout.
 
 ## Release 4.0: the compact derivative
 
@@ -239,7 +246,7 @@ The layout's settings are flow/layout/biskra_cpe_dense.tcl, and `make
 VARIANT=dense` builds it into build/dense.
 
 The compact layout of the repaired RTL, with the figures of its failed
-record run 050, is in section Releases 2.2, 3.1 and 4.0; it is not signed
+record run 055, is in section Releases 2.2, 3.1 and 4.0; it is not signed
 off. The first record runs of
 the compact layout, 045 and 046, ran on 2.1's RTL at commits c70f62a and
 14edf19: run 045 failed only on the time-out of four timing audits, after
@@ -256,9 +263,7 @@ added to it, and the placement stage stops on a region planned above 62%;
 the strip under the bank row's west end is fenced to the R input registers
 and no cell stands under bank 0; the global route keeps 5 points less
 reserve on M2, M3 and M5 and none on M4 and M6; a clock gate whose
-registers come more than 10 ps late takes a stronger cell; the recovery
-and ECO stages keep 3.8 ps of setup, 12 ps less the 8.2 ps gap measured
-between the flow's timer and the sign-off's; and the unpacker's cells are
+registers come more than 10 ps late takes a stronger cell; and the unpacker's cells are
 legalized back into their fence after the setup repair behind the tree,
 which places the crowded die again (run 048). The plan's fallback, channels
 of 17 um, was placed and not kept (APB side at 69.5% density, 24 ps less
@@ -565,8 +570,8 @@ signed off in its release run 041; its outline is its own requirement, and
 every other limit is 2.1's. Releases 2.2, 3.1 and 4.0 are the current
 layouts, on the repaired RTL: 2.2 on 2.1's floorplan, recorded in run 049,
 3.1 on 3.0's, recorded in run 052, and 4.0, the compact derivative of 2.1,
-laid out in runs 050, which failed, and 053 (its first record runs 045 and
-046 were on 2.1's RTL); 4.0 is not signed off, and none has had its release
+recorded in run 055, which failed on the virus power goal (its first
+record runs 045 and 046 were on 2.1's RTL); 4.0 is not signed off, and none has had its release
 run. Each column names its run; the figures of 3.1 stand in section
 Releases 2.2, 3.1 and 4.0 and not in a column here.
 Figures that rest on the macros' typical-only timing or on their assumed
@@ -603,15 +608,15 @@ Figures that rest on the macros' typical-only timing or on their assumed
 
 Closed: release 2.2 (`biskra_cpe` on the repaired RTL) passed its whole
 record run 049 (SIGNOFF PASS, 30 passed) with every own check. The square layout 3.1 passed its whole record run 052 (SIGNOFF PASS, 30 passed) with every own check.
-Open: the compact layout of the repaired RTL, 4.0, whose record run 050
-ended SIGNOFF FAIL on the virus power and one clock pin's slew, and whose
-layout at the head (run 053) misses the 300 ps insertion limit at two
-macro clock pins and has had no sign-off (section Releases 2.2, 3.1 and
-4.0); and the release runs of all three, which have not run. The two RTL
-faults that the repair mends are shown by four directed cases in CI. CI
-(`make ci` through `.ci/run` with an empty HOME) passed 20 of 20 steps in
-26.7 minutes on commit 902c347, beside a sign-off run (21.1 minutes alone
-on e089a2d); the later commits change documents alone.
+Open: the compact layout of the repaired RTL, 4.0, whose record run 055
+at commit 419a8c1 ended SIGNOFF FAIL on the virus power goal alone
+(75.867 mW against 74.8 mW), with every other check and every own check
+passing (section Releases 2.2, 3.1 and 4.0); and the release runs of all
+three, which have not run. The two RTL faults that the repair mends are
+shown by four directed cases in CI. CI (`make ci` through `.ci/run` with an
+empty HOME) passed 20 of 20 steps in 30.0 minutes on commit 419a8c1, beside
+a sign-off run (21.1 minutes alone on e089a2d); the later commits change
+documents alone.
 
 Releases 3.0 and 2.1 stay signed off by their release runs 041 and 038 (and
 2.1 again away from the lock by run 043) as built at their commits, with
