@@ -56,8 +56,12 @@ RTL. Against 2.1, the clock tree buffers draw 0.353 mW more (890 against
 buffers 0.154 mW (5,470) and the flops 0.077 mW, about 0.09 mW of which the
 32 registers of the repair add. The 10,588 SLVT cells draw 0.876 mW more
 than 2.1's, at 0.114 mW of leakage at TT. The square's record run 052
-kept 4,582 SLVT cells. Why this die keeps more tree buffers and SLVT cells
-than 2.1 was not read further in this run.
+kept 4,582 SLVT cells. The tree holds 822 buffers (311 BUFx6f, 223
+BUFx12f, 218 BUFx4f, 70 BUFx8) and 68 skew buffers, where run 046, the
+compact layout of 2.1's RTL at 74.701 mW, held 527, and the tree stage had
+already built 701 before it took them out for the second build. Why this
+die's trees grew by about 300 buffers since run 046, and why it keeps more
+SLVT cells than the square, was not read further in this run.
 
 The flow's timer read +2.9 ps of setup on the finished database, on the
 enable of ``u_axi_read.g_buffer[1].u_gate``, which the second ECO round
