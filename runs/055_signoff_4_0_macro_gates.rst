@@ -1,5 +1,5 @@
 Run 055: the compact layout's record run with bank 1's gates moved up
-===================================================================
+=====================================================================
 
 Run 053's tree brought bank 1's two clock pins to 306.7 ps at SS, and run
 054 showed that a change at the tree stage moves the rest of the flow. This
@@ -58,10 +58,12 @@ buffers 0.154 mW (5,470) and the flops 0.077 mW, about 0.09 mW of which the
 than 2.1's, at 0.114 mW of leakage at TT. The square's record run 052
 kept 4,582 SLVT cells. The tree holds 822 buffers (311 BUFx6f, 223
 BUFx12f, 218 BUFx4f, 70 BUFx8) and 68 skew buffers, where run 046, the
-compact layout of 2.1's RTL at 74.701 mW, held 527, and the tree stage had
-already built 701 before it took them out for the second build. Why this
-die's trees grew by about 300 buffers since run 046, and why it keeps more
-SLVT cells than the square, was not read further in this run.
+compact layout of 2.1's RTL at 74.701 mW, held 527. The tree builder
+created 602 buffers on ``clk`` and 100 on ``pclk`` in the first build, and
+718 and 102 in the second, on the same 10,863 and 1,026 sinks after the
+setup repair had placed the die again. Why both builds need more buffers
+than run 046's, and why this die keeps more SLVT cells than the square,
+was not read further in this run.
 
 The flow's timer read +2.9 ps of setup on the finished database, on the
 enable of ``u_axi_read.g_buffer[1].u_gate``, which the second ECO round

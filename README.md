@@ -213,7 +213,8 @@ Status:
   buffers, logic +0.281 mW, hold buffers +0.194 mW, repair buffers +0.154
   mW, SLVT cells +0.876 mW of the total), not yet by cause, and no layout
   aimed at it has run. Its trees hold 822 buffers, where run 046 (2.1's
-  RTL on the same die, 74.701 mW) held 527. Its setup of +10.7 ps is 0.7 ps over the +10 ps
+  RTL on the same die, 74.701 mW) held 527; the second build of the trees
+  creates 820 where the first created 702. Its setup of +10.7 ps is 0.7 ps over the +10 ps
   floor, and its worst clock-gate enable reads +2.9 ps on the flow's timer.
 * 3.1's setup slack at SS is +10.8 ps, 0.8 ps over the +10 ps floor, and
   its port registers lie up to 17.1 ps from the mean, over the 10 ps aim;
