@@ -26,8 +26,9 @@ repair_timing -setup -setup_margin $setup_margin
 # On a crowded die the setup repair behind the tree places the cells again
 # from where they stand, with the fences already off. The fenced units that a
 # layout names in fences_at_tree then have their cells legalized back into
-# their regions, held as inclusive regions until the stage ends, so that the
-# buffers that repair adds can still use those rows.
+# their regions. The legalizer keeps every other cell out of a region, so the
+# regions come off again at once, before the tree's and the repair's buffers
+# are placed among those cells.
 if {![info exists fences_at_tree]} {
   set fences_at_tree {}
 }
@@ -62,6 +63,11 @@ if {$fences_at_tree ne ""} {
     lappend tree_fences $group
   }
   detailed_placement
+  foreach group $tree_fences {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
 }
 
 # Tree built again on the repaired placement
@@ -118,11 +124,6 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
-foreach group $tree_fences {
-  set region [$group getRegion]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
 check_placement
 global_connect
 save_stage output
