@@ -116,12 +116,12 @@ if {$rebuild_tree_after_repair} {
   detailed_placement
 }
 
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Hold buffers before the macros can drive a dozen mask or data pins each and
 # break the slew limit, so the limits are repaired again, then hold.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement

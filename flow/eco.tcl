@@ -437,7 +437,7 @@ foreach name $bare {
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
 set new_masters [instance_masters]

@@ -291,7 +291,7 @@ puts "recover: [apply_moves $moves] of [llength $moves] logic cells moved to RVT
 worst_slacks "after RVT"
 
 # Hold lost by smaller cells is repaired at once, with the ECO stage's margin.
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # A cell that only changed its Vt keeps its footprint and pin shapes, so it
 # stays where it is and keeps its wires. The clock leaves of flops moved to

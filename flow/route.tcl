@@ -76,12 +76,12 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Hold buffers before the macros can drive a dozen mask or data pins each and
 # break the slew limit, so the limits are repaired again, then hold.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 \

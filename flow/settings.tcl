@@ -159,6 +159,19 @@ set skew_buffer_delay {slow 12 fast 7}
 # the gap between the flow's timer and sign-off's (0.3 ps in 2.0).
 set hold_margin 4
 set eco_hold_margin 1.5
+# A layout may name delay cells for hold repair, which the list of cells
+# above bars with the other weak cells. They are allowed while hold is
+# repaired and barred again after it.
+set hold_cells {}
+proc repair_hold {margin} {
+  if {$::hold_cells ne ""} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$::hold_cells ne ""} {
+    set_dont_use $::hold_cells
+  }
+}
 # The ECO stage repairs setup up to the recovery stage's floor. That stage
 # checks each move on the paths through the cell and its drivers, but a flop
 # moved to RVT also changes the load of its clock leaf, and with it the

@@ -115,6 +115,12 @@ set eco_late_branch_limit 12
 # moves up one level of the tree (flow/eco.tcl).
 set eco_macro_pin_limit 290
 
+# Hold repair
+# Hold buffers drew 1.2 mW of the virus power, in chains of BUFx2, a third of
+# them behind the input ports. At FF the kit's delay cells give 0.9 to 2.6
+# times a BUFx2's delay for about 40% of its internal energy.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Global routing
 # Release 2.1 keeps a reserve of 5 to 20 points on each layer. On the
 # compact die the global routes after repair overflowed by one track on one
