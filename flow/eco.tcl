@@ -118,8 +118,10 @@ proc early_clock_pins {window} {
 # Input ports whose net reaches anything but buffers. The placement stage
 # buffers every input, but a repair of a later stage can take such a buffer
 # out and leave the port on logic, which the sign-off refuses (presetn on
-# the first compact layout, after the tree stage's repair).
+# the first compact layout, after the tree stage's repair). A layout's delay
+# cells for hold repair are buffers too, in any Vt.
 proc bare_inputs {} {
+  set delay_cells [lmap cell $::hold_cells {regsub {_ASAP7_75t_[A-Z]+$} $cell {}}]
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -133,7 +135,8 @@ proc bare_inputs {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && [regsub {_ASAP7_75t_[A-Z]+$} $master {}] ni $delay_cells} {
         lappend found [$bterm getName]
         break
       }
@@ -429,11 +432,14 @@ foreach pin $single_pins {
   incr index
 }
 
+# A bus bit's brackets stay out of the cell name: in the DEF they would name
+# a bus bit, and sign-off's parasitics would then miss the cell's pins.
 foreach name $bare {
+  set label [string map {[ _ ] _} $name]
   set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
-    -buffer_name ${name}_eco_port_buffer -net_name ${name}_eco_buffered]
+    -buffer_name ${label}_eco_port_buffer -net_name ${label}_eco_buffered]
   set_dont_touch $buffer
-  note "  port buffer ${name}_eco_port_buffer after $name"
+  note "  port buffer ${label}_eco_port_buffer after $name"
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
