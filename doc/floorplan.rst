@@ -373,9 +373,11 @@ since fencing all eight left the placement at -153.6 ps and a fence on the
 crossbar overflowed the bank channels (run 030). The fences come off before repair and legalization, so that buffers
 and the legalizer can use every row. On the compact die the setup repair
 behind the clock tree places the crowded die again, so there the fenced
-units' cells are legalized back into their regions after that repair, and
-held there as inclusive regions, which other cells may also use, until the
-stage ends (``fences_at_tree``).
+units' cells are legalized back into their regions after that repair
+(``fences_at_tree``). The regions come off again at once, because the
+legalizer keeps every other cell out of a region: held until the stage
+ended, they kept the rebuilt tree's buffers and the repair's out of the
+unpacker's fence (run 056).
 
 With the scatter and the crossbar next to the bank row, their cells crowded
 the mouths of the bank channels, where every bank signal enters from the
@@ -629,7 +631,7 @@ A guide's planned density counts only its own unit, while the guides
 overlap, so the placed density of ``make density`` (every cell whose centre
 lies in a region, over the free rows inside it) is the figure to read.
 
-Six changes of the flow apply to the derivative alone, through its
+Seven changes of the flow apply to the derivative alone, through its
 settings. A tree buffer whose net takes the hoisted bank-gate buffers
 becomes a BUFx12f at the tree stage (run 044). A clock gate whose registers
 come more than 10 ps after the register mean at the tree stage takes the
@@ -644,7 +646,12 @@ buffers sized before any skew buffer goes in (run 053). In each ECO round,
 the gate of a macro clock pin later than 290 ps at SS joins the net before
 the tree buffer that drives it. Bank 1's gates share a leaf with the core
 reset's synchronizer, so the tree stage cannot move that leaf up, and they
-moved up two levels, from 306.7 to 272.9 ps (run 055). The global route keeps 10% of M2,
+moved up two levels, from 306.7 to 272.9 ps (run 055). Hold is repaired
+with the kit's delay cells HB1xp67 to HB4xp67 as well as buffers
+(``hold_cells``), which at FF give 0.9 to 2.6 times a BUFx2's delay for
+about 40% of its internal energy, and the ECO stage takes them for buffers
+where they stand on an input port, as sign-off does (run 056). The global
+route keeps 10% of M2,
 15% of M3, 10% of M5 and M7 in reserve and none of M4 and M6, where 2.1
 keeps 5 points more on M2, M3 and M5 and 5 on M4 and M6. The recovery
 and ECO stages keep 2.1's 6 ps of setup. Run 044 set them to 3.8 ps, 12 ps

@@ -944,10 +944,10 @@ new mean arrivals in the models' headers:
 ======== ====== ============== ============== ============== ======================
 Clock    Corner 2.2            3.1            4.0            Source
 ======== ====== ============== ============== ============== ======================
-core_clk SS     233.4 ps       252.9 ps       257.6 ps       timing models
-core_clk FF     137.2 ps       150.9 ps       153.0 ps       timing models
-apb_clk  SS     168.3 ps       147.0 ps       172.9 ps       timing models
-apb_clk  FF     100.7 ps       84.2 ps        98.3 ps        timing models
+core_clk SS     233.4 ps       252.9 ps       232.1 ps       timing models
+core_clk FF     137.2 ps       150.9 ps       132.8 ps       timing models
+apb_clk  SS     168.3 ps       147.0 ps       155.7 ps       timing models
+apb_clk  FF     100.7 ps       84.2 ps        89.0 ps        timing models
 ======== ====== ============== ============== ============== ======================
 
 The earlier means were 230.9, 137.2, 174.6 and 103.8 ps in 2.1, 240.1,
@@ -957,12 +957,13 @@ first 4.0 layout (run 046), in the order of the table.
 ==================== ================ ================ ================ =====================
 Figure               2.2              3.1              4.0              Source
 ==================== ================ ================ ================ =====================
-virus power, TT      74.458 mW        74.378 mW        75.867 mW        sign-off power
-VDD drop             8.09 mV (1.16%)  10.50 mV (1.50%) 8.80 mV (1.26%)  sign-off IR
-VSS drop             11.20 mV (1.60%) 8.09 mV (1.16%)  8.79 mV (1.26%)  sign-off IR
-port registers, SS   11.4 ps          17.1 ps          19.0 ps          sign-off port skew
+virus power, TT      74.458 mW        74.378 mW        74.130 mW        sign-off power
+VDD drop             8.09 mV (1.16%)  10.50 mV (1.50%) 8.65 mV (1.24%)  sign-off IR
+VSS drop             11.20 mV (1.60%) 8.09 mV (1.16%)  8.75 mV (1.25%)  sign-off IR
+port registers, SS   11.4 ps          17.1 ps          11.5 ps          sign-off port skew
 ==================== ================ ================ ================ =====================
 
-The figures are those of the record runs 049 (2.2), 052 (3.1) and 055
-(4.0); 2.2 and 3.1 are signed off, 4.0 is not, since its record run failed
-on the virus power goal, and the chip takes 2.2 or 3.1 until it is, whose views the README lists with their sizes and SHA-256.
+The figures are those of the record runs 049 (2.2), 052 (3.1) and 056
+(4.0); 2.2 and 3.1 are signed off, 4.0 is not, since its slow timing model
+has the input ``line_ready`` 8.2 ps over its budget, and the chip takes
+2.2 or 3.1 until it is, whose views the README lists with their sizes and SHA-256.

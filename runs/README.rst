@@ -29,7 +29,10 @@ Run 054 tried registers taken off the macro gates' leaves at the tree
 stage and gives the flow's slacks; run 055 is the compact layout's record
 run with bank 1's gates moved up by the ECO stage, which failed on the
 virus power goal alone. Its rows were not kept, so the
-``biskra_cpe_dense`` rows stay run 046's.
+``biskra_cpe_dense`` rows stay run 046's. Run 056 is the compact layout's
+record run with its tree fences lifted at once and hold repaired with delay
+cells, which met the power goal and failed on the timing models' check of
+``line_ready``; its rows were not kept either.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -95,5 +98,7 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
 053   62a135f  finish (flow) +6.3 ps    0       +8.0 ps    0          0         15,369 um2
 054   none     finish (flow) -10.2 ps   -34 ps  +7.7 ps    0          0         n/a
 055   419a8c1  sign-off,     +10.7 ps   0       +6.6 ps    0          0         15,276 um2
+               failed
+056   bfb3095  sign-off,     +14.8 ps   0       +7.4 ps    0          0         15,061 um2
                failed
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

@@ -15,7 +15,7 @@ Three layouts of the block are current, with one RTL and one function:
 |---|---|---|---|
 | `biskra_cpe` | 2.2, recorded (run 049) | 241.92 x 120.96 um (2:1) | the four-cluster chip |
 | `biskra_cpe_sq` | 3.1, recorded (run 052) | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
-| `biskra_cpe_dense` | 4.0, not signed off (record run 055: virus power 75.867 mW over the 74.8 mW goal, every other check passing) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
+| `biskra_cpe_dense` | 4.0, not signed off (record run 056: every check of the sign-off passed, virus power 74.130 mW; the timing models' check failed on `line_ready`, -8.2 ps) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
 All three carry the repaired RTL of section Releases 2.2, 3.1 and 4.0 and
 run the core clock at 869 ps (the 1.15 GHz grade of release 2.0). All
@@ -24,9 +24,10 @@ never two. Release 2.2 passed its whole record run with every own check,
 under the 74.8 mW of virus power that the chip's supply allows each block.
 The square layout 3.1 passed its whole record run 052 with every own
 check, at 74.378 mW. The compact layout of the repaired RTL is not signed
-off: its record run 055 passed every check of the sign-off and every own
-check but the virus power goal, at 75.867 mW against 74.8 mW (section
-Releases 2.2, 3.1 and 4.0). None has had its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
+off: its record run 056 passed every check of the sign-off itself, the
+virus power goal among them at 74.130 mW, but one own check, the timing
+models', failed on `line_ready` by 8.2 ps, and with it the configuration's
+fault entry that runs that check (section Releases 2.2, 3.1 and 4.0). None has had its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
 (commit aa818f1, release run 041) stay signed off as they were built, with
 the two faults that the repair mends, and are rebuilt from their own
 commits (Building); 3.0 stays the signed-off square layout.
@@ -43,7 +44,7 @@ north through the west column, cross under the PV pair and come down into
 the bank row. In the compact die the PV pair stands west of the bank row,
 over the partition, and the APB side and the unpacker share the column
 beside it. Each was drawn from the build of its record run (runs 049,
-052 and 055). doc/layout.png, doc/sq/layout.png and
+052 and 056). doc/layout.png, doc/sq/layout.png and
 doc/dense/layout.png show the routed blocks, the clock_tree.png beside
 each the clock trees by level, and doc/layout_units_1_0.png the placement
 of 1.0.
@@ -110,14 +111,30 @@ clock pin over 290 ps up one level of the tree in each round, and bank 1's
 pins come to 272.9 ps. The record run 055 at commit 419a8c1 then passed 29
 checks and every own check, with setup +10.7 ps, hold +6.6 ps, register
 skew 28.0 and 23.6 ps, insertion at most 277.8 ps and 68 skew buffers, and
-failed on the virus power goal alone: 75.867 mW against 74.8 mW, 1.091 mW
-over 2.1's table, most of it in the clock tree buffers, logic, hold
-buffers and SLVT cells (runs/055_signoff_4_0_macro_gates.rst). The views
-and figures of 4.0 below are run 055's.
+failed on the virus power goal alone: 75.867 mW against 74.8 mW
+(runs/055_signoff_4_0_macro_gates.rst).
 
-At commit 239fd0e the 2.2 and 3.1 layouts come out byte for byte the same
-(every view, the GDS included, with the checksums below), so their records
-stand for the head.
+Its trees held 822 buffers because the tree stage held the unpacker's
+fence as a region until the stage ended, and the legalizer kept the rebuilt
+tree's buffers and the repair's out of it. Since commit 5f0a73e the region
+comes off right after the unpacker's cells are legalized back into it, and
+the trees take 671 buffers. Since commit 8550914 the compact layout repairs
+hold with the kit's delay cells (HB1xp67 to HB4xp67) as well as buffers,
+which took its hold buffers from 3,038 to 1,929, and since commit c98c26c
+the ECO stage takes those cells for buffers where they stand on an input
+port, as sign-off does, and names a port buffer without a bus bit's
+brackets. The record run 056 at commit bfb3095 then passed every check of
+the sign-off, the virus power goal among them at 74.130 mW (1.737 mW under
+run 055), with setup +14.8 ps, hold +7.4 ps, register skew 27.7 and 20.0 ps
+and the port registers within 11.5 ps of the mean. It failed on one own
+check: the slow timing model's input `line_ready` misses its budget by 8.2
+ps, because the hold repair made an HB1xp67 of that port's buffer, which
+takes 54.3 ps at SS (runs/056_signoff_4_0_fences_hold_cells.rst). The views
+and figures of 4.0 below are run 056's.
+
+At commit bfb3095, as at 239fd0e, the 2.2 and 3.1 layouts come out byte for
+byte the same (every view, the GDS included, with the checksums below), so
+their records stand for the head.
 
 Four directed cases at the ports, run in CI, show the two faults: each
 passes on the RTL and fails on a copy with the earlier text put back, and
@@ -127,31 +144,31 @@ count).
 
 Every figure of each layout is from its record run, `make signoff
 SIGNOFF_FLAGS=--record` (and `signoff-sq`, `signoff-dense`) in the build
-that made the layout. The failed runs 050, 051 and 055 left no rows in
+that made the layout. The failed runs 050, 051, 055 and 056 left no rows in
 runs/signoff.csv, which keeps 2.2's rows, 3.1's of run 052 and, for the
 compact layout, those of run 046:
 
-| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 055) |
+| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 056) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 29 passed, goals (power) failed; every own check passed |
-| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 75.867 mW (over) |
-| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +10.7 ps |
-| Hold slack, FF | +7.7 ps | +9.6 ps | +6.6 ps |
-| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | not read |
-| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 257.6 / 153.0 ps |
-| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 19.0 / 10.7 ps |
-| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | +6.1 ps (`m_axi_rvalid`) / +51.8 ps (`credit_ready`) |
-| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 28.0 / 23.6 ps |
-| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 277.8 ps (a register) |
-| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 37.2 ps / 6 (worst 38.8 ps) |
-| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +2.9 ps, `line_ready` +22.4 ps, `m_axi_arready` +69.6 ps |
-| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.26% / 1.26% |
-| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 10,588 (12.43%) |
-| Skew buffers of the ECO stage | 34 | 57 | 68 |
-| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 3,997 / 5,470 |
-| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 85,195, 11,897 um2 |
-| Wire length | 640,361 um | 629,144 um | 655,854 um |
-| Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.3 um | 56, 204 to 213 flops, ends within 10.9 um |
+| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 29 passed, faults failed (the timing models' check that one entry runs); every other own check passed |
+| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 74.130 mW |
+| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +14.8 ps |
+| Hold slack, FF | +7.7 ps | +9.6 ps | +7.4 ps |
+| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | +6.0 ps (+38.9 ps from it) |
+| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 232.1 / 132.8 ps |
+| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 11.5 / 8.1 ps |
+| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | -8.2 ps (`line_ready`, failed) / +68.3 ps (`line_core[1]`) |
+| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 27.7 / 20.0 ps |
+| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 270.1 ps (a macro pin) |
+| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 36.6 ps / 7 (worst 36.8 ps) |
+| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +8.3 ps, `line_ready` +18.4 ps, `m_axi_arready` +66.8 ps |
+| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.24% / 1.25% |
+| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 10,660 (12.88%) |
+| Skew buffers of the ECO stage | 34 | 57 | 71 |
+| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 1,929 / 5,325 |
+| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 82,764, 11,682 um2 |
+| Wire length | 640,361 um | 629,144 um | 646,086 um |
+| Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.3 um | 56, 204 to 213 flops, ends within 18.2 um |
 | Floorplan check | 19 of 19 | passes | 20 of 20 |
 
 The virus power rises by about 0.09 mW in the flops against 2.1, since the
@@ -192,30 +209,34 @@ committed copies in views/, views/sq and views/dense):
 | 3.1 (run 052, signed off) | biskra_cpe.gds | 145,487,050 | 2fbb633b018ea168b53c9249418c3c96a6f4d872796102f6a6cfef1ba67414aa |
 | 3.1 (run 052, signed off) | biskra_cpe.v | 17,960,306 | 2d2bde0303fd09d7f7445c6e47817941fdc1a73acacc5af5a8cb16a15582c74a |
 | 3.1 (run 052, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 117,015,186 | 32f9ee5004433af3c1ae1702e0c38740ff76d391ff9ab3fd552aebe6e22b26fd |
-| 4.0 (run 055, not signed off) | biskra_cpe_slow.lib | 2,242,044 | b01a0ed8522ee0b39f5ec76a16417c5d92ce28cdd276368d08c9342e2f75b082 |
-| 4.0 (run 055, not signed off) | biskra_cpe_fast.lib | 2,273,848 | e00afca003d575df9c51ff9f7b409a9f7becd8f98ac43f04641b1b2b7075a29b |
-| 4.0 (run 055, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
-| 4.0 (run 055, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
-| 4.0 (run 055, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
-| 4.0 (run 055, not signed off) | biskra_cpe.gds | 150,073,722 | e5bf21c0072f7bbbd82dba7469ba64e8c3419c0aaa967b573a7e22854919efa7 |
-| 4.0 (run 055, not signed off) | biskra_cpe.v | 18,131,450 | 98ce65eccd3451932e16ba8bb36fe114ab2b081337227d58c380f11833023a79 |
-| 4.0 (run 055, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 118,402,911 | b62364a8ed778e02c69e83fa383c6e6c285ce025f32aa201691974e708ac5c76 |
+| 4.0 (run 056, not signed off) | biskra_cpe_slow.lib | 2,214,616 | 5bc8b29ec9a3d828dca7a64ea15de9f1758869d9fe4331c057e91f85c383fdb8 |
+| 4.0 (run 056, not signed off) | biskra_cpe_fast.lib | 2,160,204 | 5b9f69fc0f92d31d6b0cabe160c17d615ceddf2634b99f802fdcffe444d7c4e2 |
+| 4.0 (run 056, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
+| 4.0 (run 056, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 4.0 (run 056, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 4.0 (run 056, not signed off) | biskra_cpe.gds | 146,011,722 | 7783f63e2d18e22026293c383cfb121d8f8fdd5a262cf5ba3853e3238ea9d2db |
+| 4.0 (run 056, not signed off) | biskra_cpe.v | 17,938,034 | 13dd575a7f7f5c2071db52084082ff8fa678368af98a2575dbc14c397808ef49 |
+| 4.0 (run 056, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 118,087,066 | 19a71b49d611c5ba81f5c77a8fdeb4935ef57520e5210e592509fda12d69202a |
 
 What stays open for the three layouts, with the items of 2.0 and 2.1 in
 Status:
 
 * No release run (`--release`) of 2.2, 3.1 or 4.0 has run, so they name no
   release commit.
-* 4.0 is not signed off on the repaired RTL. Its record run 055 drew
-  75.867 mW against the goal of 74.8 mW, 1.091 mW over 2.1's table, and
-  passed every other check and every own check. Where the extra power
-  comes from was read by class (clock tree buffers +0.353 mW with 890
-  buffers, logic +0.281 mW, hold buffers +0.194 mW, repair buffers +0.154
-  mW, SLVT cells +0.876 mW of the total), not yet by cause, and no layout
-  aimed at it has run. Its trees hold 822 buffers, where run 046 (2.1's
-  RTL on the same die, 74.701 mW) held 527; the second build of the trees
-  creates 820 where the first created 702. Its setup of +10.7 ps is 0.7 ps over the +10 ps
-  floor, and its worst clock-gate enable reads +2.9 ps on the flow's timer.
+* 4.0 is not signed off on the repaired RTL. Its record run 056 passed
+  every check of the sign-off, the virus power goal among them at 74.130
+  mW, and failed on the timing models' check, whose slow model has the
+  input `line_ready` 8.2 ps over its budget, and on the fault entry that
+  runs that check. The hold repair made an HB1xp67 of that port's buffer
+  (54.3 ps at SS); the flow's timer reads +18.4 ps on the port's worst
+  path. A change that puts the port buffers back has not run through a
+  sign-off.
+* The delay cells of 4.0's hold repair have a larger delay ratio between
+  SS and FF than a BUFx2, so each picosecond of hold that they add at FF
+  costs more setup at SS than a BUFx2's would.
+* 4.0's room check register keeps +6.0 ps of setup at SS by the flow's
+  timer, at the floor that the recovery stage keeps; the sign-off's worst
+  setup is +14.8 ps.
 * 3.1's setup slack at SS is +10.8 ps, 0.8 ps over the +10 ps floor, and
   its port registers lie up to 17.1 ps from the mean, over the 10 ps aim;
   the timing models' check, the bar, passes. Its record run ran in the
@@ -233,7 +254,6 @@ Status:
 * The directed cases run with one seed, and the counts of the earlier
   text's failures depend on the core period.
 * DRC ran on 65 of the die's 325 windows on 2.2, as the sign-off samples.
-* The room check register's setup was not read on run 055's layout.
 
 ## Release 4.0: the compact derivative
 
@@ -248,7 +268,7 @@ The layout's settings are flow/layout/biskra_cpe_dense.tcl, and `make
 VARIANT=dense` builds it into build/dense.
 
 The compact layout of the repaired RTL, with the figures of its failed
-record run 055, is in section Releases 2.2, 3.1 and 4.0; it is not signed
+record run 056, is in section Releases 2.2, 3.1 and 4.0; it is not signed
 off. The first record runs of
 the compact layout, 045 and 046, ran on 2.1's RTL at commits c70f62a and
 14edf19: run 045 failed only on the time-out of four timing audits, after
@@ -572,8 +592,8 @@ signed off in its release run 041; its outline is its own requirement, and
 every other limit is 2.1's. Releases 2.2, 3.1 and 4.0 are the current
 layouts, on the repaired RTL: 2.2 on 2.1's floorplan, recorded in run 049,
 3.1 on 3.0's, recorded in run 052, and 4.0, the compact derivative of 2.1,
-recorded in run 055, which failed on the virus power goal (its first
-record runs 045 and 046 were on 2.1's RTL); 4.0 is not signed off, and none has had its release
+recorded in run 056, which failed on the timing models' check of
+`line_ready` (its first record runs 045 and 046 were on 2.1's RTL); 4.0 is not signed off, and none has had its release
 run. Each column names its run; the figures of 3.1 stand in section
 Releases 2.2, 3.1 and 4.0 and not in a column here.
 Figures that rest on the macros' typical-only timing or on their assumed
@@ -610,15 +630,16 @@ Figures that rest on the macros' typical-only timing or on their assumed
 
 Closed: release 2.2 (`biskra_cpe` on the repaired RTL) passed its whole
 record run 049 (SIGNOFF PASS, 30 passed) with every own check. The square layout 3.1 passed its whole record run 052 (SIGNOFF PASS, 30 passed) with every own check.
-Open: the compact layout of the repaired RTL, 4.0, whose record run 055
-at commit 419a8c1 ended SIGNOFF FAIL on the virus power goal alone
-(75.867 mW against 74.8 mW), with every other check and every own check
-passing (section Releases 2.2, 3.1 and 4.0); and the release runs of all
-three, which have not run. The two RTL faults that the repair mends are
+Open: the compact layout of the repaired RTL, 4.0, whose record run 056
+at commit bfb3095 ended SIGNOFF FAIL on one fault entry, which runs the
+timing models' check, and that own check failed on `line_ready` (-8.2 ps
+in the slow model); every check of the sign-off itself passed, the virus
+power goal among them at 74.130 mW (section Releases 2.2, 3.1 and 4.0);
+and the release runs of all three, which have not run. The two RTL faults that the repair mends are
 shown by four directed cases in CI. CI (`make ci` through `.ci/run` with an
-empty HOME) passed 20 of 20 steps in 30.0 minutes on commit 419a8c1, beside
-a sign-off run (21.1 minutes alone on e089a2d); the later commits change
-documents alone.
+empty HOME) passed 20 of 20 steps in 21.4 minutes on commit bfb3095, in a
+fresh clone beside the record run 056; the later commits change documents
+alone.
 
 Releases 3.0 and 2.1 stay signed off by their release runs 041 and 038 (and
 2.1 again away from the lock by run 043) as built at their commits, with
