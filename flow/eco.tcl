@@ -145,7 +145,33 @@ proc bare_inputs {} {
   return $found
 }
 
+# Delay cells on input ports
+# Hold repair may make a delay cell of a port's own buffer, which is slow at
+# SS where its wire is long (line_ready's HB1xp67 took 54 ps on the compact
+# layout), and the timing models' check counts that delay against the port's
+# budget. Each such cell goes back to the port buffer cell and is held so,
+# and hold is repaired again behind it.
+proc port_delay_cells {} {
+  set delay_cells [lmap cell $::hold_cells {regsub {_ASAP7_75t_[A-Z]+$} $cell {}}]
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}] in $delay_cells} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+set port_delays [port_delay_cells]
+note "[llength $port_delays] delay cells on input ports"
 set bare [bare_inputs]
 note "[llength $bare] input ports on logic without a buffer[expr {$bare eq {} ? {} : ": $bare"}]"
 set before [misses]
@@ -197,7 +223,8 @@ if {$eco_macro_pin_limit ne ""} {
   }
 }
 
-if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0 && [llength $late_macro_gates] == 0} {
+if {[llength $before] == 0 && [llength $early] == 0 && [llength $bare] == 0 && [llength $late_macro_gates] == 0
+    && [llength $port_delays] == 0} {
   # A clean database passes through unchanged.
   close $report
   # The copies take the time of now, so that make sees the stage as done.
@@ -440,6 +467,12 @@ foreach name $bare {
     -buffer_name ${label}_eco_port_buffer -net_name ${label}_eco_buffered]
   set_dont_touch $buffer
   note "  port buffer ${label}_eco_port_buffer after $name"
+}
+
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+foreach inst $port_delays {
+  $inst swapMaster $port_buffer_master
+  $inst setDoNotTouch 1
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
