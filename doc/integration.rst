@@ -944,8 +944,8 @@ new mean arrivals in the models' headers:
 ======== ====== ============== ============== ============== ======================
 Clock    Corner 2.2            3.1            4.0            Source
 ======== ====== ============== ============== ============== ======================
-core_clk SS     233.4 ps       252.9 ps       232.1 ps       timing models
-core_clk FF     137.2 ps       150.9 ps       132.8 ps       timing models
+core_clk SS     233.4 ps       252.9 ps       231.9 ps       timing models
+core_clk FF     137.2 ps       150.9 ps       132.7 ps       timing models
 apb_clk  SS     168.3 ps       147.0 ps       155.7 ps       timing models
 apb_clk  FF     100.7 ps       84.2 ps        89.0 ps        timing models
 ======== ====== ============== ============== ============== ======================
@@ -957,13 +957,13 @@ first 4.0 layout (run 046), in the order of the table.
 ==================== ================ ================ ================ =====================
 Figure               2.2              3.1              4.0              Source
 ==================== ================ ================ ================ =====================
-virus power, TT      74.458 mW        74.378 mW        74.130 mW        sign-off power
-VDD drop             8.09 mV (1.16%)  10.50 mV (1.50%) 8.65 mV (1.24%)  sign-off IR
+virus power, TT      74.458 mW        74.378 mW        74.136 mW        sign-off power
+VDD drop             8.09 mV (1.16%)  10.50 mV (1.50%) 8.63 mV (1.23%)  sign-off IR
 VSS drop             11.20 mV (1.60%) 8.09 mV (1.16%)  8.75 mV (1.25%)  sign-off IR
 port registers, SS   11.4 ps          17.1 ps          11.5 ps          sign-off port skew
 ==================== ================ ================ ================ =====================
 
-The figures are those of the record runs 049 (2.2), 052 (3.1) and 056
-(4.0); 2.2 and 3.1 are signed off, 4.0 is not, since its slow timing model
-has the input ``line_ready`` 8.2 ps over its budget, and the chip takes
-2.2 or 3.1 until it is, whose views the README lists with their sizes and SHA-256.
+The figures are those of the record runs 049 (2.2), 052 (3.1) and 057
+(4.0), which all passed. The models of 4.0 keep +1.0 ps on the worst input
+at SS (``m_axi_rvalid``), the thinnest margin of the three. The chip takes
+one of the three layouts, whose views the README lists with their sizes and SHA-256.

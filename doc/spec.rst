@@ -558,9 +558,8 @@ Revision Base                             Change                                
          2.1's floorplan, a new layout    count zero in reset
 3.1      the RTL of 2.2, 3.0's floorplan, the square derivative with the mends  run 052 (051 failed)
          a new layout
-4.0      the RTL of 2.2 and pin order of  compact derivative                    run 056, failed on the timing
-         2.1, a new layout                ``biskra_cpe_dense``, 60% start       models' check (045 and 046 on
-                                                                                2.1's RTL)
+4.0      the RTL of 2.2 and pin order of  compact derivative                    run 057 (055 and 056 failed;
+         2.1, a new layout                ``biskra_cpe_dense``, 60% start       045 and 046 on 2.1's RTL)
 ======== ================================ ===================================== ======================
 
 ECO1
@@ -1381,26 +1380,26 @@ ECO stage also moves the gate of a macro clock pin later than 290 ps at SS
 up one level of the tree in each round, the unpacker's fence comes off
 right after its cells are legalized back into it, so that the rebuilt tree
 and the repairs may place cells among them, and hold is repaired with the
-kit's delay cells as well as buffers.
+kit's delay cells as well as buffers, where the ECO stage puts a port's
+own buffer back wherever the repair made a delay cell of it.
 
 2.2 passed its whole record run with every own check. 3.1 passed its
 whole record run 052 with every own check, after the late gated branches
-were sized. The record run 056 of 4.0 passed every check of the sign-off,
-the virus power goal among them, but the timing models' check failed on
-``line_ready`` (-8.2 ps in the slow model), so 4.0 is not signed off:
+were sized. 4.0 passed its whole record run 057 with every own check,
+after the changes to its tree fence, hold repair and port buffers:
 
 =============================================== ================ ================ ================
-Figure                                          2.2 (run 049)    3.1 (run 052)    4.0 (run 056)
+Figure                                          2.2 (run 049)    3.1 (run 052)    4.0 (run 057)
 =============================================== ================ ================ ================
-virus power, at most 74.8 mW                    74.458 mW        74.378 mW        74.130 mW
-setup at SS, at least +10 ps                    +11.0 ps         +10.8 ps         +14.8 ps
-hold at FF                                      +7.7 ps          +9.6 ps          +7.4 ps
-room check register, setup at SS (flow's timer) +12.6 ps         +15.7 ps         +6.0 ps
-skew at SS / FF, at most 30 ps                  27.7 / 16.5 ps   28.7 / 23.4 ps   27.7 / 20.0 ps
-insertion at SS, at most 300 ps                 269.3 ps         271.7 ps         270.1 ps
+virus power, at most 74.8 mW                    74.458 mW        74.378 mW        74.136 mW
+setup at SS, at least +10 ps                    +11.0 ps         +10.8 ps         +14.9 ps
+hold at FF                                      +7.7 ps          +9.6 ps          +10.3 ps
+room check register, setup at SS (flow's timer) +12.6 ps         +15.7 ps         +5.9 ps
+skew at SS / FF, at most 30 ps                  27.7 / 16.5 ps   28.7 / 23.4 ps   27.8 / 20.7 ps
+insertion at SS, at most 300 ps                 269.3 ps         271.7 ps         269.9 ps
 port registers from the mean at SS, aim 10 ps   11.4 ps          17.1 ps          11.5 ps
 IR drop, worst rail, at most 2.4%               1.60%            1.50%            1.25%
-SLVT cells, at most 13,095                      10,198           4,582            10,660
+SLVT cells, at most 13,095                      10,198           4,582            10,658
 =============================================== ================ ================ ================
 
 The 32 new registers switch at every edge of the virus run, which adds

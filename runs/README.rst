@@ -14,7 +14,7 @@ the flow's slacks, since only the power group of the sign-off ran on it.
 Run 042 rebuilt release 2.1's views at the head and ran no sign-off.
 Runs 044 on are layouts of the compact derivative ``biskra_cpe_dense`` of
 release 4.0, whose figures are the ``biskra_cpe_dense`` rows of
-runs/signoff.csv (run 046), but for run 043 (release 2.1 rebuilt away from the lock) and
+runs/signoff.csv (run 057), but for run 043 (release 2.1 rebuilt away from the lock) and
 run 047 (the views of 2.1 and 3.0 rebuilt at the head). Run 044 gives the
 figures of its first routed database, of which the sign-off ran the
 parasitics, slack, clocks, electrical, power and IR checks. Runs 048 on are
@@ -32,7 +32,9 @@ virus power goal alone. Its rows were not kept, so the
 ``biskra_cpe_dense`` rows stay run 046's. Run 056 is the compact layout's
 record run with its tree fences lifted at once and hold repaired with delay
 cells, which met the power goal and failed on the timing models' check of
-``line_ready``; its rows were not kept either.
+``line_ready``; its rows were not kept either. Run 057 is the same layout
+with its port buffers put back by the ECO stage, which passed and wrote the
+``biskra_cpe_dense`` rows of runs/signoff.csv.
 
 ===== ======== ============= ========== ======= ========== ========== ========= ==========
 Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count Area
@@ -101,4 +103,5 @@ Run   Commit   Stage reached WNS        TNS     Hold WNS   Overflow   DRC count 
                failed
 056   bfb3095  sign-off,     +14.8 ps   0       +7.4 ps    0          0         15,061 um2
                failed
+057   f5d77f0  sign-off      +14.9 ps   0       +10.3 ps   0          0         15,062 um2
 ===== ======== ============= ========== ======= ========== ========== ========= ==========

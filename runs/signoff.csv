@@ -24,25 +24,26 @@ biskra_cpe,wire_length_um,640361
 biskra_cpe_dense,bench_key_latency_cycles,8
 biskra_cpe_dense,bench_uniform_rows_per_cycle,6.006
 biskra_cpe_dense,bench_virus_bank_read_pct,100
-biskra_cpe_dense,bench_virus_bank_write_pct,97.62
-biskra_cpe_dense,bench_virus_lane_busy_pct,97.61
-biskra_cpe_dense,bench_virus_window_cycles,2051
-biskra_cpe_dense,bench_virus_window_end_ns,8455.8
-biskra_cpe_dense,bench_virus_window_start_ns,6673.48
-biskra_cpe_dense,cell_area_um2,11771
+biskra_cpe_dense,bench_virus_bank_write_pct,97.66
+biskra_cpe_dense,bench_virus_lane_busy_pct,97.66
+biskra_cpe_dense,bench_virus_window_cycles,2050
+biskra_cpe_dense,bench_virus_window_end_ns,4054.32
+biskra_cpe_dense,bench_virus_window_start_ns,2272.87
+biskra_cpe_dense,cell_area_um2,11682.7
 biskra_cpe_dense,core_area_um2,23619.6
 biskra_cpe_dense,die_area_um2,24509
 biskra_cpe_dense,die_aspect,2
-biskra_cpe_dense,excepted_endpoints,9694
+biskra_cpe_dense,excepted_endpoints,9838
 biskra_cpe_dense,exceptions,10
-biskra_cpe_dense,hold_slack_ns,0.010118
+biskra_cpe_dense,hold_slack_ns,0.010321
 biskra_cpe_dense,max_delays_ns,2.869
 biskra_cpe_dense,period_ns,0.869
-biskra_cpe_dense,power_mw,74.7005
-biskra_cpe_dense,setup_slack_ns,0.012028
-biskra_cpe_dense,synth_cells,74044
-biskra_cpe_dense,timed_endpoints,50978
-biskra_cpe_dense,wire_length_um,645044
+biskra_cpe_dense,power_mw,74.1358
+biskra_cpe_dense,setup_slack_ns,0.014916
+biskra_cpe_dense,synth_cells,73832
+biskra_cpe_dense,timed_endpoints,51106
+biskra_cpe_dense,virus_window_rows,16016.2
+biskra_cpe_dense,wire_length_um,646291
 biskra_cpe_eco1,bench_key_latency_cycles,8
 biskra_cpe_eco1,bench_uniform_rows_per_cycle,6.006
 biskra_cpe_eco1,bench_virus_bank_read_pct,100

@@ -15,7 +15,7 @@ Three layouts of the block are current, with one RTL and one function:
 |---|---|---|---|
 | `biskra_cpe` | 2.2, recorded (run 049) | 241.92 x 120.96 um (2:1) | the four-cluster chip |
 | `biskra_cpe_sq` | 3.1, recorded (run 052) | 171.18 x 171.18 um (square, the same area) | a chip with a square slot |
-| `biskra_cpe_dense` | 4.0, not signed off (record run 056: every check of the sign-off passed, virus power 74.130 mW; the timing models' check failed on `line_ready`, -8.2 ps) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
+| `biskra_cpe_dense` | 4.0, recorded (run 057) | 221.40 x 110.70 um (2:1, 16% smaller) | a chip with a smaller 2:1 slot |
 
 All three carry the repaired RTL of section Releases 2.2, 3.1 and 4.0 and
 run the core clock at 869 ps (the 1.15 GHz grade of release 2.0). All
@@ -23,11 +23,9 @@ carry the cell name `biskra_cpe`, so a chip library holds one of them,
 never two. Release 2.2 passed its whole record run with every own check,
 under the 74.8 mW of virus power that the chip's supply allows each block.
 The square layout 3.1 passed its whole record run 052 with every own
-check, at 74.378 mW. The compact layout of the repaired RTL is not signed
-off: its record run 056 passed every check of the sign-off itself, the
-virus power goal among them at 74.130 mW, but one own check, the timing
-models', failed on `line_ready` by 8.2 ps, and with it the configuration's
-fault entry that runs that check (section Releases 2.2, 3.1 and 4.0). None has had its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
+check, at 74.378 mW. The compact layout 4.0 passed its whole record run
+057 with every own check, at 74.136 mW (section Releases 2.2, 3.1 and
+4.0). None has had its release run. Releases 2.1 (commit c1f4ec0, release run 038) and 3.0
 (commit aa818f1, release run 041) stay signed off as they were built, with
 the two faults that the repair mends, and are rebuilt from their own
 commits (Building); 3.0 stays the signed-off square layout.
@@ -44,7 +42,7 @@ north through the west column, cross under the PV pair and come down into
 the bank row. In the compact die the PV pair stands west of the bank row,
 over the partition, and the APB side and the unpacker share the column
 beside it. Each was drawn from the build of its record run (runs 049,
-052 and 056). doc/layout.png, doc/sq/layout.png and
+052 and 057). doc/layout.png, doc/sq/layout.png and
 doc/dense/layout.png show the routed blocks, the clock_tree.png beside
 each the clock trees by level, and doc/layout_units_1_0.png the placement
 of 1.0.
@@ -129,11 +127,23 @@ run 055), with setup +14.8 ps, hold +7.4 ps, register skew 27.7 and 20.0 ps
 and the port registers within 11.5 ps of the mean. It failed on one own
 check: the slow timing model's input `line_ready` misses its budget by 8.2
 ps, because the hold repair made an HB1xp67 of that port's buffer, which
-takes 54.3 ps at SS (runs/056_signoff_4_0_fences_hold_cells.rst). The views
-and figures of 4.0 below are run 056's.
+takes 54.3 ps at SS (runs/056_signoff_4_0_fences_hold_cells.rst).
 
-At commit bfb3095, as at 239fd0e, the 2.2 and 3.1 layouts come out byte for
-byte the same (every view, the GDS included, with the checksums below), so
+Since commit 0fb0cf4 the ECO stage puts the port buffer cell back wherever
+the hold repair made a delay cell of an input port's own buffer, and
+repairs hold again behind it. The record run 057 at commit f5d77f0 then
+passed (SIGNOFF PASS, 30 passed) with every own check: 74.136 mW, setup
++14.9 ps at SS, hold +10.3 ps at FF, register skew 27.8 ps at SS and 20.7
+ps at FF, insertion at most 269.9 ps, clock-pin slew 36.0 ps at TT, IR
+drop 1.23% (VDD) and 1.25% (VSS), 10,658 SLVT cells, the port registers
+within 11.5 ps of the mean, 45 skew buffers and 1,984 hold buffers, and
+the timing models' worst input at +1.0 ps (`m_axi_rvalid`)
+(runs/057_signoff_4_0_port_buffers.rst). Run 057 wrote the
+`biskra_cpe_dense` rows of runs/signoff.csv. The views and figures of 4.0
+below are run 057's.
+
+At commit f5d77f0, as at bfb3095 and 239fd0e, the 2.2 and 3.1 layouts come
+out byte for byte the same (every view, the GDS included, with the checksums below), so
 their records stand for the head.
 
 Four directed cases at the ports, run in CI, show the two faults: each
@@ -145,29 +155,29 @@ count).
 Every figure of each layout is from its record run, `make signoff
 SIGNOFF_FLAGS=--record` (and `signoff-sq`, `signoff-dense`) in the build
 that made the layout. The failed runs 050, 051, 055 and 056 left no rows in
-runs/signoff.csv, which keeps 2.2's rows, 3.1's of run 052 and, for the
-compact layout, those of run 046:
+runs/signoff.csv, which keeps 2.2's rows, 3.1's of run 052 and 4.0's of
+run 057:
 
-| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 056) |
+| Figure | 2.2 (run 049) | 3.1 (run 052) | 4.0 (run 057) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF FAIL, 29 passed, faults failed (the timing models' check that one entry runs); every other own check passed |
-| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 74.130 mW |
-| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +14.8 ps |
-| Hold slack, FF | +7.7 ps | +9.6 ps | +7.4 ps |
-| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | +6.0 ps (+38.9 ps from it) |
-| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 232.1 / 132.8 ps |
-| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 11.5 / 8.1 ps |
-| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | -8.2 ps (`line_ready`, failed) / +68.3 ps (`line_core[1]`) |
-| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 27.7 / 20.0 ps |
-| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 270.1 ps (a macro pin) |
-| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 36.6 ps / 7 (worst 36.8 ps) |
-| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +8.3 ps, `line_ready` +18.4 ps, `m_axi_arready` +66.8 ps |
-| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.24% / 1.25% |
-| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 10,660 (12.88%) |
-| Skew buffers of the ECO stage | 34 | 57 | 71 |
-| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 1,929 / 5,325 |
-| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 82,764, 11,682 um2 |
-| Wire length | 640,361 um | 629,144 um | 646,086 um |
+| Sign-off | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check | SIGNOFF PASS, 30 passed, every own check |
+| Virus power (goal at most 74.8 mW) | 74.458 mW | 74.378 mW | 74.136 mW |
+| Setup slack, SS (at least +10 ps) | +11.0 ps | +10.8 ps | +14.9 ps |
+| Hold slack, FF | +7.7 ps | +9.6 ps | +10.3 ps |
+| Room check register, setup at SS by the flow's timer | +12.6 ps (+41.1 ps from it) | +15.7 ps (+57.6 ps from it) | +5.9 ps (+39.0 ps from it) |
+| Mean core_clk arrival of the timing models, SS / FF | 233.4 / 137.2 ps | 252.9 / 150.9 ps | 231.9 / 132.7 ps |
+| Port registers from the sign-off's mean, SS / FF | 11.4 / 8.6 ps (aim 10 ps) | 17.1 / 9.4 ps | 11.5 / 8.2 ps |
+| Timing models' check, worst input / output margin at SS | +13.0 ps (`m_axi_rvalid`) / +39.4 ps (`credit_ready`) | +37.6 ps (`line_ready`) / +42.9 ps (`line_valid`) | +1.0 ps (`m_axi_rvalid`) / +68.2 ps (`line_core[1]`) |
+| core_clk register skew, SS / FF | 27.7 / 16.5 ps | 28.7 / 23.4 ps | 27.8 / 20.7 ps |
+| Insertion at SS, worst (a macro pin) | 269.3 ps | 271.7 ps (a register) | 269.9 ps (a macro pin) |
+| Clock-pin slew at TT, sign-off / leaf drivers over 35 ps | 34.5 ps / 3 (worst 35.7 ps) | 37.3 ps / 15 (worst 38.5 ps) | 36.0 ps / 6 (worst 36.2 ps) |
+| Clock-gate enables and ready inputs, worst margin at SS | gates +11.6 ps, `line_ready` +27.2 ps, `m_axi_arready` +42.6 ps | gates +7.3 ps, `line_ready` +37.3 ps, `m_axi_arready` +56.4 ps | gates +8.2 ps, `line_ready` +50.5 ps, `m_axi_arready` +67.3 ps |
+| IR drop, VDD / VSS (at most 2.4%) | 1.16% / 1.60% | 1.50% / 1.16% | 1.23% / 1.25% |
+| SLVT cells (at most 13,095 and 28%) | 10,198 (12.34%) | 4,582 (5.53%) | 10,658 (12.87%) |
+| Skew buffers of the ECO stage | 34 | 57 | 45 |
+| Hold buffers / repair buffers | 2,776 / 4,958 | not counted | 1,984 / 5,325 |
+| Cells, synthesized / placed, cell area | 73,832 / 82,675, 11,681 um2 | 73,832 / 82,822 without taps, 11,725 um2 | 73,832 / 82,793, 11,683 um2 |
+| Wire length | 640,361 um | 629,144 um | 646,291 um |
 | Scan chains | 56, 204 to 213 flops, ends within 20.1 um | 56, 204 to 213 flops, ends within 15.3 um | 56, 204 to 213 flops, ends within 18.2 um |
 | Floorplan check | 19 of 19 | passes | 20 of 20 |
 
@@ -209,34 +219,33 @@ committed copies in views/, views/sq and views/dense):
 | 3.1 (run 052, signed off) | biskra_cpe.gds | 145,487,050 | 2fbb633b018ea168b53c9249418c3c96a6f4d872796102f6a6cfef1ba67414aa |
 | 3.1 (run 052, signed off) | biskra_cpe.v | 17,960,306 | 2d2bde0303fd09d7f7445c6e47817941fdc1a73acacc5af5a8cb16a15582c74a |
 | 3.1 (run 052, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 117,015,186 | 32f9ee5004433af3c1ae1702e0c38740ff76d391ff9ab3fd552aebe6e22b26fd |
-| 4.0 (run 056, not signed off) | biskra_cpe_slow.lib | 2,214,616 | 5bc8b29ec9a3d828dca7a64ea15de9f1758869d9fe4331c057e91f85c383fdb8 |
-| 4.0 (run 056, not signed off) | biskra_cpe_fast.lib | 2,160,204 | 5b9f69fc0f92d31d6b0cabe160c17d615ceddf2634b99f802fdcffe444d7c4e2 |
-| 4.0 (run 056, not signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
-| 4.0 (run 056, not signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
-| 4.0 (run 056, not signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
-| 4.0 (run 056, not signed off) | biskra_cpe.gds | 146,011,722 | 7783f63e2d18e22026293c383cfb121d8f8fdd5a262cf5ba3853e3238ea9d2db |
-| 4.0 (run 056, not signed off) | biskra_cpe.v | 17,938,034 | 13dd575a7f7f5c2071db52084082ff8fa678368af98a2575dbc14c397808ef49 |
-| 4.0 (run 056, not signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 118,087,066 | 19a71b49d611c5ba81f5c77a8fdeb4935ef57520e5210e592509fda12d69202a |
+| 4.0 (run 057, signed off) | biskra_cpe_slow.lib | 2,210,381 | 46beb4e1d348e0c9954b0a6a187dde796f7a1708d42352196e49c5d88aced83b |
+| 4.0 (run 057, signed off) | biskra_cpe_fast.lib | 2,180,080 | b298b187603b4a0b3523bd14909bf7ae64ecb6a7e3dbf79de7857317ea902ec9 |
+| 4.0 (run 057, signed off) | biskra_cpe.lef | 166,478 | c2f6a79995eda0cb6794bf482642ccb549b104c267ed105a8092694ae8923664 |
+| 4.0 (run 057, signed off) | biskra_cpe_func.sdc | 5,937 | f994f6c786586a0115a2f26f51f739bd68dba113f62d51e6b35c6a681d477598 |
+| 4.0 (run 057, signed off) | biskra_cpe_shift.sdc | 6,227 | 8492842df8bf2b928ae302c69eb2270b40e88027c93907319311a7c9c8800df5 |
+| 4.0 (run 057, signed off) | biskra_cpe.gds | 146,131,230 | 7ee520ba69d042f5736688110ae9ffc00f951e0fc01a38eb40c5d8771216a575 |
+| 4.0 (run 057, signed off) | biskra_cpe.v | 17,938,987 | 72ec2be1df54f1164bb287267249c0cf1b2e10dbe5b86babf61dc7bfafcb5625 |
+| 4.0 (run 057, signed off) | biskra_cpe_slow.spef and _fast.spef (equal) | 118,122,863 | 90b17a8fa1734e3006719c847854536a6979f8bb0bd5b7d2c30aa48e88ae00b9 |
 
 What stays open for the three layouts, with the items of 2.0 and 2.1 in
 Status:
 
 * No release run (`--release`) of 2.2, 3.1 or 4.0 has run, so they name no
   release commit.
-* 4.0 is not signed off on the repaired RTL. Its record run 056 passed
-  every check of the sign-off, the virus power goal among them at 74.130
-  mW, and failed on the timing models' check, whose slow model has the
-  input `line_ready` 8.2 ps over its budget, and on the fault entry that
-  runs that check. The hold repair made an HB1xp67 of that port's buffer
-  (54.3 ps at SS); the flow's timer reads +18.4 ps on the port's worst
-  path. A change that puts the port buffers back has not run through a
-  sign-off.
+* 4.0's timing models keep +1.0 ps on the worst input at SS
+  (`m_axi_rvalid`), the thinnest margin of the three layouts (2.2: +13.0
+  ps), since its tree's mean arrival is 25.7 ps earlier than run 055's. The
+  flow's timer does not read the models' margin, so no stage of the flow
+  holds it.
 * The delay cells of 4.0's hold repair have a larger delay ratio between
   SS and FF than a BUFx2, so each picosecond of hold that they add at FF
   costs more setup at SS than a BUFx2's would.
-* 4.0's room check register keeps +6.0 ps of setup at SS by the flow's
+* 4.0's room check register keeps +5.9 ps of setup at SS by the flow's
   timer, at the floor that the recovery stage keeps; the sign-off's worst
-  setup is +14.8 ps.
+  setup is +14.9 ps.
+* The record runs 049, 052 and 057 ran in the builds that made their
+  layouts, not in fresh clones.
 * 3.1's setup slack at SS is +10.8 ps, 0.8 ps over the +10 ps floor, and
   its port registers lie up to 17.1 ps from the mean, over the 10 ps aim;
   the timing models' check, the bar, passes. Its record run ran in the
@@ -267,9 +276,8 @@ differs from the requirements' outline in the starting utilization alone.
 The layout's settings are flow/layout/biskra_cpe_dense.tcl, and `make
 VARIANT=dense` builds it into build/dense.
 
-The compact layout of the repaired RTL, with the figures of its failed
-record run 056, is in section Releases 2.2, 3.1 and 4.0; it is not signed
-off. The first record runs of
+The compact layout of the repaired RTL, with the figures of its record
+run 057, is in section Releases 2.2, 3.1 and 4.0. The first record runs of
 the compact layout, 045 and 046, ran on 2.1's RTL at commits c70f62a and
 14edf19: run 045 failed only on the time-out of four timing audits, after
 which the configuration doubles the time-outs (`patience = 2`), and run 046
@@ -592,10 +600,10 @@ signed off in its release run 041; its outline is its own requirement, and
 every other limit is 2.1's. Releases 2.2, 3.1 and 4.0 are the current
 layouts, on the repaired RTL: 2.2 on 2.1's floorplan, recorded in run 049,
 3.1 on 3.0's, recorded in run 052, and 4.0, the compact derivative of 2.1,
-recorded in run 056, which failed on the timing models' check of
-`line_ready` (its first record runs 045 and 046 were on 2.1's RTL); 4.0 is not signed off, and none has had its release
-run. Each column names its run; the figures of 3.1 stand in section
-Releases 2.2, 3.1 and 4.0 and not in a column here.
+recorded in run 057 (its first record runs 045 and 046 were on 2.1's
+RTL); none has had its release run. Each column names its run; the
+figures of 3.1 and of 4.0 on the repaired RTL stand in section Releases
+2.2, 3.1 and 4.0 and not in a column here.
 Figures that rest on the macros' typical-only timing or on their assumed
 3 mW each are estimates.
 
@@ -630,16 +638,14 @@ Figures that rest on the macros' typical-only timing or on their assumed
 
 Closed: release 2.2 (`biskra_cpe` on the repaired RTL) passed its whole
 record run 049 (SIGNOFF PASS, 30 passed) with every own check. The square layout 3.1 passed its whole record run 052 (SIGNOFF PASS, 30 passed) with every own check.
-Open: the compact layout of the repaired RTL, 4.0, whose record run 056
-at commit bfb3095 ended SIGNOFF FAIL on one fault entry, which runs the
-timing models' check, and that own check failed on `line_ready` (-8.2 ps
-in the slow model); every check of the sign-off itself passed, the virus
-power goal among them at 74.130 mW (section Releases 2.2, 3.1 and 4.0);
-and the release runs of all three, which have not run. The two RTL faults that the repair mends are
+The compact layout 4.0 passed its whole record run 057 (SIGNOFF PASS, 30
+passed) with every own check, at 74.136 mW.
+Open: the release runs of all three, which have not run. The two RTL faults that the repair mends are
 shown by four directed cases in CI. CI (`make ci` through `.ci/run` with an
 empty HOME) passed 20 of 20 steps in 21.4 minutes on commit bfb3095, in a
-fresh clone beside the record run 056; the later commits change documents
-alone.
+fresh clone beside the record run 056; the later commits change the ECO
+stage, which CI does not run, the compact layout's views and the
+documents.
 
 Releases 3.0 and 2.1 stay signed off by their release runs 041 and 038 (and
 2.1 again away from the lock by run 043) as built at their commits, with
