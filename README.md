@@ -642,10 +642,9 @@ The compact layout 4.0 passed its whole record run 057 (SIGNOFF PASS, 30
 passed) with every own check, at 74.136 mW.
 Open: the release runs of all three, which have not run. The two RTL faults that the repair mends are
 shown by four directed cases in CI. CI (`make ci` through `.ci/run` with an
-empty HOME) passed 20 of 20 steps in 21.4 minutes on commit bfb3095, in a
-fresh clone beside the record run 056; the later commits change the ECO
-stage, which CI does not run, the compact layout's views and the
-documents.
+empty HOME) passed 20 of 20 steps in 20.1 minutes on commit f5d77f0, in a
+fresh clone, after the record run 057; the later commits change documents
+alone.
 
 Releases 3.0 and 2.1 stay signed off by their release runs 041 and 038 (and
 2.1 again away from the lock by run 043) as built at their commits, with
